@@ -1,0 +1,372 @@
+CATTAIL-FXDM specification
+==========================
+
+CATTAIL-FXDM takes one 800G FlexE group from the PHY adaptation and hands its
+clients to the rate adapter. Four 200GBASE-R members arrive, each carrying two
+interleaved 100G FlexE instances as three 66-bit blocks per cycle. The design
+locks the overhead of each instance, writes every member into its own deskew
+buffer, reads all four back in lockstep once the eight instances are aligned to
+the latest one, and steers the twelve blocks of each cycle through a scheduled
+crossbar onto a client bus of twelve tagged lanes. It is closed in ASAP7 at
+1,041.67 MHz (960 ps) as three hardened levels. The ports and registers are
+specified in :doc:`interface`.
+
+Levels
+------
+
+=================  ============  =====================  ===============  ===========================
+Level              Module        Instances              Cells (planned)  Memories
+=================  ============  =====================  ===============  ===========================
+Member partition   fxdm_member   u_member0 to u_member3  21,000           4 x fakeram_256x128
+Demux partition    fxdm_demux    u_demux                20,000           2 x fakeram7_64x256
+Top                fxdm_top                             11,000 own       the five partitions
+=================  ============  =====================  ===============  ===========================
+
+The total is 52,000 unique and 115,000 placed cells. Every partition has one
+clock port, ``core_clk``. The top also has ``ahb_clk`` for the register port.
+
+Stream format
+-------------
+
+A 66-bit block is numbered from bit 0, the first bit on the line. Bits 1:0 are
+the sync header and bits 65:2 the payload, payload bit *i* being block bit
+*i* + 2. A data block has ``blk[1:0] == 2'b10`` and a control block
+``blk[1:0] == 2'b01``. The block type of a control block is ``blk[9:2]``.
+
+Each member delivers three blocks per valid cycle on ``rx_data[197:0]``: the
+earliest in bits 65:0, then bits 131:66, then bits 197:132. Counting blocks of
+valid cycles only, block positions alternate between instance A (even) and
+instance B (odd), and the first block after a core reset ends is an instance A
+block. The PHY adaptation shares the core reset and restarts its streams on an
+instance A block, so the interleave phase needs no search.
+
+Each instance repeats an overhead (OH) period of 20,461 instance blocks: one OH
+block followed by 1,023 rounds of its 20-slot calendar (20,460 data blocks).
+Eight OH periods form one OH frame and 32 OH frames one multiframe. The
+transmitter keeps the two instances of a member paired, so the OH block of
+instance B follows the OH block of instance A directly. A member therefore
+carries 40,922 blocks per OH period (2 OH, 40,920 data), 327,376 blocks per OH
+frame, and 327,360 data blocks per OH frame, which is exactly 109,120 groups of
+three. Data groups after OH removal therefore never straddle an OH frame
+boundary.
+
+Overhead fields read
+~~~~~~~~~~~~~~~~~~~~
+
+The design reads these fields and ignores the rest of the OH frame.
+
+========  ========================  ==========  ===============================================
+OH block  Field                     Bits        Meaning
+========  ========================  ==========  ===============================================
+1         sync header               blk[1:0]    2'b01 (control)
+1         block type                blk[9:2]    8'h4B
+1         C                         blk[10]     calendar in use for this OH frame (0 = A, 1 = B)
+1         OMF                       blk[11]     multiframe indicator, 0 in frames 0 to 15 and 1
+                                                in frames 16 to 31 of a multiframe
+1         O code                    blk[37:34]  4'h5
+2         sync header               blk[1:0]    2'b10 (data)
+2         CR                        blk[2]      calendar requested by the far end
+2         CA                        blk[3]      calendar acknowledged by the far end
+3         sync header               blk[1:0]    2'b10
+3         CRC-16                    blk[65:50]  CRC over blocks 1 to 3, bit 65 the MSB
+4 to 8    sync header               blk[1:0]    2'b10
+========  ========================  ==========  ===============================================
+
+The CRC-16 uses the polynomial x^16 + x^12 + x^5 + 1 (0x1021), starts at
+0xFFFF, has no reflection and no final inversion. It shifts in, one bit at a
+time and lowest bit first, payload bits 0 to 63 of block 1, payload bits 0 to
+63 of block 2 and payload bits 0 to 47 of block 3. For each bit *b* the
+register updates as ``fb = b ^ crc[15]; crc = {crc[14:0], 1'b0} ^ (fb ? 16'h1021 : 0)``.
+The frame passes when the final register equals ``blk[65:50]`` of block 3.
+
+A frame-start block is a block of the instance with the OH block 1 pattern:
+control sync header, type 8'h4B and O code 4'h5.
+
+Lock rules
+~~~~~~~~~~
+
+Each instance has its own lock machine with three states.
+
+* **Hunt.** The first frame-start block of the instance sets the expected OH
+  position (the OH period restarts there, at OH block 1) and enters Verify.
+* **Verify.** Every expected OH block position is checked: OH block 1 must be a
+  frame-start block and OH blocks 2 to 8 must carry the data sync header. Any
+  miss returns to Hunt. A good OH block 1 one OH frame after the first one
+  enters Lock, so lock comes one OH frame after the first frame start.
+* **Lock** (``oh_lock`` = 1). The same checks go on. Two consecutive bad OH
+  blocks return to Hunt; a good one clears the count.
+
+Multiframe lock (``mf_lock``) is gained at a good OH block 1 whose OMF differs
+from that of the previous good OH block 1, once the instance is in Lock (or
+enters Lock at that block); the frame number within the multiframe is then 0
+or 16 by the new OMF. In multiframe lock every OH block 1 is compared with the
+OMF that the frame number predicts; two consecutive mismatches, or leaving
+Lock, clear ``mf_lock``.
+
+C is taken from every good OH block 1 seen in Verify or Lock, unchecked,
+because its CRC arrives two OH periods later. CR and CA are taken at OH block 3
+and only when the CRC of that frame passes. A failed CRC in Lock pulses
+``crc_error`` for one cycle and leaves CR and CA unchanged.
+
+Member partition
+----------------
+
+Input and classifier
+~~~~~~~~~~~~~~~~~~~~
+
+The input register takes ``rx_data`` and ``rx_valid`` with no logic before it.
+The classifier tracks each instance's position, marks every block that sits on
+an expected OH position of an instance in Verify or Lock, and marks the OH
+block 1 of instance A. A member's frame start is that OH block 1 of instance A
+while instance A is in Lock; the member pulses ``frame_start`` for it a fixed
+number of cycles after the block enters, and records where the block is
+written (word address and block index in the word). While the core is in
+reset, ``rx_valid`` is ignored.
+
+Deskew buffer
+~~~~~~~~~~~~~
+
+The packer collects six blocks (two valid cycles) into one 512-bit word: six
+blocks of 66 bits and, per block, an OH tag and a frame-start tag. The word is
+written across the four 256x128 SRAMs. Writes use even cycles and reads odd
+cycles of a free-running phase bit, so one single-port set serves both; a
+completed word waits at most one cycle for its slot. The buffer holds 256 words,
+or 512 cycles of input.
+
+The write pointer runs whenever a word is written, whether or not the reader
+runs. ``fill`` is the number of words written and not yet read while the reader
+runs, and 0 while it is stopped. When a word is due to be written while ``fill``
+is 256, the word is dropped, ``overflow`` pulses for one cycle and the reader
+stops until the top starts it again.
+
+Reader
+~~~~~~
+
+The reader is stopped while ``rd_start`` is 0. In the cycle in which
+``rd_start`` rises, it loads its read position from the most recently recorded
+frame start, so the first group it delivers is the first data of that OH
+frame. It reads one word per read slot into a repack buffer, drops blocks with
+an OH tag and the blocks ahead of the frame start in the first word, and
+delivers three data blocks per advance.
+
+The read lag ``RD_LAG`` is 4 cycles. A word is read only after the two words
+that follow it have been written, which is at least 4 cycles after its own
+write. The lag is held in words, so an input gap stops the reader rather than
+shortening the lag (design review R1).
+
+``rd_ready`` is a register. When it is 1 in cycle *t*, the reader can deliver
+three data blocks whatever happens on ``rd_advance`` in cycle *t*. The top
+answers with ``rd_advance`` in cycle *t* + 1, and the reader then loads the
+three blocks into ``rd_data`` at the end of cycle *t* + 1, so they appear in
+cycle *t* + 2. ``rd_frame`` is a register beside ``rd_ready``: 1 when the group
+that the next advance delivers is the first data of an OH frame.
+``rd_data`` holds while ``rd_advance`` is 0. A reader never raises
+``rd_ready`` while stopped.
+
+Group alignment
+---------------
+
+Alignment is allowed while the datapath enable ``CTRL.ENABLE`` is 1 and all
+eight instances are in Lock. The alignment controller keeps, for each member,
+the number of cycles since its last ``frame_start`` (saturating at 65,535).
+When a ``frame_start`` arrives and all four ages are at most ``DESKEW_DEPTH``,
+the four frame starts belong to one OH frame and lie within the tolerance: the
+controller raises ``rd_start`` to all four readers in the next cycle, and loads
+``cal_next`` with the C of the lowest-numbered instance. When a ``frame_start``
+arrives, all four ages are below half an OH frame (54,562 cycles) and some age
+is above ``DESKEW_DEPTH``, the skew alarm pulses and the controller waits for
+the next OH frame. The group is then aligned (``STATUS.ALIGNED``).
+
+The top registers ``grp_advance`` as the AND of the four ``rd_ready`` flags and
+``grp_frame`` beside it from member 0. It pulses the frame mismatch alarm when
+``grp_advance`` is 1 and the four ``rd_frame`` flags behind it disagree. Both
+registers fan out to the four readers and the demux, which use them in the
+cycle in which they arrive, so the group advance takes two cycles.
+
+The controller drops ``rd_start`` for at least one cycle and starts over when
+the enable is cleared, an instance leaves Lock, a member overflows, or the four
+frame starts of a later OH frame span more than ``DESKEW_DEPTH`` (skew alarm).
+While the group is not aligned no advance is issued, so ``client_valid`` is 0.
+
+Demux partition
+---------------
+
+The demux receives ``member_data[791:0]``, the four members' ``rd_data`` with
+member *m* in bits 198m + 197 to 198m. Block *i* = 3m + p (p = 0 to 2 within a
+member's group) is ``member_data[66i+65:66i]``.
+
+A schedule table has 40 entries of 256 bits, one per advance of the 40-advance
+schedule period. Entry bits 21l + 20 to 21l describe output lane *l* (0 to 11):
+
+=============  ==================================================
+Bits           Field
+=============  ==================================================
+21l + 15 : 21l client identifier, driven on ``client_id[16l+15:16l]``
+21l + 19 : 21l + 16  source block *i* = 3m + p; 12 to 15 give unspecified data
+21l + 20       valid
+=============  ==================================================
+
+Bits 255:252 are unused. The schedule counter (0 to 39) moves on each advance.
+An advance with ``frame`` = 1 reads entry 0 of the calendar in ``cal_next`` and
+makes that calendar ``cal_active``; every other advance reads the entry after
+the previous one (39 wraps to 0) of ``cal_active``. Because an OH period holds
+13,640 data groups (341 rounds of 40), the counter stays in phase with the
+calendar across OH removal.
+
+Pipeline, counted from the cycle *t* in which ``advance`` is 1 at the demux:
+
+=======  ===========================================  ===========================================
+Cycle    Data                                         Schedule
+=======  ===========================================  ===========================================
+t        members load ``rd_data``                     SRAM read of the entry
+t + 1    ``member_data`` at the demux ports           SRAM output
+t + 2    demux input register                         select registers, replicated per slice group
+t + 3    first crossbar stage (4:1 by member)         position select delayed
+t + 4    client output registers (3:1 by position)    ``client_valid``, ``client_id``
+=======  ===========================================  ===========================================
+
+The crossbar is bit-sliced: slice *b* holds bit *b* of all twelve input blocks
+and produces bit *b* of all twelve lanes. In cycle *t* + 4, lane *l* shows
+``client_valid[l]`` = the entry's valid bit, ``client_id`` = its client field and
+``client_data`` = the source block. In a cycle that follows no advance four
+cycles before, ``client_valid`` is 0 and ``client_data`` and ``client_id`` hold
+their previous values.
+
+An assertion in the demux checks that ``cal_next`` has been stable for two
+cycles whenever an advance with ``frame`` = 1 takes it (design review R1).
+
+Table access
+~~~~~~~~~~~~
+
+The top passes each table access to the demux (``sched_*``). The 64x256 SRAM
+has no write mask, so a word write is a read, a merge of the 32-bit word and a
+write of the entry. A read returns the addressed word of the entry. The demux
+refuses an access (``sched_error``) when the SRAM that it needs in a cycle of
+the access is the one that the schedule reads in that cycle, so an access
+never meets a schedule read at the single port. The SRAM model asserts that
+read and write never meet (design review R3).
+
+Calendar switch
+---------------
+
+The calendar controller in the top follows the lowest-numbered instance in
+Lock (the reference instance). Software writes the table that is not in use,
+then arms a switch (``CAL_CTRL.ARM``), whose target is the calendar that is not
+``cal_active``. While armed, the controller sets ``mux_ca`` to the target when
+the reference instance's CR (from a frame whose CRC passed) equals the target.
+Once ``mux_ca`` equals the target, a change of the reference instance's C to
+the target sets ``cal_next`` for the coming OH frame and ends the armed state.
+A change of C in any other case (nothing armed, a different target, or before
+the acknowledge) leaves ``cal_next`` unchanged and pulses the unexpected
+calendar alarm (design review R7). The controller keeps the C of all eight
+instances.
+
+C of the latest member reaches ``cal_next`` at the demux port 6 cycles after
+its OH block 1 enters the member's input register. That member's ``grp_frame``
+for the same OH frame reaches the demux later; the margin is derived below and
+kept at two cycles or more, which the first ECO may use.
+
+Register port
+-------------
+
+The AHB-Lite slave runs on ``ahb_clk``: 32-bit data, word accesses only, a
+12-bit address. Every register and both tables live in the core domain. A
+transfer crosses by a four-phase request and acknowledge, each through a
+two-flop synchronizer, with the address, write data, read data and response
+held stable while the request or acknowledge that qualifies them is up.
+``ahb_hreadyout`` is low until the core side answers. A transfer with a size
+other than a word or an address that is not word-aligned ends in a two-cycle
+ERROR response without crossing. The core answers ERROR for an unmapped
+address and for a refused table access, as :doc:`interface` lists.
+
+Resets
+------
+
+``core_rst_n`` and ``ahb_resetn`` are asynchronous, active low, and each has its
+own reset synchronizer in the top. All other logic uses synchronous resets.
+
+* **Core reset.** The core's internal reset lasts at least 8 core cycles after
+  ``core_rst_n`` rises, which is more than three ``ahb_clk`` periods, so the AHB
+  side always sees it. The top registers it again for each partition. In reset
+  the member inputs are ignored, the readers stop, the registers return to
+  their reset values, the enable is 0 and the schedule tables keep their
+  contents (SRAMs have no reset). The core-ready level, which the AHB side
+  synchronizes, is 0.
+* **AHB reset.** Only ``ahb_resetn`` resets the AHB side. While it is low no
+  transfer is accepted and ``ahb_hreadyout`` is 1. Traffic continues unchanged,
+  and the core side drops a request that it has not yet answered.
+* **AHB side during a core reset.** While the synchronized core-ready level is
+  0, a pending transfer and every new one end with a two-cycle ERROR response.
+  After a core reset the AHB side sends no new request until the core side's
+  acknowledge reads 0.
+
+Clocks and modes
+----------------
+
+========  ===========  ==========================================  =========
+Clock     Period       Source                                      Relation
+========  ===========  ==========================================  =========
+core_clk  960 ps       port ``core_clk``, south edge centre        main
+ahb_clk   2.5 ns       port ``ahb_clk``, west edge                 asynchronous to core_clk
+========  ===========  ==========================================  =========
+
+The modes are ``func`` and ``shift``. In ``shift`` both clocks run at 10 ns on
+the same ports and ``scan_en`` is 1. Scan is full, with mux-D scan flops (ASAP7
+SDFH, which has only QN and no asynchronous reset). Clock gates are the LVT ICG
+behind ``fxdm_clock_gate``, with the test enable tied to ``scan_en``. Chains
+never mix clock domains and never end on a synchronizer's first stage.
+
+Sizes and margins
+-----------------
+
+Deskew depth
+~~~~~~~~~~~~
+
+Four 256-word SRAMs at two cycles a word hold 512 cycles. When the group starts,
+the earliest member's reader sits at its own frame start, while its writer is
+ahead by the skew *s* plus the latest member's lag. The earliest buffer then
+holds *s* + ``RD_LAG`` cycles of input, plus up to one word of phase between the
+frame start and its word boundary, plus one word being read into the repack
+buffer. All of it must fit in 512 cycles:
+
+    *s* + 4 + 2 + 2 <= 512, so *s* <= 504 cycles.
+
+``DESKEW_DEPTH`` is therefore 504 cycles (483.8 ns at 0.96 ns a cycle), inside
+the accepted range of 384 to 1,024 cycles. The planned 512 cycles (491 ns) would
+overflow on every start (design review R6). A skew of 505 cycles or more raises
+the skew alarm at each OH frame and never starts the readers, so there is no
+overflow loop.
+
+The depth rests on the same circular-buffer scheme as the pipeline memory of
+the DTMROC-S readout chip ("DTMROC-S: Deep submicron version of the readout
+chip for the TRT detector in ATLAS", section II.C, Pipeline and Derandomizer),
+with one write pointer per source and a read position started from a marker,
+and the buffer sizes follow a rate model in the manner of "The Read-Out
+Controller ASIC for the ATLAS Experiment at LHC", section 2.3.4 (ROC FIFOs
+Dimensioning). The model in ``model/rates.py`` computes both.
+
+Throughput
+~~~~~~~~~~
+
+All four members deliver 109,120 data groups in the 109,125 1/3 cycles of an OH
+frame, so the group advances in at most that share of cycles. With all 160
+slots in use the client bus carries 12 x 1.04167 G x 109,120 / 109,125.33 =
+12.4994 G blocks/s, which meets the goal of at least 12.499 G blocks/s. The
+readers stall for about 5.3 cycles per OH frame, one at a time after an OH pair.
+
+Latency
+~~~~~~~
+
+From the latest member's input port to the client bus the limit is 18 cycles.
+The testbench measures it and prints ``FIGURE latency_cycles``.
+
+Verification
+------------
+
+The Python reference model in ``model/`` generates member streams with OH,
+computes the expected client bus from the tables, and sizes the buffers. The
+self-checking testbench in ``tb/`` is written from this specification, compares
+the client bus with the model's expectation block by block, and has at most
+twelve runs. The sustained workload runs four members at full rate with all
+160 slots in use, measures over at least two OH periods, and prints
+``FIGURE client_gblocks_per_s`` and ``FIGURE latency_cycles``.
