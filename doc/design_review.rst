@@ -1,0 +1,107 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had only the
+requirements and the plan. Each finding below came with a failing case worked
+through the plan, and the plan was changed before the RTL was written. The last
+column names the testbench run (``+test=NAME``) or the flow run that covers the
+finding.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Zero skew, aligned. Member 0 drops ``rx_valid`` for 2 cycles while its
+       reader keeps reading the backlog, so it trails its writer by 2 cycles
+       less for good. The next C of instance 0A then reaches ``cal_next`` after
+       the demux has taken the calendar, and a whole OH frame uses the old table.
+     - serious
+     - The reader raises ``rd_ready`` only while the word it needs is followed
+       by two written words, so the lag is held in words and a gap stalls the
+       group. ``RD_LAG`` is 4 cycles with 2 spare cycles on the calendar path.
+     - ``+test=gaps``: gaps of 1, 2 and 6 cycles on member 0 one OH period before
+       an armed switch, checked block by block; the demux assertion that
+       ``cal_next`` is stable for 2 cycles when an advance with ``frame`` takes it.
+   * - R2
+     - Both schedule SRAMs start random. Alignment started by itself once the
+       instances locked, so the client bus came from random entries, and the
+       first calendar could never be written because one table was always in use.
+     - serious
+     - A datapath enable that resets to 0. While it is 0 alignment is held off,
+       ``client_valid`` is 0 and both tables accept accesses.
+     - ``+test=bringup``: locked streams with no table writes keep
+       ``client_valid`` at 0, then bring-up for each starting C value with both
+       tables written before the enable; the four-state reset simulation.
+   * - R3
+     - Member 0 leads by 300 to 400 cycles. ``cal_next`` changed about 400
+       cycles before the demux stopped reading table A, and software rewrote A
+       inside that window, so entries in use changed or a write met a schedule
+       read at the single port.
+     - serious
+     - The demux reports ``cal_active``. A table is refused while it is
+       ``cal_active``, both are refused from arming until the demux reports the
+       new one, and the demux refuses an access to the SRAM that it reads in the
+       same cycle.
+     - ``+test=switch``: member 0 leading by 400 cycles, the old table rewritten
+       as soon as the status changes, the new one accessed at every offset from
+       8 cycles before to 8 after the boundary, every such access ERROR and no
+       client block different; the assertion in ``fxdm_sram_64x256``.
+   * - R4
+     - A write waits with ``ahb_hreadyout`` low when ``core_rst_n`` falls. The
+       core side forgets it and a reset of the AHB side answered OKAY; a reset of
+       1 or 2 cycles could also slip past the synchronizer and hang the bus.
+     - serious
+     - Only ``ahb_resetn`` resets the AHB side, which keeps a synchronized
+       core-ready level and ends transfers with a two-cycle ERROR while it is
+       low. The core's internal reset lasts at least 8 core cycles.
+     - ``+test=core_reset``: ``core_rst_n`` at 16 offsets across a pending write
+       and a pending read, pulses of 2 and 50 cycles, under the AHB-Lite protocol
+       monitor, and an access in the first cycle after the reset ends.
+   * - R5
+     - The demux counted 109,125 cycles per OH frame, but a frame is 109,120
+       advances, so the boundary of the third frame came 15 cycles late and 180
+       blocks used the old table.
+     - serious
+     - Each reader flags the first data of an OH frame (``rd_frame``), the top
+       registers it as ``grp_frame``, and the demux restarts its schedule counter
+       and takes ``cal_next`` on it.
+     - ``+test=switch``: switches in the first and the third OH frame after
+       alignment, checking the last block before and the first after each
+       boundary.
+   * - R6
+     - At 511 cycles of skew the earliest reader trails its writer by more than
+       the 512 cycles stored, so the buffer overflows and alignment restarts
+       for ever.
+     - moderate
+     - ``DESKEW_DEPTH`` is 504 cycles (483.8 ns), derived in the specification.
+       Skew beyond it raises the skew alarm without an overflow loop.
+     - ``+test=skew_limit`` (504 cycles: aligned, high-water mark at most 256
+       words, no overflow) and ``+test=skew_beyond`` (505 cycles: skew alarm at
+       each frame, no overflow).
+   * - R7
+     - One bit error on C of instance 0A moved the demux to the other table,
+       possibly half rewritten, for a whole frame.
+     - moderate
+     - A change of C takes effect only when it matches the armed calendar after
+       ``mux_ca`` has acknowledged it. Any other change holds the calendar and
+       counts an alarm. CR and CA are used only from frames whose CRC passed.
+     - ``+test=errors``: C of instance 0A flipped in one frame with nothing
+       armed, routing unchanged, the alarm counted and one CRC error counted.
+   * - R8
+     - The client and mux budgets left out the 29 ps uncertainty and the launch
+       clock. With balanced partition clock pins the demux output registers were
+       clocked as late as the farthest member leaf.
+     - serious
+     - ``client_*`` has 306 ps inside and ``mux_*`` 546 ps. The top's tree
+       reaches the demux clock pin early by about the demux insertion delay, and
+       the ``mux_*`` registers sit beside the west pins. Clock gates use the LVT
+       ICG.
+     - The top's constraints (``constraints/fxdm_top_func.sdc``), the flat timing
+       script on the placed and routed top, and the port budget check of the
+       top's sign-off.
