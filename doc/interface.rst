@@ -119,7 +119,9 @@ scan_out           out   4
 =================  ====  ====  =====================================================
 
 The top issues a new ``sched_req`` only after the previous access has ended.
-A write ends no later than 4 cycles after its request, a read no later than 3.
+Every access ends with ``sched_done`` 3 cycles after its request. A read uses
+the SRAM in the cycle after the request, and a write uses it in that cycle and
+the next, which are the cycles checked for a collision.
 
 Register map
 ------------

@@ -202,7 +202,7 @@ schedule period. Entry bits 21l + 20 to 21l describe output lane *l* (0 to 11):
 Bits           Field
 =============  ==================================================
 21l + 15 : 21l client identifier, driven on ``client_id[16l+15:16l]``
-21l + 19 : 21l + 16  source block *i* = 3m + p; 12 to 15 give unspecified data
+21l + 19 : 21l + 16  source block *i* = 3m + p; 12 to 15 give a block of zeros
 21l + 20       valid
 =============  ==================================================
 
