@@ -9,51 +9,18 @@ Top ports
 
 All core-domain outputs come straight from registers.
 
-======================  =====  ====  =========  =====================================================
-Port                    Dir    Bits  Clock      Description
-======================  =====  ====  =========  =====================================================
-core_clk                in     1                core clock, 960 ps
-core_rst_n              in     1     async      core reset, active low
-rx0_data .. rx3_data    in     198   core_clk   three blocks per cycle of member 0 to 3
-rx0_valid .. rx3_valid  in     1     core_clk   the blocks of this cycle are valid
-client_data             out    792   core_clk   lane *l* in bits 66l + 65 : 66l
-client_valid            out    12    core_clk   lane *l* carries a client block
-client_id               out    192   core_clk   lane *l* client in bits 16l + 15 : 16l
-mux_ca                  out    1     core_clk   calendar acknowledged to the far end
-mux_alarm               out    8     core_clk   alarms, listed below
-ahb_clk                 in     1                register port clock, 2.5 ns
-ahb_resetn              in     1     async      register port reset, active low
-ahb_hsel                in     1     ahb_clk
-ahb_haddr               in     12    ahb_clk
-ahb_htrans              in     2     ahb_clk
-ahb_hwrite              in     1     ahb_clk
-ahb_hsize               in     3     ahb_clk
-ahb_hburst              in     3     ahb_clk    ignored
-ahb_hprot               in     4     ahb_clk    ignored
-ahb_hwdata              in     32    ahb_clk
-ahb_hready              in     1     ahb_clk
-ahb_hreadyout           out    1     ahb_clk
-ahb_hresp               out    1     ahb_clk    1 = ERROR
-ahb_hrdata              out    32    ahb_clk
-scan_en                 in     1                shift enable, 0 in functional mode
-scan_in                 in     8                chain inputs
-scan_out                out    8                chain outputs, 0 until chains are stitched
-======================  =====  ====  =========  =====================================================
-
-``mux_alarm`` bits:
-
-===  ==========================================================================  =====
-Bit  Event                                                                       Kind
-===  ==========================================================================  =====
-0    some instance is not in frame Lock while ``CTRL.ENABLE`` is 1              level
-1    some instance is not in multiframe lock while ``CTRL.ENABLE`` is 1         level
-2    an OH CRC error on any instance                                             pulse
-3    skew beyond ``DESKEW_DEPTH``                                                 pulse
-4    a member's deskew buffer overflowed                                         pulse
-5    the four ``rd_frame`` flags of an advance disagree                          pulse
-6    unexpected change of C                                                      pulse
-7    reserved for the calendar agreement alarm, 0                                level
-===  ==========================================================================  =====
+======================  ==================================================================  =====
+Bit  Event                                                               Kind
+===  ==================================================================  =====
+0    some instance is not in frame Lock while ``CTRL.ENABLE`` is 1       level
+1    some instance is not in multiframe lock while ``CTRL.ENABLE`` is 1  level
+2    an OH CRC error on any instance                                     pulse
+3    skew beyond ``DESKEW_DEPTH``                                        pulse
+4    a member's deskew buffer overflowed                                 pulse
+5    the four ``rd_frame`` flags of an advance disagree                  pulse
+6    unexpected change of C                                              pulse
+7    reserved for the calendar agreement alarm, 0                        level
+===  ==================================================================  =====
 
 A pulse lasts one core cycle per event.
 

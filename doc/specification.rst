@@ -14,13 +14,13 @@ specified in :doc:`interface`.
 Levels
 ------
 
-=================  ============  =====================  ===============  ===========================
-Level              Module        Instances              Cells (planned)  Memories
-=================  ============  =====================  ===============  ===========================
-Member partition   fxdm_member   u_member0 to u_member3  21,000           4 x fakeram_256x128
-Demux partition    fxdm_demux    u_demux                20,000           2 x fakeram7_64x256
-Top                fxdm_top                             11,000 own       the five partitions
-=================  ============  =====================  ===============  ===========================
+================  ===========  ======================  ===============  ===================
+Level             Module       Instances               Cells (planned)  Memories
+================  ===========  ======================  ===============  ===================
+Member partition  fxdm_member  u_member0 to u_member3  21,000           4 x fakeram_256x128
+Demux partition   fxdm_demux   u_demux                 20,000           2 x fakeram7_64x256
+Top               fxdm_top                             11,000 own       the five partitions
+================  ===========  ======================  ===============  ===================
 
 The total is 52,000 unique and 115,000 placed cells. Every partition has one
 clock port, ``core_clk``. The top also has ``ahb_clk`` for the register port.
@@ -198,13 +198,13 @@ member's group) is ``member_data[66i+65:66i]``.
 A schedule table has 40 entries of 256 bits, one per advance of the 40-advance
 schedule period. Entry bits 21l + 20 to 21l describe output lane *l* (0 to 11):
 
-=============  ==================================================
-Bits           Field
-=============  ==================================================
-21l + 15 : 21l client identifier, driven on ``client_id[16l+15:16l]``
-21l + 19 : 21l + 16  source block *i* = 3m + p; 12 to 15 give a block of zeros
-21l + 20       valid
-=============  ==================================================
+====================  ===================================================
+Bits                  Field
+====================  ===================================================
+21l + 15 : 21l        client identifier, driven on ``client_id[16l+15:16l]``
+21l + 19 : 21l + 16   source block *i* = 3m + p; 12 to 15 give a block of zeros
+21l + 20              valid
+====================  ===================================================
 
 Bits 255:252 are unused. The schedule counter (0 to 39) moves on each advance.
 An advance with ``frame`` = 1 reads entry 0 of the calendar in ``cal_next`` and
