@@ -9,7 +9,40 @@ Top ports
 
 All core-domain outputs come straight from registers.
 
-======================  ==================================================================  =====
+======================  =====  ====  =========  =====================================================
+Port                    Dir    Bits  Clock      Description
+======================  =====  ====  =========  =====================================================
+core_clk                in     1                core clock, 960 ps
+core_rst_n              in     1     async      core reset, active low
+rx0_data .. rx3_data    in     198   core_clk   three blocks per cycle of member 0 to 3
+rx0_valid .. rx3_valid  in     1     core_clk   the blocks of this cycle are valid
+client_data             out    792   core_clk   lane *l* in bits 66l + 65 : 66l
+client_valid            out    12    core_clk   lane *l* carries a client block
+client_id               out    192   core_clk   lane *l* client in bits 16l + 15 : 16l
+mux_ca                  out    1     core_clk   calendar acknowledged to the far end
+mux_alarm               out    8     core_clk   alarms, listed below
+ahb_clk                 in     1                register port clock, 2.5 ns
+ahb_resetn              in     1     async      register port reset, active low
+ahb_hsel                in     1     ahb_clk
+ahb_haddr               in     12    ahb_clk
+ahb_htrans              in     2     ahb_clk
+ahb_hwrite              in     1     ahb_clk
+ahb_hsize               in     3     ahb_clk
+ahb_hburst              in     3     ahb_clk    ignored
+ahb_hprot               in     4     ahb_clk    ignored
+ahb_hwdata              in     32    ahb_clk
+ahb_hready              in     1     ahb_clk
+ahb_hreadyout           out    1     ahb_clk
+ahb_hresp               out    1     ahb_clk    1 = ERROR
+ahb_hrdata              out    32    ahb_clk
+scan_en                 in     1                shift enable, 0 in functional mode
+scan_in                 in     8                chain inputs
+scan_out                out    8                chain outputs, 0 until chains are stitched
+======================  =====  ====  =========  =====================================================
+
+``mux_alarm`` bits:
+
+===  ==================================================================  =====
 Bit  Event                                                               Kind
 ===  ==================================================================  =====
 0    some instance is not in frame Lock while ``CTRL.ENABLE`` is 1       level
@@ -96,32 +129,32 @@ Register map
 Addresses are byte addresses on ``ahb_haddr``. Every access is a 32-bit word.
 Reserved bits read 0 and ignore writes.
 
-=============  =================  ====  ========  ==========================================================
-Address        Register           Type  Reset     Fields
-=============  =================  ====  ========  ==========================================================
-0x000 - 0x4FF  TABLE_A            RW    SRAM      entry *e* word *w* at 0x000 + 32e + 4w, *e* < 40
-0x800 - 0xCFF  TABLE_B            RW    SRAM      entry *e* word *w* at 0x800 + 32e + 4w, *e* < 40
-0xF00          ID                 RO    46584D31  "FXM1"
-0xF04          CONFIG             RO    000401F8  [15:0] DESKEW_DEPTH in cycles (504), [23:16] RD_LAG (4)
-0xF08          CTRL               RW    0         [0] ENABLE, datapath enable
-0xF0C          CAL_CTRL           RW    0         [0] ARM (RW), [1] TARGET, [4] ACTIVE, [5] NEXT,
-                                                  [8] CA_SENT (``mux_ca``), [9] CR_RX, [10] C_RX (RO)
-0xF10          STATUS             RO    0         [0] ALIGNED, [15:8] OH_LOCK, [23:16] MF_LOCK, [31:24] C
-0xF14          RX_CAL             RO    0         [7:0] CR, [15:8] CA
-0xF18          FILL01             RO    0         [8:0] fill of member 0, [24:16] member 1
-0xF1C          FILL23             RO    0         [8:0] fill of member 2, [24:16] member 3
-0xF20          HWM01              RW    0         high-water marks of members 0 and 1; a write clears both
-0xF24          HWM23              RW    0         high-water marks of members 2 and 3; a write clears both
-0xF40 - 0xF5C  CRC_COUNT0 .. 7    RW    0         [15:0] OH CRC errors of instance 0 to 7
-0xF60          LOCK_LOSS_COUNT    RW    0         [15:0] times an instance left frame Lock
-0xF64          SKEW_COUNT         RW    0         [15:0] skew alarms
-0xF68          OVERFLOW_COUNT     RW    0         [15:0] overflows of any member
-0xF6C          FRAME_COUNT        RW    0         [15:0] frame mismatch alarms
-0xF70          CAL_COUNT          RW    0         [15:0] unexpected changes of C
-0xF74          MF_LOSS_COUNT      RW    0         [15:0] times an instance left multiframe lock
-0xF80          HEADROOM_THRESHOLD RO    0         reserved for the headroom flag, reads 0
-0xF84          ECO_ALARM          RO    0         reserved for the two ECO alarms, reads 0
-=============  =================  ====  ========  ==========================================================
+=============  ==================  ====  ========  ==========================================================
+Address        Register            Type  Reset     Fields
+=============  ==================  ====  ========  ==========================================================
+0x000 - 0x4FF  TABLE_A             RW    SRAM      entry *e* word *w* at 0x000 + 32e + 4w, *e* < 40
+0x800 - 0xCFF  TABLE_B             RW    SRAM      entry *e* word *w* at 0x800 + 32e + 4w, *e* < 40
+0xF00          ID                  RO    46584D31  "FXM1"
+0xF04          CONFIG              RO    000401F8  [15:0] DESKEW_DEPTH in cycles (504), [23:16] RD_LAG (4)
+0xF08          CTRL                RW    0         [0] ENABLE, datapath enable
+0xF0C          CAL_CTRL            RW    0         [0] ARM (RW), [1] TARGET, [4] ACTIVE, [5] NEXT,
+                                                   [8] CA_SENT (``mux_ca``), [9] CR_RX, [10] C_RX (RO)
+0xF10          STATUS              RO    0         [0] ALIGNED, [15:8] OH_LOCK, [23:16] MF_LOCK, [31:24] C
+0xF14          RX_CAL              RO    0         [7:0] CR, [15:8] CA
+0xF18          FILL01              RO    0         [8:0] fill of member 0, [24:16] member 1
+0xF1C          FILL23              RO    0         [8:0] fill of member 2, [24:16] member 3
+0xF20          HWM01               RW    0         high-water marks of members 0 and 1; a write clears both
+0xF24          HWM23               RW    0         high-water marks of members 2 and 3; a write clears both
+0xF40 - 0xF5C  CRC_COUNT0 .. 7     RW    0         [15:0] OH CRC errors of instance 0 to 7
+0xF60          LOCK_LOSS_COUNT     RW    0         [15:0] times an instance left frame Lock
+0xF64          SKEW_COUNT          RW    0         [15:0] skew alarms
+0xF68          OVERFLOW_COUNT      RW    0         [15:0] overflows of any member
+0xF6C          FRAME_COUNT         RW    0         [15:0] frame mismatch alarms
+0xF70          CAL_COUNT           RW    0         [15:0] unexpected changes of C
+0xF74          MF_LOSS_COUNT       RW    0         [15:0] times an instance left multiframe lock
+0xF80          HEADROOM_THRESHOL D RO    0         reserved for the headroom flag, reads 0
+0xF84          ECO_ALARM           RO    0         reserved for the two ECO alarms, reads 0
+=============  ==================  ====  ========  ==========================================================
 
 Instance *k* is instance A (k = 2m) or B (k = 2m + 1) of member *m*; the lowest
 instance in Lock is the reference for CR_RX and C_RX. Alarm counters count
@@ -137,26 +170,33 @@ set ``cal_next`` or is disarmed.
 Where requests meet
 -------------------
 
-=====================================================  ======================================================
-Case                                                   Outcome
-=====================================================  ======================================================
-Table access, ENABLE = 0                               both tables accept reads and writes
-Table access to ``cal_active``'s table, ENABLE = 1     ERROR, the table is unchanged
-Table access while ARM reads 1, or while ``cal_next``   ERROR for both tables
-differs from ``cal_active``
-Table access meets a schedule read of the same SRAM    the demux refuses it (ERROR), the schedule read goes on
-in a cycle of the access
-Access pending when ``core_rst_n`` falls               two-cycle ERROR; a write may or may not have taken
-                                                       effect, so software reads it back
-New access while the core is in reset                  two-cycle ERROR
-First access after a core reset ends                   served normally once the core-ready level is seen
-Access pending when ``ahb_resetn`` falls               dropped; the core side discards a request it has not
-                                                       answered
-ARM write and a change of C in the same cycle          the change of C is judged against the state before
-                                                       the write (unexpected if nothing was armed)
-Lock loss of any instance while aligned                readers stop at once; alignment restarts once all
-                                                       eight are in Lock again
-Overflow and a frame start in the same cycle           the overflow wins: readers stop, alignment restarts
-                                                       at a later frame start
-Write of CTRL.ENABLE = 0 while aligned                 readers stop, ``client_valid`` is 0 from then on
-=====================================================  ======================================================
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Case
+     - Outcome
+   * - Table access, ENABLE = 0
+     - both tables accept reads and writes
+   * - Table access to ``cal_active``'s table, ENABLE = 1
+     - ERROR, the table is unchanged
+   * - Table access while ARM reads 1, or while ``cal_next`` differs from ``cal_active``
+     - ERROR for both tables
+   * - Table access meets a schedule read of the same SRAM in a cycle of the access
+     - the demux refuses it (ERROR), the schedule read goes on
+   * - Access pending when ``core_rst_n`` falls
+     - two-cycle ERROR; a write may or may not have taken effect, so software reads it back
+   * - New access while the core is in reset
+     - two-cycle ERROR
+   * - First access after a core reset ends
+     - served normally once the core-ready level is seen
+   * - Access pending when ``ahb_resetn`` falls
+     - dropped; the core side discards a request it has not answered
+   * - ARM write and a change of C in the same cycle
+     - the change of C is judged against the state before the write (unexpected if nothing was armed)
+   * - Lock loss of any instance while aligned
+     - readers stop at once; alignment restarts once all eight are in Lock again
+   * - Overflow and a frame start in the same cycle
+     - the overflow wins: readers stop, alignment restarts at a later frame start
+   * - Write of CTRL.ENABLE = 0 while aligned
+     - readers stop, ``client_valid`` is 0 from then on
