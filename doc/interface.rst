@@ -152,7 +152,7 @@ Address        Register            Type  Reset     Fields
 0xF6C          FRAME_COUNT         RW    0         [15:0] frame mismatch alarms
 0xF70          CAL_COUNT           RW    0         [15:0] unexpected changes of C
 0xF74          MF_LOSS_COUNT       RW    0         [15:0] times an instance left multiframe lock
-0xF80          HEADROOM_THRESHOL D RO    0         reserved for the headroom flag, reads 0
+0xF80          HEADROOM_THRESHOLD  RO    0         reserved for the headroom flag, reads 0
 0xF84          ECO_ALARM           RO    0         reserved for the two ECO alarms, reads 0
 =============  ==================  ====  ========  ==========================================================
 
