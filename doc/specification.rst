@@ -93,8 +93,10 @@ Each instance has its own lock machine with three states.
   frame-start block and OH blocks 2 to 8 must carry the data sync header. Any
   miss returns to Hunt. A good OH block 1 one OH frame after the first one
   enters Lock, so lock comes one OH frame after the first frame start.
-* **Lock** (``oh_lock`` = 1). The same checks go on. Two consecutive bad OH
-  blocks return to Hunt; a good one clears the count.
+* **Lock** (``oh_lock`` = 1). The same checks go on. A second bad OH block
+  with no good OH block 1 since the first returns to Hunt. Only OH block 1 clears
+  the count, because OH blocks 2 to 8 are checked by their sync header alone and
+  a stream that slipped by a block would still pass them.
 
 Multiframe lock (``mf_lock``) is gained at a good OH block 1 whose OMF differs
 from that of the previous good OH block 1, once the instance is in Lock (or
