@@ -165,6 +165,22 @@ that the next advance delivers is the first data of an OH frame.
 ``rd_data`` holds while ``rd_advance`` is 0. A reader never raises
 ``rd_ready`` while stopped.
 
+Note that ``rd_ready`` and ``rd_frame`` in cycle *t* are computed before the
+reader sees ``rd_advance`` of cycle *t*, so ``rd_frame`` could not tell which
+group the next advance delivers if groups were offered in consecutive cycles.
+The reader therefore offers the first group of an OH frame, and the group
+before it, only after a cycle without an offer. A reader that misses an offer
+offers again only on odd cycles counted from the start, so the four stay in
+step. These two stalls fall where the OH pair already stalls the group, so
+they cost no throughput.
+
+While stopped, a reader keeps its repack queue filled from the most recent
+frame start, with ``rd_ready`` at 0, so that the latest member starts without
+losing read slots. The repack queue holds seven groups of three blocks, which
+covers a word arriving on top of two leftover blocks and two groups held back
+for the frame boundary, plus one word for a member that is far behind its
+writer.
+
 Group alignment
 ---------------
 
@@ -332,6 +348,10 @@ frame start and its word boundary, plus one word being read into the repack
 buffer. All of it must fit in 512 cycles:
 
     *s* + 4 + 2 + 2 <= 512, so *s* <= 504 cycles.
+
+With 504 cycles of skew the fill peaks at 253 words. The member itself reaches
+its limit at 508 cycles (509 in the other write phase), so the stated depth
+keeps 4 cycles in hand.
 
 ``DESKEW_DEPTH`` is therefore 504 cycles (483.8 ns at 0.96 ns a cycle), inside
 the accepted range of 384 to 1,024 cycles. The planned 512 cycles (491 ns) would
