@@ -1,0 +1,54 @@
+include = "signoff/fxdm_member.limits.toml"
+name = "fxdm_member"
+design = "designs/fxdm_member.json"
+
+[files]
+synth = "build/fxdm_member/synth.v"
+def = "build/fxdm_member/final.def"
+gds = "build/fxdm_member/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/fxdm_member_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/fxdm_member_shift.sdc"]
+
+# Port budgets, derived in the timing budgets document. The first entry
+# that names a port binds it, so "*" comes last in each mode.
+[[timing.port]]
+name = ["rx_data", "rx_valid"]
+modes = ["func"]
+input_ns = [0.0, 0.47]
+
+[[timing.port]]
+name = ["rd_data", "rd_ready", "rd_frame", "oh_lock", "mf_lock", "crc_error", "oh_c", "oh_cr", "oh_ca", "frame_start", "fill", "overflow"]
+modes = ["func"]
+output_ns = [0.0, 0.681]
+
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.331]
+output_ns = [0.0, 0.331]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["sim/fakeram_256x128.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and the chains stitched after placement"

@@ -1,0 +1,103 @@
+include = "signoff/fxdm_top.limits.toml"
+name = "fxdm_top-$revision"
+design = "design.json"
+
+[vars]
+revision = "base"
+
+[files]
+synth = "build/fxdm_top/synth.v"
+def = "build/fxdm_top/final.def"
+gds = "build/fxdm_top/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/fxdm_top_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/fxdm_top_shift.sdc"]
+
+# Port budgets beside the specification's, derived in the timing budgets document
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.331]
+output_ns = [0.0, 0.331]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4
+
+# Memories inside the partitions
+[[macro]]
+name = "fakeram_256x128"
+model = ["sim/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["sim/fakeram7_64x256.sv"]
+
+# Hardened partitions
+[[macro]]
+name = "fxdm_member"
+lef = "build/fxdm_member/views/fxdm_member.lef"
+gds = "build/fxdm_member/views/fxdm_member.gds"
+lib = { slow = "build/fxdm_member/views/fxdm_member_SS.lib", typical = "build/fxdm_member/views/fxdm_member_TT.lib", fast = "build/fxdm_member/views/fxdm_member_FF.lib" }
+
+[[macro]]
+name = "fxdm_demux"
+lef = "build/fxdm_demux/views/fxdm_demux.lef"
+gds = "build/fxdm_demux/views/fxdm_demux.gds"
+lib = { slow = "build/fxdm_demux/views/fxdm_demux_SS.lib", typical = "build/fxdm_demux/views/fxdm_demux_TT.lib", fast = "build/fxdm_demux/views/fxdm_demux_FF.lib" }
+
+[power]
+macro_mw.fakeram_256x128 = 5.0
+macro_mw.fakeram7_64x256 = 4.0
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and the chains stitched after placement"
+
+# Register port crossing
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb_slave.request", "u_register_file.acknowledge", "u_register_file.core_ready"]
+reason = "four-phase request and acknowledge, and the core-ready level, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb_slave.request_address", "u_ahb_slave.request_write", "u_ahb_slave.request_wdata", "u_register_file.response_error", "u_register_file.response_rdata"]
+reason = "held stable while the request or the acknowledge that qualifies them is up"
+
+# Resets
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "ahb_resetn"]
+modes = ["shift"]
+reason = "in shift every flop takes its scan input, so the reset synchronizers shift like any other register"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "ahb_resetn"]
+modes = ["func"]
+reason = "asynchronous reset pins, each with a reset synchronizer of its own"
+
+# Outputs and inputs that the specification fixes
+[[allow]]
+what = "constant_output"
+names = ["mux_alarm[7]"]
+reason = "reserved for the calendar agreement alarm and 0 in this revision"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_hburst", "ahb_hprot", "ahb_htrans[0]"]
+reason = "every access is a single word, so burst and protection are ignored, and htrans[1] alone tells a transfer (NONSEQ, SEQ) from none (IDLE, BUSY)"
