@@ -1,0 +1,197 @@
+# Partition helpers of the top
+
+# Member index from the receive port that feeds it
+proc member_index {inst} {
+  set net [[$inst findITerm rx_valid] getNet]
+  if {$net ne "NULL"} {
+    foreach bterm [$net getBTerms] {
+      if {[regexp {^rx([0-9]+)_valid$} [$bterm getName] -> index]} {
+        return $index
+      }
+    }
+  }
+  fail_check "[$inst getName] is fed by no rx<m>_valid port"
+}
+
+# Instances by part: member0 to member3 and demux
+proc partition_roles {} {
+  set members [macro_insts fxdm_member]
+  set demuxes [macro_insts fxdm_demux]
+  if {[llength $members] != 4 || [llength $demuxes] != 1} {
+    fail_check "expected four fxdm_member and one fxdm_demux, found [llength $members] and [llength $demuxes]"
+  }
+  set roles [dict create demux [lindex $demuxes 0]]
+  foreach inst $members {
+    dict set roles member[member_index $inst] $inst
+  }
+  foreach index {0 1 2 3} {
+    if {![dict exists $roles member$index]} {
+      fail_check "no member is fed by rx${index}_valid"
+    }
+  }
+  return $roles
+}
+
+# Deepest reach of a signal pin into a block from its nearest edge
+proc pin_depth {master} {
+  set width [$master getWidth]
+  set height [$master getHeight]
+  set depth 0
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        set reach [tcl::mathfunc::min [$box yMax] [$box xMax] \
+          [expr {$height - [$box yMin]}] [expr {$width - [$box xMin]}]]
+        set depth [expr {max($depth, $reach)}]
+      }
+    }
+  }
+  return $depth
+}
+
+# One top chain through the partition's own chains in series: the input port
+# feeds chain 0, each chain's output feeds the next one's input, and the last
+# output drives the output port in place of its tie cell. A partition's scan
+# outputs are driven from deep inside it and are slow, so each one gets a
+# buffer of its own at the pin.
+proc stitch_partition_chain {inst input_port output_port count buffer_master} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $buffer_master]
+  set previous [port_net $block $input_port]
+  set pin_nets {}
+  for {set chain 0} {$chain < $count} {incr chain} {
+    set scan_in [$inst findITerm "scan_in\[$chain\]"]
+    set scan_out [$inst findITerm "scan_out\[$chain\]"]
+    if {$scan_in eq "NULL" || $scan_out eq "NULL"} {
+      fail_check "[$inst getName] has no scan chain $chain"
+    }
+    $scan_in disconnect
+    $scan_in connect $previous
+
+    set out_net [$scan_out getNet]
+    if {$out_net eq "NULL"} {
+      set out_net [odb::dbNet_create $block [$inst getName]_scan_out_$chain]
+      $scan_out connect $out_net
+    }
+    set buffer [odb::dbInst_create $block $master [$inst getName]_scan_buffer_$chain]
+    set previous [odb::dbNet_create $block [$inst getName]_scan_$chain]
+    [$buffer findITerm A] connect $out_net
+    [$buffer findITerm Y] connect $previous
+    set pin [$scan_out getBBox]
+    $buffer setLocation [$pin xMin] [$pin yMin]
+    $buffer setPlacementStatus PLACED
+    lappend pin_nets [$out_net getName]
+  }
+
+  set out_net [port_net $block $output_port]
+  foreach iterm [$out_net getITerms] {
+    if {[$iterm isOutputSignal] && [llength [$out_net getITerms]] == 1} {
+      odb::dbInst_destroy [$iterm getInst]
+    }
+  }
+  set bterm [$block findBTerm $output_port]
+  $bterm disconnect
+  if {[llength [$out_net getITerms]] == 0} {
+    odb::dbNet_destroy $out_net
+  }
+  $bterm connect $previous
+  global_connect
+
+  # Repairs would take the buffers out again, since scan paths are timed in
+  # shift mode only. Holding the short nets at the pins keeps them, and the
+  # long nets behind them are still repaired.
+  set_dont_touch [get_nets $pin_nets]
+  list [$inst getName] $input_port $output_port $count
+}
+
+# No top cell over a partition or inside its halo
+proc check_partition_keepouts {halo_x halo_y} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set margin_x [expr {round($halo_x * $dbu)}]
+  set margin_y [expr {round($halo_y * $dbu)}]
+  set boxes {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      lappend boxes [list [expr {[$box xMin] - $margin_x}] [expr {[$box yMin] - $margin_y}] \
+        [expr {[$box xMax] + $margin_x}] [expr {[$box yMax] + $margin_y}]]
+    }
+  }
+  set intruders 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} {
+      continue
+    }
+    set box [$inst getBBox]
+    foreach keepout $boxes {
+      lassign $keepout x0 y0 x1 y1
+      if {[$box xMin] < $x1 && $x0 < [$box xMax] && [$box yMin] < $y1 && $y0 < [$box yMax]} {
+        incr intruders
+        if {$intruders <= 10} {
+          puts "Cell [$inst getName] lies over a partition or its halo"
+        }
+      }
+    }
+  }
+  if {$intruders} {
+    fail_check "$intruders cells lie over partitions or their halos"
+  }
+  puts "Partitions: no top cell over them or their halos"
+}
+
+# The mux status registers stand in a column beside their west pins, one a
+# row. They are fixed while the rest is placed around them and released to
+# the legalizer afterwards.
+proc place_mux_registers {patterns offset} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set core [$block getCoreArea]
+  set row [lindex [$block getRows] 0]
+  set site [$row getSite]
+  lassign [$row getOrigin] row_x row_y
+  set step_x [$site getWidth]
+  set step_y [$site getHeight]
+
+  set pin_ys {}
+  foreach bterm [$block getBTerms] {
+    if {[string match mux_* [$bterm getName]]} {
+      lappend pin_ys [[$bterm getBBox] yMin]
+    }
+  }
+  if {![llength $pin_ys]} {
+    fail_check "no mux_* port"
+  }
+  set middle [expr {([tcl::mathfunc::min {*}$pin_ys] + [tcl::mathfunc::max {*}$pin_ys]) / 2}]
+
+  set registers {}
+  foreach inst [$block getInsts] {
+    foreach pattern $patterns {
+      if {[string match $pattern [$inst getName]]} {
+        lappend registers [$inst getName]
+        break
+      }
+    }
+  }
+  if {![llength $registers]} {
+    fail_check "no mux status register matches $patterns"
+  }
+  set registers [lsort -dictionary $registers]
+
+  set x [expr {$row_x + (([$core xMin] + round($offset * $dbu) - $row_x) / $step_x) * $step_x}]
+  set first_row [expr {($middle - $row_y) / $step_y - [llength $registers] / 2}]
+  set fixed {}
+  set index 0
+  foreach name $registers {
+    set inst [$block findInst $name]
+    $inst setLocation $x [expr {$row_y + ($first_row + $index) * $step_y}]
+    $inst setPlacementStatus FIRM
+    lappend fixed $inst
+    incr index
+  }
+  puts [format "Mux status registers: %d beside the west pins at x %.2f" [llength $fixed] [expr {double($x) / $dbu}]]
+  return $fixed
+}

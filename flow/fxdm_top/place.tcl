@@ -1,0 +1,104 @@
+# Top placement stage: global placement around the partitions, scan chains, repeaters
+
+source flow/common.tcl
+source flow/report.tcl
+source flow/fxdm_top/partitions.tcl
+
+read_libraries SS
+read_db $level_dir/2_floorplan.odb
+read_sdc_checked $::env(SDC_FILE)
+source $platform_dir/setRC.tcl
+set_dont_use $::env(PNR_DONT_USE)
+set_routing_layers -signal $routing_layers -clock $clock_routing_layers
+source_hook place
+
+# Timing-driven placement, with the mux status registers held beside their pins
+set roles [partition_roles]
+set mux_registers [place_mux_registers $mux_register_cells $mux_register_offset]
+global_placement -timing_driven -density $place_density
+foreach inst $mux_registers {
+  $inst setPlacementStatus PLACED
+}
+
+# Scan chains: the top's own flops by location, then through the partitions
+set chains [stitch_scan_chains $scan_chains $scan_no_end $buffer_master]
+dict for {role ports} $partition_chains {
+  lappend chains [stitch_partition_chain [dict get $roles $role] {*}$ports $partition_chain_count \
+    $partition_scan_buffer]
+}
+foreach chain $chains {
+  puts "Scan chain: [join $chain { }]"
+}
+
+# Repeaters. The buses from the members to the demux cross the channels and
+# run over the members on M6 and M7, so long wires are cut into stretches
+# that the legalizer then moves into the channels and free regions. The scan
+# enable is held by case analysis in functional mode, which would keep its
+# net unbuffered: lift it while the electrical rules are repaired.
+estimate_parasitics -placement
+set enable_port [get_ports $scan_enable]
+set held [expr {![catch {unset_case_analysis $enable_port}]}]
+repair_design -max_wire_length $repeater_wire_length
+if {$held} {
+  set_case_analysis 0 $enable_port
+}
+
+detailed_placement
+estimate_parasitics -placement
+
+# Setup repair on the legal placement: the nets that fan out to all four
+# members (rd_start, rd_advance) and the scan ports span the whole die.
+repair_timing -setup
+detailed_placement
+global_connect
+check_placement -verbose -report_file_name $level_dir/reports/place_legality.txt
+estimate_parasitics -placement
+
+# checks
+check_macros $macro_orientations
+check_supplies {VDD VSS} place
+check_constrained $unconstrained_allowed
+check_partition_keepouts $macro_halo_x $macro_halo_y
+
+# reports, the member to demux buses first, before the path groups split them
+set demux_inputs [get_pins [[dict get $roles demux] getName]/member_data*]
+write_report $level_dir/reports/place_buses.txt {
+  report_checks -path_delay max -through $demux_inputs -format end -group_path_count 5
+  report_checks -path_delay max -through $demux_inputs -fields {slew capacitance fanout}
+}
+define_path_groups
+write_report $level_dir/reports/place_timing.txt {
+  report_wns
+  report_tns
+  report_checks -path_delay max -group_path_count 3 -format end
+  report_checks -path_delay max -group_path_count 1 -fields {slew capacitance fanout}
+  report_checks -path_delay min -group_path_count 1
+  report_check_types -max_slew -max_capacitance -max_fanout -violators
+}
+# Trial global route for congestion; the clock waits for its tree.
+write_report $level_dir/reports/place_congestion.txt {
+  global_route -allow_congestion -verbose -skip_large_fanout_nets 1000 \
+    -congestion_report_file $level_dir/reports/place_congestion.rpt
+}
+write_report $level_dir/reports/place_summary.txt {
+  puts "level $level"
+  puts [format "wns_ps %.1f" [sta::worst_slack -max]]
+  puts [format "tns_ps %.1f" [sta::total_negative_slack -max]]
+  puts [format "hold_wns_ps %.1f" [sta::worst_slack -min]]
+  dict for {vt share} [vt_shares] {
+    puts [format "share_%s %.3f" $vt $share]
+  }
+  dict for {kind count} [cell_counts] {
+    puts "cells_$kind $count"
+  }
+  puts [format "utilization %.4f" [start_utilization $macro_halo_x $macro_halo_y]]
+  report_design_area
+  foreach chain $chains {
+    puts "scan_chain [join $chain { }]"
+  }
+}
+
+write_db $level_dir/3_place.odb
+write_verilog -remove_cells [list $tap_master] $level_dir/3_place.v
+write_def $level_dir/3_place.def.partial
+file rename -force $level_dir/3_place.def.partial $level_dir/3_place.def

@@ -1,0 +1,130 @@
+# Top-level settings, by stage
+
+# Floorplan. The outline follows from the partitions. The member row sets
+# the width:
+#
+#   W = 4 * member width + 3 * channel + 2 * edge
+#
+# where the 10 um channels are rounded up until every member origin lands on
+# the 0.432 um grid (a whole number of sites and of M3 to M5 tracks, so that
+# partition pins stay on the top's tracks), and the edge between core and die
+# is 2.16 um (eight rows). The height is W / 2.4 in whole rows, unless the
+# stack is taller:
+#
+#   H = edge + member height + gap + demux height + edge
+#
+# with the demux 10 um (rounded up to whole rows) above the members and its
+# north edge at the top of the core. The width then follows from the height,
+# and the member row is centred in it.
+#
+# Members of 100 x 107 um and a demux of 150 x 58 um give 435.0 x 181.4 um,
+# set by the member row. The placed partitions (102.168 x 109.08 um and
+# 152.172 x 69.66 um) give a stack of 2.16 + 109.08 + 10.26 + 69.66 + 2.16 =
+# 193.32 um, taller than 443.66 / 2.4 = 184.86 um, so the die is
+# 463.968 x 193.32 um, with 10.152 um channels between the members and
+# strips of 10.37 and 10.15 um at the west and east ends of the row.
+set die_aspect 2.4
+set die_edge 2.16
+set member_channel 10.0
+set demux_gap 10.0
+set channel_limit 12.0
+set placement_grid 0.432
+set macro_orientations {R0}
+
+# Rows stop this far from a partition, and no top cell enters the margin.
+set macro_halo_x 1.08
+set macro_halo_y 1.08
+
+# The top has no utilization target: its free regions are whatever the
+# partitions leave. The floorplan only bounds the share that its own cells
+# take of them.
+set max_utilization 0.30
+
+set tap_master TAPCELL_ASAP7_75t_L
+set tap_distance 25
+
+# The top crosses members on M6 and M7 and the demux on M7 only.
+set routing_layers M2-M7
+set clock_routing_layers M4-M7
+set member_blocked_layers {M1 M2 M3 M4 M5}
+set demux_blocked_layers {M1 M2 M3 M4 M5 M6}
+
+# Pins. North and south pins take the layer of the partition pin they face.
+set vertical_pin_layer M5
+set west_pin_layer M4
+set west_pin_pitch 0.384
+set west_pin_top_margin 6.0
+set clock_pin_layer M5
+
+# Power grid
+set rail_width 0.018
+set strap_m6_width 0.288
+set strap_m6_pitch 10.8
+set strap_m6_offset 2.7
+set strap_m7_width 0.544
+set strap_m7_pitch 10.8
+set strap_m7_offset 2.7
+
+# A cut pitch that keeps the V6 cuts of M6 to M7 vias 45 nm apart
+set m6_m7_cut_pitch 0.078
+
+# Placement. The buses from the members to the demux run up to 300 um, so
+# they get repeaters in the channels and free regions at this spacing.
+set place_density 0.50
+set repeater_wire_length 170
+
+# The mux status registers stand beside their west pins, because their
+# budget inside the top is short (design review R8). The rest of the top's
+# logic is left to timing-driven placement.
+set mux_register_cells {u_calendar.mux_ca* u_alarm_counters.mux_alarm*}
+set mux_register_offset 1.0
+
+# Scan. Chains 0 to 3 run through the four chains of member 0 to 3 in
+# series, chain 4 through those of the demux, chains 5 and 6 through the
+# top's own core_clk flops and chain 7 through its ahb_clk flops.
+set scan_enable scan_en
+set buffer_master BUFx2_ASAP7_75t_L
+set scan_chains [dict create \
+  core_clk [list {scan_in[5] scan_in[6]} {scan_out[5] scan_out[6]}] \
+  ahb_clk [list {scan_in[7]} {scan_out[7]}]]
+set partition_chains [dict create \
+  member0 {scan_in[0] scan_out[0]} \
+  member1 {scan_in[1] scan_out[1]} \
+  member2 {scan_in[2] scan_out[2]} \
+  member3 {scan_in[3] scan_out[3]} \
+  demux {scan_in[4] scan_out[4]}]
+set partition_chain_count 4
+set partition_scan_buffer BUFx4_ASAP7_75t_L
+set scan_no_end *stage1*
+
+# Checks: scan outputs are timed in shift mode only, and the first stages of
+# the reset synchronizers only by the maximum delay from their reset port
+set unconstrained_allowed {scan_out* u_reset.*stage1*/D}
+
+# Clock tree (next stage, planned here)
+#
+# core_clk enters on the south edge at the centre, in the channel between
+# members 1 and 2, and climbs it to the channel under the demux, where the
+# group advance registers and the alignment and calendar controllers sit.
+# The partitions' clock pins are not sinks like any other. The member pins
+# are balanced with the top's own flops, and the demux pin is reached
+# earlier by about the demux's insertion delay, so that the demux's client
+# output registers switch about when the top's flops do (design review R8).
+# The tree stage will:
+#   1. take each partition's insertion delay at the slow corner from the
+#      views of its own tree (the placement views carry an ideal clock);
+#   2. disconnect the five partition clock pins and build the tree of the
+#      top's own registers, with LVT clock buffers;
+#   3. drive the demux pin from a branch of its own near the root, in the
+#      channel under the demux, that arrives the demux insertion delay
+#      before the top's leaves, and each member pin from a branch that
+#      arrives with them, placing the branch buffers with insert_buffer
+#      and checking the arrivals with report_clock_latency;
+#   4. time the top flat at both corners before the tree is taken, above
+#      all the member to demux buses and the client outputs, whose budgets
+#      the early demux clock moves.
+# The member clock pins stand on the members' south edges, so their
+# branches leave the vertical channels at the bottom and run along the strip
+# between the member row and the die edge, which has no rows.
+set cts_buffer_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set cts_early_partition u_demux
