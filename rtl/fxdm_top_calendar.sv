@@ -25,6 +25,9 @@ module fxdm_top_calendar (
 
   logic [7:0] reference;
   logic [7:0] previous_c;
+  logic [7:0] lock_q1;
+  logic [7:0] lock_q2;
+  logic [7:0] settled;
   logic       c_change;
   logic       expected_change;
 
@@ -40,9 +43,24 @@ module fxdm_top_calendar (
     previous_c <= oh_c;
   end
 
+  // A member reports C one cycle after the lock that the same OH block
+  // gives, so C is judged only once the instance has been in Lock for two
+  // cycles; otherwise the first C after lock counts as a change.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      lock_q1 <= '0;
+      lock_q2 <= '0;
+    end else begin
+      lock_q1 <= oh_lock;
+      lock_q2 <= lock_q1;
+    end
+  end
+
+  assign settled = oh_lock & lock_q1 & lock_q2;
+
   assign reference_c = |(reference & oh_c);
   assign reference_cr = |(reference & oh_cr);
-  assign c_change = |(reference & oh_lock & (oh_c ^ previous_c));
+  assign c_change = |(reference & settled & (oh_c ^ previous_c));
   assign expected_change = armed && (ca_sent == target) && (reference_c == target);
 
   // switch state; an ARM write takes effect after the change it meets
