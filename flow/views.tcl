@@ -1,0 +1,35 @@
+# Views of a placed level for the level above: abstract LEF, or one corner's Liberty
+
+source flow/common.tcl
+
+set view $::env(VIEW)
+set views_dir $level_dir/views
+file mkdir $views_dir
+
+if {$view eq "lef"} {
+  read_db $level_dir/3_place.odb
+  write_abstract_lef -bloat_occupied_layers $views_dir/$level.lef.partial
+  file rename -force $views_dir/$level.lef.partial $views_dir/$level.lef
+} else {
+  # The port driver would count into every arc of the model, so the view is
+  # timed from a copy of the constraints without set_driving_cell.
+  set source [open $::env(SDC_FILE)]
+  set text [string map [list "\\\n" " "] [read $source]]
+  close $source
+  set sdc $views_dir/${level}_views.sdc
+  set copy [open $sdc w]
+  foreach line [split $text "\n"] {
+    if {![regexp {^\s*set_driving_cell\M} $line]} {
+      puts $copy $line
+    }
+  }
+  close $copy
+
+  read_libraries $view
+  read_db $level_dir/3_place.odb
+  read_sdc_checked $sdc
+  source $platform_dir/setRC.tcl
+  estimate_parasitics -placement
+  write_timing_model -library_name ${level}_$view $views_dir/${level}_$view.lib.partial
+  file rename -force $views_dir/${level}_$view.lib.partial $views_dir/${level}_$view.lib
+}

@@ -1,0 +1,158 @@
+#!/usr/bin/env python3
+"""Writes a small placed member DEF for the floorplan check, good or with its read pins out of order."""
+
+import argparse
+
+UNITS = 1000
+SRAM = (16720, 84000)
+HALO = (1000, 1080)
+COLUMN = 2160
+STRIP = 1080
+MARGIN = 1080
+ROW = 270
+SITE = 54
+FILLER = ("BUFx24_ASAP7_75t_L", 1620)
+FLOP = ("SDFHx1_ASAP7_75t_L", 1350)
+BUFFER = ("BUFx2_ASAP7_75t_L", 324)
+CHAINS = 4
+CHAIN_LENGTH = 3
+FILLERS = 651
+
+
+def bits(bus, first, last):
+    return [f"{bus}[{bit}]" for bit in range(first, last + 1)]
+
+
+def bit_major(bus, width, blocks):
+    return [f"{bus}[{index * width + bit}]" for bit in range(width) for index in range(blocks)]
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--good", action="store_true", help="keep the read data pins in bit-major order")
+    parser.add_argument("output")
+    args = parser.parse_args()
+
+    core_width = 4 * SRAM[0] + 4 * HALO[0] + 2 * COLUMN
+    core_width += -core_width % SITE
+    core_height = SRAM[1] + 2 * HALO[1] + 2 * STRIP
+    core = (MARGIN, MARGIN, MARGIN + core_width, MARGIN + core_height)
+    die = (0, 0, core[2] + MARGIN, core[3] + MARGIN)
+    sram_y = core[1] + STRIP + HALO[1]
+    column_a = core[0] + SRAM[0] + HALO[0]
+    s1 = column_a + COLUMN + HALO[0]
+    column_b = s1 + 2 * SRAM[0] + HALO[0]
+    s3 = core[2] - SRAM[0]
+    srams = [("g_sram[0].u_ram", core[0], "FN"), ("g_sram[1].u_ram", s1, "N"),
+             ("g_sram[2].u_ram", s1 + SRAM[0], "FN"), ("g_sram[3].u_ram", s3, "N")]
+
+    # rows: full-width strips, and the two columns beside the SRAMs
+    rows = []
+    for index in range(STRIP // ROW):
+        rows.append((core[0], core[1] + index * ROW, core_width))
+        rows.append((core[0], sram_y + SRAM[1] + HALO[1] + index * ROW, core_width))
+    for index in range((SRAM[1] + 2 * HALO[1]) // ROW):
+        y = core[1] + STRIP + index * ROW
+        rows.append((column_a, y, COLUMN))
+        rows.append((column_b, y, s3 - HALO[0] - column_b))
+    rows.sort(key=lambda row: (row[1], row[0]))
+
+    # cells fill the rows from the bottom left
+    components = []
+    slots = [(x + offset, y) for x, y, width in rows for offset in range(0, width - FILLER[1] + 1, FILLER[1])]
+    flops = [f"chain{chain}_flop{index}" for chain in range(CHAINS) for index in range(CHAIN_LENGTH)]
+    for name, (x, y) in zip(flops, slots):
+        components.append((name, FLOP[0], x, y))
+    buffers = [f"scan_buffer_{chain}" for chain in range(CHAINS)]
+    for name, (x, y) in zip(buffers, slots[len(flops):]):
+        components.append((name, BUFFER[0], x, y))
+    for index, (x, y) in enumerate(slots[len(flops) + len(buffers):len(flops) + len(buffers) + FILLERS]):
+        components.append((f"logic{index}", FILLER[0], x, y))
+
+    # pins in the plan's order; the fault swaps two blocks of read data bit 0
+    south = bits("rx_data", 0, 98) + ["core_clk"] + bits("rx_data", 99, 197) + ["rx_valid"]
+    read_data = bit_major("rd_data", 66, 3)
+    if not args.good:
+        read_data[1], read_data[2] = read_data[2], read_data[1]
+    north = (["scan_en"] + bits("scan_in", 0, 3) + bits("scan_out", 0, 3) + read_data
+             + ["rd_ready", "rd_frame", "rd_advance", "rd_start", "core_rst_n"]
+             + bits("oh_lock", 0, 1) + bits("mf_lock", 0, 1) + bits("crc_error", 0, 1)
+             + bits("oh_c", 0, 1) + bits("oh_cr", 0, 1) + bits("oh_ca", 0, 1)
+             + ["frame_start"] + bits("fill", 0, 8) + ["overflow"])
+    outputs = set(bits("scan_out", 0, 3) + bits("rd_data", 0, 197) + bits("oh_lock", 0, 1)
+                  + bits("mf_lock", 0, 1) + bits("crc_error", 0, 1) + bits("oh_c", 0, 1)
+                  + bits("oh_cr", 0, 1) + bits("oh_ca", 0, 1) + bits("fill", 0, 8)
+                  + ["rd_ready", "rd_frame", "frame_start", "overflow"])
+    pins = []
+    for edge, names, y in (("south", south, 19), ("north", north, die[3] - 19)):
+        step = (core_width - 2000) // len(names)
+        for index, name in enumerate(names):
+            x = core[0] + 1000 + index * step + step // 2
+            x -= (x - 9) % 36
+            pins.append((name, "OUTPUT" if name in outputs else "INPUT", "M3", x, y))
+
+    # nets: each chain from scan_in through its flops and buffer to scan_out
+    nets = [("scan_en", [("PIN", "scan_en")] + [(flop, "SE") for flop in flops])]
+    for chain in range(CHAINS):
+        members = flops[chain * CHAIN_LENGTH:(chain + 1) * CHAIN_LENGTH]
+        nets.append((f"scan_in[{chain}]", [("PIN", f"scan_in[{chain}]"), (members[0], "SI")]))
+        for first, second in zip(members, members[1:]):
+            nets.append((f"{first}_q", [(first, "QN"), (second, "SI")]))
+        nets.append((f"{members[-1]}_q", [(members[-1], "QN"), (buffers[chain], "A")]))
+        nets.append((f"scan_out[{chain}]", [(buffers[chain], "Y"), ("PIN", f"scan_out[{chain}]")]))
+
+    def escape(name):
+        return name.replace("[", "\\[").replace("]", "\\]")
+
+    lines = [
+        "# generated by tests/cases/floorplan_fault/make_case.py",
+        "VERSION 5.8 ;",
+        'DIVIDERCHAR "/" ;',
+        'BUSBITCHARS "[]" ;',
+        "DESIGN fxdm_member ;",
+        f"UNITS DISTANCE MICRONS {UNITS} ;",
+        f"DIEAREA ( {die[0]} {die[1]} ) ( {die[2]} {die[3]} ) ;",
+    ]
+    for index, (x, y, width) in enumerate(rows):
+        orient = "N" if (y - core[1]) // ROW % 2 == 0 else "FS"
+        lines.append(f"ROW ROW_{index} asap7sc7p5t {x} {y} {orient} DO {width // SITE} BY 1 STEP {SITE} 0 ;")
+    lines.append(f"COMPONENTS {len(srams) + len(components)} ;")
+    for name, x, orient in srams:
+        lines.append(f"    - {escape(name)} fakeram_256x128 + FIXED ( {x} {sram_y} ) {orient} ;")
+    for name, master, x, y in components:
+        orient = "N" if (y - core[1]) // ROW % 2 == 0 else "FS"
+        lines.append(f"    - {name} {master} + PLACED ( {x} {y} ) {orient} ;")
+    lines.append("END COMPONENTS")
+    lines.append(f"PINS {len(pins) + 2} ;")
+    for name, direction, layer, x, y in pins:
+        lines.append(f"    - {name} + NET {name} + DIRECTION {direction} + USE SIGNAL")
+        lines.append(f"      + PORT + LAYER {layer} ( -9 -19 ) ( 9 19 ) + FIXED ( {x} {y} ) N ;")
+    straps = list(range(core[0] + 2700, core[2], 5400))
+    for supply, offset in (("VDD", 0), ("VSS", 192)):
+        use = "POWER" if supply == "VDD" else "GROUND"
+        ports = " ".join(f"+ PORT + LAYER M5 ( -60 {core[1] - (core[1] + core[3]) // 2} ) "
+                         f"( 60 {core[3] - (core[1] + core[3]) // 2} ) + FIXED ( {x + offset} {(core[1] + core[3]) // 2} ) N"
+                         for x in straps)
+        lines.append(f"    - {supply} + NET {supply} + SPECIAL + DIRECTION INOUT + USE {use} {ports} ;")
+    lines.append("END PINS")
+    lines.append("SPECIALNETS 2 ;")
+    for supply, offset in (("VDD", 0), ("VSS", 192)):
+        use = "POWER" if supply == "VDD" else "GROUND"
+        routes = [f"+ ROUTED M5 120 + SHAPE STRIPE ( {x + offset} {core[1]} ) ( * {core[3]} )" for x in straps]
+        routes += [f"NEW M1 18 + SHAPE FOLLOWPIN ( {core[0]} {y} ) ( {core[2]} * )"
+                   for y in range(core[1] + (0 if supply == "VSS" else ROW), core[3] + 1, 2 * ROW)]
+        lines.append(f"    - {supply} ( * {supply} ) + USE {use}")
+        lines.append("      " + "\n      ".join(routes) + " ;")
+    lines.append("END SPECIALNETS")
+    lines.append(f"NETS {len(nets)} ;")
+    for name, members in nets:
+        connections = " ".join(f"( {inst} {pin} )" for inst, pin in members)
+        lines.append(f"    - {escape(name) if not name.startswith('scan') else name} {connections} + USE SIGNAL ;")
+    lines.append("END NETS")
+    lines.append("END DESIGN")
+    with open(args.output, "w") as output:
+        output.write("\n".join(lines) + "\n")
+
+
+if __name__ == "__main__":
+    main()
