@@ -7,13 +7,13 @@ slow corner (SS, 0.63 V, 100 C) with 5% derates and 29 ps of setup uncertainty.
 The partitions ran at commit 52cf315, the top at f5b7cd1 on the partitions'
 placement views.
 
-=============  ========  ========  ========  ===========  ==========  =========
-Level          WNS (ps)  TNS (ps)  Hold (ps)  GR WNS (ps)  Overflow    SLVT
-=============  ========  ========  ========  ===========  ==========  =========
-fxdm_member    +72.0     0         -8.1      -17.7        0           9.0%
-fxdm_demux     +115.3    0         -8.0      +92.8        0           0%
-fxdm_top       +55.4     0         -7.3                   0           0%
-=============  ========  ========  ========  ===========  ==========  =========
+===========  ========  ========  =========  ===========  ========  ====
+Level        WNS (ps)  TNS (ps)  Hold (ps)  GR WNS (ps)  Overflow  SLVT
+===========  ========  ========  =========  ===========  ========  ====
+fxdm_member  +72.0     0         -8.1       -17.7        0         9.0%
+fxdm_demux   +115.3    0         -8.0       +92.8        0         0%
+fxdm_top     +55.4     0         -7.3                    0         0%
+===========  ========  ========  =========  ===========  ========  ====
 
 Every level is inside the 5% goal of the trial netlist at placement. Hold is
 not repaired before the clock tree. The member loses 90 ps once the global
