@@ -1,0 +1,1152 @@
+// Self-checking testbench of fxdm_top
+module fxdm_tb;
+  import fxdm_tb_pkg::*;
+
+  // clocks, resets and time
+  logic core_clk;
+  logic ahb_clk;
+  logic core_rst_n;
+  logic ahb_resetn;
+  real period_ns;
+  real ahb_stretch;
+  real core_edge_time;
+  int cycle;
+  int run_limit;
+  string test;
+  string deferred;
+  int cal_baseline;
+
+  // design ports
+  logic [3:0][197:0] rx_data;
+  logic [3:0] rx_valid;
+  logic [791:0] client_data;
+  logic [11:0] client_valid;
+  logic [191:0] client_id;
+  logic mux_ca;
+  logic [7:0] mux_alarm;
+  logic ahb_hsel;
+  logic [11:0] ahb_haddr;
+  logic [1:0] ahb_htrans;
+  logic ahb_hwrite;
+  logic [2:0] ahb_hsize;
+  logic [2:0] ahb_hburst;
+  logic [3:0] ahb_hprot;
+  logic [31:0] ahb_hwdata;
+  logic ahb_hreadyout;
+  logic ahb_hresp;
+  logic [31:0] ahb_hrdata;
+  logic [7:0] scan_out;
+
+  fxdm_top dut (
+    .core_clk(core_clk),
+    .core_rst_n(core_rst_n),
+    .rx0_data(rx_data[0]),
+    .rx1_data(rx_data[1]),
+    .rx2_data(rx_data[2]),
+    .rx3_data(rx_data[3]),
+    .rx0_valid(rx_valid[0]),
+    .rx1_valid(rx_valid[1]),
+    .rx2_valid(rx_valid[2]),
+    .rx3_valid(rx_valid[3]),
+    .client_data(client_data),
+    .client_valid(client_valid),
+    .client_id(client_id),
+    .mux_ca(mux_ca),
+    .mux_alarm(mux_alarm),
+    .ahb_clk(ahb_clk),
+    .ahb_resetn(ahb_resetn),
+    .ahb_hsel(ahb_hsel),
+    .ahb_haddr(ahb_haddr),
+    .ahb_htrans(ahb_htrans),
+    .ahb_hwrite(ahb_hwrite),
+    .ahb_hsize(ahb_hsize),
+    .ahb_hburst(ahb_hburst),
+    .ahb_hprot(ahb_hprot),
+    .ahb_hwdata(ahb_hwdata),
+    .ahb_hready(ahb_hreadyout),
+    .ahb_hreadyout(ahb_hreadyout),
+    .ahb_hresp(ahb_hresp),
+    .ahb_hrdata(ahb_hrdata),
+    .scan_en(1'b0),
+    .scan_in(8'h00),
+    .scan_out(scan_out)
+  );
+
+  fxdm_tb_streams streams (
+    .clk(core_clk),
+    .core_rst_n(core_rst_n),
+    .cycle(cycle),
+    .mux_ca(mux_ca),
+    .rx_data(rx_data),
+    .rx_valid(rx_valid)
+  );
+
+  fxdm_tb_ahb ahb (
+    .clk(ahb_clk),
+    .resetn(ahb_resetn),
+    .core_cycle(cycle),
+    .hsel(ahb_hsel),
+    .haddr(ahb_haddr),
+    .htrans(ahb_htrans),
+    .hwrite(ahb_hwrite),
+    .hsize(ahb_hsize),
+    .hburst(ahb_hburst),
+    .hprot(ahb_hprot),
+    .hwdata(ahb_hwdata),
+    .hreadyout(ahb_hreadyout),
+    .hresp(ahb_hresp),
+    .hrdata(ahb_hrdata)
+  );
+
+  fxdm_tb_scoreboard scoreboard (
+    .clk(core_clk),
+    .cycle(cycle),
+    .client_data(client_data),
+    .client_valid(client_valid),
+    .client_id(client_id),
+    .mux_alarm(mux_alarm)
+  );
+
+  // core clock from +period_ns
+  initial begin
+    period_ns = 0.96;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    core_clk = 1'b0;
+    forever #(period_ns / 2.0) core_clk = ~core_clk;
+  end
+
+  // AHB clock at 2.5 ns; a timed access may stretch one low phase
+  initial begin
+    ahb_clk = 1'b0;
+    ahb_stretch = 0.0;
+    #0.37;
+    forever begin
+      ahb_clk = 1'b1;
+      #1.25;
+      ahb_clk = 1'b0;
+      #(1.25 + ahb_stretch);
+      ahb_stretch = 0.0;
+    end
+  end
+
+  initial begin
+    cycle = 0;
+    core_edge_time = 0.0;
+    run_limit = 1_000_000;
+    deferred = "";
+    cal_baseline = 0;
+    core_rst_n = 1'b0;
+    ahb_resetn = 1'b0;
+  end
+
+  // At a rising edge, cycle numbers the cycle that the edge ends.
+  always @(posedge core_clk) begin
+    core_edge_time = $realtime;
+    cycle <= cycle + 1;
+  end
+
+  // watchdog and mux_ca against the calendar controller's rules
+  bit mux_ca_checked;
+  logic last_mux_ca;
+  initial begin
+    mux_ca_checked = 1'b0;
+    last_mux_ca = 1'b0;
+  end
+
+  always @(posedge core_clk) begin
+    if (cycle > run_limit)
+      fail($sformatf("watchdog: test %s still running after %0d cycles", test, run_limit));
+    if (mux_ca_checked) begin
+      if (mux_ca != last_mux_ca && mux_ca != streams.mux_ca_expected)
+        fail($sformatf("cycle %0d: mux_ca changed to %0b with no acknowledge due", cycle, mux_ca));
+      if (mux_ca != streams.mux_ca_expected && cycle > streams.mux_ca_due + 32)
+        fail($sformatf("cycle %0d: mux_ca still %0b, %0d cycles after the CR that sets it",
+                       cycle, mux_ca, cycle - streams.mux_ca_due));
+    end
+    last_mux_ca = mux_ca;
+  end
+
+  // A failure that leaves the rest of the run meaningful is reported at its end.
+  task automatic defer(string text);
+    $display("cycle %0d: %s", cycle, text);
+    if (deferred == "")
+      deferred = text;
+  endtask
+
+  // waiting
+
+  task automatic core_cycles(int count);
+    repeat (count) @(posedge core_clk);
+  endtask
+
+  task automatic wait_aligned(int limit, string what);
+    int starts;
+    int deadline;
+    starts = scoreboard.starts;
+    deadline = cycle + limit;
+    while (scoreboard.starts == starts) begin
+      @(posedge core_clk);
+      if (cycle > deadline)
+        fail($sformatf("cycle %0d: %s: no alignment within %0d cycles", cycle, what, limit));
+    end
+  endtask
+
+  task automatic wait_group(int data_frame, int group);
+    while (scoreboard.frame_now < data_frame || (scoreboard.frame_now == data_frame && scoreboard.group_now < group))
+      @(posedge core_clk);
+  endtask
+
+  // until a member has sent the frame start of a frame
+  task automatic wait_frame_start(int member, int data_frame);
+    while (streams.frame_start_frame[member] < data_frame)
+      @(posedge core_clk);
+  endtask
+
+  // register port
+
+  task automatic access(bit write, logic [11:0] address, logic [31:0] wdata, output logic [31:0] rdata,
+                        output bit error);
+    bit dropped;
+    ahb.transfer(write, address, 3'b010, wdata, rdata, error, dropped);
+    if (dropped)
+      fail($sformatf("transfer to %03h dropped with no reset intended", address));
+  endtask
+
+  task automatic reg_write(logic [11:0] address, logic [31:0] data);
+    logic [31:0] rdata;
+    bit error;
+    access(1'b1, address, data, rdata, error);
+    if (error)
+      fail($sformatf("cycle %0d: write of %08h to %03h answered ERROR", cycle, data, address));
+  endtask
+
+  task automatic reg_read(logic [11:0] address, output logic [31:0] data);
+    bit error;
+    access(1'b0, address, 32'h0, data, error);
+    if (error)
+      fail($sformatf("cycle %0d: read of %03h answered ERROR", cycle, address));
+  endtask
+
+  task automatic reg_expect(logic [11:0] address, logic [31:0] expected, logic [31:0] mask = '1);
+    logic [31:0] data;
+    reg_read(address, data);
+    if ((data & mask) != (expected & mask))
+      fail($sformatf("cycle %0d: register %03h reads %08h, expected %08h (mask %08h)",
+                     cycle, address, data, expected, mask));
+  endtask
+
+  task automatic expect_error(bit write, logic [11:0] address, logic [2:0] size = 3'b010,
+                              logic [31:0] wdata = 32'hFFFF_FFFF);
+    logic [31:0] rdata;
+    bit error;
+    bit dropped;
+    string kind;
+    kind = write ? "write" : "read";
+    ahb.transfer(write, address, size, wdata, rdata, error, dropped);
+    if (!error)
+      fail($sformatf("cycle %0d: %s of %03h with size %0d answered OKAY, expected ERROR",
+                     cycle, kind, address, size));
+  endtask
+
+  // Poll the ID register until the core side answers; while the core is
+  // in reset each access must end in a two-cycle ERROR.
+  task automatic wait_core_ready(int limit = 400);
+    logic [31:0] data;
+    bit error;
+    for (int i = 0; i < limit; i++) begin
+      access(1'b0, ADDR_ID, 32'h0, data, error);
+      if (!error) begin
+        if (data != ID_VALUE)
+          fail($sformatf("cycle %0d: ID reads %08h", cycle, data));
+        return;
+      end
+    end
+    fail("the core side never became ready");
+  endtask
+
+  // Place the next address phase in a given core cycle by stretching one
+  // low phase of ahb_clk. Returns right after the rising edge before it.
+  task automatic align_address_phase(int target_cycle);
+    real target_time;
+    real lead_time;
+    forever begin
+      @(posedge ahb_clk);
+      target_time = core_edge_time + (target_cycle - cycle) * period_ns + 0.31;
+      lead_time = target_time - $realtime;
+      if (lead_time < 2.5)
+        fail($sformatf("cycle %0d: too late to place an access in cycle %0d", cycle, target_cycle));
+      if (lead_time < 5.0)
+        break;
+    end
+    ahb_stretch = lead_time - 2.5;
+  endtask
+
+  task automatic write_table(int cal, int table_index);
+    for (int entry = 0; entry < CAL_ENTRIES; entry++)
+      for (int word = 0; word < 8; word++)
+        reg_write(table_address(cal, entry, word)[11:0],
+                  scoreboard.tables[table_index * CAL_ENTRIES + entry][32 * word +: 32]);
+    scoreboard.content[cal] = table_index;
+  endtask
+
+  task automatic expect_table_word(int cal, int entry, int word, int table_index);
+    reg_expect(table_address(cal, entry, word)[11:0],
+               scoreboard.tables[table_index * CAL_ENTRIES + entry][32 * word +: 32]);
+  endtask
+
+  // duration of an ordinary access in core cycles
+  function automatic int access_cycles();
+    return ahb.end_cycle - ahb.address_cycle;
+  endfunction
+
+  // reset values of every register
+  task automatic expect_reset_values();
+    reg_expect(ADDR_ID, ID_VALUE);
+    reg_expect(ADDR_CONFIG, CONFIG_VALUE);
+    reg_expect(ADDR_CTRL, 32'h0);
+    reg_expect(ADDR_CAL_CTRL, 32'h0);
+    reg_expect(ADDR_STATUS, 32'h0);
+    reg_expect(ADDR_RX_CAL, 32'h0);
+    reg_expect(ADDR_FILL01, 32'h0);
+    reg_expect(ADDR_FILL23, 32'h0);
+    reg_expect(ADDR_HWM01, 32'h0);
+    reg_expect(ADDR_HWM23, 32'h0);
+    for (int k = 0; k < 8; k++)
+      reg_expect(ADDR_CRC_COUNT0 + 12'(4 * k), 32'h0);
+    for (logic [11:0] address = ADDR_LOCK_LOSS_COUNT; address <= ADDR_MF_LOSS_COUNT; address += 4)
+      reg_expect(address, 32'h0);
+    reg_expect(ADDR_HEADROOM, 32'h0);
+    reg_expect(ADDR_ECO_ALARM, 32'h0);
+  endtask
+
+  task automatic expect_counters(int crc [8], int lock_loss, int skew, int overflow, int frame_alarms,
+                                 int cal, int mf_loss);
+    for (int k = 0; k < 8; k++)
+      reg_expect(ADDR_CRC_COUNT0 + 12'(4 * k), 32'(crc[k]));
+    reg_expect(ADDR_LOCK_LOSS_COUNT, 32'(lock_loss));
+    reg_expect(ADDR_SKEW_COUNT, 32'(skew));
+    reg_expect(ADDR_OVERFLOW_COUNT, 32'(overflow));
+    reg_expect(ADDR_FRAME_COUNT, 32'(frame_alarms));
+    reg_expect(ADDR_CAL_COUNT, 32'(cal + cal_baseline));
+    reg_expect(ADDR_MF_LOSS_COUNT, 32'(mf_loss));
+  endtask
+
+  task automatic expect_no_alarms();
+    int zero [8];
+    for (int k = 0; k < 8; k++)
+      zero[k] = 0;
+    expect_counters(zero, 0, 0, 0, 0, 0, 0);
+    for (int b = ALARM_CRC; b <= ALARM_CAL; b++)
+      if (scoreboard.alarm_count[b] != 0)
+        fail($sformatf("mux_alarm bit %0d pulsed %0d times", b, scoreboard.alarm_count[b]));
+  endtask
+
+  // high-water marks of the four deskew buffers
+  task automatic read_high_water(output int marks [4]);
+    logic [31:0] data;
+    reg_read(ADDR_HWM01, data);
+    marks[0] = int'(data[8:0]);
+    marks[1] = int'(data[24:16]);
+    reg_read(ADDR_HWM23, data);
+    marks[2] = int'(data[8:0]);
+    marks[3] = int'(data[24:16]);
+  endtask
+
+  // bring-up
+
+  task automatic power_on();
+    core_rst_n = 1'b0;
+    ahb_resetn = 1'b0;
+    core_cycles(20);
+    #0.2;
+    core_rst_n = 1'b1;
+    ahb_resetn = 1'b1;
+    ahb.monitor_on = 1'b1;
+    repeat (4) @(posedge ahb_clk);
+    wait_core_ready();
+    scoreboard.enabled = 1'b1;
+    mux_ca_checked = 1'b1;
+  endtask
+
+  // Streams start just before frame 15, so that Lock comes at frame 16 with
+  // the multiframe edge; both tables are written while the streams lock,
+  // and the group aligns at the first frame start that finds all in Lock.
+  task automatic bring_up(bit c_value, int table_a, int table_b, int first_frame = 15);
+    streams.set_all_c_from(first_frame - 1, c_value);
+    streams.start(first_frame);
+    write_table(0, table_a);
+    write_table(1, table_b);
+    reg_write(ADDR_CTRL, 32'h1);
+    scoreboard.expect_run();
+    wait_aligned(3 * FRAME_CYCLES_MIN, "bring-up");
+    if (scoreboard.start_frame > first_frame + 2)
+      fail($sformatf("aligned only at frame %0d, streams started before frame %0d", scoreboard.start_frame,
+                     first_frame));
+    if (scoreboard.cal_now != c_value)
+      fail($sformatf("bring-up with C %0b started on calendar %0b", c_value, scoreboard.cal_now));
+    check_bring_up_alarms();
+  endtask
+
+  // The first C after Lock is not a change of C; an alarm for it is reported
+  // at the end of the run and later counts are taken from it.
+  task automatic check_bring_up_alarms();
+    logic [31:0] count;
+    reg_read(ADDR_CAL_COUNT, count);
+    if (count != 0 || scoreboard.alarm_count[ALARM_CAL] != 0)
+      defer($sformatf("bring-up: CAL_COUNT %0d and %0d unexpected-change alarms with no change of C",
+                      count, scoreboard.alarm_count[ALARM_CAL]));
+    cal_baseline = int'(count);
+    scoreboard.alarm_count[ALARM_CAL] = 0;
+  endtask
+
+  task automatic set_start(int lead0, int lead1, int lead2, int lead3, int delay0, int delay1, int delay2,
+                           int delay3);
+    streams.lead[0] = lead0;
+    streams.lead[1] = lead1;
+    streams.lead[2] = lead2;
+    streams.lead[3] = lead3;
+    streams.delay[0] = delay0;
+    streams.delay[1] = delay1;
+    streams.delay[2] = delay2;
+    streams.delay[3] = delay3;
+  endtask
+
+  function automatic int skew_of_frame(int data_frame);
+    int earliest;
+    int latest;
+    earliest = 1 << 30;
+    latest = 0;
+    for (int m = 0; m < 4; m++) begin
+      int start;
+      start = streams.frame_start_history[m][data_frame % 64];
+      if (start < earliest)
+        earliest = start;
+      if (start > latest)
+        latest = start;
+    end
+    return latest - earliest;
+  endfunction
+
+  task automatic expect_status(bit aligned, logic [7:0] oh_lock, logic [7:0] mf_lock, logic [7:0] c);
+    reg_expect(ADDR_STATUS, {c, mf_lock, oh_lock, 7'h0, aligned});
+  endtask
+
+  task automatic expect_cal_ctrl(bit arm, bit target, bit active, bit next, bit ca, bit cr, bit c);
+    reg_expect(ADDR_CAL_CTRL, {21'h0, c, cr, ca, 2'b00, next, active, 2'b00, target, arm});
+  endtask
+
+  // tests
+
+  // calendar switches
+
+  // ARM and check that CAL_CTRL shows it
+  task automatic arm_switch(bit new_cal);
+    reg_write(ADDR_CAL_CTRL, 32'h1);
+    streams.armed = 1'b1;
+    streams.target = new_cal;
+    reg_expect(ADDR_CAL_CTRL, {30'h0, new_cal, 1'b1}, 32'h3);
+  endtask
+
+  // During the frame before the switch: the far end requests the calendar
+  // that is not in use, software arms, the acknowledge goes out, and C
+  // changes at the next frame.
+  task automatic prepare_switch(int switch_frame, bit new_cal);
+    if (streams.frame[0] != switch_frame - 1 || streams.period[0] != 0)
+      fail($sformatf("bench: preparing the switch into frame %0d too late", switch_frame));
+    streams.set_all_cr_from(switch_frame - 1, new_cal);
+    streams.set_all_c_from(switch_frame, new_cal);
+    arm_switch(new_cal);
+    while (mux_ca != new_cal)
+      @(posedge core_clk);
+  endtask
+
+  // Offsets from the boundary, nearest first; each switch takes the first
+  // one not yet reached.
+  int offsets_seen [17];
+  int prediction_error;
+
+  function automatic int next_offset();
+    for (int index = 0; index < 17; index++) begin
+      int offset;
+      offset = index % 2 == 0 ? index / 2 : -(index + 1) / 2;
+      if (offsets_seen[offset + 8] == 0)
+        return offset;
+    end
+    return 0;
+  endfunction
+
+  function automatic int latest_member();
+    int latest;
+    latest = 0;
+    for (int m = 1; m < 4; m++)
+      if (streams.frame_start_cycle[m] > streams.frame_start_cycle[latest])
+        latest = m;
+    return latest;
+  endfunction
+
+  function automatic int latest_start(int data_frame);
+    int latest;
+    latest = 0;
+    for (int m = 0; m < 4; m++)
+      if (streams.frame_start_history[m][data_frame % 64] > latest)
+        latest = streams.frame_start_history[m][data_frame % 64];
+    return latest;
+  endfunction
+
+  // The boundary is the demux's first advance of the new frame, four cycles
+  // before its first client cycle. It is predicted from the latest member's
+  // next frame start and the delay from frame start to client bus seen
+  // three frames earlier (same place in the word) or else one frame earlier,
+  // less the error of the last prediction. The offset counts from the
+  // boundary to the middle of the access, which is where the core side
+  // takes it.
+  task automatic boundary_access(int switch_frame, bit new_cal, int duration, int wanted, output int offset);
+    int latest;
+    int earlier;
+    int predicted;
+    int address_target;
+    logic [31:0] rdata;
+    bit error;
+    bit dropped;
+    bit write;
+    string kind;
+    latest = latest_member();
+    while (!(streams.frame[latest] == switch_frame - 1 && streams.period[latest] == 7))
+      @(posedge core_clk);
+    @(negedge core_clk);
+    earlier = switch_frame - 3 >= scoreboard.start_frame ? switch_frame - 3 : switch_frame - 1;
+    predicted = streams.next_frame_start_cycle(latest) + scoreboard.boundary_cycle[earlier % 64] - 4;
+    predicted += prediction_error - latest_start(earlier);
+    address_target = predicted + wanted - duration / 2;
+    while (cycle < address_target - 40)
+      @(posedge core_clk);
+    align_address_phase(address_target);
+    write = (wanted & 1) != 0;
+    kind = write ? "write" : "read";
+    ahb.transfer(write, table_address(new_cal, 39, 7)[11:0], 3'b010, 32'hDEAD_BEEF, rdata, error, dropped, 1'b1);
+    if (!error)
+      fail($sformatf("cycle %0d: %s of the new table %0d cycles from the boundary answered OKAY",
+                     cycle, kind, wanted));
+    wait_group(switch_frame, 0);
+    offset = ahb.address_cycle + duration / 2 - (scoreboard.boundary_cycle[switch_frame % 64] - 4);
+    prediction_error += scoreboard.boundary_cycle[switch_frame % 64] - 4 - predicted;
+    if (offset >= -8 && offset <= 8)
+      offsets_seen[offset + 8]++;
+    $display("frame %0d: boundary at cycle %0d (predicted %0d), %s of the new table at offset %0d refused",
+             switch_frame, scoreboard.boundary_cycle[switch_frame % 64] - 4, predicted, kind, offset);
+  endtask
+
+  task automatic poll_active(bit new_cal);
+    logic [31:0] data;
+    do
+      reg_read(ADDR_CAL_CTRL, data);
+    while (data[4] != new_cal);
+  endtask
+
+  // The old table gets contents that neither table holds, so that a leak
+  // of the rewrite into the schedule would show on the client bus.
+  task automatic rewrite_old(bit old_cal);
+    int fresh;
+    fresh = TABLE_FULL_A;
+    while (fresh == scoreboard.content[0] || fresh == scoreboard.content[1])
+      fresh++;
+    write_table(old_cal, fresh);
+  endtask
+
+  // One whole switch into a frame, with a refused access at the boundary
+  // and the old table rewritten as soon as CAL_CTRL shows the switch.
+  task automatic switch_into(int switch_frame, int duration);
+    int offset;
+    bit new_cal;
+    bit old_cal;
+    old_cal = scoreboard.cal_now;
+    new_cal = ~old_cal;
+    boundary_access(switch_frame, new_cal, duration, next_offset(), offset);
+    poll_active(new_cal);
+    rewrite_old(old_cal);
+    reg_expect(ADDR_CAL_CTRL, {21'h0, new_cal, new_cal, new_cal, 2'b00, new_cal, new_cal, 4'b0000},
+               32'hFFFF_FFFD);
+    reg_expect(ADDR_CAL_COUNT, 32'(cal_baseline));
+    if (streams.cal_of_frame[switch_frame % 64] != new_cal)
+      fail($sformatf("bench: frame %0d expected on calendar %0b", switch_frame, new_cal));
+  endtask
+
+  // The sustained workload: four members at full rate, all 160 slots in
+  // use. Throughput is taken over three whole OH periods, after which the
+  // input repeats exactly, from the fourth OH period of the first frame:
+  // the readers start with slack that absorbs the stalls of the first OH
+  // pairs. Latency over the same window is that of the latest member's
+  // blocks.
+  //
+  // The calendar switches into the first and the third frame after
+  // alignment. Before the first, member 0 is the latest and has gaps of 1,
+  // 2 and 6 cycles in the last OH period; before the second, member 0 leads
+  // by 400 cycles. Each boundary gets one refused access to the new table,
+  // and +switches=N adds switches in the following frames, each at the next
+  // offset from the boundary. The run ends with ENABLE = 0 while aligned
+  // and a core reset with the streams running.
+  task automatic test_workload();
+    int first;
+    int duration;
+    int switches;
+    int marks [4];
+    int window;
+    real throughput;
+    run_limit = 30 * FRAME_CYCLES_MIN;
+    switches = 2;
+    void'($value$plusargs("switches=%d", switches));
+    for (int k = 0; k < 17; k++)
+      offsets_seen[k] = 0;
+    prediction_error = 0;
+    set_start(30, 30, 30, 30, 300, 0, 100, 200);
+    bring_up(1'b0, TABLE_FULL_A, TABLE_FULL_B);
+    first = scoreboard.start_frame;
+    scoreboard.latency_member = 0;
+    scoreboard.measure_frame = first;
+    scoreboard.measure_from = 3 * GROUPS_PER_PERIOD;
+    scoreboard.measure_to = 6 * GROUPS_PER_PERIOD;
+    expect_status(1'b1, 8'hFF, 8'hFF, 8'h00);
+    expect_cal_ctrl(0, 0, 0, 0, 0, 0, 0);
+    duration = access_cycles();
+    $display("an ordinary access takes %0d core cycles", duration);
+
+    // first switch armed while the throughput window runs
+    prepare_switch(first + 1, 1'b1);
+    while (!scoreboard.measured)
+      @(posedge core_clk);
+    if (scoreboard.measure_blocks != longint'(3 * GROUPS_PER_PERIOD * 12))
+      fail($sformatf("%0d client blocks in three OH periods, expected %0d", scoreboard.measure_blocks,
+                     3 * GROUPS_PER_PERIOD * 12));
+    read_high_water(marks);
+    for (int m = 0; m < 4; m++)
+      if (marks[m] > 256)
+        fail($sformatf("member %0d high-water mark %0d words", m, marks[m]));
+    window = scoreboard.measure_end_cycle - scoreboard.measure_start_cycle;
+    throughput = real'(scoreboard.measure_blocks) / (real'(window) * period_ns);
+    $display("skew %0d cycles, high-water marks %0d %0d %0d %0d words", skew_of_frame(first), marks[0], marks[1],
+             marks[2], marks[3]);
+    $display("%0d blocks in %0d cycles, latency %0d to %0d cycles", scoreboard.measure_blocks, window,
+             scoreboard.latency_min, scoreboard.latency_max);
+    $display("FIGURE client_gblocks_per_s %.5f", throughput);
+    $display("FIGURE latency_cycles %0d", scoreboard.latency_max);
+
+    // gaps on the latest member one OH period before the first switch
+    while (!(streams.frame[0] == first && streams.period[0] == 7))
+      @(posedge core_clk);
+    streams.gap(0, 1);
+    core_cycles(3000);
+    streams.gap(0, 2);
+    core_cycles(3000);
+    streams.gap(0, 6);
+    switch_into(first + 1, duration);
+
+    // member 0 moves 400 cycles ahead of the other three
+    scoreboard.stall_limit = 1000;
+    streams.gap(1, 709);
+    streams.gap(2, 609);
+    streams.gap(3, 509);
+    core_cycles(1200);
+    scoreboard.stall_limit = 40;
+
+    // third frame after alignment
+    wait_group(first + 2, 0);
+    prepare_switch(first + 3, 1'b0);
+    switch_into(first + 3, duration);
+    for (int m = 1; m < 4; m++)
+      if (streams.frame_start_history[m][(first + 3) % 64] - streams.frame_start_history[0][(first + 3) % 64] != 400)
+        fail($sformatf("bench: member 0 does not lead member %0d by 400 cycles", m));
+
+    // further switches, one frame each
+    for (int n = 2; n < switches; n++) begin
+      prepare_switch(first + 2 + n, ~scoreboard.cal_now);
+      switch_into(first + 2 + n, duration);
+    end
+    for (int k = 0; k < 17; k++)
+      if (offsets_seen[k] != 0)
+        $display("offset %0d: %0d refused accesses", k - 8, offsets_seen[k]);
+    expect_no_alarms();
+    expect_status(1'b1, 8'hFF, 8'hFF, {8{scoreboard.cal_now}});
+
+    // ENABLE = 0 while aligned stops the readers for good
+    scoreboard.allow_restart();
+    reg_write(ADDR_CTRL, 32'h0);
+    core_cycles(20);
+    scoreboard.expect_quiet();
+    core_cycles(300);
+    expect_status(1'b0, 8'hFF, 8'hFF, {8{scoreboard.cal_now}});
+    reg_expect(ADDR_FILL01, 32'h0);
+    reg_expect(ADDR_FILL23, 32'h0);
+
+    core_reset_in_streams();
+  endtask
+
+  // Core reset alone, with the streams running, and an access in the first
+  // AHB cycle after core_rst_n rises; registers return to reset, tables keep
+  // their contents.
+  task automatic core_reset_in_streams();
+    logic [31:0] rdata;
+    bit error;
+    bit dropped;
+    scoreboard.allow_restart();
+    @(posedge core_clk);
+    #0.3;
+    core_rst_n = 1'b0;
+    mux_ca_checked = 1'b0;
+    streams.stop();
+    scoreboard.hold_from = cycle + 12;
+    $display("cycle %0d: core reset", cycle);
+    core_cycles(20);
+    @(posedge ahb_clk);
+    fork
+      #0.2 core_rst_n = 1'b1;
+    join_none
+    ahb.transfer(1'b0, ADDR_ID, 3'b010, 32'h0, rdata, error, dropped, 1'b1);
+    if (!error && rdata != ID_VALUE)
+      fail($sformatf("first access after a core reset: ID reads %08h", rdata));
+    if (error)
+      $display("first access after the core reset: ERROR");
+    else
+      $display("first access after the core reset: OKAY");
+    streams.clear_reference();
+    wait_core_ready();
+    scoreboard.expect_quiet();
+    mux_ca_checked = 1'b1;
+    expect_reset_values();
+    if (mux_ca != 1'b0 || mux_alarm != 8'h00)
+      fail($sformatf("after a core reset: mux_ca %0b mux_alarm %08b", mux_ca, mux_alarm));
+    for (int cal = 0; cal < 2; cal++)
+      for (int entry = 0; entry < CAL_ENTRIES; entry += 13)
+        expect_table_word(cal, entry, entry % 8, scoreboard.content[cal]);
+    core_cycles(200);
+  endtask
+
+  // errors
+
+  // AHB reset alone, in traffic, cutting a pending write; the access in
+  // the first cycle after it must be served.
+  task automatic ahb_reset_in_traffic();
+    logic [31:0] rdata;
+    bit error;
+    bit dropped;
+    logic [31:0] cut_rdata;
+    bit cut_error;
+    bit cut_dropped;
+    fork
+      ahb.transfer(1'b1, ADDR_CTRL, 3'b010, 32'h1, cut_rdata, cut_error, cut_dropped);
+      begin
+        repeat (3) @(posedge ahb_clk);
+        #0.2;
+        ahb_resetn = 1'b0;
+        repeat (5) @(posedge ahb_clk);
+        fork
+          #0.2 ahb_resetn = 1'b1;
+        join_none
+        ahb.transfer(1'b0, ADDR_ID, 3'b010, 32'h0, rdata, error, dropped, 1'b1);
+        if (error || dropped || rdata != ID_VALUE)
+          defer($sformatf("first access after an AHB reset: error %0b, ID reads %08h", error, rdata));
+      end
+    join
+    reg_expect(ADDR_CTRL, 32'h1);
+  endtask
+
+  // The streams lock with a skew of DESKEW_DEPTH + 1, ENABLE = 1 and no
+  // table written: the skew alarm comes at each OH frame (one by default,
+  // +skew_frames=N for more) and nothing reaches the client bus. With one
+  // cycle less skew and both tables written, the group aligns on calendar B
+  // at the next frame with the earliest buffer nearly full. Then an AHB
+  // reset in traffic, and in one frame C flips on
+  // instance 0A with nothing armed, a CRC fails on instance 2B (whose CR is
+  // dropped), instance 2A sends CR and CA, one OH block of 3B is bad, OMF
+  // is wrong on 1B for two frames, and 3A loses Lock; alignment restarts
+  // once 3A is back in Lock, and a long gap on member 3 then overflows the
+  // others.
+  task automatic test_errors();
+    int first;
+    int crc [8];
+    int marks [4];
+    int skew_frames;
+    for (int k = 0; k < 8; k++)
+      crc[k] = 0;
+
+    // Members 0 and 2 span the skew and start at the same block, so it
+    // holds from frame to frame; members 1 and 3 move by a cycle as the
+    // place of their frame start in the cycle turns.
+    set_start(30, 36, 30, 34, 0, 198, DESKEW_DEPTH + 1, 349);
+    streams.set_all_c_from(14, 1'b1);
+    streams.start(15);
+    reg_write(ADDR_CTRL, 32'h1);
+    skew_frames = 1;
+    void'($value$plusargs("skew_frames=%d", skew_frames));
+    run_limit = (6 + skew_frames) * FRAME_CYCLES_MIN;
+    for (int f = 16; f < 16 + skew_frames; f++) begin
+      wait_frame_start(2, f);
+      core_cycles(60);
+      if (skew_of_frame(f) != DESKEW_DEPTH + 1)
+        fail($sformatf("bench: skew %0d, intended %0d", skew_of_frame(f), DESKEW_DEPTH + 1));
+      if (scoreboard.alarm_count[ALARM_SKEW] != f - 15)
+        fail($sformatf("frame %0d: %0d skew alarms at a skew of %0d", f, scoreboard.alarm_count[ALARM_SKEW],
+                       DESKEW_DEPTH + 1));
+      if (f == 16)
+        check_bring_up_alarms();
+      expect_status(1'b0, 8'hFF, 8'hFF, 8'hFF);
+      expect_counters(crc, 0, f - 15, 0, 0, 0, 0);
+      reg_expect(ADDR_FILL01, 32'h0);
+      reg_expect(ADDR_FILL23, 32'h0);
+    end
+
+    // one cycle less, tables, enable
+    reg_write(ADDR_CTRL, 32'h0);
+    streams.gap(0, 1);
+    write_table(0, TABLE_FULL_A);
+    write_table(1, TABLE_SPARSE);
+    reg_write(ADDR_CTRL, 32'h1);
+    scoreboard.expect_run();
+    wait_aligned(FRAME_CYCLES_MIN + 2000, "at a skew of DESKEW_DEPTH");
+    first = scoreboard.start_frame;
+    if (first != 16 + skew_frames || skew_of_frame(first) != DESKEW_DEPTH)
+      fail($sformatf("bench: aligned at frame %0d with a skew of %0d", first, skew_of_frame(first)));
+    if (scoreboard.cal_now != 1'b1)
+      fail("bring-up with C = 1 started on calendar A");
+    expect_status(1'b1, 8'hFF, 8'hFF, 8'hFF);
+    reg_expect(ADDR_CAL_CTRL, 32'h0000_0430, 32'hFFFF_FFFD);
+    wait_group(first, GROUPS_PER_PERIOD + 100);
+    read_high_water(marks);
+    $display("skew %0d: high-water marks %0d %0d %0d %0d words", DESKEW_DEPTH, marks[0], marks[1], marks[2],
+             marks[3]);
+    for (int m = 0; m < 4; m++)
+      if (marks[m] > 256)
+        fail($sformatf("member %0d high-water mark %0d words at a skew of %0d", m, marks[m], DESKEW_DEPTH));
+    if (scoreboard.alarm_count[ALARM_OVERFLOW] != 0)
+      fail("overflow at a skew of DESKEW_DEPTH");
+    ahb_reset_in_traffic();
+
+    // the error frame
+    streams.plan_c_flip[(first + 1) % 64] = 8'h01;
+    streams.plan_crc_bad[(first + 1) % 64] = 8'h20;
+    streams.plan_cr[(first + 1) % 64] = 8'h30;
+    streams.plan_ca[(first + 1) % 64] = 8'h10;
+    streams.plan_omf_flip[(first + 1) % 64] = 8'h08;
+    streams.plan_omf_flip[(first + 2) % 64] = 8'h08;
+    streams.plan_bad_oh[(first + 1) % 64] = 64'h1 << (8 * 7 + 1) | 64'h3 << (8 * 6 + 1);
+    for (int f = first + 2; f < first + 8; f++) begin
+      streams.plan_cr[f % 64] = 8'h10;
+      streams.plan_ca[f % 64] = 8'h10;
+    end
+
+    // routing unchanged through the first OH period of the flipped frame
+    while (!(streams.frame[3] == first + 1 && streams.period[3] == 1 && streams.offset[3] > 600))
+      @(posedge core_clk);
+    if (streams.cal_of_frame[(first + 1) % 64] != 1'b1)
+      fail("bench: the flipped C was taken for the routing");
+
+    // 3A loses Lock at OH blocks 2 and 3, the single bad block of 3B does not count
+    scoreboard.allow_restart();
+    while (!(streams.frame[3] == first + 1 && streams.period[3] == 2 && streams.offset[3] > 600))
+      @(posedge core_clk);
+    scoreboard.expect_quiet();
+    crc[0] = 1;
+    crc[5] = 1;
+    expect_counters(crc, 1, skew_frames, 0, 0, 1, 1);
+    reg_expect(ADDR_RX_CAL, 32'h0000_1010);
+    if (scoreboard.alarm_count[ALARM_CRC] != 2 || scoreboard.alarm_count[ALARM_CAL] != 1)
+      fail($sformatf("%0d CRC alarms and %0d calendar alarms, expected 2 and 1",
+                     scoreboard.alarm_count[ALARM_CRC], scoreboard.alarm_count[ALARM_CAL]));
+    expect_status(1'b0, 8'hBF, 8'hBF, 8'hFE);
+    if (!mux_alarm[ALARM_LOCK] || !mux_alarm[ALARM_MF_LOCK])
+      fail($sformatf("lock alarms %02b while 3A hunts", mux_alarm[1:0]));
+
+    // second OMF miss on 1B, C back on 0A
+    while (!(streams.frame[3] == first + 2 && streams.period[3] == 1))
+      @(posedge core_clk);
+    expect_counters(crc, 1, skew_frames, 0, 0, 2, 2);
+    expect_status(1'b0, 8'hBF, 8'hB7, 8'hFF);
+
+    // back in Lock, alignment restarts; 1B regains multiframe lock at the OMF change
+    scoreboard.expect_run();
+    wait_aligned(FRAME_CYCLES_MIN + 2000, "after the loss of Lock");
+    if (scoreboard.start_frame != first + 3)
+      fail($sformatf("realigned at frame %0d, expected %0d", scoreboard.start_frame, first + 3));
+    expect_status(1'b1, 8'hFF, 8'hBF, 8'hFF);
+
+    // counters clear on any write
+    reg_write(ADDR_CRC_COUNT0, 32'h0);
+    reg_write(ADDR_CRC_COUNT0 + 12'h14, 32'hFFFF_FFFF);
+    reg_write(ADDR_CAL_COUNT, 32'h1234_5678);
+    cal_baseline = 0;
+    reg_write(ADDR_LOCK_LOSS_COUNT, 32'h0);
+    reg_write(ADDR_MF_LOSS_COUNT, 32'h0);
+    reg_write(ADDR_SKEW_COUNT, 32'h0);
+    for (int k = 0; k < 8; k++)
+      crc[k] = 0;
+    expect_counters(crc, 0, 0, 0, 0, 0, 0);
+
+    // overflow: member 3 stops for 800 cycles while the others write on
+    scoreboard.allow_restart();
+    scoreboard.stall_limit = 2000;
+    streams.gap(3, 800);
+    core_cycles(1000);
+    scoreboard.expect_quiet();
+    if (scoreboard.alarm_count[ALARM_OVERFLOW] == 0)
+      fail("no overflow after 800 cycles without member 3");
+    reg_expect(ADDR_OVERFLOW_COUNT, 32'(scoreboard.alarm_count[ALARM_OVERFLOW]));
+    expect_status(1'b0, 8'hFF, 8'hBF, 8'hFF);
+    read_high_water(marks);
+    $display("overflow: %0d alarms, high-water marks %0d %0d %0d %0d words", scoreboard.alarm_count[ALARM_OVERFLOW],
+             marks[0], marks[1], marks[2], marks[3]);
+    if (marks[0] != 256)
+      fail($sformatf("member 0 high-water mark %0d words after an overflow", marks[0]));
+    reg_write(ADDR_HWM01, 32'h0);
+    reg_expect(ADDR_HWM01, 32'h0);
+  endtask
+
+  // register port
+
+  // Core reset at sixteen offsets across one pending table write and one
+  // pending read, as pulses of 2 and 50 cycles. Each transfer ends in a
+  // two-cycle ERROR or in OKAY, and a write is read back with its entry.
+  logic [31:0] shadow [16][8];
+
+  task automatic reset_sweep();
+    int duration;
+    logic [31:0] rdata;
+    logic [31:0] value;
+    bit error;
+    bit dropped;
+    int taken;
+    int refused;
+    for (int entry = 0; entry < 16; entry++)
+      for (int word = 0; word < 8; word++) begin
+        shadow[entry][word] = {8'(entry), 8'(word), 16'hA5C3};
+        reg_write(table_address(0, entry, word)[11:0], shadow[entry][word]);
+      end
+    reg_expect(table_address(0, 0, 0)[11:0], shadow[0][0]);
+    duration = access_cycles();
+    taken = 0;
+    refused = 0;
+    mux_ca_checked = 1'b0;
+    for (int pass = 0; pass < 4; pass++) begin
+      int width;
+      bit write;
+      width = pass < 2 ? 2 : 50;
+      write = pass % 2 == 0;
+      for (int k = 0; k < 16; k++) begin
+        int target;
+        int reset_cycle;
+        int word;
+        word = (k + pass) % 8;
+        value = {8'(k), 8'(pass), 16'h5A3C};
+        target = cycle + 60;
+        reset_cycle = target - 2 + k * (duration + 4) / 16;
+        fork
+          begin
+            align_address_phase(target);
+            ahb.transfer(write, table_address(0, k, word)[11:0], 3'b010, value, rdata, error, dropped, 1'b1);
+          end
+          begin
+            while (cycle < reset_cycle)
+              @(posedge core_clk);
+            #0.3;
+            core_rst_n = 1'b0;
+            repeat (width) @(posedge core_clk);
+            #0.3;
+            core_rst_n = 1'b1;
+          end
+        join
+        if (error)
+          refused++;
+        else
+          taken++;
+        if (!write && !error && rdata != shadow[k][word])
+          fail($sformatf("read during a core reset (offset %0d, %0d cycles) returned %08h, expected %08h",
+                         reset_cycle - target, width, rdata, shadow[k][word]));
+        wait_core_ready();
+        if (write) begin
+          logic [31:0] now;
+          reg_read(table_address(0, k, word)[11:0], now);
+          if (!error && now != value)
+            fail($sformatf("write answered OKAY across a core reset (offset %0d, %0d cycles) reads back %08h",
+                           reset_cycle - target, width, now));
+          if (now != value && now != shadow[k][word])
+            fail($sformatf("write across a core reset (offset %0d, %0d cycles) left %08h", reset_cycle - target,
+                           width, now));
+          shadow[k][word] = now;
+          for (int other = 0; other < 8; other++)
+            if (other != word)
+              reg_expect(table_address(0, k, other)[11:0], shadow[k][other]);
+        end
+      end
+    end
+    mux_ca_checked = 1'b1;
+    $display("core reset across 64 transfers: %0d answered OKAY, %0d ERROR", taken, refused);
+    expect_reset_values();
+  endtask
+
+  // AHB reset at twelve offsets across one pending table write; the write
+  // is dropped or taken whole, and the port serves the next access.
+  task automatic ahb_reset_sweep();
+    int duration;
+    logic [31:0] rdata;
+    logic [31:0] value;
+    logic [31:0] now;
+    bit error;
+    bit dropped;
+    int taken;
+    for (int entry = 20; entry < 32; entry++)
+      for (int word = 0; word < 8; word++)
+        reg_write(table_address(0, entry, word)[11:0], {8'(entry), 8'(word), 16'h3CC3});
+    duration = access_cycles();
+    taken = 0;
+    for (int k = 0; k < 12; k++) begin
+      int target;
+      int reset_cycle;
+      int entry;
+      int word;
+      entry = 20 + k;
+      word = k % 8;
+      value = {8'(k), 8'hAB, 16'hC33C};
+      target = cycle + 60;
+      reset_cycle = target - 8 + k * (duration + 8) / 12;
+      fork
+        begin
+          align_address_phase(target);
+          ahb.transfer(1'b1, table_address(0, entry, word)[11:0], 3'b010, value, rdata, error, dropped, 1'b1);
+        end
+        begin
+          while (cycle < reset_cycle)
+            @(posedge core_clk);
+          #0.3;
+          ahb_resetn = 1'b0;
+          repeat (3) @(posedge ahb_clk);
+          #0.2;
+          ahb_resetn = 1'b1;
+        end
+      join
+      repeat (4) @(posedge ahb_clk);
+      reg_read(table_address(0, entry, word)[11:0], now);
+      if (!dropped && !error && now != value)
+        fail($sformatf("write answered OKAY before an AHB reset (offset %0d) reads back %08h", reset_cycle - target,
+                       now));
+      if (now != value && now != {8'(entry), 8'(word), 16'h3CC3})
+        fail($sformatf("write cut by an AHB reset (offset %0d) left %08h", reset_cycle - target, now));
+      if (now == value)
+        taken++;
+      for (int other = 0; other < 8; other++)
+        if (other != word)
+          reg_expect(table_address(0, entry, other)[11:0], {8'(entry), 8'(other), 16'h3CC3});
+    end
+    $display("AHB reset across 12 writes: %0d taken, %0d dropped", taken, 12 - taken);
+  endtask
+
+  function automatic logic [31:0] pattern(int cal, int entry, int word);
+    return {cal[3:0], 4'(word), 8'(entry), 16'h0F0F ^ 16'(entry * 8 + word)};
+  endfunction
+
+  // every table word written and read back with ENABLE = 0, then the
+  // refusals with ENABLE = 1 and with ARM
+  task automatic table_access();
+    logic [31:0] rdata;
+    for (int cal = 0; cal < 2; cal++)
+      for (int entry = 0; entry < CAL_ENTRIES; entry++)
+        for (int word = 0; word < 8; word++)
+          reg_write(table_address(cal, entry, word)[11:0], pattern(cal, entry, word));
+    for (int cal = 0; cal < 2; cal++)
+      for (int entry = 0; entry < CAL_ENTRIES; entry++)
+        for (int word = 0; word < 8; word++)
+          reg_expect(table_address(cal, entry, word)[11:0], pattern(cal, entry, word));
+    reg_write(ADDR_CTRL, 32'h1);
+    expect_error(1'b0, table_address(0, 3, 1)[11:0]);
+    expect_error(1'b1, table_address(0, 3, 1)[11:0]);
+    reg_write(table_address(1, 3, 1)[11:0], 32'h1234_5678);
+    reg_expect(table_address(1, 3, 1)[11:0], 32'h1234_5678);
+    reg_write(ADDR_CAL_CTRL, 32'h1);
+    reg_expect(ADDR_CAL_CTRL, 32'h3);
+    expect_error(1'b0, table_address(1, 3, 1)[11:0]);
+    expect_error(1'b1, table_address(1, 3, 2)[11:0]);
+    expect_error(1'b0, table_address(0, 3, 1)[11:0]);
+    reg_write(ADDR_CAL_CTRL, 32'h0);
+    reg_expect(ADDR_CAL_CTRL, 32'h0, 32'hFFFF_FFFD);
+    reg_expect(table_address(1, 3, 2)[11:0], pattern(1, 3, 2));
+    reg_write(ADDR_CTRL, 32'h0);
+    reg_expect(table_address(0, 3, 1)[11:0], pattern(0, 3, 1));
+  endtask
+
+  // Register map: reset values, reserved bits, read-only writes, unmapped
+  // addresses and transfers that are not a word; then the core and AHB
+  // reset sweeps and the table accesses.
+  task automatic test_regs();
+    logic [11:0] unmapped [14];
+    logic [11:0] read_only [9];
+    run_limit = 100000;
+    unmapped = '{12'h500, 12'h7FC, 12'hD00, 12'hEFC, 12'hF28, 12'hF2C, 12'hF3C, 12'hF78, 12'hF7C, 12'hF88,
+                 12'hF90, 12'hFC0, 12'hFFC, 12'hF30};
+    read_only = '{ADDR_ID, ADDR_CONFIG, ADDR_STATUS, ADDR_RX_CAL, ADDR_FILL01, ADDR_FILL23, ADDR_HEADROOM,
+                  ADDR_ECO_ALARM, ADDR_STATUS};
+    expect_reset_values();
+
+    foreach (unmapped[i]) begin
+      expect_error(1'b0, unmapped[i]);
+      expect_error(1'b1, unmapped[i]);
+    end
+    for (int size = 0; size < 8; size++)
+      if (size != 2) begin
+        expect_error(1'b1, ADDR_CTRL, 3'(size), 32'h1);
+        expect_error(1'b0, ADDR_ID, 3'(size));
+      end
+    for (int low = 1; low < 4; low++) begin
+      expect_error(1'b1, ADDR_CTRL + 12'(low), 3'b010, 32'h1);
+      expect_error(1'b0, ADDR_ID + 12'(low));
+      expect_error(1'b1, 12'(low), 3'b010, 32'h1);
+    end
+    reg_expect(ADDR_CTRL, 32'h0);
+    ahb.idle_cycles(3, 1'b0);
+    ahb.idle_cycles(3, 1'b1);
+
+    // reserved bits and read-only registers
+    reg_write(ADDR_CTRL, 32'hFFFF_FFFE);
+    reg_expect(ADDR_CTRL, 32'h0);
+    reg_write(ADDR_CAL_CTRL, 32'hFFFF_FFFF);
+    reg_expect(ADDR_CAL_CTRL, 32'h0000_0003, 32'hFFFF_F8FF);
+    reg_write(ADDR_CAL_CTRL, 32'h0);
+    reg_expect(ADDR_CAL_CTRL, 32'h0, 32'hFFFF_F8FD);
+    foreach (read_only[i]) begin
+      logic [31:0] previous;
+      reg_read(read_only[i], previous);
+      reg_write(read_only[i], ~previous);
+      reg_expect(read_only[i], previous, read_only[i] == ADDR_STATUS ? 32'h0000_0001 : 32'hFFFF_FFFF);
+    end
+    for (logic [11:0] address = ADDR_HWM01; address <= ADDR_HWM23; address += 4) begin
+      reg_write(address, 32'hFFFF_FFFF);
+      reg_expect(address, 32'h0);
+    end
+    for (logic [11:0] address = ADDR_CRC_COUNT0; address <= ADDR_MF_LOSS_COUNT; address += 4)
+      if (address < ADDR_CRC_COUNT0 + 32 || address >= ADDR_LOCK_LOSS_COUNT) begin
+        reg_write(address, 32'hFFFF_FFFF);
+        reg_expect(address, 32'h0);
+      end
+
+    reset_sweep();
+    ahb_reset_sweep();
+    table_access();
+  endtask
+
+  initial begin
+    if (!$value$plusargs("test=%s", test))
+      test = "workload";
+    power_on();
+    case (test)
+      "workload": test_workload();
+      "errors": test_errors();
+      "regs": test_regs();
+      default: fail($sformatf("unknown test %s", test));
+    endcase
+    if (deferred != "")
+      fail(deferred);
+    if (failures == 0) begin
+      $display("test %s: %0d cycles, %0d advances, %0d register transfers", test, cycle, scoreboard.advances,
+               ahb.transfers);
+      $display("BENCH PASS");
+    end
+    $finish;
+  end
+
+endmodule
