@@ -5,7 +5,7 @@ The plan was reviewed before design work by reviewers who had only the
 requirements and the plan. Each finding below came with a failing case worked
 through the plan, and the plan was changed before the RTL was written. The last
 column names the testbench run (``+test=NAME``) or the flow run that covers the
-finding.
+finding, and what is still open.
 
 .. list-table::
    :header-rows: 1
@@ -25,9 +25,10 @@ finding.
      - The reader raises ``rd_ready`` only while the word it needs is followed
        by two written words, so the lag is held in words and a gap stalls the
        group. ``RD_LAG`` is 4 cycles with 2 spare cycles on the calendar path.
-     - ``+test=gaps``: gaps of 1, 2 and 6 cycles on member 0 one OH period before
-       an armed switch, checked block by block; the demux assertion that
-       ``cal_next`` is stable for 2 cycles when an advance with ``frame`` takes it.
+     - ``+test=workload``: gaps of 1, 2 and 6 cycles on member 0, the latest
+       member, in the OH period before the first armed switch, checked block by
+       block; the demux assertion that ``cal_next`` is stable for 2 cycles when an
+       advance with ``frame`` takes it.
    * - R2
      - Both schedule SRAMs start random. Alignment started by itself once the
        instances locked, so the client bus came from random entries, and the
@@ -35,9 +36,11 @@ finding.
      - serious
      - A datapath enable that resets to 0. While it is 0 alignment is held off,
        ``client_valid`` is 0 and both tables accept accesses.
-     - ``+test=bringup``: locked streams with no table writes keep
-       ``client_valid`` at 0, then bring-up for each starting C value with both
-       tables written before the enable; the four-state reset simulation.
+     - ``+test=workload`` (bring-up on calendar A) and ``+test=errors``
+       (bring-up on calendar B, and locked streams with ENABLE set and no table
+       written, held off by the skew alarm, with nothing on the client bus).
+       Open: a run with ENABLE at 0 past the point where alignment would start,
+       and the four-state reset simulation.
    * - R3
      - Member 0 leads by 300 to 400 cycles. ``cal_next`` changed about 400
        cycles before the demux stopped reading table A, and software rewrote A
@@ -48,10 +51,12 @@ finding.
        ``cal_active``, both are refused from arming until the demux reports the
        new one, and the demux refuses an access to the SRAM that it reads in the
        same cycle.
-     - ``+test=switch``: member 0 leading by 400 cycles, the old table rewritten
-       as soon as the status changes, the new one accessed at every offset from
-       8 cycles before to 8 after the boundary, every such access ERROR and no
-       client block different; the assertion in ``fxdm_sram_64x256``.
+     - ``+test=workload``: member 0 leading by 400 cycles, the old table
+       rewritten as soon as CAL_CTRL shows the switch, and an access to the new
+       table at offsets -2 and 0 from the boundary, refused with no client block
+       different; the assertion in ``fxdm_sram_64x256``. The full sweep from -8
+       to +8 (``+test=workload +switches=19``) takes 95 s and runs outside
+       sign-off's bench, which is held to 40 s.
    * - R4
      - A write waits with ``ahb_hreadyout`` low when ``core_rst_n`` falls. The
        core side forgets it and a reset of the AHB side answered OKAY; a reset of
@@ -60,9 +65,10 @@ finding.
      - Only ``ahb_resetn`` resets the AHB side, which keeps a synchronized
        core-ready level and ends transfers with a two-cycle ERROR while it is
        low. The core's internal reset lasts at least 8 core cycles.
-     - ``+test=core_reset``: ``core_rst_n`` at 16 offsets across a pending write
-       and a pending read, pulses of 2 and 50 cycles, under the AHB-Lite protocol
-       monitor, and an access in the first cycle after the reset ends.
+     - ``+test=regs``: ``core_rst_n`` at 16 offsets across a pending write and
+       a pending read, pulses of 2 and 50 cycles, under the AHB-Lite protocol
+       monitor; ``+test=workload``: a core reset with the streams running and an
+       access in the first cycle after it ends.
    * - R5
      - The demux counted 109,125 cycles per OH frame, but a frame is 109,120
        advances, so the boundary of the third frame came 15 cycles late and 180
@@ -71,7 +77,7 @@ finding.
      - Each reader flags the first data of an OH frame (``rd_frame``), the top
        registers it as ``grp_frame``, and the demux restarts its schedule counter
        and takes ``cal_next`` on it.
-     - ``+test=switch``: switches in the first and the third OH frame after
+     - ``+test=workload``: switches in the first and the third OH frame after
        alignment, checking the last block before and the first after each
        boundary.
    * - R6
@@ -81,9 +87,8 @@ finding.
      - moderate
      - ``DESKEW_DEPTH`` is 504 cycles (483.8 ns), derived in the specification.
        Skew beyond it raises the skew alarm without an overflow loop.
-     - ``+test=skew_limit`` (504 cycles: aligned, high-water mark at most 256
-       words, no overflow) and ``+test=skew_beyond`` (505 cycles: skew alarm at
-       each frame, no overflow).
+     - ``+test=errors``: 505 cycles (skew alarm, nothing on the client bus, no
+       overflow), then 504 cycles (aligned, high-water mark 253 words).
    * - R7
      - One bit error on C of instance 0A moved the demux to the other table,
        possibly half rewritten, for a whole frame.
@@ -102,6 +107,7 @@ finding.
        reaches the demux clock pin early by about the demux insertion delay, and
        the ``mux_*`` registers sit beside the west pins. Clock gates use the LVT
        ICG.
-     - The top's constraints (``constraints/fxdm_top_func.sdc``), the flat timing
-       script on the placed and routed top, and the port budget check of the
-       top's sign-off.
+     - The top's constraints (``constraints/fxdm_top_func.sdc``) and the port
+       budget check of the top's early sign-off. Open: the clock tree that
+       reaches the demux early, the flat timing script and the top's full
+       sign-off.

@@ -47,6 +47,12 @@ load_ff = 4
 name = "fakeram_256x128"
 model = ["sim/fakeram_256x128.sv"]
 
+# The partition is tested where it stands, in the top's bench, which also
+# holds the other partition's SRAMs.
+[[macro]]
+name = "fakeram7_64x256"
+model = ["sim/fakeram7_64x256.sv"]
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
