@@ -310,9 +310,14 @@ own reset synchronizer in the top. All other logic uses synchronous resets.
   their reset values, the enable is 0 and the schedule tables keep their
   contents (SRAMs have no reset). The core-ready level, which the AHB side
   synchronizes, is 0.
-* **AHB reset.** Only ``ahb_resetn`` resets the AHB side. While it is low no
-  transfer is accepted and ``ahb_hreadyout`` is 1. Traffic continues unchanged,
-  and the core side drops a request that it has not yet answered.
+* **AHB reset.** Only ``ahb_resetn`` resets the AHB side. While it is low the
+  master drives IDLE, as AHB-Lite requires, no transfer is accepted and
+  ``ahb_hreadyout`` is 1. The port's synchronized reset ends two ``ahb_clk``
+  cycles after ``ahb_resetn`` rises; a transfer whose address phase falls in
+  those two cycles is held with ``ahb_hreadyout`` low and served once the reset
+  has ended, so the first cycle after the reset can carry a transfer. Traffic
+  continues unchanged, and the core side drops a request that it has not yet
+  answered.
 * **AHB side during a core reset.** While the synchronized core-ready level is
   0, a pending transfer and every new one end with a two-cycle ERROR response.
   After a core reset the AHB side sends no new request until the core side's

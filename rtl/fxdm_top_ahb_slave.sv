@@ -44,6 +44,7 @@ module fxdm_top_ahb_slave (
   logic [2:0] settle_count;
   logic       settled;
   logic       transfer;
+  logic       taken;
   logic       unsupported;
   logic       accept;
   logic       wdata_enable;
@@ -79,13 +80,34 @@ module fxdm_top_ahb_slave (
 
   assign settled = (settle_count == 3'd7);
 
-  // transfer state
+  // address phase seen in the previous cycle
+  always_ff @(posedge clk) begin
+    taken <= transfer;
+  end
+
+  // Transfer state. The synchronized reset ends two cycles after the port's
+  // reset, so a transfer in those cycles is taken, and held, here already.
+  // During the port's own reset the master drives IDLE and nothing is taken.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      state <= IDLE;
-      hreadyout <= 1'b1;
-      hresp <= 1'b0;
       request <= 1'b0;
+      if (transfer) begin
+        state <= unsupported ? ERROR_FIRST : DATA;
+        hreadyout <= 1'b0;
+        hresp <= unsupported;
+      end else if (taken && (state == ERROR_FIRST)) begin
+        state <= ERROR_LAST;
+        hreadyout <= 1'b1;
+        hresp <= 1'b1;
+      end else if (taken) begin
+        state <= DATA;
+        hreadyout <= 1'b0;
+        hresp <= 1'b0;
+      end else begin
+        state <= IDLE;
+        hreadyout <= 1'b1;
+        hresp <= 1'b0;
+      end
     end else begin
       case (state)
         IDLE, ERROR_LAST: begin
@@ -143,7 +165,7 @@ module fxdm_top_ahb_slave (
 
   // address phase payload
   always_ff @(posedge clk) begin
-    if (accept) begin
+    if (accept || (!rst_n && transfer)) begin
       request_address <= haddr[11:2];
       request_write <= hwrite;
     end
