@@ -146,3 +146,10 @@ clean:
 	rm -rf $(addprefix $(BUILD)/,fxdm_member fxdm_demux signoff_ci floorplan_fault) $(wildcard $(BUILD)/signoff_early_*)
 
 FORCE:
+
+# The README's picture, a reduced copy of the top's latest layout picture
+readme-picture:
+	@picture=$$(ls -t $(BUILD)/fxdm_top/reports/6_final.png $(BUILD)/fxdm_top/reports/3_place.png 2>/dev/null | head -1); \
+	  test -n "$$picture" || { echo "no layout picture of fxdm_top"; exit 1; }; \
+	  convert "$$picture" -resize 900x doc/images/fxdm_top.png && echo "doc/images/fxdm_top.png from $$picture"
+.PHONY: readme-picture
