@@ -385,7 +385,100 @@ Latency
 ~~~~~~~
 
 From the latest member's input port to the client bus the limit is 18 cycles.
-The testbench measures it and prints ``FIGURE latency_cycles``.
+For a block on ``rx_data`` in cycle *c*:
+
+==========================================================  ==========
+Step                                                        Cycle
+==========================================================  ==========
+classified by the overhead unit                             c + 3
+written into the deskew buffer                              c + 4 or 5
+read, two words later (``RD_LAG``)                          + 5
+in the reader's output register                             + 2
+on ``rd_data``                                              c + 14 or 15
+through the demux input register and two crossbar stages    + 3
+on the client bus                                           c + 17 or 18
+==========================================================  ==========
+
+The 15 cycles to ``rd_data`` hold for the worst block of a word; most blocks
+take 14. The testbench measures the whole path on the latest member's blocks
+and prints ``FIGURE latency_cycles``.
+
+Floorplan
+---------
+
+The outlines follow from the first synthesis and the start utilizations. Here
+utilization is standard-cell area (taps included, fill excluded) over the core
+area less the macros and their halos.
+
+============  ==========================  ==============  ====================
+Level         Die (um)                    Start util.     Routing layers
+============  ==========================  ==============  ====================
+fxdm_member   102.17 x 109.08             54.3% (54%)     M1 to M5
+fxdm_demux    152.17 x 69.66              46.0% (46%)     M1 to M6
+fxdm_top      463.968 x 193.32 (2.40:1)                   M1 to M7
+============  ==========================  ==============  ====================
+
+**Member.** The four 256x128 SRAMs (16.72 x 84.0 um, which cannot turn) stand in
+one row and set the width: 4 x 16.72 um of SRAM, two logic columns of 14.56 um
+and four 1 um halos give a 100.008 um core. From west to east the row is SRAM 0
+(mirrored), logic column A, SRAMs 1 and 2 back to back, column B and SRAM 3, so
+every pin edge faces a column. The core height follows from the cell area at
+54%, and what is left above and below the SRAMs makes the south strip (input
+register and classifier, under the ``rx_data`` pins on the south edge) and the
+north strip (read data, repack queue and output registers, under the ``rd_*``
+and status pins on the north edge). The ``rd_data`` pins are in bit-major order
+(bit *b* of the three blocks side by side) to match the crossbar's slices.
+M1 to M4 are blocked over the SRAMs, so east-west traffic uses the strips.
+
+**Demux.** The pins set the width: 996 pins on the north edge and 881 on the
+south edge at 0.15 um, alternating M3 and M5, fill 150 um. Table A stands at
+the west end (mirrored) and table B at the east end, both with their pin edges
+towards the 66 bit-slices between them, inputs at the south and client
+registers at the north. The height follows from the cell area at 46%.
+
+**Top.** The member row sets the width: four members of 102.17 um with 10.15 um
+channels and about 10 um at each end. The height is the member row, a 10.26 um
+channel and the demux, plus 2.16 um at the south and north edges, and the
+width is then stretched to 2.4 times the height. Members sit 2.16 um above the
+south edge, member 0 to 3 from west to east, and the demux stands 10.26 um
+above the member row at the north centre, so no channel is wider than 12 um.
+Every ``rxN`` and ``client`` pin stands under or over its partition pin, and the
+AHB-Lite, ``mux_*``, reset and scan pins are on the west edge. Nothing of the top
+is placed over a partition. The top crosses members on M6 and M7 and the demux
+on M7 only, and its repeaters for the member-to-demux buses stand in the
+channels.
+
+Power
+-----
+
+M1 and M2 carry follow-pin rails everywhere. The member has M5 straps at a
+5.4 um pitch, which are its supply pins and cross the SRAMs' M4 rails. The
+demux has M5 and M6 straps at 5.4 um with its pins on M6. The top has M6 and M7
+straps at 10.8 um with its pins on M7, and joins the partitions' pins by vias
+from its M6 and M7 straps. The static IR limit of 3% per rail is shared out as
+1% inside each partition and 2% in the top, because the drops add. Each
+256x128 SRAM counts 5 mW and each 64x256 SRAM 4 mW.
+
+Clocking
+--------
+
+``core_clk`` enters on the south edge between members 1 and 2 and runs up the
+channel to the top's tree. Each partition builds its own tree from its
+``core_clk`` pin, with the SRAM clock pins on the register tree rather than on a
+separate macro tree, so that the SRAMs are clocked with the flops around them.
+The client output registers in the demux must be clocked no later than the
+mean arrival at the top's registers, because the client bus has only 306 ps
+inside the block. The top's tree therefore reaches the demux clock pin early,
+by about the demux's own insertion delay, while the members may run later: the
+member-to-demux path has slack for it and it helps the ``rx`` inputs (design
+review R8). The cross-level paths are timed flat by the project's own script
+(:doc:`checks`).
+
+Timing budgets
+--------------
+
+The port delays of each level follow from the cross-level budget table and are
+derived in :doc:`timing`.
 
 Verification
 ------------
