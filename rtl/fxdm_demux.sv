@@ -97,6 +97,7 @@ module fxdm_demux
   // schedule tables
   fxdm_sram_64x256 u_table_a (
     .clk(core_clk),
+    .rst_n(core_rst_n),
     .schedule_read(schedule_read[0]),
     .schedule_address(schedule_entry),
     .access_enable(access_enable[0]),
@@ -108,6 +109,7 @@ module fxdm_demux
 
   fxdm_sram_64x256 u_table_b (
     .clk(core_clk),
+    .rst_n(core_rst_n),
     .schedule_read(schedule_read[1]),
     .schedule_address(schedule_entry),
     .access_enable(access_enable[1]),
@@ -220,9 +222,18 @@ module fxdm_demux
     );
   end
 
+  // Checks start at the first reset, because the state before it is arbitrary.
+  // The flag only feeds assertions, so synthesis leaves no cell for it.
+  logic checks_on = 1'b0;
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n)
+      checks_on <= 1'b1;
+  end
+
   // A frame advance takes cal_next, which must have settled two cycles before.
   a_cal_next_stable : assert property (
-    @(posedge core_clk) disable iff (!core_rst_n)
+    @(posedge core_clk) disable iff (!core_rst_n || !checks_on)
     advance && frame |-> cal_next == $past(cal_next) && cal_next == $past(cal_next, 2)
   );
 

@@ -419,15 +419,24 @@ module fxdm_member_reader
   end
 
   // checks
-  a_enough_blocks : assert property (@(posedge clk) disable iff (!rst_n)
+  // Checks start at the first reset, because the state before it is arbitrary.
+  // The flag only feeds assertions, so synthesis leaves no cell for it.
+  logic checks_on = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      checks_on <= 1'b1;
+  end
+
+  a_enough_blocks : assert property (@(posedge clk) disable iff (!rst_n || !checks_on)
     advance |-> count + (landed_valid ? {2'b00, landed_plan.count} : 5'd0) >= 5'd3);
-  a_landing_free : assert property (@(posedge clk) disable iff (!rst_n)
+  a_landing_free : assert property (@(posedge clk) disable iff (!rst_n || !checks_on)
     output_valid |-> !(landed_valid && !append));
-  a_taken_once : assert property (@(posedge clk) disable iff (!rst_n)
+  a_taken_once : assert property (@(posedge clk) disable iff (!rst_n || !checks_on)
     (advance && count < 5'd3) |-> append);
-  a_counts_copied : assert property (@(posedge clk) disable iff (!rst_n)
+  a_counts_copied : assert property (@(posedge clk) disable iff (!rst_n || !checks_on)
     (landed_valid && landed_expect.known) |-> landed_expect == landed_plan);
-  a_counts_kept : assert property (@(posedge clk) disable iff (!rst_n)
+  a_counts_kept : assert property (@(posedge clk) disable iff (!rst_n || !checks_on)
     landed_valid |-> landed_plan.count == ones(landed_keep));
 
 endmodule

@@ -1,6 +1,7 @@
 // Schedule table SRAM with a schedule read side and a table access side
 module fxdm_sram_64x256 (
   input  logic         clk,
+  input  logic         rst_n,
   input  logic         schedule_read,
   input  logic [5:0]   schedule_address,
   input  logic         access_enable,
@@ -23,10 +24,19 @@ module fxdm_sram_64x256 (
     .rd_out(read_data)
   );
 
+  // Checks start at the first reset, because the state before it is arbitrary.
+  // The flag only feeds assertions, so synthesis leaves no cell for it.
+  logic checks_on = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      checks_on <= 1'b1;
+  end
+
   // The port is single, so the two sides must never meet. Case equality keeps the unknown
   // inputs before reset from failing the check.
   a_single_port : assert property (
-    @(posedge clk) !(schedule_read === 1'b1 && access_enable === 1'b1)
+    @(posedge clk) disable iff (!rst_n || !checks_on) !(schedule_read === 1'b1 && access_enable === 1'b1)
   );
 
 endmodule
