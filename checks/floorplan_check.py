@@ -32,7 +32,7 @@ LEVELS = {
         "abutted": [(1, 2)],
         "at_core_edge": {0: "west", 3: "east"},
         "pins": {
-            "south": [bits("rx_data", 0, 197), ["rx_valid", "core_clk"]],
+            "south": [bit_major("rx_data", 66, 3), ["rx_valid", "core_clk"]],
             "north": [bit_major("rd_data", 66, 3),
                       ["rd_ready", "rd_frame", "rd_advance", "rd_start", "frame_start", "overflow"]
                       + bits("oh_lock", 0, 1) + bits("mf_lock", 0, 1) + bits("crc_error", 0, 1)

@@ -2,7 +2,9 @@
 // packer writes them six at a time into a 256-word deskew buffer of four
 // SRAMs, and the reader, started at a recorded frame start, drops the OH
 // blocks and delivers three data blocks on each group advance.
-module fxdm_member (
+module fxdm_member
+  import fxdm_pkg::*;
+(
   input  logic         core_clk,
   input  logic         core_rst_n,
   input  logic [197:0] rx_data,
@@ -122,49 +124,45 @@ module fxdm_member (
     .overflow(overflow)
   );
 
-  // deskew buffer, with the unused top bits of the word written 0
-  logic [511:0] sram_word;
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic [511:0] read_word;
-  /* verilator lint_on UNUSEDSIGNAL */
+  // Deskew buffer. The word is stored by bit: SRAM s holds bits 17s to 17s + 16
+  // of all six blocks (SRAM 3 holds bits 51 to 65 and the tags), so each bit of
+  // the packer and the repack queue talks to one SRAM. Only two horizontal
+  // layers run under M5, and a word stored by block crossed the whole member.
+  localparam int SLICE_BITS = 17;
 
-  assign sram_word = {103'd0, word_meta, word_drop, word_data};
+  logic [3:0][127:0] sram_in;
+  logic [3:0][127:0] sram_out;
+  logic [408:0]      read_word;
 
-  fxdm_sram_256x128 u_sram0 (
-    .clk(core_clk),
-    .enable(sram_enable),
-    .write(sram_write),
-    .address(sram_address),
-    .write_data(sram_word[127:0]),
-    .read_data(read_word[127:0])
-  );
+  for (genvar bit_index = 0; bit_index < BLOCK_BITS; bit_index++) begin : g_word_bit
+    for (genvar block = 0; block < WORD_BLOCKS; block++) begin : g_word_block
+      localparam int SRAM = bit_index / SLICE_BITS;
+      localparam int COLUMN = (bit_index - SLICE_BITS * SRAM) * WORD_BLOCKS + block;
 
-  fxdm_sram_256x128 u_sram1 (
-    .clk(core_clk),
-    .enable(sram_enable),
-    .write(sram_write),
-    .address(sram_address),
-    .write_data(sram_word[255:128]),
-    .read_data(read_word[255:128])
-  );
+      assign sram_in[SRAM][COLUMN] = word_data[BLOCK_BITS * block + bit_index];
+      assign read_word[BLOCK_BITS * block + bit_index] = sram_out[SRAM][COLUMN];
+    end
+  end
 
-  fxdm_sram_256x128 u_sram2 (
-    .clk(core_clk),
-    .enable(sram_enable),
-    .write(sram_write),
-    .address(sram_address),
-    .write_data(sram_word[383:256]),
-    .read_data(read_word[383:256])
-  );
+  assign sram_in[0][127:102] = '0;
+  assign sram_in[1][127:102] = '0;
+  assign sram_in[2][127:102] = '0;
+  assign sram_in[3][95:90] = word_drop;
+  assign sram_in[3][102:96] = word_meta;
+  assign sram_in[3][127:103] = '0;
+  assign read_word[401:396] = sram_out[3][95:90];
+  assign read_word[408:402] = sram_out[3][102:96];
 
-  fxdm_sram_256x128 u_sram3 (
-    .clk(core_clk),
-    .enable(sram_enable),
-    .write(sram_write),
-    .address(sram_address),
-    .write_data(sram_word[511:384]),
-    .read_data(read_word[511:384])
-  );
+  for (genvar sram = 0; sram < 4; sram++) begin : g_sram
+    fxdm_sram_256x128 u_sram (
+      .clk(core_clk),
+      .enable(sram_enable),
+      .write(sram_write),
+      .address(sram_address),
+      .write_data(sram_in[sram]),
+      .read_data(sram_out[sram])
+    );
+  end
 
   // reader
   fxdm_member_reader u_reader (
@@ -181,7 +179,7 @@ module fxdm_member (
     .tag_write(commit),
     .tag_address(write_copy_index),
     .tag_meta(word_meta),
-    .read_word(read_word[408:0]),
+    .read_word(read_word),
     .rd_advance(rd_advance),
     .read_request(read_request),
     .rd_data(rd_data),

@@ -72,15 +72,17 @@ for {set pass 0} {$pass < 4} {incr pass} {
 puts [format "Outline: core %.3f x %.3f um, cells %.1f um2, taps %.1f um2, blocked %.1f um2" \
   $core_width $core_height $cell_area $taps $blocked_area]
 
-# south edge: input blocks in bit order around the clock in the centre
+# South edge: input blocks bit-major around the clock in the centre, so that
+# bit b of the three blocks enters above the SRAM that stores it.
 set die [$block getDieArea]
 set die_width [expr {double([$die xMax]) / $dbu}]
 set edge_from [expr {$core_margin + 1.0}]
 set edge_to [expr {$die_width - $core_margin - 1.0}]
 set middle [expr {$die_width / 2}]
-place_edge_pins south $pin_layers [bus_bits rx_data 0 98] $edge_from [expr {$middle - 1.0}]
+set rx_pins [bit_major rx_data 66 3]
+place_edge_pins south $pin_layers [lrange $rx_pins 0 98] $edge_from [expr {$middle - 1.0}]
 place_pin -pin_name core_clk -layer [lindex $pin_layers 0] -location [list $middle 0] -force_to_die_boundary
-place_edge_pins south $pin_layers [concat [bus_bits rx_data 99 197] rx_valid] [expr {$middle + 1.0}] $edge_to
+place_edge_pins south $pin_layers [concat [lrange $rx_pins 99 197] rx_valid] [expr {$middle + 1.0}] $edge_to
 
 # north edge: scan, read data bit-major, read control, status
 set north [concat scan_en [bus_bits scan_in 0 3] [bus_bits scan_out 0 3] \

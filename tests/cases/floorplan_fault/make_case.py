@@ -70,7 +70,8 @@ def main():
         components.append((f"logic{index}", FILLER[0], x, y))
 
     # pins in the plan's order; the fault swaps two blocks of read data bit 0
-    south = bits("rx_data", 0, 98) + ["core_clk"] + bits("rx_data", 99, 197) + ["rx_valid"]
+    rx = bit_major("rx_data", 66, 3)
+    south = rx[:99] + ["core_clk"] + rx[99:] + ["rx_valid"]
     read_data = bit_major("rd_data", 66, 3)
     if not args.good:
         read_data[1], read_data[2] = read_data[2], read_data[1]
