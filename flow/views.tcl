@@ -1,4 +1,4 @@
-# Views of a placed level for the level above: abstract LEF, or one corner's Liberty
+# Views of a level for the level above: abstract LEF, or one corner's Liberty
 
 source flow/common.tcl
 
@@ -6,8 +6,17 @@ set view $::env(VIEW)
 set views_dir $level_dir/views
 file mkdir $views_dir
 
+# The final database once the level is routed, its placement until then. A
+# final database older than the placement belongs to an earlier layout.
+set stage 3_place
+set final $level_dir/final.odb
+if {[file exists $final] && [file mtime $final] >= [file mtime $level_dir/3_place.odb]} {
+  set stage final
+}
+puts "Views from $stage.odb"
+
 if {$view eq "lef"} {
-  read_db $level_dir/3_place.odb
+  read_db $level_dir/$stage.odb
   write_abstract_lef -bloat_occupied_layers $views_dir/$level.lef.partial
   file rename -force $views_dir/$level.lef.partial $views_dir/$level.lef
 } else {
@@ -26,10 +35,17 @@ if {$view eq "lef"} {
   close $copy
 
   read_libraries $view
-  read_db $level_dir/3_place.odb
-  read_sdc_checked $sdc
-  source $platform_dir/setRC.tcl
-  estimate_parasitics -placement
+  read_db $level_dir/$stage.odb
+  if {$stage eq "final"} {
+    set ::clock_tree_built 1
+    read_sdc_checked $sdc
+    set_propagated_clock [all_clocks]
+    read_spef $views_dir/${level}_$view.spef
+  } else {
+    read_sdc_checked $sdc
+    source $platform_dir/setRC.tcl
+    estimate_parasitics -placement
+  }
   write_timing_model -library_name ${level}_$view $views_dir/${level}_$view.lib.partial
   file rename -force $views_dir/${level}_$view.lib.partial $views_dir/${level}_$view.lib
 }
