@@ -25,8 +25,11 @@ Member inputs
 -------------
 
 ``rxN_data`` and ``rxN_valid`` come from the FEC block next to the south edge.
-Each member's pins lie under that member, in bit order from west to east. The
-inputs go straight into registers, with 430 ps of the period spent outside.
+Each member's pins lie under that member in bit-major order from west to east:
+``rxN_data[b]``, ``rxN_data[66+b]`` and ``rxN_data[132+b]`` (bit *b* of the three
+blocks) side by side, then bit *b* + 1, with ``core_clk`` between bits 32 and 33.
+The inputs go straight into registers, with 430 ps of the period spent
+outside.
 
 Client bus
 ----------

@@ -129,8 +129,9 @@ Deskew buffer
 ~~~~~~~~~~~~~
 
 The packer collects six blocks (two valid cycles) into one 512-bit word: six
-blocks of 66 bits and, per block, an OH tag and a frame-start tag. The word is
-written across the four 256x128 SRAMs. Writes use even cycles and reads odd
+blocks of 66 bits, a drop tag per block, and the word's count of kept blocks,
+frame flag and the rank of the frame's first data block. The word is written
+across the four 256x128 SRAMs, stored by bit as the floorplan section explains. Writes use even cycles and reads odd
 cycles of a free-running phase bit, so one single-port set serves both; a
 completed word waits at most one cycle for its slot. The buffer holds 256 words,
 or 512 cycles of input.
@@ -426,9 +427,15 @@ every pin edge faces a column. The core height follows from the cell area at
 54%, and what is left above and below the SRAMs makes the south strip (input
 register and classifier, under the ``rx_data`` pins on the south edge) and the
 north strip (read data, repack queue and output registers, under the ``rd_*``
-and status pins on the north edge). The ``rd_data`` pins are in bit-major order
-(bit *b* of the three blocks side by side) to match the crossbar's slices.
-M1 to M4 are blocked over the SRAMs, so east-west traffic uses the strips.
+and status pins on the north edge). M1 to M4 are blocked over the SRAMs and M5
+is the member's top layer, so east-west traffic has only M2 and M4 in the
+strips. The deskew word is therefore stored by bit: SRAM *s* holds bits
+17s to 17s + 16 of all six blocks (SRAM 3 holds bits 51 to 65 and the tags),
+and both ``rx_data`` and ``rd_data`` pins are in bit-major order (bit *b* of the
+three blocks side by side). Each bit of the packer and of the repack queue then
+works beside the SRAM that stores it. With the word stored by block, about 900
+nets crossed the strips and detailed routing failed (run record
+``member_route``).
 
 **Demux.** The pins set the width: 996 pins on the north edge and 881 on the
 south edge at 0.15 um, alternating M3 and M5, fill 150 um. Table A stands at

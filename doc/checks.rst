@@ -1,0 +1,182 @@
+Checks
+======
+
+Sign-off judges each level of CATTAIL-FXDM on its own: function, timing,
+layout, power and the decks. A few properties of the design fall outside what
+it measures, because they span levels or are targets of our own floorplan.
+The project checks those with the scripts in ``checks/``.
+
+Own checks
+----------
+
+Each check reads what the flow has already built and never starts a flow
+stage. It fails on a miss, and also when an input is missing or cannot be
+read, so a check that could not run never passes. Each one has a fault case
+under ``tests/cases/`` that it must reject, with a make target that expects
+the failure.
+
+==============================  ===================================================  ==========================
+Check                           Reads                                                Make target
+==============================  ===================================================  ==========================
+Scan flush                      latest netlist of each level                         ``check-scan``
+Reset in four states            top RTL, SRAM models, ``checks/reset_tb.sv``         ``check-reset``
+Flat timing across levels       netlists and parasitics of all three levels          ``check-flat-timing``
+Layout targets                  floorplan and latest DEF, sign-off reports           ``check-targets``
+==============================  ===================================================  ==========================
+
+``make checks`` runs all four and ``make check-faults`` runs the four fault
+cases. The latest netlist or DEF of a level is ``final.v`` or ``final.def``
+once routing has written it, and the placed one (``3_place.v``,
+``3_place.def``) before that.
+
+Scan flush
+~~~~~~~~~~
+
+Sign-off does not trace the scan chains, so we shift patterns through them in
+simulation. ``checks/scan_flush.py`` reads the stitched netlist, flattens the
+partitions into the top, and follows each chain from ``scan_in[k]`` through
+buffers, inverters and scan flops to ``scan_out[k]``. The chain length and its
+polarity come from this trace. ASAP7's SDFH has only QN, so every flop inverts,
+and a chain with an odd number of flops and inverters inverts as a whole. The
+trace fails on a fork, a loop, a break, or a scan flop that is on no chain.
+
+The script then writes a testbench that holds ``scan_en`` at 1, clocks every
+clock port together and shifts a random pattern followed by its complement
+into all chains at once. Each bit must leave ``scan_out[k]`` exactly the
+traced length later, with the traced polarity. Verilator runs the netlist
+with cell models written from the kit's Liberty by Yosys, the clock gate from
+``sim/ICGx1_ASAP7_75t_L.sv`` (Liberty gives no function for it) and the
+SRAMs from ``sim/``. Flops start from random values.
+
+The partitions have four chains each. The top has eight: chains 0 to 3 run
+through the four chains of member 0 to 3 in series, chain 4 through those of
+the demux, chains 5 and 6 through the top's own ``core_clk`` flops and chain 7
+through its ``ahb_clk`` flops.
+
+Reset in four states
+~~~~~~~~~~~~~~~~~~~~
+
+``checks/reset_tb.sv`` runs the top RTL in the four-state simulator, so
+registers start unknown and the SRAMs hold unknown words. Both resets are held
+for 40 core cycles. From core cycle 24, when both resets have acted, every
+cycle checks that ``client_valid``, ``mux_ca`` and ``mux_alarm`` are known on
+``core_clk``, and that ``ahb_hreadyout`` and ``ahb_hresp`` are known on
+``ahb_clk``. ``client_valid`` must also stay 0 throughout.
+
+The run has three phases:
+
+1. Idle streams (``rx_valid`` at 0) for 400 cycles after the resets, then a
+   read of ``ID`` and ``CTRL`` to show that the register port answers and
+   that ``CTRL.ENABLE`` is 0.
+2. Four member streams in step, each starting on OH block 1 of instance A
+   with valid OH blocks and CRC, until ``STATUS`` shows all eight instances in
+   Lock (about 113,000 cycles).
+3. One more OH frame, past the next member frame start, where alignment would
+   start if the enable were set. ``STATUS.ALIGNED`` must read 0.
+
+No table is written and ``CTRL.ENABLE`` stays 0 all along (design review R2).
+The simulator's command line is the make variable ``SIM4`` of the tool make
+include, called with the file list and the bench's top module.
+
+Flat timing across levels
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each level's sign-off times its own share of a path that crosses a partition
+boundary. ``checks/flat_timing.tcl`` checks the sums in OpenSTA. It reads the
+three netlists, links ``fxdm_top`` with the partitions as hierarchy, reads the
+top's parasitics and each partition's with ``read_spef -path`` for every
+instance, and applies the top's constraints. Four sessions cover the SS and
+FF corners in ``func`` and ``shift``.
+
+A routed level contributes its ``final.v`` and the SPEF of the corner. A level
+that is only placed contributes ``3_place.v`` and parasitics that
+``checks/estimate_spef.tcl`` estimates from its placement. Until every level
+is routed the clocks stay ideal, because a placed level has no tree and its
+clock net would be timed as one huge net. Each session prints which levels
+were routed.
+
+The session reports the worst setup and hold slack of each path of the table
+in :doc:`timing` (Paths across levels), and of the scan links between levels
+in ``shift``:
+
+* ``rxN_*`` pins to the member input registers,
+* member ``rd_data`` to the demux input registers,
+* member ``rd_ready``, ``rd_frame`` and status to the top's registers,
+* ``grp_advance`` to the member readers and the demux counter, and
+  ``grp_frame`` to the demux,
+* ``rd_start``, ``cal_next`` and the partition resets,
+* table access into the demux and its answers back to the top,
+* the demux client registers to the ``client_*`` pins,
+* the top's alarm registers to the ``mux_*`` pins.
+
+Any negative slack fails the check, and so does a functional path group with
+no timed path in ``func``. In ``shift`` the functional paths into scan flops
+are held off by ``scan_en``, so a group may have none there. Once every level
+is routed, the ``func`` sessions also print the mean clock arrival at the
+top's own ``core_clk`` registers against the arrivals at the demux client
+output registers, which the top's tree must reach early (design review R8).
+Paths go to ``build/work_checks/flat/<corner>_<mode>.rpt``.
+
+Layout targets
+~~~~~~~~~~~~~~
+
+``checks/targets.py`` holds each level to these targets:
+
+====================================  =====================================================
+Target                                Value
+====================================  =====================================================
+Start utilization, member partition   54%, within one point
+Start utilization, demux partition    46%, within one point
+Channel between partitions            at most 12 um, between neighbouring members and
+                                      between the member row and the demux
+Top aspect ratio                      2.4:1, within 1%
+SLVT share                            at most 35% of the standard cells of each level
+IR drop                               at most 1% in each partition and 2% in the top
+====================================  =====================================================
+
+The start utilization is the area of the standard cells, taps and scan flops
+included, over the core area less the SRAMs and their halos, read from the
+floorplan DEF. Taps, fill and decap cells are left out of the SLVT share.
+
+The top's pins must follow the floorplan in :doc:`integration` and the clock
+table of :doc:`specification`. The ``rxN_data`` and ``rxN_valid`` pins lie on
+the south edge, member 0 westmost and member 3 eastmost, each bus in bit order
+from west to east. The ``client_*`` pins lie on the north edge in bit-major
+order, and the AHB-Lite and ``mux_*`` pins on the west edge. ``core_clk``
+enters on the south edge within 5 um of its centre.
+
+The IR drop is read from the figure ``ir_drop_pct`` of the level's sign-off
+report. Where there is none yet, the check prints the placement estimate
+beside the failure, but the drop counts as not measured and fails.
+
+Fault cases
+~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 50 26
+
+   * - Make target
+     - Fault
+     - Seen to fail with
+   * - ``check-scan-fault``
+     - A small four-chain netlist in which one flop of chain 2 has its scan
+       enable tied low (``tests/cases/scan_fault``)
+     - ``chain 2: 7 flops, inverting, 410 bits checked, 206 wrong``
+   * - ``check-reset-fault``
+     - The calendar controller without the reset of ``ca_sent``, which drives
+       ``mux_ca`` (``tests/cases/reset_unknown``)
+     - ``FAIL mux_ca unknown at core cycle 52``
+   * - ``check-flat-timing-fault``
+     - The demux registers clocked 400 ps late by an extra SDC read after the
+       top's (``tests/cases/flat_timing_fault``), at SS in ``func``
+     - ``FAIL demux client registers to client_* pins``, setup -240.3 ps
+   * - ``check-targets-fault``
+     - A top floorplan with a 14 um channel before member 3
+       (``tests/cases/targets_fault``)
+     - ``FAIL channels between members 10.152, 10.152, 14.152 um``
+
+The scan and targets cases are written by the ``make_case.py`` beside them,
+which also writes a good twin that the fault target checks first and that
+must pass. The reset case is written from the current calendar controller by
+its ``make_case.py``.
