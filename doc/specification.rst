@@ -476,9 +476,13 @@ separate macro tree, so that the SRAMs are clocked with the flops around them.
 The client output registers in the demux must be clocked no later than the
 mean arrival at the top's registers, because the client bus has only 306 ps
 inside the block. The top's tree therefore reaches the demux clock pin early,
-by about the demux's own insertion delay, while the members may run later: the
-member-to-demux path has slack for it and it helps the ``rx`` inputs (design
-review R8). The cross-level paths are timed flat by the project's own script
+by about the demux's own insertion delay (design review R8). The plan let the
+members run later, but the ``rx`` inputs reach the member pins with no cell of
+the top between and a minimum delay of 0 from the top's mean arrival, so a
+late member loses its insertion delay from their hold slack (about -270 ps at
+SS in the first trial). The members' clock pins are therefore reached early by
+their own insertion delay too, and every register of the hierarchy switches
+with the top's. The cross-level paths are timed flat by the project's own script
 (:doc:`checks`).
 
 Timing budgets

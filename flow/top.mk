@@ -64,8 +64,102 @@ $(fxdm_top_DIR)/3_place.def: $(fxdm_top_DIR)/stamps/place
 $(fxdm_top_DIR)/reports/3_place.png: $(fxdm_top_DIR)/3_place.def flow/fxdm_top/picture.tcl
 	@echo "picture of fxdm_top"
 	@LEVEL=fxdm_top LEVEL_DIR=$(fxdm_top_DIR) LEF_FILES="$(LEF_FILES) $(fxdm_top_LEFS)" QT_QPA_PLATFORM=offscreen \
+	  STAGE=3_place STAGE_DEF=3_place.def \
 	  openroad -no_init -no_splash -exit flow/fxdm_top/picture.tcl > $(fxdm_top_DIR)/picture.log 2>&1 \
 	  || { tail -20 $(fxdm_top_DIR)/picture.log; exit 1; }
+
+# Back end: clock tree, routing, final database, GDS and picture. The clock
+# branches of the partitions follow the insertion delays that their own
+# final stages report; a partition without a report counts as the settings'
+# default. A partition without a GDS stays an empty cell in the top's GDS.
+fxdm_member_LATENCY ?= $(BUILD)/fxdm_member/reports/clock_latency.txt
+fxdm_demux_LATENCY ?= $(BUILD)/fxdm_demux/reports/clock_latency.txt
+fxdm_member_GDS ?= $(fxdm_member_VIEWS)/fxdm_member.gds
+fxdm_demux_GDS ?= $(fxdm_demux_VIEWS)/fxdm_demux.gds
+
+fxdm_top_LATENCIES = $(wildcard $(fxdm_member_LATENCY) $(fxdm_demux_LATENCY))
+fxdm_top_LIBS = $(fxdm_top_LIBS_SS) $(fxdm_top_LIBS_FF)
+fxdm_top_CTS_SCRIPTS := flow/report.tcl $(fxdm_top_SHARED_SCRIPTS) flow/fxdm_top/clock.tcl flow/fxdm_top/cts.tcl
+fxdm_top_ROUTE_SCRIPTS := flow/route.tcl flow/report.tcl $(fxdm_top_SHARED_SCRIPTS)
+fxdm_top_FINAL_SCRIPTS := flow/finish.tcl flow/report.tcl $(fxdm_top_SHARED_SCRIPTS) flow/fxdm_top/clock.tcl \
+  flow/fxdm_top/finish.tcl
+fxdm_top_env = $(call level_env,fxdm_top) MEMBER_CLOCK_LATENCY=$(wildcard $(fxdm_member_LATENCY)) \
+  DEMUX_CLOCK_LATENCY=$(wildcard $(fxdm_demux_LATENCY))
+
+fxdm_top_PARTITION_GDS = $(abspath $(wildcard $(fxdm_member_GDS) $(fxdm_demux_GDS)))
+fxdm_top_BLACK_BOXES = $(BLACK_BOXES)$(if $(wildcard $(fxdm_member_GDS)),,|fxdm_member)$(if \
+  $(wildcard $(fxdm_demux_GDS)),,|fxdm_demux)
+
+cts-fxdm_top: $(fxdm_top_DIR)/4_cts.odb
+route-fxdm_top: $(fxdm_top_DIR)/5_route.odb
+final-fxdm_top: $(fxdm_top_DIR)/final.def
+gds-fxdm_top: $(fxdm_top_DIR)/final.gds $(fxdm_top_DIR)/reports/6_final.png
+.PHONY: cts-fxdm_top route-fxdm_top final-fxdm_top gds-fxdm_top signoff-fxdm_top
+
+$(fxdm_top_DIR)/stamps/cts: FORCE $(fxdm_top_DIR)/3_place.def
+	$(call stamp,$(fxdm_top_DIR)/3_place.odb $(fxdm_top_DIR)/synth.sdc $(fxdm_top_CTS_SCRIPTS) $(fxdm_top_LIBS) \
+	  $(fxdm_top_LATENCIES) $(PNR_HOOKS),$(LIBS_SS) $(LIBS_FF) $(PNR_DONT_USE))
+
+$(fxdm_top_DIR)/4_cts.odb: $(fxdm_top_DIR)/stamps/cts
+	@echo "clock tree of fxdm_top"
+	@$(fxdm_top_env) $(PNR_RUN) flow/fxdm_top/cts.tcl > $(fxdm_top_DIR)/4_cts.log 2>&1 \
+	  || { grep -E "ERROR|FAILED|Error" $(fxdm_top_DIR)/4_cts.log | tail -20; exit 1; }
+	@cat $(fxdm_top_DIR)/reports/cts_summary.txt
+
+$(fxdm_top_DIR)/stamps/route: FORCE $(fxdm_top_DIR)/4_cts.odb
+	$(call stamp,$(fxdm_top_DIR)/4_cts.odb $(fxdm_top_DIR)/synth.sdc $(fxdm_top_ROUTE_SCRIPTS) $(fxdm_top_LIBS) \
+	  $(PNR_HOOKS),$(LIBS_SS) $(LIBS_FF) $(PNR_DONT_USE))
+
+$(fxdm_top_DIR)/5_route.odb: $(fxdm_top_DIR)/stamps/route
+	@echo "routing of fxdm_top"
+	@$(fxdm_top_env) $(PNR_RUN) flow/route.tcl > $(fxdm_top_DIR)/5_route.log 2>&1 \
+	  || { grep -E "ERROR|FAILED|Error" $(fxdm_top_DIR)/5_route.log | tail -20; exit 1; }
+	@cat $(fxdm_top_DIR)/reports/route_summary.txt
+
+$(fxdm_top_DIR)/stamps/final: FORCE $(fxdm_top_DIR)/5_route.odb
+	$(call stamp,$(fxdm_top_DIR)/5_route.odb $(fxdm_top_DIR)/synth.sdc $(fxdm_top_FINAL_SCRIPTS) $(fxdm_top_LIBS) \
+	  $(fxdm_top_LATENCIES) $(PNR_HOOKS),$(LIBS_SS) $(LIBS_FF))
+
+$(fxdm_top_DIR)/final.def: $(fxdm_top_DIR)/stamps/final
+	@echo "final database of fxdm_top"
+	@$(fxdm_top_env) $(PNR_RUN) flow/fxdm_top/finish.tcl > $(fxdm_top_DIR)/6_final.log 2>&1 \
+	  || { grep -E "ERROR|FAILED|Error" $(fxdm_top_DIR)/6_final.log | tail -20; exit 1; }
+	@cat $(fxdm_top_DIR)/reports/final_summary.txt
+	@grep -h "_ps_" $(fxdm_top_DIR)/reports/clock_arrivals.txt
+
+# The LEFs go by their full paths: the layer technology reads them from the
+# DEF's folder otherwise.
+$(fxdm_top_DIR)/stamps/gds: FORCE $(fxdm_top_DIR)/final.def
+	$(call stamp,$(fxdm_top_DIR)/final.def flow/gds.py flow/fxdm_top/gds_fold.py $(fxdm_top_LEFS) \
+	  $(fxdm_top_PARTITION_GDS),$(LEF_FILES) $(CELL_GDS) $(LAYER_TECH) $(fxdm_top_BLACK_BOXES))
+
+$(fxdm_top_DIR)/final.gds: $(fxdm_top_DIR)/stamps/gds
+	@echo "GDS of fxdm_top"
+	@$(KLAYOUT) -zz -r flow/gds.py -rd def=$(fxdm_top_DIR)/final.def -rd top=fxdm_top \
+	  -rd out=$(fxdm_top_DIR)/final.merged.gds -rd lefs="$(abspath $(LEF_FILES) $(fxdm_top_LEFS))" \
+	  -rd gds="$(CELL_GDS) $(fxdm_top_PARTITION_GDS)" -rd tech=$(LAYER_TECH) \
+	  -rd black_boxes="$(fxdm_top_BLACK_BOXES)" > $(fxdm_top_DIR)/gds.log 2>&1 \
+	  || { tail -20 $(fxdm_top_DIR)/gds.log; exit 1; }
+	@$(KLAYOUT) -zz -r flow/fxdm_top/gds_fold.py -rd gds=$(fxdm_top_DIR)/final.merged.gds -rd top=fxdm_top \
+	  -rd out=$(fxdm_top_DIR)/final.partial.gds >> $(fxdm_top_DIR)/gds.log 2>&1 \
+	  || { tail -20 $(fxdm_top_DIR)/gds.log; exit 1; }
+	@rm $(fxdm_top_DIR)/final.merged.gds
+	@mv $(fxdm_top_DIR)/final.partial.gds $@
+	@grep -h "^GDS of" $(fxdm_top_DIR)/gds.log
+
+$(fxdm_top_DIR)/reports/6_final.png: $(fxdm_top_DIR)/final.def flow/fxdm_top/picture.tcl
+	@echo "picture of the final fxdm_top"
+	@LEVEL=fxdm_top LEVEL_DIR=$(fxdm_top_DIR) LEF_FILES="$(LEF_FILES) $(fxdm_top_LEFS)" QT_QPA_PLATFORM=offscreen \
+	  STAGE=6_final STAGE_DEF=final.def \
+	  openroad -no_init -no_splash -exit flow/fxdm_top/picture.tcl > $(fxdm_top_DIR)/picture_final.log 2>&1 \
+	  || { tail -20 $(fxdm_top_DIR)/picture_final.log; exit 1; }
+
+# One whole sign-off at a time: it takes most of the machine's memory.
+signoff-fxdm_top: $(fxdm_top_DIR)/final.gds
+	@mkdir -p $(BUILD)/signoff
+	@echo "sign-off of fxdm_top"
+	@$(SIGNOFF) run signoff/fxdm_top.toml --out $(BUILD)/signoff/fxdm_top > $(BUILD)/signoff/fxdm_top.log 2>&1; \
+	  status=$$?; tail -1 $(BUILD)/signoff/fxdm_top.log; exit $$status
 
 clean: clean-fxdm_top
 clean-fxdm_top:

@@ -1,9 +1,9 @@
-# Picture of the placed top, drawn from its DEF
+# Pictures of the top at one stage, drawn from its DEF
 
 foreach lef $::env(LEF_FILES) {
   read_lef $lef
 }
-read_def $::env(LEVEL_DIR)/3_place.def
+read_def $::env(LEVEL_DIR)/$::env(STAGE_DEF)
 file mkdir $::env(LEVEL_DIR)/reports
 
 # The display controls act only inside the viewer, so the picture is drawn there.
@@ -16,13 +16,15 @@ puts $script {
   gui::set_display_controls "Instances/*" visible true
   gui::set_display_controls "Instances/Physical/*" visible false
   gui::set_display_controls "Nets/*" visible false
+  gui::set_display_controls "Nets/Signal" visible true
+  gui::set_display_controls "Nets/Clock" visible true
   gui::set_display_controls "Shape Types/*" visible true
   gui::set_display_controls "Misc/Instances/Blockages" visible true
   gui::set_display_controls "Misc/Scale bar" visible true
-  save_image -resolution 0.1 $::env(LEVEL_DIR)/reports/3_place.png
+  save_image -resolution 0.1 $::env(LEVEL_DIR)/reports/$::env(STAGE).png
   gui::set_display_controls "Nets/Power" visible true
   gui::set_display_controls "Nets/Ground" visible true
-  save_image -resolution 0.1 $::env(LEVEL_DIR)/reports/3_place_power.png
+  save_image -resolution 0.1 $::env(LEVEL_DIR)/reports/$::env(STAGE)_power.png
 }
 close $script
 gui::show "source $picture_script" false

@@ -18,11 +18,11 @@
 # and the member row is centred in it.
 #
 # Members of 100 x 107 um and a demux of 150 x 58 um give 435.0 x 181.4 um,
-# set by the member row. The placed partitions (102.168 x 109.08 um and
-# 152.172 x 69.66 um) give a stack of 2.16 + 109.08 + 10.26 + 69.66 + 2.16 =
-# 193.32 um, taller than 443.66 / 2.4 = 184.86 um, so the die is
-# 463.968 x 193.32 um, with 10.152 um channels between the members and
-# strips of 10.37 and 10.15 um at the west and east ends of the row.
+# set by the member row. The placed member (102.168 x 109.08 um) and the
+# routed demux (152.172 x 68.04 um) give a stack of 2.16 + 109.08 + 10.26 +
+# 68.04 + 2.16 = 191.70 um, taller than 443.66 / 2.4 = 184.86 um, so the die
+# is 460.08 x 191.70 um, with 10.152 um channels between the members and
+# strips of 8.21 and 8.42 um at the west and east ends of the row.
 set die_aspect 2.4
 set die_edge 2.16
 set member_channel 10.0
@@ -98,33 +98,46 @@ set partition_scan_buffer BUFx4_ASAP7_75t_L
 set scan_no_end *stage1*
 
 # Checks: scan outputs are timed in shift mode only, and the first stages of
-# the reset synchronizers only by the maximum delay from their reset port
-set unconstrained_allowed {scan_out* u_reset.*stage1*/D}
+# the reset synchronizers only by the maximum delay from their reset port.
+# The register port inputs that nothing reads show as unconstrained
+# endpoints once the tree stands.
+set unconstrained_allowed {scan_out* u_reset.*stage1*/D ahb_hburst* ahb_hprot* ahb_htrans\\[0\\]}
 
-# Clock tree (next stage, planned here)
+# Port buffers on the west edge
+set port_buffer_master BUFx4_ASAP7_75t_L
+
+# Clock tree
 #
 # core_clk enters on the south edge at the centre, in the channel between
-# members 1 and 2, and climbs it to the channel under the demux, where the
-# group advance registers and the alignment and calendar controllers sit.
-# The partitions' clock pins are not sinks like any other. The member pins
-# are balanced with the top's own flops, and the demux pin is reached
-# earlier by about the demux's insertion delay, so that the demux's client
-# output registers switch about when the top's flops do (design review R8).
-# The tree stage will:
-#   1. take each partition's insertion delay at the slow corner from the
-#      views of its own tree (the placement views carry an ideal clock);
-#   2. disconnect the five partition clock pins and build the tree of the
-#      top's own registers, with LVT clock buffers;
-#   3. drive the demux pin from a branch of its own near the root, in the
-#      channel under the demux, that arrives the demux insertion delay
-#      before the top's leaves, and each member pin from a branch that
-#      arrives with them, placing the branch buffers with insert_buffer
-#      and checking the arrivals with report_clock_latency;
-#   4. time the top flat at both corners before the tree is taken, above
-#      all the member to demux buses and the client outputs, whose budgets
-#      the early demux clock moves.
-# The member clock pins stand on the members' south edges, so their
-# branches leave the vertical channels at the bottom and run along the strip
-# between the member row and the die edge, which has no rows.
+# members 1 and 2, and climbs it to the channel under the demux, where most
+# of the top's registers sit. The tree builder sees the top's own registers
+# alone. Each partition clock pin then gets a branch of its own from the
+# clock pin, which taps a trunk of delay stages there, so that it arrives
+# ahead of the top's mean by the lead given here. Every partition leads by
+# its own insertion delay, so that its registers switch when the top's do.
+# For the demux this keeps its client output registers on time (design
+# review R8). The members lead too, because a late member takes its
+# insertion delay off the hold slack of its rx inputs, whose minimum delay
+# of 0 counts from the top's mean arrival and which reach the member with no
+# cell of the top between (about -270 ps at SS in the first trial). Where a
+# pin cannot lead by enough, the top's tree gets delay stages at its root.
+set cts_clock core_clk
+set cts_leads {demux insertion member insertion}
 set cts_buffer_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
-set cts_early_partition u_demux
+set cts_root_buffer BUFx12f_ASAP7_75t_L
+set cts_branch_buffer BUFx12f_ASAP7_75t_L
+set cts_branch_sizes {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L \
+  BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set cts_delay_buffer BUFx4_ASAP7_75t_L
+set cts_branch_reach 80
+set cts_max_stages 16
+set cts_arrival_tolerance 15
+
+# Insertion delay of a partition at SS until it reports its own; the views
+# of a placed partition carry an ideal clock.
+set cts_insertion 250
+
+# Repair. The scan enable tree is checked once the repairs are done.
+set setup_margin 10
+set hold_margin 10
+set enable_max_fanout 64
