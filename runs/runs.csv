@@ -2,3 +2,20 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,commit,note
 place-1,fxdm_member,3_place,72.0,0.0,-8.1,0,,8265,52cf315,SS with 5% derates; -17.7 ps with global-route wires; hold not yet repaired
 place-1,fxdm_demux,3_place,115.3,0.0,-8.0,0,,6198,52cf315,SS with 5% derates; +92.8 ps with global-route wires
 place-1,fxdm_top,3_place,55.4,0.0,-7.3,0,,56014,f5b7cd1,partitions as blocks from their placement views; ideal clocks
+cts-1,fxdm_member,4_cts,13.7,0.0,-8.1,,,8646,f5b7cd1,SRAM clocks on leaf nets (90 ps late); hold repair stopped at its limit of 3594 buffers
+cts-2,fxdm_member,4_cts,6.5,0.0,-2.4,,,8639,f5b7cd1,a buffer per SRAM clock; hold repair again at its limit (3550)
+cts-3,fxdm_member,4_cts,9.5,0.0,10.0,,,8547,f5b7cd1,HB delay cells for hold: 2716 hold cells
+cts-4,fxdm_member,4_cts,30.4,0.0,10.0,,,8459,f5b7cd1,scan chains reordered by leaf net: 1048 hold cells; larger tree buffers
+route-1,fxdm_member,5_route,,,,16281,8446,,f5b7cd1,global route over capacity at 25%; detailed route from the 0% route left 8446 violations
+route-trials,fxdm_member,5_route,,,,4595,1483,,52cf315,outlines of 38 to 54% and 100 to 120 um wide; best (112 x 110 um at 40%) routed globally and left 1483 violations
+route-2,fxdm_member,4_cts,35.8,0.0,10.4,,,8471,8efe636,tree on the placement of 52cf315: 1177 hold cells
+route-2,fxdm_member,5_route,,,,8974,,,8efe636,873 nets across the middle of the die on 655 tracks; floorplan fault
+demux-1,fxdm_demux,final,61.4,0.0,5.6,18,0,6352,52cf315,sign-off: SRAM clock buffer named as its net; 5 ports without a buffer
+demux-2,fxdm_demux,final,56.5,0.0,4.0,15,0,6391,8efe636,sign-off passes the layout; hold 1.4 ps at FF from scan_in[2]
+demux-3,fxdm_demux,4_cts,48.5,0.0,10.5,,,6354,8efe636,buffers on scan inputs
+demux-3,fxdm_demux,5_route,51.1,0.0,12.0,6,0,6408,8efe636,20% global-route adjustment; hold margin 12 ps
+demux-3,fxdm_demux,final,54.8,0.0,6.5,,0,6408,8efe636,extracted at SS and FF
+demux-3,fxdm_demux,signoff,55.5,0.0,7.0,,0,6408,8efe636,layout checks all pass; gatesim (member reader assertion at time 0) and mutants (65%) fail outside the layout
+top-1,fxdm_top,4_cts,84.3,0.0,-53.3,,,55742,25531b9,member placement views with a 5 fF clock pin and demux final views; every hold miss is an rx input
+top-1,fxdm_top,5_route,85.1,0.0,-16.9,234,0,56114,25531b9,global-route estimate; 234 edges over the 20% adjustment and none over the tracks
+top-1,fxdm_top,final,87.3,0.0,-56.4,,0,56114,25531b9,extracted; partition pins within 10 ps of their targets; the member is an empty cell in the GDS
