@@ -35,3 +35,6 @@ $(BUILD)/$(1)/equiv/verdict.txt: $(BUILD)/$(1)/3_place.def tools/equiv/prepare.p
 	  if [ $$$$status -ne 0 ]; then echo "equivalence of $(1) failed (exit $$$$status)"; exit 1; fi
 	@grep -h "Verdict" $(BUILD)/$(1)/equiv/run.log > $$@
 endef
+
+# four-state simulation of a bench: $(call SIM4,file list,top module)
+SIM4 = $(SIM) sim -f $(1) --top $(2) --seed 1
