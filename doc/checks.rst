@@ -24,9 +24,11 @@ Flat timing across levels       netlists and parasitics of all three levels     
 Layout targets                  floorplan and latest DEF, sign-off reports           ``check-targets``
 ==============================  ===================================================  ==========================
 
-``make checks`` runs all four and ``make check-faults`` runs the four fault
-cases. The latest netlist or DEF of a level is ``final.v`` or ``final.def``
-once routing has written it, and the placed one (``3_place.v``,
+``make -k checks`` runs all four and ``make check-faults`` the four fault
+cases. The four sessions of the flat timing can run side by side with
+``make -j 4 check-flat-timing``. The other checks use up to four threads each
+and run one at a time. The latest netlist or DEF of a level is ``final.v`` or
+``final.def`` once routing has written it, and the placed one (``3_place.v``,
 ``3_place.def``) before that.
 
 Scan flush
@@ -38,7 +40,9 @@ partitions into the top, and follows each chain from ``scan_in[k]`` through
 buffers, inverters and scan flops to ``scan_out[k]``. The chain length and its
 polarity come from this trace. ASAP7's SDFH has only QN, so every flop inverts,
 and a chain with an odd number of flops and inverters inverts as a whole. The
-trace fails on a fork, a loop, a break, or a scan flop that is on no chain.
+trace fails on a fork, a loop, a break, or a scan flop that is on no chain,
+and the check fails on a netlist that gives one name to both a cell and a
+net, which is not legal Verilog.
 
 The script then writes a testbench that holds ``scan_en`` at 1, clocks every
 clock port together and shifts a random pattern followed by its complement
@@ -93,11 +97,23 @@ that is only placed contributes ``3_place.v`` and parasitics that
 ``checks/estimate_spef.tcl`` estimates from its placement. Until every level
 is routed the clocks stay ideal, because a placed level has no tree and its
 clock net would be timed as one huge net. Each session prints which levels
-were routed.
+were routed. Once all are, the clocks are propagated through the three trees.
+
+The top's port budgets count from the mean clock arrival at its own
+registers, as :doc:`timing` sets them. The SDC is read before the clocks are
+propagated, so its port delays count from the ideal edge, and the script
+moves every path that starts at an input port or ends at an output port by
+the mean arrival of the top's own ``core_clk`` registers. The report file
+shows the paths as timed, with that mean at its head.
+
+In ``shift`` OpenSTA would pass no clock edge through the clock gates, whose
+test enable ``scan_en`` holds at 1, and most registers would go untimed. The
+script therefore holds the select pins of the scan flops at 1 instead of the
+port, and leaves their D inputs, which shift ignores, untimed. A register that
+still gets no clock edge fails the check.
 
 The session reports the worst setup and hold slack of each path of the table
-in :doc:`timing` (Paths across levels), and of the scan links between levels
-in ``shift``:
+in :doc:`timing` (Paths across levels), and of the scan links between levels:
 
 * ``rxN_*`` pins to the member input registers,
 * member ``rd_data`` to the demux input registers,
@@ -107,43 +123,45 @@ in ``shift``:
 * ``rd_start``, ``cal_next`` and the partition resets,
 * table access into the demux and its answers back to the top,
 * the demux client registers to the ``client_*`` pins,
-* the top's alarm registers to the ``mux_*`` pins.
+* the top's alarm registers to the ``mux_*`` pins,
+* scan paths through the partitions' ``scan_in`` and ``scan_out`` pins.
 
 Any negative slack fails the check, and so does a functional path group with
-no timed path in ``func``. In ``shift`` the functional paths into scan flops
-are held off by ``scan_en``, so a group may have none there. Once every level
-is routed, the ``func`` sessions also print the mean clock arrival at the
-top's own ``core_clk`` registers against the arrivals at the demux client
-output registers, which the top's tree must reach early (design review R8).
-Paths go to ``build/work_checks/flat/<corner>_<mode>.rpt``.
+no timed path in ``func`` or a scan group with none in ``shift``. Once every
+level is routed, the ``func`` sessions also print the clock arrivals at the
+demux client output registers against the mean at the top's own registers,
+which the top's tree must match by reaching the demux early (design review
+R8). Paths go to ``build/work_checks/flat/<corner>_<mode>.rpt``.
 
 Layout targets
 ~~~~~~~~~~~~~~
 
-``checks/targets.py`` holds each level to these targets:
+``checks/targets.py`` holds each level to the floorplan in :doc:`specification`
+(Floorplan) and to the split of the supply drop (Power), and bounds the SLVT
+cells:
 
 ====================================  =====================================================
-Target                                Value
+Target                                Held to
 ====================================  =====================================================
-Start utilization, member partition   54%, within one point
-Start utilization, demux partition    46%, within one point
-Channel between partitions            at most 12 um, between neighbouring members and
-                                      between the member row and the demux
-Top aspect ratio                      2.4:1, within 1%
+Start utilization of each partition   the specification's, within one point
+Channels between partitions           the specification's limit, between neighbouring
+                                      members and between the member row and the demux
+Top aspect ratio                      the specification's, within 1%
+Top pins                              the specification's edges and order (below)
 SLVT share                            at most 35% of the standard cells of each level
-IR drop                               at most 1% in each partition and 2% in the top
+IR drop                               the specification's share of each level
 ====================================  =====================================================
 
-The start utilization is the area of the standard cells, taps and scan flops
-included, over the core area less the SRAMs and their halos, read from the
-floorplan DEF. Taps, fill and decap cells are left out of the SLVT share.
+The start utilization is read from the floorplan DEF. Taps, fill and decap
+cells are left out of the SLVT share.
 
-The top's pins must follow the floorplan in :doc:`integration` and the clock
-table of :doc:`specification`. The ``rxN_data`` and ``rxN_valid`` pins lie on
-the south edge, member 0 westmost and member 3 eastmost, each bus in bit order
-from west to east. The ``client_*`` pins lie on the north edge in bit-major
-order, and the AHB-Lite and ``mux_*`` pins on the west edge. ``core_clk``
-enters on the south edge within 5 um of its centre.
+On the top, the ``rxN_data`` and ``rxN_valid`` pins must lie on the south edge,
+member 0 westmost and member 3 eastmost, each ``rxN_data`` bus in bit-major
+order from west to east. The ``client_*`` pins must lie on the north edge in
+bit-major order. Every one of these pins must stand within 0.1 um of the
+x position of its partition pin, taken from the partition's abstract view. The
+AHB-Lite, ``mux_*``, reset and scan pins belong on the west edge, and
+``core_clk`` on the south edge between members 1 and 2.
 
 The IR drop is read from the figure ``ir_drop_pct`` of the level's sign-off
 report. Where there is none yet, the check prints the placement estimate
@@ -170,7 +188,8 @@ Fault cases
    * - ``check-flat-timing-fault``
      - The demux registers clocked 400 ps late by an extra SDC read after the
        top's (``tests/cases/flat_timing_fault``), at SS in ``func``
-     - ``FAIL demux client registers to client_* pins``, setup -240.3 ps
+     - ``FAIL demux client registers to client_* pins``, setup -26.5 ps on
+       the routed levels (-240.3 ps on placed ones with ideal clocks)
    * - ``check-targets-fault``
      - A top floorplan with a 14 um channel before member 3
        (``tests/cases/targets_fault``)

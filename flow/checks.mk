@@ -1,0 +1,180 @@
+# Own checks and their fault cases
+
+CHECKS_DIR := $(BUILD)/work_checks
+CHECK_THREADS ?= 4
+VERILATOR ?= verilator
+YOSYS ?= yosys
+STA ?= sta
+OPENROAD ?= openroad
+
+# The checks take what the flow has built and name no flow target as a
+# prerequisite, so that a check never starts a layout stage.
+latest_netlist = $(firstword $(wildcard $(BUILD)/$(1)/final.v) $(BUILD)/$(1)/3_place.v)
+latest_def = $(firstword $(wildcard $(BUILD)/$(1)/final.def) $(BUILD)/$(1)/3_place.def)
+
+.PHONY: checks check-faults check-scan check-reset check-flat-timing check-targets \
+  check-scan-fault check-reset-fault check-flat-timing-fault check-targets-fault
+
+checks: check-scan check-reset check-flat-timing check-targets
+check-faults: check-scan-fault check-reset-fault check-flat-timing-fault check-targets-fault
+
+# Scan flush
+
+# Liberty gives every cell's function except the clock gate's, which is
+# modelled in sim/ instead.
+CELL_MODELS := $(CHECKS_DIR)/cells/asap7_cells.v
+CELL_LIBS = $(filter %.lib.gz %.lib,$(filter $(LIB_DIR)/asap7sc7p5t_%,$(LIBS_SS)))
+SCAN_MODELS = $(CELL_MODELS) sim/ICGx1_ASAP7_75t_L.sv sim/fakeram_256x128.sv sim/fakeram7_64x256.sv
+SCAN_FLUSH = $(PYTHON) checks/scan_flush.py --verilator "$(VERILATOR)" --threads $(CHECK_THREADS) \
+  $(addprefix --model ,$(SCAN_MODELS))
+
+$(CELL_MODELS): $(CELL_LIBS)
+	@mkdir -p $(dir $@)
+	@echo "cell models from Liberty"
+	@$(YOSYS) -q -p "$(foreach lib,$(CELL_LIBS),read_liberty -ignore_miss_func $(lib);) \
+	  write_verilog -noattr $@.partial" > $(CHECKS_DIR)/cells/yosys.log 2>&1 \
+	  || { tail -5 $(CHECKS_DIR)/cells/yosys.log; exit 1; }
+	@mv $@.partial $@
+
+check-scan: check-scan-fxdm_member check-scan-fxdm_demux check-scan-fxdm_top
+
+check-scan-fxdm_member check-scan-fxdm_demux: check-scan-%: $(CELL_MODELS)
+	@$(SCAN_FLUSH) --top $* --clock core_clk --netlist $(call latest_netlist,$*) --work $(CHECKS_DIR)/scan_$*
+
+check-scan-fxdm_top: $(CELL_MODELS)
+	@$(SCAN_FLUSH) --top fxdm_top --clock core_clk --clock ahb_clk --work $(CHECKS_DIR)/scan_fxdm_top \
+	  $(foreach level,fxdm_top fxdm_member fxdm_demux,--netlist $(call latest_netlist,$(level)))
+
+.PHONY: check-scan-fxdm_member check-scan-fxdm_demux check-scan-fxdm_top
+
+# The good twin of the fault case must pass, and the case itself fail on the
+# chain that holds the flop off the scan enable.
+check-scan-fault: $(CELL_MODELS)
+	@mkdir -p $(CHECKS_DIR)/scan_fault
+	@$(PYTHON) tests/cases/scan_fault/make_case.py --good $(CHECKS_DIR)/scan_fault/good.v
+	@$(SCAN_FLUSH) --top scan_case --clock core_clk --netlist $(CHECKS_DIR)/scan_fault/good.v \
+	  --work $(CHECKS_DIR)/scan_fault/good
+	@if $(SCAN_FLUSH) --top scan_case --clock core_clk --netlist tests/cases/scan_fault/scan_enable_off.v \
+	  --work $(CHECKS_DIR)/scan_fault/bad > $(CHECKS_DIR)/scan_fault/bad.log; then \
+	  cat $(CHECKS_DIR)/scan_fault/bad.log; echo "the scan flush accepted a flop off the scan enable"; exit 1; fi
+	@grep "^chain 2: .* wrong, first" $(CHECKS_DIR)/scan_fault/bad.log
+	@echo "fault case rejected as it should be"
+
+# Four-state reset
+
+RESET_RTL = $(call design_files,design.json,rtl/fxdm_pkg.sv $(filter-out rtl/fxdm_pkg.sv,$(sort $(wildcard rtl/*.sv))))
+RESET_FILES = $(RESET_RTL) sim/fakeram_256x128.sv sim/fakeram7_64x256.sv sim/ICGx1_ASAP7_75t_L.sv checks/reset_tb.sv
+
+# $(call reset_run,name,files): the bench on a file list, its log and verdict
+define reset_run
+	@test -n "$(if $(value SIM4),set)" || { echo "no four-state simulator: SIM4 is not set"; exit 1; }
+	@mkdir -p $(CHECKS_DIR)/reset
+	@printf '%s\n' $(2) > $(CHECKS_DIR)/reset/$(1).f
+	@$(call SIM4,$(CHECKS_DIR)/reset/$(1).f,reset_tb) > $(CHECKS_DIR)/reset/$(1).log 2>&1; \
+	  echo $$? > $(CHECKS_DIR)/reset/$(1).status
+	@grep -E "^(FAIL|resets|idle|streams|all eight|one OH|reset check)" $(CHECKS_DIR)/reset/$(1).log || true
+endef
+
+check-reset:
+	$(call reset_run,top,$(RESET_FILES))
+	@if [ "$$(cat $(CHECKS_DIR)/reset/top.status)" != 0 ] || ! grep -q "^reset check passed" $(CHECKS_DIR)/reset/top.log; then \
+	  echo "reset check failed, see $(CHECKS_DIR)/reset/top.log"; exit 1; fi
+
+check-reset-fault:
+	$(call reset_run,fault,$(subst rtl/fxdm_top_calendar.sv,tests/cases/reset_unknown/fxdm_top_calendar.sv,$(RESET_FILES)))
+	@if [ "$$(cat $(CHECKS_DIR)/reset/fault.status)" = 0 ]; then \
+	  echo "the reset check accepted a calendar controller without its reset"; exit 1; fi
+	@grep -q "^FAIL mux_ca unknown" $(CHECKS_DIR)/reset/fault.log
+	@echo "fault case rejected as it should be"
+
+# Flat timing
+
+FLAT_LEVELS := fxdm_top fxdm_member fxdm_demux
+FLAT_DIR := $(CHECKS_DIR)/flat
+
+# A level counts as routed once its final netlist and both corners' SPEF exist.
+flat_routed = $(and $(wildcard $(BUILD)/$(1)/final.v),$(wildcard $(BUILD)/$(1)/views/$(1)_SS.spef),$(wildcard $(BUILD)/$(1)/views/$(1)_FF.spef))
+flat_netlist = $(if $(call flat_routed,$(1)),$(BUILD)/$(1)/final.v,$(BUILD)/$(1)/3_place.v)
+flat_spef = $(if $(call flat_routed,$(1)),$(BUILD)/$(1)/views/$(1)_$(2).spef,$(FLAT_DIR)/$(1)_placed.spef)
+FLAT_PLACED = $(strip $(foreach level,$(FLAT_LEVELS),$(if $(call flat_routed,$(level)),,$(level))))
+FLAT_STAGES = $(foreach level,$(FLAT_LEVELS),$(level) $(if $(call flat_routed,$(level)),routed,placed))
+
+# Estimated parasitics of a placed level, redone when its layout is newer
+$(FLAT_DIR)/%_placed.spef: FORCE
+	@mkdir -p $(FLAT_DIR)
+	@test -f $(BUILD)/$*/3_place.def || { echo "flat timing cannot run: no placed layout of $*"; exit 1; }
+	@if [ ! -f $@ ] || [ $(BUILD)/$*/3_place.def -nt $@ ]; then \
+	  echo "estimated parasitics of $*"; \
+	  LEF_FILES="$(LEF_FILES) $($*_LEFS)" LIBS="$(LIBS_SS)" PLATFORM_DIR=$(PLATFORM_DIR) \
+	  DEF_FILE=$(BUILD)/$*/3_place.def SPEF_FILE=$@.partial \
+	  $(OPENROAD) -no_init -no_splash -threads $(CHECK_THREADS) -exit checks/estimate_spef.tcl \
+	  > $(FLAT_DIR)/$*_placed.log 2>&1 || { tail -5 $(FLAT_DIR)/$*_placed.log; exit 1; }; \
+	  mv $@.partial $@; fi
+
+# $(call flat_run,corner,mode,name,extra SDC)
+define flat_run
+	@for file in $(foreach level,$(FLAT_LEVELS),$(call flat_netlist,$(level)) $(call flat_spef,$(level),$(1))); do \
+	  test -f $$file || { echo "flat timing cannot run: no $$file"; exit 1; }; done
+	@CORNER=$(1) MODE=$(2) LIBS="$(LIBS_$(1))" ROUTED=$(if $(FLAT_PLACED),some,all) STAGES="$(FLAT_STAGES)" \
+	  NETLISTS="$(foreach level,$(FLAT_LEVELS),$(call flat_netlist,$(level)))" \
+	  TOP_SPEF=$(call flat_spef,fxdm_top,$(1)) \
+	  PARTITION_SPEFS="$(foreach index,0 1 2 3,u_member$(index) $(call flat_spef,fxdm_member,$(1))) \
+	    u_demux $(call flat_spef,fxdm_demux,$(1))" \
+	  SDC_FILE=constraints/fxdm_top_$(2).sdc EXTRA_SDC=$(4) REPORT_FILE=$(FLAT_DIR)/$(3).rpt \
+	  $(STA) -no_init -no_splash -threads 1 -exit checks/flat_timing.tcl > $(FLAT_DIR)/$(3).log 2>&1; \
+	  echo $$? > $(FLAT_DIR)/$(3).status
+	@grep -v "^Warning\|^$$" $(FLAT_DIR)/$(3).log || true
+endef
+
+define flat_rules
+flat-timing-$(1)-$(2): $$(foreach level,$$(FLAT_PLACED),$(FLAT_DIR)/$$(level)_placed.spef)
+	$$(call flat_run,$(1),$(2),$(1)_$(2))
+	@if [ "$$$$(cat $(FLAT_DIR)/$(1)_$(2).status)" != 0 ] || \
+	  ! grep -q "no negative slack across levels" $(FLAT_DIR)/$(1)_$(2).log; then exit 1; fi
+.PHONY: flat-timing-$(1)-$(2)
+endef
+
+$(foreach corner,SS FF,$(foreach mode,func shift,$(eval $(call flat_rules,$(corner),$(mode)))))
+
+# The four sessions are independent: make -j 4 runs them side by side.
+check-flat-timing: flat-timing-SS-func flat-timing-SS-shift flat-timing-FF-func flat-timing-FF-shift
+
+# The demux clocked late must fail its client outputs.
+check-flat-timing-fault: $(foreach level,$(FLAT_PLACED),$(FLAT_DIR)/$(level)_placed.spef)
+	$(call flat_run,SS,func,fault,tests/cases/flat_timing_fault/late_demux_clock.sdc)
+	@if [ "$$(cat $(FLAT_DIR)/fault.status)" = 0 ]; then \
+	  echo "flat timing accepted a demux clocked 400 ps late"; exit 1; fi
+	@grep -q "^FAIL demux client registers to client_\* pins" $(FLAT_DIR)/fault.log
+	@echo "fault case rejected as it should be"
+
+# Layout targets
+
+TARGETS = $(PYTHON) checks/targets.py $(addprefix --lef ,$(LEF_FILES)) --macro fakeram_256x128 --macro fakeram7_64x256
+
+target_partition = $(TARGETS) --level $(1) --def $(call latest_def,$(1)) --floorplan-def $(BUILD)/$(1)/2_floorplan.def \
+  --settings flow/$(1)/settings.tcl --signoff-report $(BUILD)/signoff/$(1)/report.json \
+  --ir-estimate $(BUILD)/$(1)/reports/place_ir.txt
+target_top = $(TARGETS) $(addprefix --lef ,$(fxdm_top_LEFS)) --macro fxdm_member --macro fxdm_demux \
+  --level fxdm_top --def $(call latest_def,fxdm_top) --signoff-report $(BUILD)/signoff/fxdm_top/report.json
+
+# Every level is printed before the verdict.
+check-targets:
+	@status=0; \
+	$(call target_partition,fxdm_member) || status=1; \
+	$(call target_partition,fxdm_demux) || status=1; \
+	$(call target_top) || status=1; \
+	exit $$status
+
+# The good twin meets every top target; the case has a 14 um channel.
+TARGET_CASE := tests/cases/targets_fault
+check-targets-fault:
+	@mkdir -p $(CHECKS_DIR)/targets_fault
+	@$(PYTHON) $(TARGET_CASE)/make_case.py --good $(CHECKS_DIR)/targets_fault/good.def
+	@$(TARGETS) --lef $(TARGET_CASE)/partitions.lef --macro fxdm_member --macro fxdm_demux --level fxdm_top \
+	  --def $(CHECKS_DIR)/targets_fault/good.def --signoff-report $(TARGET_CASE)/signoff_report.json
+	@if $(TARGETS) --lef $(TARGET_CASE)/partitions.lef --macro fxdm_member --macro fxdm_demux --level fxdm_top \
+	  --def $(TARGET_CASE)/top_wide_channel.def --signoff-report $(TARGET_CASE)/signoff_report.json \
+	  > $(CHECKS_DIR)/targets_fault/fault.log; then \
+	  cat $(CHECKS_DIR)/targets_fault/fault.log; echo "the targets check accepted a 14 um channel"; exit 1; fi
+	@grep "FAIL channels between members" $(CHECKS_DIR)/targets_fault/fault.log
+	@echo "fault case rejected as it should be"
