@@ -48,10 +48,12 @@ set access_outputs [get_ports {sched_done sched_error sched_rdata[*]}]
 set_output_delay {*}$core -max 681 $access_outputs
 set_output_delay {*}$core -min 0 $access_outputs
 
-# Client bus
+# Client bus. The top's tree reaches this partition's clock pin in steps of a
+# delay stage, up to 20 ps earlier than the top's mean arrival, so the outputs
+# keep 15 ps of hold of their own for the top's minimum delay of 0.
 set client_outputs [get_ports {client_data[*] client_valid[*] client_id[*]}]
 set_output_delay {*}$core -max 681 $client_outputs
-set_output_delay {*}$core -min 0 $client_outputs
+set_output_delay {*}$core -min -15 $client_outputs
 
 # Reset and scan
 set control_inputs [get_ports {core_rst_n scan_en scan_in[*]}]

@@ -30,7 +30,8 @@ proc center {box} {
 proc branch_buffer {master name input_net x y {loads {}}} {
   set block [ord::get_db_block]
   set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
-  set net [odb::dbNet_create $block $name]
+  # A net of the instance's name makes the written netlist illegal.
+  set net [odb::dbNet_create $block ${name}_net]
   $net setSigType CLOCK
   [$inst findITerm A] connect $input_net
   [$inst findITerm Y] connect $net

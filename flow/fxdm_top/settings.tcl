@@ -131,7 +131,10 @@ set cts_branch_sizes {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUF
 set cts_delay_buffer BUFx4_ASAP7_75t_L
 set cts_branch_reach 80
 set cts_max_stages 16
-set cts_arrival_tolerance 15
+# A demux pin up to 20 ps early only takes setup slack from the member to
+# demux buses, which have several hundred ps to spare, and gives it to the
+# client outputs.
+set cts_arrival_tolerance 20
 
 # Insertion delay of a partition at SS until it reports its own; the views
 # of a placed partition carry an ideal clock.
