@@ -126,15 +126,16 @@ set cts_leads {demux insertion member insertion}
 set cts_buffer_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set cts_root_buffer BUFx12f_ASAP7_75t_L
 set cts_branch_buffer BUFx12f_ASAP7_75t_L
-set cts_branch_sizes {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L \
+set cts_branch_sizes {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L \
   BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set cts_delay_buffer BUFx4_ASAP7_75t_L
 set cts_branch_reach 80
 set cts_max_stages 16
-# A demux pin up to 20 ps early only takes setup slack from the member to
-# demux buses, which have several hundred ps to spare, and gives it to the
-# client outputs.
-set cts_arrival_tolerance 20
+# Pins land in steps of a trunk stage, about 25 ps at SS. A demux pin up to
+# 25 ps early only takes setup slack from the member to demux buses, which
+# have several hundred ps to spare, and gives it to the client outputs, whose
+# hold the demux covers with 15 ps of its own.
+set cts_arrival_tolerance 25
 
 # Insertion delay of a partition at SS until it reports its own; the views
 # of a placed partition carry an ideal clock.
