@@ -19,3 +19,10 @@ demux-3,fxdm_demux,signoff,55.5,0.0,7.0,,0,6408,8efe636,layout checks all pass; 
 top-1,fxdm_top,4_cts,84.3,0.0,-53.3,,,55742,25531b9,member placement views with a 5 fF clock pin and demux final views; every hold miss is an rx input
 top-1,fxdm_top,5_route,85.1,0.0,-16.9,234,0,56114,25531b9,global-route estimate; 234 edges over the 20% adjustment and none over the tracks
 top-1,fxdm_top,final,87.3,0.0,-56.4,,0,56114,25531b9,extracted; partition pins within 10 ps of their targets; the member is an empty cell in the GDS
+route-3,fxdm_member,3_place,36.2,0.0,-8.1,0,,8293,19ca4a2,word stored by bit and bit-major rx pins; -25.0 ps with global-route wires
+route-3,fxdm_member,5_route,,,,2,0,8493,19ca4a2,global route 108 edges over the 20% adjustment and 1 to 2 over the tracks; detailed route 0 violations
+route-3,fxdm_member,final,25.1,0.0,11.3,,0,8493,19ca4a2,extracted at SS and FF
+signoff-1,fxdm_member,signoff,27.2,0.0,11.7,,0,8493,cd6f772,26 checks pass; mutants 25 of 30 (83.3%); no record row yet; IR 0.52%
+demux-4,fxdm_demux,final,47.5,0.0,6.2,,0,6408,f14df69,client outputs keep 15 ps of hold of their own
+signoff-2,fxdm_demux,signoff,58.3,0.0,5.9,,0,6408,f14df69,26 checks pass; mutants (control 65%) fail; IR 0.33%
+top-2,fxdm_top,final,48.4,0.0,-6.5,,0,,e76f511,final partition views; members lead by their insertion delay; FF hold miss on client outputs (demux 14 ps early)
