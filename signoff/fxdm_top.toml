@@ -57,15 +57,11 @@ lef = "build/fxdm_demux/views/fxdm_demux.lef"
 gds = "build/fxdm_demux/views/fxdm_demux.gds"
 lib = { slow = "build/fxdm_demux/views/fxdm_demux_SS.lib", typical = "build/fxdm_demux/views/fxdm_demux_TT.lib", fast = "build/fxdm_demux/views/fxdm_demux_FF.lib" }
 
-[power]
-macro_mw.fakeram_256x128 = 5.0
-macro_mw.fakeram7_64x256 = 4.0
-
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "u_member*/scan_in*" = 0, "u_demux/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in and the chains stitched after placement"
+reason = "scan flops are swapped in and the chains stitched after placement, through the partitions' scan pins, which the RTL ties to 0"
 
 # Register port crossing
 [[crossing]]
@@ -79,12 +75,6 @@ from = ["u_ahb_slave.request_address", "u_ahb_slave.request_write", "u_ahb_slave
 reason = "held stable while the request or the acknowledge that qualifies them is up"
 
 # Resets
-[[crossing]]
-scheme = "other"
-from = ["core_rst_n", "ahb_resetn"]
-modes = ["shift"]
-reason = "in shift every flop takes its scan input, so the reset synchronizers shift like any other register"
-
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n", "ahb_resetn"]
@@ -101,3 +91,14 @@ reason = "reserved for the calendar agreement alarm and 0 in this revision"
 what = "unread_input"
 names = ["ahb_hburst", "ahb_hprot", "ahb_htrans[0]"]
 reason = "every access is a single word, so burst and protection are ignored, and htrans[1] alone tells a transfer (NONSEQ, SEQ) from none (IDLE, BUSY)"
+
+# Code that no input reaches
+[[coverage.exclude]]
+module = "fxdm_top_ahb_slave"
+text = ["default: begin"]
+reason = "the transfer state holds one of its five named codes from reset on, so the arm for the three unused codes is never taken"
+
+[[coverage.exclude]]
+module = "fxdm_top_register_file"
+text = ["default: begin"]
+reason = "the access state holds one of its five named codes from reset on, so the arm for the three unused codes is never taken"

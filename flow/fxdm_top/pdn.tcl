@@ -11,7 +11,8 @@ add_pdn_stripe -grid top -layer M2 -width $rail_width -followpins
 add_pdn_stripe -grid top -layer M7 -width $strap_m7_width -pitch $strap_m7_pitch \
   -offset $strap_m7_offset
 add_pdn_connect -grid top -layers {M1 M2}
-add_pdn_connect -grid top -layers {M2 M7}
+# The stacks from the rails to M7 pass V6, whose cuts need 45 nm of spacing.
+add_pdn_connect -grid top -layers {M2 M7} -cut_pitch $m6_m7_cut_pitch
 
 # Partitions. Over each member, M6 straps join its M5 supply pins to the M7
 # straps, and the demux's M6 pins meet the M7 straps directly. M6 carries no
