@@ -475,11 +475,12 @@ module fxdm_tb;
     return 0;
   endfunction
 
+  // member whose next frame start comes last, gaps under way included
   function automatic int latest_member();
     int latest;
     latest = 0;
     for (int m = 1; m < 4; m++)
-      if (streams.frame_start_cycle[m] > streams.frame_start_cycle[latest])
+      if (streams.next_frame_start_cycle(m) > streams.next_frame_start_cycle(latest))
         latest = m;
     return latest;
   endfunction
@@ -571,18 +572,54 @@ module fxdm_tb;
       fail($sformatf("bench: frame %0d expected on calendar %0b", switch_frame, new_cal));
   endtask
 
+  // window from an OH period to another, latency from a member's arrivals
+  task automatic open_window(int from_frame, int from_period, int to_frame, int to_period, int member);
+    scoreboard.latency_member = member;
+    scoreboard.measure_from = from_frame * GROUPS_PER_FRAME + from_period * GROUPS_PER_PERIOD;
+    scoreboard.measure_to = to_frame * GROUPS_PER_FRAME + to_period * GROUPS_PER_PERIOD;
+    scoreboard.measure_blocks = 0;
+    scoreboard.measuring = 1'b0;
+    scoreboard.measured = 1'b0;
+    scoreboard.latency_min = 1 << 30;
+    scoreboard.latency_max = 0;
+  endtask
+
+  task automatic check_window_blocks();
+    longint expected;
+    expected = longint'(scoreboard.measure_to - scoreboard.measure_from) * 12;
+    if (!scoreboard.measured)
+      fail($sformatf("bench: the window from group %0d was not measured", scoreboard.measure_from));
+    if (scoreboard.measure_blocks != expected)
+      fail($sformatf("%0d client blocks in %0d groups, expected %0d", scoreboard.measure_blocks,
+                     scoreboard.measure_to - scoreboard.measure_from, expected));
+  endtask
+
+  // Latency as in the first window. Across a frame start it may rise up to
+  // the specification's limit.
+  task automatic check_window_latency(int latency_min, int latency_max, bit frame_start, string what);
+    check_window_blocks();
+    $display("%s: latency %0d to %0d cycles", what, scoreboard.latency_min, scoreboard.latency_max);
+    if (scoreboard.latency_min != latency_min || scoreboard.latency_max > LATENCY_LIMIT
+        || (!frame_start && scoreboard.latency_max != latency_max))
+      fail($sformatf("%s: latency %0d to %0d cycles, %0d to %0d in the first window", what, scoreboard.latency_min,
+                     scoreboard.latency_max, latency_min, latency_max));
+  endtask
+
   // The sustained workload: four members at full rate, all 160 slots in
   // use. Throughput is taken over three whole OH periods, after which the
   // input repeats exactly, from the fourth OH period of the first frame:
   // the readers start with slack that absorbs the stalls of the first OH
   // pairs. Latency over the same window is that of the latest member's
-  // blocks.
+  // blocks. A second window spans a frame start, whose stalls may add to
+  // it, and the figure is the larger of the two.
   //
-  // The calendar switches into the first and the third frame after
-  // alignment. Before the first, member 0 is the latest and has gaps of 1,
-  // 2 and 6 cycles in the last OH period; before the second, member 0 leads
-  // by 400 cycles. Each boundary gets one refused access to the new table,
-  // and +switches=N adds switches in the following frames, each at the next
+  // The calendar switches into the two frames after alignment. Before the
+  // first, member 0 is the latest and has gaps of 1, 3 and 6 cycles in the
+  // OH period before last, and the second window spans the boundary;
+  // before the second switch, member 0 leads by 400 cycles, and a third
+  // window in the frame between them, on the three others, must match the
+  // first. Each boundary gets one refused access to the new table, and
+  // +switches=N adds switches in the following frames, each at the next
   // offset from the boundary. The run ends with ENABLE = 0 while aligned
   // and a core reset with the streams running.
   task automatic test_workload();
@@ -591,6 +628,8 @@ module fxdm_tb;
     int switches;
     int marks [4];
     int window;
+    int latency_min;
+    int latency_max;
     real throughput;
     run_limit = 30 * FRAME_CYCLES_MIN;
     switches = 2;
@@ -601,10 +640,7 @@ module fxdm_tb;
     set_start(30, 30, 30, 30, 300, 0, 100, 200);
     bring_up(1'b0, TABLE_FULL_A, TABLE_FULL_B);
     first = scoreboard.start_frame;
-    scoreboard.latency_member = 0;
-    scoreboard.measure_frame = first;
-    scoreboard.measure_from = 3 * GROUPS_PER_PERIOD;
-    scoreboard.measure_to = 6 * GROUPS_PER_PERIOD;
+    open_window(first, 3, first, 6, 0);
     expect_status(1'b1, 8'hFF, 8'hFF, 8'h00);
     expect_cal_ctrl(0, 0, 0, 0, 0, 0, 0);
     duration = access_cycles();
@@ -614,9 +650,7 @@ module fxdm_tb;
     prepare_switch(first + 1, 1'b1);
     while (!scoreboard.measured)
       @(posedge core_clk);
-    if (scoreboard.measure_blocks != longint'(3 * GROUPS_PER_PERIOD * 12))
-      fail($sformatf("%0d client blocks in three OH periods, expected %0d", scoreboard.measure_blocks,
-                     3 * GROUPS_PER_PERIOD * 12));
+    check_window_blocks();
     read_high_water(marks);
     for (int m = 0; m < 4; m++)
       if (marks[m] > 256)
@@ -628,38 +662,51 @@ module fxdm_tb;
     $display("%0d blocks in %0d cycles, latency %0d to %0d cycles", scoreboard.measure_blocks, window,
              scoreboard.latency_min, scoreboard.latency_max);
     $display("FIGURE client_gblocks_per_s %.5f", throughput);
-    $display("FIGURE latency_cycles %0d", scoreboard.latency_max);
+    latency_min = scoreboard.latency_min;
+    latency_max = scoreboard.latency_max;
+    if (latency_max > LATENCY_LIMIT)
+      fail($sformatf("latency %0d cycles, above the limit of %0d", latency_max, LATENCY_LIMIT));
 
-    // gaps on the latest member one OH period before the first switch
-    while (!(streams.frame[0] == first && streams.period[0] == 7))
+    // Gaps on the latest member two OH periods before the first switch, of
+    // an even sum, so that its words meet the write slots as before, and a
+    // window across the frame start that follows.
+    while (!(streams.frame[0] == first && streams.period[0] == 6))
       @(posedge core_clk);
     streams.gap(0, 1);
     core_cycles(3000);
-    streams.gap(0, 2);
+    streams.gap(0, 3);
     core_cycles(3000);
     streams.gap(0, 6);
+    open_window(first, 7, first + 1, 1, 0);
     switch_into(first + 1, duration);
+    prepare_switch(first + 2, 1'b0);
+    if (!scoreboard.measured)
+      fail("bench: the window across the frame start is still open");
+    check_window_latency(latency_min, latency_max, 1'b1, "member 0 across a frame start");
+    $display("FIGURE latency_cycles %0d", scoreboard.latency_max > latency_max ? scoreboard.latency_max : latency_max);
 
-    // member 0 moves 400 cycles ahead of the other three
+    // Member 0 moves 400 cycles ahead of the other three, which are then
+    // in step. Each member holds the same read lag, so the rest of the
+    // frame must show the same latency as the first window.
     scoreboard.stall_limit = 1000;
-    streams.gap(1, 709);
-    streams.gap(2, 609);
-    streams.gap(3, 509);
+    streams.gap(1, 710);
+    streams.gap(2, 610);
+    streams.gap(3, 510);
     core_cycles(1200);
     scoreboard.stall_limit = 40;
+    open_window(first + 1, 3, first + 1, 6, 1);
 
-    // third frame after alignment
-    wait_group(first + 2, 0);
-    prepare_switch(first + 3, 1'b0);
-    switch_into(first + 3, duration);
+    // second frame after alignment
+    switch_into(first + 2, duration);
+    check_window_latency(latency_min, latency_max, 1'b0, "members 1 to 3 the latest");
     for (int m = 1; m < 4; m++)
-      if (streams.frame_start_history[m][(first + 3) % 64] - streams.frame_start_history[0][(first + 3) % 64] != 400)
+      if (streams.frame_start_history[m][(first + 2) % 64] - streams.frame_start_history[0][(first + 2) % 64] != 400)
         fail($sformatf("bench: member 0 does not lead member %0d by 400 cycles", m));
 
     // further switches, one frame each
     for (int n = 2; n < switches; n++) begin
-      prepare_switch(first + 2 + n, ~scoreboard.cal_now);
-      switch_into(first + 2 + n, duration);
+      prepare_switch(first + 1 + n, ~scoreboard.cal_now);
+      switch_into(first + 1 + n, duration);
     end
     for (int k = 0; k < 17; k++)
       if (offsets_seen[k] != 0)
@@ -753,13 +800,14 @@ module fxdm_tb;
   // table written: the skew alarm comes at each OH frame (one by default,
   // +skew_frames=N for more) and nothing reaches the client bus. With one
   // cycle less skew and both tables written, the group aligns on calendar B
-  // at the next frame with the earliest buffer nearly full. Then an AHB
-  // reset in traffic, and in one frame C flips on
-  // instance 0A with nothing armed, a CRC fails on instance 2B (whose CR is
-  // dropped), instance 2A sends CR and CA, one OH block of 3B is bad, OMF
-  // is wrong on 1B for two frames, and 3A loses Lock; alignment restarts
-  // once 3A is back in Lock, and a long gap on member 3 then overflows the
-  // others.
+  // at the next frame with the earliest buffer nearly full, while OMF is
+  // wrong on every instance. Then an AHB reset in traffic, and in one frame
+  // C flips on instance 0A with nothing armed, a CRC fails on instance 2B
+  // (whose CR is dropped), instance 2A sends CR and CA, one OH block of 3B
+  // is bad, OMF is wrong again on 3A and the B instances, and 3A loses
+  // Lock. In the next frame OMF is wrong once more on the other A instances
+  // and 0B to 2B send a bad OH block 1. Alignment restarts once 3A is back
+  // in Lock, and a long gap on member 3 then overflows the others.
   task automatic test_errors();
     int first;
     int crc [8];
@@ -778,6 +826,9 @@ module fxdm_tb;
     skew_frames = 1;
     void'($value$plusargs("skew_frames=%d", skew_frames));
     run_limit = (6 + skew_frames) * FRAME_CYCLES_MIN;
+
+    // OMF misses on every instance in the frame that aligns
+    streams.plan_omf_flip[(16 + skew_frames) % 64] = 8'hFF;
     for (int f = 16; f < 16 + skew_frames; f++) begin
       wait_frame_start(2, f);
       core_cycles(60);
@@ -825,9 +876,15 @@ module fxdm_tb;
     streams.plan_crc_bad[(first + 1) % 64] = 8'h20;
     streams.plan_cr[(first + 1) % 64] = 8'h30;
     streams.plan_ca[(first + 1) % 64] = 8'h10;
-    streams.plan_omf_flip[(first + 1) % 64] = 8'h08;
-    streams.plan_omf_flip[(first + 2) % 64] = 8'h08;
+    streams.plan_omf_flip[(first + 1) % 64] = 8'hEA;
+    streams.plan_omf_flip[(first + 2) % 64] = 8'h15;
     streams.plan_bad_oh[(first + 1) % 64] = 64'h1 << (8 * 7 + 1) | 64'h3 << (8 * 6 + 1);
+
+    // In the next frame 0B, 1B and 2B send a bad OH block 1 with C = 0,
+    // which counts for neither C nor the change of OMF. 3B, whose OH block
+    // 2 was bad, regains multiframe lock there.
+    streams.plan_bad_oh[(first + 2) % 64] = 64'h0000_0100_0100_0100;
+    streams.plan_c[(first + 2) % 64] = 8'hD5;
     for (int f = first + 2; f < first + 8; f++) begin
       streams.plan_cr[f % 64] = 8'h10;
       streams.plan_ca[f % 64] = 8'h10;
@@ -839,6 +896,11 @@ module fxdm_tb;
     if (streams.cal_of_frame[(first + 1) % 64] != 1'b1)
       fail("bench: the flipped C was taken for the routing");
 
+    // 3A and the B instances leave multiframe lock at their second OMF
+    // miss, 3A still in Lock
+    expect_status(1'b1, 8'hFF, 8'h15, 8'hFE);
+    reg_expect(ADDR_MF_LOSS_COUNT, 32'h5);
+
     // 3A loses Lock at OH blocks 2 and 3, the single bad block of 3B does not count
     scoreboard.allow_restart();
     while (!(streams.frame[3] == first + 1 && streams.period[3] == 2 && streams.offset[3] > 600))
@@ -846,22 +908,23 @@ module fxdm_tb;
     scoreboard.expect_quiet();
     crc[0] = 1;
     crc[5] = 1;
-    expect_counters(crc, 1, skew_frames, 0, 0, 1, 1);
+    expect_counters(crc, 1, skew_frames, 0, 0, 1, 5);
     reg_expect(ADDR_RX_CAL, 32'h0000_1010);
     if (scoreboard.alarm_count[ALARM_CRC] != 2 || scoreboard.alarm_count[ALARM_CAL] != 1)
       fail($sformatf("%0d CRC alarms and %0d calendar alarms, expected 2 and 1",
                      scoreboard.alarm_count[ALARM_CRC], scoreboard.alarm_count[ALARM_CAL]));
-    expect_status(1'b0, 8'hBF, 8'hBF, 8'hFE);
+    expect_status(1'b0, 8'hBF, 8'h15, 8'hFE);
     if (!mux_alarm[ALARM_LOCK] || !mux_alarm[ALARM_MF_LOCK])
       fail($sformatf("lock alarms %02b while 3A hunts", mux_alarm[1:0]));
 
-    // second OMF miss on 1B, C back on 0A
+    // C back on 0A. A single OMF miss after a good frame keeps the A
+    // instances of members 0 to 2 in multiframe lock.
     while (!(streams.frame[3] == first + 2 && streams.period[3] == 1))
       @(posedge core_clk);
-    expect_counters(crc, 1, skew_frames, 0, 0, 2, 2);
-    expect_status(1'b0, 8'hBF, 8'hB7, 8'hFF);
+    expect_counters(crc, 1, skew_frames, 0, 0, 2, 5);
+    expect_status(1'b0, 8'hBF, 8'h95, 8'hFF);
 
-    // back in Lock, alignment restarts; 1B regains multiframe lock at the OMF change
+    // back in Lock, alignment restarts
     scoreboard.expect_run();
     wait_aligned(FRAME_CYCLES_MIN + 2000, "after the loss of Lock");
     if (scoreboard.start_frame != first + 3)
@@ -981,8 +1044,51 @@ module fxdm_tb;
     expect_reset_values();
   endtask
 
+  // table words of the AHB reset sweep
+  function automatic logic [31:0] sweep_word(int entry, int word);
+    return {8'(entry), 8'(word), 16'h3CC3};
+  endfunction
+
+  // transfers right after the release of an AHB reset
+  task automatic after_ahb_release(int variant, int entry, int word, ref logic [31:0] words [8]);
+    logic [31:0] rdata;
+    logic [31:0] value;
+    bit error;
+    bit dropped;
+    logic [11:0] address;
+    address = table_address(0, entry, word)[11:0];
+    value = {8'(entry), 8'(word), 16'h9669};
+    case (variant)
+      0: begin
+        ahb.transfer(1'b1, address, 3'b010, value, rdata, error, dropped, 1'b1);
+        if (error || dropped)
+          fail($sformatf("write in the first cycle after an AHB reset: error %0b dropped %0b", error, dropped));
+        words[word] = value;
+      end
+      1: begin
+        ahb.transfer(1'b0, address, 3'b010, 32'h0, rdata, error, dropped);
+        if (error || dropped || rdata != words[word])
+          fail($sformatf("read in the second cycle after an AHB reset: error %0b dropped %0b, %08h, expected %08h",
+                         error, dropped, rdata, words[word]));
+      end
+      default: begin
+        ahb.transfer(1'b0, address + 12'h2, 3'b010, 32'h0, rdata, error, dropped, 1'b1);
+        if (!error || dropped)
+          fail($sformatf("unaligned read in the first cycle after an AHB reset: error %0b dropped %0b", error,
+                         dropped));
+        ahb.transfer(1'b0, address, 3'b010, 32'h0, rdata, error, dropped, 1'b1);
+        if (error || dropped || rdata != words[word])
+          fail($sformatf("read right after an ERROR after an AHB reset: error %0b dropped %0b, %08h, expected %08h",
+                         error, dropped, rdata, words[word]));
+      end
+    endcase
+  endtask
+
   // AHB reset at twelve offsets across one pending table write; the write
-  // is dropped or taken whole, and the port serves the next access.
+  // is dropped or taken whole. A write due during the reset goes out as
+  // ahb_resetn rises. Where the bus is free by then, the port gets a write,
+  // a read, or an unaligned read and a read, from the first or second cycle
+  // after the release, while its synchronized reset still runs.
   task automatic ahb_reset_sweep();
     int duration;
     logic [31:0] rdata;
@@ -991,25 +1097,33 @@ module fxdm_tb;
     bit error;
     bit dropped;
     int taken;
+    int served;
     for (int entry = 20; entry < 32; entry++)
       for (int word = 0; word < 8; word++)
-        reg_write(table_address(0, entry, word)[11:0], {8'(entry), 8'(word), 16'h3CC3});
+        reg_write(table_address(0, entry, word)[11:0], sweep_word(entry, word));
     duration = access_cycles();
     taken = 0;
+    served = 0;
     for (int k = 0; k < 12; k++) begin
       int target;
       int reset_cycle;
       int entry;
       int word;
+      bit finished;
+      logic [31:0] words [8];
       entry = 20 + k;
       word = k % 8;
+      for (int other = 0; other < 8; other++)
+        words[other] = sweep_word(entry, other);
       value = {8'(k), 8'hAB, 16'hC33C};
       target = cycle + 60;
       reset_cycle = target - 8 + k * (duration + 8) / 12;
+      finished = 1'b0;
       fork
         begin
           align_address_phase(target);
           ahb.transfer(1'b1, table_address(0, entry, word)[11:0], 3'b010, value, rdata, error, dropped, 1'b1);
+          finished = 1'b1;
         end
         begin
           while (cycle < reset_cycle)
@@ -1019,22 +1133,29 @@ module fxdm_tb;
           repeat (3) @(posedge ahb_clk);
           #0.2;
           ahb_resetn = 1'b1;
+          if (finished) begin
+            after_ahb_release(k % 3, entry, (word + 1) % 8, words);
+            served++;
+          end
         end
       join
+      if (!dropped && error)
+        fail($sformatf("write not cut by an AHB reset (offset %0d) answered ERROR", reset_cycle - target));
       repeat (4) @(posedge ahb_clk);
       reg_read(table_address(0, entry, word)[11:0], now);
-      if (!dropped && !error && now != value)
-        fail($sformatf("write answered OKAY before an AHB reset (offset %0d) reads back %08h", reset_cycle - target,
+      if (!dropped && now != value)
+        fail($sformatf("write answered OKAY around an AHB reset (offset %0d) reads back %08h", reset_cycle - target,
                        now));
-      if (now != value && now != {8'(entry), 8'(word), 16'h3CC3})
+      if (now != value && now != words[word])
         fail($sformatf("write cut by an AHB reset (offset %0d) left %08h", reset_cycle - target, now));
       if (now == value)
         taken++;
       for (int other = 0; other < 8; other++)
         if (other != word)
-          reg_expect(table_address(0, entry, other)[11:0], {8'(entry), 8'(other), 16'h3CC3});
+          reg_expect(table_address(0, entry, other)[11:0], words[other]);
     end
-    $display("AHB reset across 12 writes: %0d taken, %0d dropped", taken, 12 - taken);
+    $display("AHB reset across 12 writes: %0d taken, %0d dropped, %0d with transfers right after the release", taken,
+             12 - taken, served);
   endtask
 
   function automatic logic [31:0] pattern(int cal, int entry, int word);

@@ -29,6 +29,7 @@ module fxdm_tb_ahb
   int wait_states;
   int transfers;
   bit monitor_on;
+  bit reset_seen;
 
   initial begin
     hsel = 1'b0;
@@ -44,13 +45,24 @@ module fxdm_tb_ahb
     wait_states = 0;
     transfers = 0;
     monitor_on = 1'b0;
+    reset_seen = 1'b0;
+  end
+
+  // The master drives IDLE from the moment ahb_resetn falls until it rises,
+  // as AHB-Lite requires of it.
+  always @(negedge resetn) begin
+    hsel = 1'b0;
+    htrans = IDLE;
+    hwrite = 1'b0;
+    reset_seen = 1'b1;
   end
 
   // One transfer. Signals change 0.1 ns after a rising edge and the
   // slave's answer is taken at the falling edge, away from the design's
   // own sampling. With aligned set, the caller stands right after the rising
-  // edge before the address phase. A reset of the port ends the transfer
-  // early, with error 0 and dropped 1.
+  // edge before the address phase. A transfer due while ahb_resetn is low
+  // starts as it rises. A reset of the port ends the transfer early, with
+  // error 0 and dropped 1.
   task automatic transfer(input bit write, input logic [11:0] address, input logic [2:0] size,
                           input logic [31:0] wdata, output logic [31:0] rdata, output bit error,
                           output bit dropped, input bit aligned = 1'b0);
@@ -58,6 +70,9 @@ module fxdm_tb_ahb
     if (!aligned)
       @(posedge clk);
     #0.1;
+    if (!resetn)
+      @(posedge resetn);
+    reset_seen = 1'b0;
     hsel = 1'b1;
     haddr = address;
     htrans = NONSEQ;
@@ -78,7 +93,7 @@ module fxdm_tb_ahb
       ready = hreadyout;
       rdata = hrdata;
       error = hresp;
-      if (!resetn)
+      if (!resetn || reset_seen)
         dropped = 1'b1;
       else if (!ready)
         wait_states++;
@@ -107,24 +122,31 @@ module fxdm_tb_ahb
 
   // protocol monitor
   bit data_phase;
+  bit first_data_cycle;
   bit last_ready;
   bit last_resp;
   int reset_edges;
 
   initial begin
     data_phase = 1'b0;
+    first_data_cycle = 1'b0;
     last_ready = 1'b1;
     last_resp = 1'b0;
     reset_edges = 0;
   end
 
+  // Every transfer crosses to the core or ends in a two-cycle ERROR, so its
+  // first data cycle has hreadyout low, also right after ahb_resetn rises.
   always @(posedge clk) begin
     if (!resetn) begin
       // the port's reset goes through a two-flop synchronizer
       reset_edges++;
+      if (monitor_on && (hsel || htrans != IDLE))
+        fail($sformatf("AHB reset: master drives hsel %0b htrans %02b", hsel, htrans));
       if (monitor_on && reset_edges > 3 && (!hreadyout || hresp))
         fail($sformatf("AHB reset: hreadyout %0b hresp %0b", hreadyout, hresp));
       data_phase = 1'b0;
+      first_data_cycle = 1'b0;
     end else begin
       reset_edges = 0;
       if (monitor_on) begin
@@ -134,9 +156,14 @@ module fxdm_tb_ahb
           fail("ERROR response without its first cycle");
         if (!data_phase && (!hreadyout || hresp))
           fail($sformatf("hreadyout %0b hresp %0b with no transfer in its data phase", hreadyout, hresp));
+        if (first_data_cycle && hreadyout)
+          fail($sformatf("transfer answered %0s with no wait state", hresp ? "ERROR" : "OKAY"));
       end
-      if (hreadyout)
+      first_data_cycle = 1'b0;
+      if (hreadyout) begin
         data_phase = hsel && htrans[1];
+        first_data_cycle = data_phase;
+      end
     end
     last_ready = hreadyout;
     last_resp = hresp;

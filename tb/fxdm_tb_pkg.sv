@@ -11,6 +11,7 @@ package fxdm_tb_pkg;
   localparam int CAL_ENTRIES = 40;
   localparam int TABLE_COUNT = 4;
   localparam int DESKEW_DEPTH = 504;
+  localparam int LATENCY_LIMIT = 18;
 
   // vector tables in tests/cases/tables.hex
   localparam int TABLE_FULL_A = 0;

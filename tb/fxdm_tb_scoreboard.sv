@@ -37,8 +37,7 @@ module fxdm_tb_scoreboard
   logic [191:0] last_id;
   logic [7:0] last_alarm;
 
-  // throughput and latency window
-  int measure_frame;
+  // throughput and latency window, in groups counted over frames
   int measure_from;
   int measure_to;
   int measure_start_cycle;
@@ -94,7 +93,6 @@ module fxdm_tb_scoreboard
     last_advance_cycle = 0;
     stall_limit = 40;
     hold_from = 0;
-    measure_frame = -1;
     measure_from = 0;
     measure_to = 0;
     measure_start_cycle = 0;
@@ -254,16 +252,16 @@ module fxdm_tb_scoreboard
     window();
   endtask
 
-  // throughput over whole OH periods and latency of the latest member
+  // throughput and latency of the latest member
   task automatic window();
     int arrival;
-    if (frame_now != measure_frame)
-      return;
-    if (group_now == measure_from) begin
+    int position;
+    position = frame_now * GROUPS_PER_FRAME + group_now;
+    if (position == measure_from) begin
       measuring = 1'b1;
       measure_start_cycle = cycle;
     end
-    if (group_now == measure_to && measuring) begin
+    if (position == measure_to && measuring) begin
       measuring = 1'b0;
       measured = 1'b1;
       measure_end_cycle = cycle;

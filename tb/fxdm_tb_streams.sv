@@ -33,6 +33,7 @@ module fxdm_tb_streams
   int offset [4];
   int hold [4];
   bit running [4];
+  int sent [4];
 
   // what was sent
   int frame_start_cycle [4];
@@ -78,6 +79,7 @@ module fxdm_tb_streams
       offset[m] = 0;
       hold[m] = 0;
       running[m] = 1'b0;
+      sent[m] = 0;
       frame_start_cycle[m] = 0;
       frame_start_frame[m] = -1;
       lead[m] = 30;
@@ -120,15 +122,18 @@ module fxdm_tb_streams
 
   // Streams start just before a frame, each after its own delay. The lead
   // counts blocks before the frame start and must be even, so that the
-  // first block is an flexe_instance A block.
+  // first block is an flexe_instance A block, and hold the lookalikes.
   task automatic start(int first_frame);
     for (int m = 0; m < 4; m++) begin
+      if (lead[m] % 2 != 0 || lead[m] < 18)
+        fail($sformatf("bench: member %0d starts %0d blocks ahead of its frame start", m, lead[m]));
       frame[m] = first_frame - 1;
       period[m] = 7;
       offset[m] = MEMBER_PERIOD_BLOCKS - lead[m];
       hold[m] = delay[m];
       running[m] = 1'b1;
       linear[m] = 1'b0;
+      sent[m] = 0;
     end
   endtask
 
@@ -217,6 +222,20 @@ module fxdm_tb_streams
     end
   endtask
 
+  // Blocks that only resemble a frame start go first after a start: a data
+  // block, an ordered set and an idle block, six of each, so that both
+  // instances meet each kind in every lane.
+  function automatic logic [65:0] lookalike(int index);
+    logic [65:0] block;
+    block = POISON;
+    case (index / 6)
+      0: block[1:0] = 2'b10;
+      1: block[37:34] = 4'h0;
+      default: block[9:2] = 8'h1E;
+    endcase
+    return block;
+  endfunction
+
   function automatic logic [65:0] next_block(int member);
     logic [65:0] block;
     if (offset[member] < 2)
@@ -258,7 +277,8 @@ module fxdm_tb_streams
           base_position[m] = absolute_position(m);
         end
         for (int k = 0; k < 3; k++) begin
-          word[66 * k +: 66] = next_block(m);
+          word[66 * k +: 66] = sent[m] < 18 ? lookalike(sent[m]) : next_block(m);
+          sent[m]++;
           if (offset[m] == 0 && period[m] == 0) begin
             frame_start_cycle[m] = cycle + 1;
             frame_start_frame[m] = frame[m];
