@@ -388,21 +388,22 @@ Latency
 From the latest member's input port to the client bus the limit is 18 cycles.
 For a block on ``rx_data`` in cycle *c*:
 
-==========================================================  ==========
+==========================================================  ============
 Step                                                        Cycle
-==========================================================  ==========
+==========================================================  ============
 classified by the overhead unit                             c + 3
 written into the deskew buffer                              c + 4 or 5
-read, two words later (``RD_LAG``)                          + 5
+read, once the two words behind it are written              + 5
 in the reader's output register                             + 2
-on ``rd_data``                                              c + 14 or 15
+on ``rd_data``                                              c + 12 or 13
 through the demux input register and two crossbar stages    + 3
-on the client bus                                           c + 17 or 18
-==========================================================  ==========
+on the client bus                                           c + 15 or 16
+==========================================================  ============
 
-The 15 cycles to ``rd_data`` hold for the worst block of a word; most blocks
-take 14. The testbench measures the whole path on the latest member's blocks
-and prints ``FIGURE latency_cycles``.
+During the OH period that follows a frame start the latest member's blocks
+take one cycle more (c + 17), because of the stall before the frame's first
+group. The testbench measures the whole path on the latest member's blocks
+and prints the worst as ``FIGURE latency_cycles`` (17).
 
 Floorplan
 ---------
