@@ -26,3 +26,4 @@ signoff-1,fxdm_member,signoff,27.2,0.0,11.7,,0,8493,cd6f772,26 checks pass; muta
 demux-4,fxdm_demux,final,47.5,0.0,6.2,,0,6408,f14df69,client outputs keep 15 ps of hold of their own
 signoff-2,fxdm_demux,signoff,58.3,0.0,5.9,,0,6408,f14df69,26 checks pass; mutants (control 65%) fail; IR 0.33%
 top-2,fxdm_top,final,48.4,0.0,-6.5,,0,,e76f511,final partition views; members lead by their insertion delay; FF hold miss on client outputs (demux 14 ps early)
+signoff-3,fxdm_top,signoff,56.9,0.0,3.1,,0,88197,e76f511,21 checks pass; equiv rtl crossings power ir drc electrical levels record fail (see signoff_first)
