@@ -14,16 +14,23 @@ specified in :doc:`interface`.
 Levels
 ------
 
-================  ===========  ======================  ===============  ===================
-Level             Module       Instances               Cells (planned)  Memories
-================  ===========  ======================  ===============  ===================
-Member partition  fxdm_member  u_member0 to u_member3  21,000           4 x fakeram_256x128
-Demux partition   fxdm_demux   u_demux                 20,000           2 x fakeram7_64x256
-Top               fxdm_top                             11,000 own       the five partitions
-================  ===========  ======================  ===============  ===================
+================  ===========  ======================  ======================  ===================
+Level             Module       Instances               Cells (corrected plan)  Memories
+================  ===========  ======================  ======================  ===================
+Member partition  fxdm_member  u_member0 to u_member3  18,000                  4 x fakeram_256x128
+Demux partition   fxdm_demux   u_demux                 19,000                  2 x fakeram7_64x256
+Top               fxdm_top                             9,000 own               the five partitions
+================  ===========  ======================  ======================  ===================
 
-The total is 52,000 unique and 115,000 placed cells. Every partition has one
-clock port, ``core_clk``. The top also has ``ahb_clk`` for the register port.
+The plan counted 52,000 unique and 115,000 placed cells. The first synthesis
+gave 13,754 cells for the member, 15,490 for the demux and 2,683 of the top's
+own, and the routed levels hold 17,693, 18,947 and 8,837 placed cells (fill
+and taps aside), or 73,151 over the whole hierarchy. The planned sizes are
+corrected to these figures: about 18,000 for the member, 19,000 for the demux,
+9,000 of the top's own (half of them repeaters and clock buffers), 46,000
+unique and 73,000 placed. Every unit is at full size, with the deskew depth
+set. Every partition has one clock port, ``core_clk``. The top also has
+``ahb_clk`` for the register port.
 
 Stream format
 -------------
@@ -416,8 +423,8 @@ area less the macros and their halos.
 Level         Die (um)                    Start util.     Routing layers
 ============  ==========================  ==============  ====================
 fxdm_member   102.17 x 109.08             54.3% (54%)     M1 to M5
-fxdm_demux    152.17 x 69.66              46.0% (46%)     M1 to M6
-fxdm_top      463.968 x 193.32 (2.40:1)                   M1 to M7
+fxdm_demux    152.17 x 68.04              46.0% (46%)     M1 to M6
+fxdm_top      460.08 x 191.70 (2.40:1)                    M1 to M7
 ============  ==========================  ==============  ====================
 
 **Member.** The four 256x128 SRAMs (16.72 x 84.0 um, which cannot turn) stand in
