@@ -51,18 +51,9 @@ proc pin_layer {iterm} {
   [lindex [$mpin getGeometry] 0] getTechLayer
 }
 
-# Position of a port within its bus: bit order, or bit-major over lanes of
-# lane_width bits, so that bit b of every lane stands side by side
-proc order_key {name lane_width lanes} {
-  set index [bus_index $name]
-  expr {($index % $lane_width) * $lanes + $index / $lane_width}
-}
-
-set bit_major_lanes {client_data {66 12} client_id {16 12} client_valid {1 12}}
-
 # Ports that feed or leave a partition stand on the die edge that it faces,
-# each straight below or above a pin of the partition, in bit order (rx) or
-# bit-major order (client).
+# each straight below or above its own partition pin, so they take the
+# partition's order (bit-major for rx and client).
 set groups [dict create]
 set west_ports {}
 foreach bterm [$block getBTerms] {
@@ -101,28 +92,15 @@ suppress_message PPL 70
 set placed 0
 dict for {key entries} $groups {
   lassign $key inst bus edge
-  set ports {}
-  set positions {}
+  set y [expr {$edge eq "south" ? [$die yMin] : [$die yMax]}]
   foreach entry $entries {
     lassign $entry name x layer
-    if {[dict exists $bit_major_lanes $bus]} {
-      lassign [dict get $bit_major_lanes $bus] lane_width lanes
-      lappend ports [list [order_key $name $lane_width $lanes] $name]
+    if {[$layer getDirection] eq "VERTICAL"} {
+      set layer_name [$layer getName]
     } else {
-      lappend ports [list [bus_index $name] $name]
+      set layer_name $vertical_pin_layer
     }
-    lappend positions $x
-  }
-  set ports [lsort -integer -index 0 $ports]
-  set positions [lsort -integer $positions]
-  if {[$layer getDirection] eq "VERTICAL"} {
-    set layer_name [$layer getName]
-  } else {
-    set layer_name $vertical_pin_layer
-  }
-  set y [expr {$edge eq "south" ? [$die yMin] : [$die yMax]}]
-  foreach port $ports x $positions {
-    place_pin -pin_name [lindex $port 1] -layer $layer_name -force_to_die_boundary \
+    place_pin -pin_name $name -layer $layer_name -force_to_die_boundary \
       -location [list [to_microns $x] [to_microns $y]]
     incr placed
   }
