@@ -8,48 +8,53 @@ cycle through a scheduled crossbar onto a client bus of twelve tagged lanes. It
 is built in ASAP7 at 1,041.67 MHz (960 ps) as a top with two hardened
 partitions: the member partition, placed four times, and the demux partition.
 
-![Top level after placement](doc/images/fxdm_top.png)
+![Top level after routing](doc/images/fxdm_top.png)
 
-The picture is the top after placement (run `place-1`, made by
-`make picture-fxdm_top readme-picture`): the four members along the south
-edge, the demux at the north centre, the top's own logic and repeaters in the
-channels.
+The picture is the routed top (run `top-3`, commit e4a4ba4, made by `make gds-fxdm_top
+readme-picture`): the four members along the south edge, the demux at the
+north centre, the top's own logic and repeaters in the channels.
 
 ## Targets and results
 
-Figures come from the runs named in the last column; the runs are listed in
-[runs/runs.csv](runs/runs.csv). Timing is at SS (0.63 V, 100 C) with 5%
-derates and 29 ps setup uncertainty. SRAM figures rest on typical-only models
+Figures come from the runs named in the table; the runs are listed in
+[runs/runs.csv](runs/runs.csv) and recorded in runs/. Timing is at SS
+(0.63 V, 100 C) for setup and FF for hold, with 5% derates, extracted
+parasitics and 29/8 ps uncertainty. SRAM figures rest on typical-only models
 and are estimates.
 
 | Target | Specification | Measured | Run, commit | Status |
 |---|---|---|---|---|
-| Core clock, placed, member | 960 ps | WNS +72.0 ps | place-1, 52cf315 | met at placement |
-| Core clock, placed, demux | 960 ps | WNS +115.3 ps | place-1, 52cf315 | met at placement |
-| Core clock, placed, top | 960 ps | WNS +55.4 ps | place-1, f5b7cd1 | met at placement |
-| Client throughput | >= 12.499 G blocks/s | 12.49939 | bench workload, 410ec65 | met |
-| Latency, latest member to client bus | <= 18 cycles | 16 | bench workload, 410ec65 | met |
-| Deskew depth | 384 to 1,024 cycles | 504 cycles (483.8 ns) | bench errors run, 410ec65 | met |
-| Member start utilization | 54% | 54.3% | place-1 | met |
-| Demux start utilization | 46% | 46.0% | place-1 | met |
-| Top outline | 2.4:1 | 463.968 x 193.32 um (2.40:1) | place-1 | met |
-| Channels between partitions | <= 12 um | 10.15 to 10.37 um | place-1 | met |
-| SLVT share | <= 35% | member 9.0%, demux 0%, top 0% | place-1 | met |
-| Static IR drop, member | <= 1% | 2.75% (estimate, default activity) | place-1 | open |
-| Static IR drop, demux | <= 1% | 0.63% (estimate) | place-1 | open until sign-off |
-| Hold at FF, setup at SS after routing | >= 0 | not yet routed | | open |
-| Sign-off | SIGNOFF PASS at every level | not yet run on a layout | | open |
+| Core clock, member | 960 ps | setup +27.2 ps, hold +11.7 ps | signoff-1, cd6f772 | met |
+| Core clock, demux | 960 ps | setup +58.3 ps, hold +5.9 ps | signoff-2, f14df69 | met |
+| Core clock, top | 960 ps | setup +56.9 ps, hold +3.1 ps | signoff-3, e76f511 | met |
+| Cross-level paths, flat | no negative slack | none at SS and FF, func and shift | own check on the top of e76f511 | met |
+| Client throughput | >= 12.499 G blocks/s | 12.49939 | bench workload, signoff-3 | met |
+| Latency, latest member to client bus | <= 18 cycles | 17 | bench workload, signoff-3 | met |
+| Deskew depth | 384 to 1,024 cycles | 504 cycles (483.8 ns) | bench errors run | met |
+| Static IR drop | 1% per partition, 2% top | member 0.52%, demux 0.33%, top not yet measured | signoff-1, signoff-2 | open at the top |
+| SLVT share | <= 35% | member 4.0%, demux 0%, top 8.9% | own check | met |
+| Member and demux start utilization | 54% and 46% | 54.0% and 46.0% | own check | met |
+| Top outline, channels | 2.4:1, <= 12 um | 460.08 x 191.70 um, 10.15 to 10.26 um | own check | met |
+| Mutants, coverage | 85% / 70%, 90% | top 30/30 and 18/20, lines 99.5%, branches 99.4% | bench at 5066b6e | met at the top; partitions open |
+| Sign-off | SIGNOFF PASS at every level | member and demux fail on mutants, the top on port buffers and levels | signoff-1 to 3 | open |
 
 ## What is closed and what is open
 
 Closed: the specification and interface (doc/), the reference model (model/),
-the RTL of every unit at full size, the self-checking testbench with its
-figures, the constraints of every level and mode, and every level placed on its
-designed floorplan with the real clock and scan chains.
+the RTL of every unit at full size, the self-checking testbench (three runs,
+35.9 s) with its figures, coverage and mutants at the top, the constraints of
+every level and mode, and every level placed, clock-tree built, routed with no
+DRC violation from the router, and streamed to GDS. Both partitions pass every
+layout, deck and timing check of the sign-off command, and the project's own
+checks (scan flush of every chain, four-state reset, flat timing, layout
+targets) pass on the routed hierarchy.
 
-Open: clock trees, routing, GDS and sign-off of every level; the member's IR
-drop; coverage, mutants and RTL freeze; the two ECOs. The open sign-off items
-are listed in signoff/pending. The design is not signed off.
+Open, each with its figure in signoff/pending: the partitions' mutants were
+last run before the bench's sharper checks; the top's ports have no buffers
+where they meet partition pins directly; the top's IR drop and its sign-off
+after the last fixes; the records in runs/signoff.csv for the member and the
+top. RTL freeze is not yet declared, and the two ECOs are not started. The
+design is not signed off.
 
 ## Building
 
