@@ -39,8 +39,10 @@ finding, and what is still open.
      - ``+test=workload`` (bring-up on calendar A) and ``+test=errors``
        (bring-up on calendar B, and locked streams with ENABLE set and no table
        written, held off by the skew alarm, with nothing on the client bus).
-       Open: a run with ENABLE at 0 past the point where alignment would start,
-       and the four-state reset simulation.
+       The four-state reset check (:doc:`checks`) runs the top from reset with
+       locked streams, no table written and ENABLE at 0 for a whole OH frame past
+       the point where alignment would start: every control output is known and
+       ``client_valid`` stays 0.
    * - R3
      - Member 0 leads by 300 to 400 cycles. ``cal_next`` changed about 400
        cycles before the demux stopped reading table A, and software rewrote A
@@ -107,7 +109,9 @@ finding, and what is still open.
        reaches the demux clock pin early by about the demux insertion delay, and
        the ``mux_*`` registers sit beside the west pins. Clock gates use the LVT
        ICG.
-     - The top's constraints (``constraints/fxdm_top_func.sdc``) and the port
-       budget check of the top's early sign-off. Open: the clock tree that
-       reaches the demux early, the flat timing script and the top's full
-       sign-off.
+     - The top's constraints (``constraints/fxdm_top_func.sdc``); the top's
+       clock tree, which reaches the demux pin ahead of the top's mean by the
+       demux insertion delay (run ``top-3``); the flat timing check on the routed
+       hierarchy at SS and FF, which reports the client and mux paths and the
+       demux output registers' arrival against the top's mean; and the clocks
+       and port budget checks of the top's sign-off (``signoff-3``).
