@@ -136,7 +136,7 @@ include $(sort $(wildcard flow/*.mk))
 # their equivalence and floorplan checks, and the early sign-off of every level
 ci:
 	@mkdir -p $(BUILD)
-	$(SIGNOFF) run signoff/fxdm_top.toml --only lock,design,bench,mutants --out $(BUILD)/signoff_ci
+	$(SIGNOFF) run signoff/fxdm_top.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_ci
 	$(MAKE) place-fxdm_member place-fxdm_demux synth-fxdm_top
 	$(MAKE) equiv-fxdm_member equiv-fxdm_demux
 	$(MAKE) check-floorplan-fxdm_member check-floorplan-fxdm_demux check-floorplan-fault check-flow-faults-fxdm_member

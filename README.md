@@ -53,8 +53,20 @@ Open, each with its figure in signoff/pending: the partitions' mutants were
 last run before the bench's sharper checks; the top's ports have no buffers
 where they meet partition pins directly; the top's IR drop and its sign-off
 after the last fixes; the records in runs/signoff.csv for the member and the
-top. RTL freeze is not yet declared, and the two ECOs are not started. The
-design is not signed off.
+top. The two ECOs are not started. The design is not signed off.
+
+## RTL freeze
+
+The RTL is frozen at commit 19ca4a2, the last change to rtl/; a later RTL
+change needs a reason from a report, a review or a failing test, and the ECOs
+come as patches in eco/. From here CI also holds the coverage. The outlines at
+freeze, which can join the limits as a goal on `die_area_um2`, are:
+
+| Level | Die (um) | die_area_um2 | Start utilization |
+|---|---|---|---|
+| fxdm_member | 102.168 x 109.080 | 11,144 | 54.0% |
+| fxdm_demux | 152.172 x 68.040 | 10,354 | 46.0% |
+| fxdm_top | 460.080 x 191.700 (2.40:1) | 88,197 | |
 
 ## Building
 
@@ -62,8 +74,8 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-It runs the sign-off command's lock, design and bench checks on the top, the
-flow through placement of both partitions, the equivalence check of the placed
+It runs the sign-off command's lock, design, bench, coverage and mutants checks
+on the top, the flow through placement of both partitions, the equivalence check of the placed
 member and demux against the RTL, the early sign-off checks of every level,
 and the floorplan check with its planted fault. Other targets:
 
