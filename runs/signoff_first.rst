@@ -48,3 +48,7 @@ The project's flat timing of the routed hierarchy, with the members and the
 demux leading the top's mean arrival by their insertion delays, showed no
 negative slack on the cross-level paths at SS and FF in both modes, and the
 scan flush traced and shifted all eight top chains (19,813 scan flops).
+
+Short excerpts of the partitions' reports are in ``runs/excerpts/``, and
+pictures of the routed partitions in ``doc/images/`` (reduced copies of each
+level's ``reports/6_final.png``).
