@@ -1,4 +1,4 @@
-# Pin and macro helpers shared by the floorplans
+# Pin and macro procedures shared by the floorplans
 
 # Pins spread evenly in the given order between two points of one edge (um),
 # taking the layers in turn

@@ -1,4 +1,4 @@
-# Partition helpers of the top
+# Partition procedures of the top
 
 # Member index from the receive port that feeds it
 proc member_index {inst} {
