@@ -31,7 +31,7 @@ and are estimates.
 | Client throughput | >= 12.499 G blocks/s | 12.49939 | bench workload, signoff-3 | met |
 | Latency, latest member to client bus | <= 18 cycles | 17 | bench workload, signoff-3 | met |
 | Deskew depth | 384 to 1,024 cycles | 504 cycles (483.8 ns) | bench errors run | met |
-| Static IR drop | 1% per partition, 2% top | member 0.52%, demux 0.33%, top not yet measured | signoff-1, signoff-2 | open at the top |
+| Static IR drop | 1% per partition, 2% top | member 0.52%, demux 0.33%, top 4.90% (VDD) | signoff-1, -2, -4 | open at the top |
 | SLVT share | <= 35% | member 4.0%, demux 0%, top 8.9% | own check | met |
 | Member and demux start utilization | 54% and 46% | 54.0% and 46.0% | own check | met |
 | Top outline, channels | 2.4:1, <= 12 um | 460.08 x 191.70 um, 10.15 to 10.26 um | own check | met |
@@ -51,9 +51,9 @@ targets) pass on the routed hierarchy.
 
 Open, each with its figure in signoff/pending: the partitions' mutants were
 last run before the bench's sharper checks; the top's ports have no buffers
-where they meet partition pins directly; the top's IR drop and its sign-off
-after the last fixes; the records in runs/signoff.csv for the member and the
-top. The two ECOs are not started. The design is not signed off.
+where they meet partition pins directly; the top's static IR drop is 4.90%
+against its 2% share, because its grid over the members is too sparse; the
+member's record in runs/signoff.csv. The two ECOs are not started. The design is not signed off.
 
 ## RTL freeze
 
