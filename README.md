@@ -55,6 +55,23 @@ where they meet partition pins directly; the top's static IR drop is 4.90%
 against its 2% share, because its grid over the members is too sparse; the
 member's record in runs/signoff.csv. The two ECOs are not started. The design is not signed off.
 
+## Known weaknesses
+
+- The bench's calendar switch run checks accesses at offsets -2 and 0 from the
+  boundary; the full sweep from -8 to +8 (`+test=workload +switches=19`) takes
+  95 s and runs only outside the sign-off bench, which is held to 40 s.
+- The three runs take 36 to 41 s, depending on the machine's load.
+- The member's equivalence job takes values that the RTL leaves unknown as
+  free.
+- The member's clock pin lies on its south edge, so the top's clock branches
+  run partly in the 2.16 um strip under the members.
+- The flow's own report of the top shows a 9 ps hold miss at FF on client
+  outputs that sign-off's slack does not show: the demux pin lands early in
+  steps of a trunk stage.
+- Two mutants survive at the top: a lost reset term of the reader's output
+  flag, which no output can show, and an extra stall at a frame start on a
+  member that is not the latest, which stays inside the 18-cycle limit.
+
 ## RTL freeze
 
 The RTL is frozen at commit 19ca4a2, the last change to rtl/; a later RTL
