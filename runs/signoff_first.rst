@@ -52,3 +52,11 @@ scan flush traced and shifted all eight top chains (19,813 scan flops).
 Short excerpts of the partitions' reports are in ``runs/excerpts/``, and
 pictures of the routed partitions in ``doc/images/`` (reduced copies of each
 level's ``reports/6_final.png``).
+
+The top's second run (``signoff-4``, on the layout of commit c2d9b41 with these
+fixes) passed 26 checks, DRC, LVS, equivalence, the RTL comparison, crossings
+and power among them, with setup +102.5 ps, hold +7.2 ps and 183.9 mW. It
+failed on static IR drop: 4.90% on VDD and 3.97% on VSS against the top's 2%
+share, worst at the member centres, because the top's M6 and M7 straps at a
+10.8 um pitch carry each member's 38.5 mW from the M7 pins. Port buffers,
+levels and record stay open as above.

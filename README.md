@@ -26,7 +26,7 @@ and are estimates.
 |---|---|---|---|---|
 | Core clock, member | 960 ps | setup +27.2 ps, hold +11.7 ps | signoff-1, cd6f772 | met |
 | Core clock, demux | 960 ps | setup +58.3 ps, hold +5.9 ps | signoff-2, f14df69 | met |
-| Core clock, top | 960 ps | setup +56.9 ps, hold +3.1 ps | signoff-3, e76f511 | met |
+| Core clock, top | 960 ps | setup +102.5 ps, hold +7.2 ps | signoff-4, c2d9b41 | met |
 | Cross-level paths, flat | no negative slack | none at SS and FF, func and shift | own check on the top of e76f511 | met |
 | Client throughput | >= 12.499 G blocks/s | 12.49939 | bench workload, signoff-3 | met |
 | Latency, latest member to client bus | <= 18 cycles | 17 | bench workload, signoff-3 | met |
@@ -36,7 +36,7 @@ and are estimates.
 | Member and demux start utilization | 54% and 46% | 54.0% and 46.0% | own check | met |
 | Top outline, channels | 2.4:1, <= 12 um | 460.08 x 191.70 um, 10.15 to 10.26 um | own check | met |
 | Mutants, coverage | 85% / 70%, 90% | top 30/30 and 18/20, lines 99.5%, branches 99.4% | bench at 5066b6e | met at the top; partitions open |
-| Sign-off | SIGNOFF PASS at every level | member and demux fail on mutants, the top on port buffers and levels | signoff-1 to 3 | open |
+| Sign-off | SIGNOFF PASS at every level | member and demux fail on mutants; the top passes 26 checks (DRC and LVS among them) and fails IR, port buffers, levels and record | signoff-1, -2, -4 | open |
 
 ## What is closed and what is open
 
