@@ -28,4 +28,4 @@ signoff-2,fxdm_demux,signoff,58.3,0.0,5.9,,0,6408,f14df69,26 checks pass; mutant
 top-2,fxdm_top,final,48.4,0.0,-6.5,,0,,e76f511,final partition views; members lead by their insertion delay; FF hold miss on client outputs (demux 14 ps early)
 signoff-3,fxdm_top,signoff,56.9,0.0,3.1,,0,88197,e76f511,21 checks pass; equiv rtl crossings power ir drc electrical levels record fail (see signoff_first)
 top-3,fxdm_top,final,72.8,0.0,-9.3,,0,,e4a4ba4,FF hold miss on client outputs in the flow's report; rx pins at their member pins
-signoff-4,fxdm_top,signoff,102.5,0.0,7.2,,0,88197,c2d9b41,26 checks pass incl. DRC and LVS; ir fails (4.90%); electrical levels record open
+signoff-4,fxdm_top,signoff,102.5,0.0,7.2,,0,88197,e4a4ba4,26 checks pass incl. DRC and LVS; ir fails (4.90%); electrical levels record open

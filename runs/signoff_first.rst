@@ -53,7 +53,7 @@ Short excerpts of the partitions' reports are in ``runs/excerpts/``, and
 pictures of the routed partitions in ``doc/images/`` (reduced copies of each
 level's ``reports/6_final.png``).
 
-The top's second run (``signoff-4``, on the layout of commit c2d9b41 with these
+The top's second run (``signoff-4``, on the layout of commit e4a4ba4 with these
 fixes) passed 26 checks, DRC, LVS, equivalence, the RTL comparison, crossings
 and power among them, with setup +102.5 ps, hold +7.2 ps and 183.9 mW. It
 failed on static IR drop: 4.90% on VDD and 3.97% on VSS against the top's 2%

@@ -26,7 +26,7 @@ and are estimates.
 |---|---|---|---|---|
 | Core clock, member | 960 ps | setup +27.2 ps, hold +11.7 ps | signoff-1, cd6f772 | met |
 | Core clock, demux | 960 ps | setup +58.3 ps, hold +5.9 ps | signoff-2, f14df69 | met |
-| Core clock, top | 960 ps | setup +102.5 ps, hold +7.2 ps | signoff-4, c2d9b41 | met |
+| Core clock, top | 960 ps | setup +102.5 ps, hold +7.2 ps | signoff-4, e4a4ba4 | met |
 | Cross-level paths, flat | no negative slack | none at SS and FF, func and shift | own check on the top of e76f511 | met |
 | Client throughput | >= 12.499 G blocks/s | 12.49939 | bench workload, signoff-3 | met |
 | Latency, latest member to client bus | <= 18 cycles | 17 | bench workload, signoff-3 | met |
