@@ -50,7 +50,7 @@ Bit  Event                                                               Kind
 2    an OH CRC error on any instance                                     pulse
 3    skew beyond ``DESKEW_DEPTH``                                        pulse
 4    a member's deskew buffer overflowed                                 pulse
-5    the four ``rd_frame`` flags of an advance disagree                  pulse
+5    the four members' frame flags of an advance disagree                pulse
 6    unexpected change of C                                              pulse
 7    reserved for the calendar agreement alarm, 0                        level
 ===  ==================================================================  =====
@@ -71,7 +71,8 @@ rx_data          in    198   input blocks
 rx_valid         in    1
 rd_data          out   198   three data blocks, held while ``rd_advance`` is 0
 rd_ready         out   1     three blocks can be delivered after the next advance
-rd_frame         out   1     the next group delivered is the first data of an OH frame
+rd_frame         out   1     the next advance delivers the first data of an OH frame, if ``rd_advance`` is 0 now
+rd_frame_taken   out   1     the same, if ``rd_advance`` is 1 now
 rd_advance       in    1     group advance from the top
 rd_start         in    1     level; 0 stops the reader, its rise starts it
 oh_lock          out   2     frame Lock of instance A (bit 0) and B (bit 1)
@@ -98,8 +99,8 @@ core_clk           in    1
 core_rst_n         in    1     synchronous reset from the top, active low
 member_data        in    792   the four members' ``rd_data``, member *m* in bits 198m + 197 : 198m
 advance            in    1     ``grp_advance``
-frame              in    1     ``grp_frame``
-cal_next           in    1     calendar to take at the next advance with ``frame``
+frame              in    1     ``grp_frame``, the advance starts an OH frame
+cal_next           in    1     calendar to take at the first half of an OH frame
 cal_active         out   1     calendar that the schedule reads
 sched_req          in    1     one-cycle table access request
 sched_write        in    1     1 = write
@@ -163,6 +164,12 @@ events of the matching ``mux_alarm`` bit (CRC errors per instance), stop at
 accepted (OKAY) and changes nothing. Any other address in 0x000 to 0xFFF gets
 an ERROR response.
 
+Table entry *e* describes calendar positions 12e to 12e + 11 in lane fields
+of {valid, source, client}; source *i* is position 12e + *i*, slot
+((12e + *i*) div 8) mod 20 of instance (12e + *i*) mod 8, and sources 12 to 15
+give a block of zeros (:doc:`specification`, Schedule). Keeping each client's
+positions on ascending lanes of an entry keeps its blocks in calendar order.
+
 ``CAL_CTRL.ARM`` written 1 arms a switch to the calendar that is not
 ``cal_active`` (TARGET); written 0 it disarms. It reads 1 until the switch has
 set ``cal_next`` or is disarmed.
@@ -185,13 +192,17 @@ Where requests meet
    * - Table access meets a schedule read of the same SRAM in a cycle of the access
      - the demux refuses it (ERROR), the schedule read goes on
    * - Access pending when ``core_rst_n`` falls
-     - two-cycle ERROR; a write may or may not have taken effect, so software reads it back
+     - two-cycle ERROR; the request is never served after the reset, so every register
+       is at its reset value, while a table write may or may not have taken effect
+       before the reset and is read back by software (design review R12)
    * - New access while the core is in reset
      - two-cycle ERROR
    * - First access after a core reset ends
      - served normally once the core-ready level is seen
    * - Access pending when ``ahb_resetn`` falls
-     - dropped; the core side discards a request it has not answered
+     - dropped; the core side discards a request it has not answered, and the
+       port sends no new request until the core's acknowledge of the dropped one
+       has fallen (design review R12)
    * - ARM write and a change of C in the same cycle
      - the change of C is judged against the state before the write (unexpected if nothing was armed)
    * - Lock loss of any instance while aligned

@@ -168,19 +168,19 @@ shortening the lag (design review R1).
 three data blocks whatever happens on ``rd_advance`` in cycle *t*. The top
 answers with ``rd_advance`` in cycle *t* + 1, and the reader then loads the
 three blocks into ``rd_data`` at the end of cycle *t* + 1, so they appear in
-cycle *t* + 2. ``rd_frame`` is a register beside ``rd_ready``: 1 when the group
-that the next advance delivers is the first data of an OH frame.
-``rd_data`` holds while ``rd_advance`` is 0. A reader never raises
-``rd_ready`` while stopped.
+cycle *t* + 2. ``rd_data`` holds while ``rd_advance`` is 0. A reader never
+raises ``rd_ready`` while stopped.
 
-Note that ``rd_ready`` and ``rd_frame`` in cycle *t* are computed before the
-reader sees ``rd_advance`` of cycle *t*, so ``rd_frame`` could not tell which
-group the next advance delivers if groups were offered in consecutive cycles.
-The reader therefore offers the first group of an OH frame, and the group
-before it, only after a cycle without an offer. A reader that misses an offer
-offers again only on odd cycles counted from the start, so the four stay in
-step. These two stalls fall where the OH pair already stalls the group, so
-they cost no throughput.
+``rd_ready`` in cycle *t* is computed before the reader sees ``rd_advance`` of
+cycle *t*, which answers the offer of cycle *t* - 1. Which group the next
+advance delivers therefore depends on that answer, and the reader registers
+two frame flags beside ``rd_ready``: ``rd_frame`` is 1 when the group that the
+next advance delivers is the first data of an OH frame, given that
+``rd_advance`` is 0 in cycle *t*, and ``rd_frame_taken`` is the same flag given
+that ``rd_advance`` is 1 in cycle *t*. The top, which knows that answer in
+cycle *t*, takes one of the two (see Group alignment). A reader therefore
+offers groups back to back across a frame boundary, and needs no stall there
+(design review R10).
 
 While stopped, a reader keeps its repack queue filled from the most recent
 frame start, with ``rd_ready`` at 0, so that the latest member starts without
@@ -204,10 +204,13 @@ is above ``DESKEW_DEPTH``, the skew alarm pulses and the controller waits for
 the next OH frame. The group is then aligned (``STATUS.ALIGNED``).
 
 The top registers ``grp_advance`` as the AND of the four ``rd_ready`` flags and
-``grp_frame`` beside it from member 0. It pulses the frame mismatch alarm when
-``grp_advance`` is 1 and the four ``rd_frame`` flags behind it disagree. Both
-registers fan out to the four readers and the demux, which use them in the
-cycle in which they arrive, so the group advance takes two cycles.
+``grp_frame`` beside it from member 0: in a cycle in which ``grp_advance`` is 1
+it takes member 0's ``rd_frame_taken``, otherwise its ``rd_frame``. The four
+frame flags are selected in the same way and registered beside it, and the
+frame mismatch alarm pulses when ``grp_advance`` is 1 and the four flags behind
+it disagree. Both registers fan out to the four readers and the demux, which
+use them in the cycle in which they arrive, so the group advance takes two
+cycles.
 
 The controller drops ``rd_start`` for at least one cycle and starts over when
 the enable is cleared, an instance leaves Lock, a member overflows, or the four
@@ -221,45 +224,103 @@ The demux receives ``member_data[791:0]``, the four members' ``rd_data`` with
 member *m* in bits 198m + 197 to 198m. Block *i* = 3m + p (p = 0 to 2 within a
 member's group) is ``member_data[66i+65:66i]``.
 
-A schedule table has 40 entries of 256 bits, one per advance of the 40-advance
-schedule period. Entry bits 21l + 20 to 21l describe output lane *l* (0 to 11):
+Calendar order
+~~~~~~~~~~~~~~
+
+Instance *k* is instance A (*k* = 2m) or B (*k* = 2m + 1) of member *m*. The
+group's calendar runs slot by slot: slot *s* of instance 0, then slot *s* of
+instances 1 to 7, then slot *s* + 1 of instance 0, and so on. Slot 19 is
+followed by slot 0 of the next round, and every OH period starts at slot 0.
+Calendar position *n*, counted from the first data of an OH frame, is
+therefore slot (*n* div 8) mod 20 of instance *n* mod 8. The client bus carries
+the positions in this order, twelve per output: each output holds the next
+twelve positions, and its schedule entry places them on lanes (design review
+R9).
+
+A member's data groups do not follow this order. Counting the data groups of
+an OH frame from 0, groups 2j and 2j + 1 of a member form a pair that holds
+three slots of both its instances: with *s* = 3j mod 20, the even group carries
+A(s), B(s) and A(s+1) in positions 0 to 2, and the odd group B(s+1), A(s+2)
+and B(s+2). The 24 blocks of a pair over the four members are calendar
+positions 24j to 24j + 23. The first twelve, the first half, are all of slot
+*s* and slot *s* + 1 of instances 0 to 3, and need B(s+1) of members 0 and 1
+from the odd groups. The second half is slot *s* + 1 of instances 4 to 7 and
+all of slot *s* + 2, and needs A(s+1) of members 2 and 3 from the even groups.
+No output can be formed from one group, so the demux keeps each even group
+until the odd group of its pair arrives and then delivers both halves in
+consecutive cycles. An OH period holds 13,640 data groups, an even number, so a
+pair never straddles an OH block, and a frame's first group always starts a
+pair.
+
+Schedule
+~~~~~~~~
+
+A schedule table has 40 entries of 256 bits, one per output half. Entry *e*
+describes calendar positions 12e to 12e + 11 of the 480-position schedule
+period (three calendar rounds, 20 pairs). Entry bits 21l + 20 to 21l describe
+output lane *l* (0 to 11):
 
 ====================  ===================================================
 Bits                  Field
 ====================  ===================================================
 21l + 15 : 21l        client identifier, driven on ``client_id[16l+15:16l]``
-21l + 19 : 21l + 16   source block *i* = 3m + p; 12 to 15 give a block of zeros
+21l + 19 : 21l + 16   source *i*: calendar position 12e + *i*, that is slot
+                      ((12e + *i*) div 8) mod 20 of instance (12e + *i*) mod 8;
+                      12 to 15 give a block of zeros
 21l + 20              valid
 ====================  ===================================================
 
-Bits 255:252 are unused. The schedule counter (0 to 39) moves on each advance.
-An advance with ``frame`` = 1 reads entry 0 of the calendar in ``cal_next`` and
-makes that calendar ``cal_active``; every other advance reads the entry after
-the previous one (39 wraps to 0) of ``cal_active``. Because an OH period holds
-13,640 data groups (341 rounds of 40), the counter stays in phase with the
-calendar across OH removal.
+Bits 255:252 are unused. Within one output the rate adapter takes lane 0
+first, so a table that keeps each client's positions on ascending lanes
+delivers every client's blocks in calendar order, whatever its slots.
 
-Pipeline, counted from the cycle *t* in which ``advance`` is 1 at the demux:
+The demux counts advances in pairs: an advance with ``frame`` = 1 starts a
+pair, and every other advance alternates between the even and the odd group.
+At the odd advance of a pair the schedule reads the entry of the first half,
+and in the next cycle that of the second half. The first half of a pair whose
+even advance came with ``frame`` = 1 reads entry 0 of the calendar in
+``cal_next`` and makes that calendar ``cal_active``; every other half reads the
+entry after the previous one (39 wraps to 0) of ``cal_active``. Because an OH
+period holds 6,820 pairs (341 schedule periods of 20), the counter stays in phase with
+the calendar across OH removal. An even group whose odd partner never comes,
+because the readers stopped, is not delivered.
+
+Pipeline, counted from the cycle *t* in which the odd advance of a pair is 1 at
+the demux. Its even advance came at least one cycle before, and the even
+group has waited in the even register since.
 
 =======  ===========================================  ===========================================
 Cycle    Data                                         Schedule
 =======  ===========================================  ===========================================
-t        members load ``rd_data``                     SRAM read of the entry
-t + 1    ``member_data`` at the demux ports           SRAM output
-t + 2    demux input register                         select registers, replicated per slice group
-t + 3    first crossbar stage (4:1 by member)         position select delayed
-t + 4    client output registers (3:1 by position)    ``client_valid``, ``client_id``
+t        members load the odd group                   SRAM read of the first half's entry
+t + 1    odd group at the demux ports                 SRAM read of the second half's entry
+t + 2    even register: first half; odd register:     first half's select registers, replicated
+         second half                                  per slice group
+t + 3    first crossbar stage (8:1 by register and    position select delayed; second half's
+         member), first half                          select registers
+t + 4    client output registers (3:1 by position),   ``client_valid``, ``client_id`` of the first
+         first half; first stage, second half         half
+t + 5    client output registers, second half         ``client_valid``, ``client_id`` of the second
+                                                      half
 =======  ===========================================  ===========================================
 
-The crossbar is bit-sliced: slice *b* holds bit *b* of all twelve input blocks
-and produces bit *b* of all twelve lanes. In cycle *t* + 4, lane *l* shows
-``client_valid[l]`` = the entry's valid bit, ``client_id`` = its client field and
-``client_data`` = the source block. In a cycle that follows no advance four
-cycles before, ``client_valid`` is 0 and ``client_data`` and ``client_id`` hold
-their previous values.
+At the end of cycle *t* + 1 the odd register takes the odd group with its
+position 0 blocks of members 0 and 1 replaced by the even register's position
+2 blocks of members 2 and 3, and the even register takes those two odd blocks
+in their place. The even register then holds the twelve blocks of the first
+half and the odd register those of the second half, and the crossbar selects
+among the 24 blocks by register, member and position. The next odd advance
+comes at *t* + 2 at the earliest, so the halves of two pairs never meet.
+
+The crossbar is bit-sliced: slice *b* holds bit *b* of all 24 register blocks
+and produces bit *b* of all twelve lanes. In cycle *t* + 4 (first half) or
+*t* + 5 (second half), lane *l* shows ``client_valid[l]`` = the entry's valid
+bit, ``client_id`` = its client field and ``client_data`` = the block at the
+source position. In a cycle without a half, ``client_valid`` is 0 and
+``client_data`` and ``client_id`` hold their previous values.
 
 An assertion in the demux checks that ``cal_next`` has been stable for two
-cycles whenever an advance with ``frame`` = 1 takes it (design review R1).
+cycles whenever the first half of a frame takes it (design review R1).
 
 Table access
 ~~~~~~~~~~~~
