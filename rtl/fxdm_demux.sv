@@ -1,8 +1,10 @@
-// Scheduled crossbar from the four members' groups onto the twelve client lanes. Each advance
-// reads one schedule entry from the calendar's SRAM, whose lane fields become member and
-// position selects one cycle later. The crossbar is sliced by bit and runs in two registered
-// stages, a member select and then a position select, with the client lanes four cycles
-// after the advance.
+// Scheduled crossbar from the four members' groups onto the twelve client lanes in calendar
+// order. The even group of each pair waits in the even register until the odd group arrives,
+// and two blocks then change places so that the even register holds the first half of the
+// pair and the odd register the second. Each half reads its own schedule entry, whose lane
+// fields become half, member and position selects, and the two halves follow each other one
+// cycle apart through the two crossbar stages, reaching the lanes four and five cycles after
+// the odd advance.
 module fxdm_demux
   import fxdm_pkg::*;
 (
@@ -34,13 +36,30 @@ module fxdm_demux
   localparam int GROUP_SLICES = 11;
   localparam int GROUPS = BLOCK_BITS / GROUP_SLICES;
 
-  logic             schedule_calendar;
+  // Calendar position within the half held by register block 3m + p. The first half is in
+  // the even register and the second half in the odd register, after the exchange of
+  // position 2 of members 2 and 3 with position 0 of members 0 and 1.
+  localparam logic [3:0] FIRST_HALF_SOURCE [BLOCKS] = '{
+    4'd0, 4'd1, 4'd8, 4'd2, 4'd3, 4'd10, 4'd4, 4'd5, 4'd9, 4'd6, 4'd7, 4'd11
+  };
+  localparam logic [3:0] SECOND_HALF_SOURCE [BLOCKS] = '{
+    4'd0, 4'd4, 4'd5, 4'd2, 4'd6, 4'd7, 4'd1, 4'd8, 4'd9, 4'd3, 4'd10, 4'd11
+  };
+
+  logic             expect_odd;
+  logic             frame_pair;
+  logic             even_advance;
+  logic             first_read;
+  logic             second_read;
+  logic             first_calendar;
   logic [1:0]       schedule_read;
-  logic [5:0]       schedule_entry;
   logic [5:0]       next_entry;
   logic [5:0]       following_entry;
+  logic             read_calendar;
   logic [LANES-1:0] calendar_copy;
-  logic [3:1]       advance_q;
+  logic             even_load;
+  logic             second_half;
+  logic [3:1]       read_q;
 
   logic [1:0]            access_enable;
   logic                  access_write;
@@ -66,31 +85,55 @@ module fxdm_demux
 
   assign scan_out = '0;
 
-  // schedule read
-  assign schedule_calendar = frame ? cal_next : cal_active;
-  assign schedule_read[0] = advance & ~schedule_calendar;
-  assign schedule_read[1] = advance & schedule_calendar;
-  assign schedule_entry = frame ? '0 : next_entry;
+  // pair parity
+  assign even_advance = advance & (frame | ~expect_odd);
+  assign first_read = advance & ~frame & expect_odd;
+
+  // schedule reads, the first half at the odd advance and the second half in the next cycle
+  assign first_calendar = frame_pair ? cal_next : read_calendar;
+  assign schedule_read[0] = (first_read & ~first_calendar) | (second_read & ~read_calendar);
+  assign schedule_read[1] = (first_read & first_calendar) | (second_read & read_calendar);
   assign following_entry = (next_entry == 6'(CAL_ENTRIES - 1)) ? '0 : next_entry + 6'd1;
 
-  // The lane copies of cal_active select the fields of the SRAM that the last advance read.
-  // A single register would drive 252 selects, and taking them off the schedule read keeps
-  // the SRAM pins close behind the ports.
+  // The entry counter returns to 0 at a frame's even advance, so the first half of that pair
+  // reads entry 0 with no mux on the SRAM address. cal_active drives its port alone, because
+  // the port's budget leaves almost nothing after the clock edge, and read_calendar is its
+  // copy for the schedule reads. The lane copies select the fields of the SRAM that the last
+  // half read. A single register would drive 252 selects, and taking them off the schedule
+  // read keeps the SRAM pins close behind the ports.
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
+      expect_odd <= 1'b0;
+      frame_pair <= 1'b0;
       next_entry <= '0;
       cal_active <= 1'b0;
+      read_calendar <= 1'b0;
       calendar_copy <= '0;
-      advance_q <= '0;
+      even_load <= 1'b0;
+      second_read <= 1'b0;
+      second_half <= 1'b0;
+      read_q <= '0;
     end else begin
       if (advance) begin
-        next_entry <= frame ? 6'd1 : following_entry;
+        expect_odd <= ~first_read;
       end
-      if (advance && frame) begin
+      if (even_advance) begin
+        frame_pair <= frame;
+      end
+      if (even_advance && frame) begin
+        next_entry <= '0;
+      end else if (first_read || second_read) begin
+        next_entry <= following_entry;
+      end
+      if (first_read && frame_pair) begin
         cal_active <= cal_next;
+        read_calendar <= cal_next;
         calendar_copy <= {LANES{cal_next}};
       end
-      advance_q <= {advance_q[2:1], advance};
+      even_load <= even_advance;
+      second_read <= first_read;
+      second_half <= second_read;
+      read_q <= {read_q[2:1], first_read | second_read};
     end
   end
 
@@ -99,7 +142,7 @@ module fxdm_demux
     .clk(core_clk),
     .rst_n(core_rst_n),
     .schedule_read(schedule_read[0]),
-    .schedule_address(schedule_entry),
+    .schedule_address(next_entry),
     .access_enable(access_enable[0]),
     .access_write(access_write),
     .access_address(access_address),
@@ -111,7 +154,7 @@ module fxdm_demux
     .clk(core_clk),
     .rst_n(core_rst_n),
     .schedule_read(schedule_read[1]),
-    .schedule_address(schedule_entry),
+    .schedule_address(next_entry),
     .access_enable(access_enable[1]),
     .access_write(access_write),
     .access_address(access_address),
@@ -155,12 +198,10 @@ module fxdm_demux
       member_select[lane] = '0;
       position_select[lane] = '0;
       // sources 12 to 15 match no block, so the lane carries zeros
-      for (int member = 0; member < MEMBERS; member++) begin
-        for (int position = 0; position < BLOCKS_PER_CYCLE; position++) begin
-          if (source == 4'(BLOCKS_PER_CYCLE*member + position)) begin
-            member_select[lane][member] = 1'b1;
-            position_select[lane][position] = 1'b1;
-          end
+      for (int block = 0; block < BLOCKS; block++) begin
+        if (source == (second_half ? SECOND_HALF_SOURCE[block] : FIRST_HALF_SOURCE[block])) begin
+          member_select[lane][block / BLOCKS_PER_CYCLE] = 1'b1;
+          position_select[lane][block % BLOCKS_PER_CYCLE] = 1'b1;
         end
       end
     end
@@ -179,13 +220,13 @@ module fxdm_demux
     if (!core_rst_n) begin
       client_valid <= '0;
     end else begin
-      client_valid <= valid_stage3_q & {LANES{advance_q[3]}};
+      client_valid <= valid_stage3_q & {LANES{read_q[3]}};
     end
   end
 
   fxdm_clock_gate u_id_gate (
     .clk(core_clk),
-    .enable(advance_q[3]),
+    .enable(read_q[3]),
     .test_enable(scan_en),
     .gated_clk(id_clk)
   );
@@ -212,9 +253,12 @@ module fxdm_demux
     ) u_group (
       .clk(core_clk),
       .scan_en(scan_en),
-      .input_load(advance_q[1]),
-      .stage_load(advance_q[2]),
-      .client_load(advance_q[3]),
+      .even_load(even_load),
+      .odd_load(second_read),
+      .odd_advance(first_read),
+      .stage_load(read_q[2]),
+      .client_load(read_q[3]),
+      .half_next(second_half),
       .member_select_next(member_select),
       .position_select_next(position_select_q),
       .block_bits(slice_in[GROUP_SLICES*group +: GROUP_SLICES]),
@@ -231,10 +275,10 @@ module fxdm_demux
       checks_on <= 1'b1;
   end
 
-  // A frame advance takes cal_next, which must have settled two cycles before.
+  // The first half of a frame takes cal_next, which must have settled two cycles before.
   a_cal_next_stable : assert property (
     @(posedge core_clk) disable iff (!core_rst_n || !checks_on)
-    advance && frame |-> cal_next == $past(cal_next) && cal_next == $past(cal_next, 2)
+    first_read && frame_pair |-> cal_next == $past(cal_next) && cal_next == $past(cal_next, 2)
   );
 
 endmodule
