@@ -12,6 +12,7 @@ module fxdm_member
   output logic [197:0] rd_data,
   output logic         rd_ready,
   output logic         rd_frame,
+  output logic         rd_frame_taken,
   input  logic         rd_advance,
   input  logic         rd_start,
   output logic [1:0]   oh_lock,
@@ -92,7 +93,6 @@ module fxdm_member
   logic [7:0] sram_address;
   logic       flush;
   logic       deliver_next;
-  logic       start;
   logic       read_issue;
   logic [2:0] read_copy_index;
   logic       read_trim;
@@ -115,7 +115,6 @@ module fxdm_member
     .sram_address(sram_address),
     .flush(flush),
     .deliver_next(deliver_next),
-    .start(start),
     .read_issue(read_issue),
     .read_copy_index(read_copy_index),
     .read_trim(read_trim),
@@ -171,7 +170,6 @@ module fxdm_member
     .scan_en(scan_en),
     .flush(flush),
     .deliver_next(deliver_next),
-    .start(start),
     .read_issue(read_issue),
     .read_copy_index(read_copy_index),
     .unread(unread),
@@ -184,7 +182,8 @@ module fxdm_member
     .read_request(read_request),
     .rd_data(rd_data),
     .rd_ready(rd_ready),
-    .rd_frame(rd_frame)
+    .rd_frame(rd_frame),
+    .rd_frame_taken(rd_frame_taken)
   );
 
   assign scan_out = 4'd0;

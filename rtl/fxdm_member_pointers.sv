@@ -20,7 +20,6 @@ module fxdm_member_pointers (
   output logic [7:0] sram_address,
   output logic       flush,
   output logic       deliver_next,
-  output logic       start,
   output logic       read_issue,
   output logic [2:0] read_copy_index,
   output logic       read_trim,
@@ -33,6 +32,7 @@ module fxdm_member_pointers (
   localparam logic [8:0] LAG_WORDS = 9'd3;
 
   logic       phase;
+  logic       start;
   logic       start_request;
   logic       start_seen;
   logic       reading;

@@ -11,7 +11,6 @@ module fxdm_member_reader
   input  logic         scan_en,
   input  logic         flush,
   input  logic         deliver_next,
-  input  logic         start,
   input  logic         read_issue,
   input  logic [2:0]   read_copy_index,
   input  logic [8:0]   unread,
@@ -24,14 +23,18 @@ module fxdm_member_reader
   output logic         read_request,
   output logic [197:0] rd_data,
   output logic         rd_ready,
-  output logic         rd_frame
+  output logic         rd_frame,
+  output logic         rd_frame_taken
 );
 
-  // The latest member's reader must always have room for a word when it may
-  // read: two blocks short of a group, two groups held back by the stalls
-  // around a frame start and the word itself make 14 blocks. A reader beyond
-  // the tag copy counts a word only once it lands, so it keeps one word more
-  // to stay ahead of the latest: 20 blocks, rounded up to seven groups.
+  // A reader beyond the tag copy sets the size. It must read in every read
+  // slot while the group runs, since the slots only just keep pace with its
+  // writer, and it counts a word only once the word lands. After the group
+  // leaving in that cycle it still needs two groups for back-to-back offers
+  // and room for the word at a full six blocks, 12 blocks, and the rest takes
+  // up the swing between the group's stalls (a group each) and its own OH
+  // blocks (two per OH period). Seven groups leave nine blocks for it, and the
+  // deskew depth also counts on what the earliest member holds here.
   localparam int GROUPS = 7;
   localparam int SLOTS = GROUPS * BLOCKS_PER_CYCLE;
   localparam int TAG_WORDS = 8;
@@ -270,16 +273,6 @@ module fxdm_member_reader
       incoming_held = landed_plan;
   end
 
-  // rd_frame names the group of the next advance, which depends on whether
-  // the current offer is taken. Where the first two groups differ in frame we
-  // offer only after a cycle without an offer, and after a start or an offer
-  // that was not taken only on odd cycles since the start, so all readers meet.
-  logic failed;
-  logic parity;
-  logic parity_next;
-
-  assign parity_next = start ? 1'b0 : !parity;
-
   // The queue sums are formed from registers for both outcomes of the
   // append, and the append and then the late advance only select.
   logic [4:0] queue_base [2];
@@ -331,9 +324,9 @@ module fxdm_member_reader
     logic [2:0] head;
     logic       held;
     logic [4:0] position;
-    logic       failed;
     logic       ready;
     logic       frame;
+    logic       frame_taken;
     logic       fits;
     logic       request;
   } plan_t;
@@ -350,17 +343,15 @@ module fxdm_member_reader
       plan[take].head = (take == 0) ? head : (head == 3'(GROUPS - 1)) ? 3'd0 : head + 3'd1;
       plan[take].held = frame_in && !(take == 1 && in_group(frame_in_position, 5'd0));
       plan[take].position = frame_in_position - GONE;
-      plan[take].failed = offered ? (take == 0) : failed;
       frame_first = (frame_in && in_group(frame_in_position, GONE))
                  || (frame_new && in_group(position, GONE));
       frame_second = (frame_in && in_group(frame_in_position, GONE + 5'd3))
                   || (frame_new && in_group(position, GONE + 5'd3));
-      if (offer)
-        plan[take].ready = known >= GONE + 5'd6 && frame_first == frame_second;
-      else
-        plan[take].ready = known >= GONE + 5'd3
-                        && !(plan[take].failed && !parity_next && (frame_first || frame_second));
+      plan[take].ready = known >= GONE + (offer ? 5'd6 : 5'd3);
+
+      // flags for both answers to the offer now out
       plan[take].frame = frame_first;
+      plan[take].frame_taken = frame_second;
 
       // The landed word must join the queue before the next read lands behind it.
       plan[take].fits = room <= 5'(SLOTS) + GONE;
@@ -396,22 +387,15 @@ module fxdm_member_reader
       rd_ready <= 1'b0;
       offer <= 1'b0;
       rd_frame <= 1'b0;
+      rd_frame_taken <= 1'b0;
       offered <= 1'b0;
-      failed <= 1'b0;
     end else begin
       rd_ready <= chosen.ready;
       offer <= chosen.ready;
       rd_frame <= chosen.frame;
+      rd_frame_taken <= chosen.frame_taken;
       offered <= offer;
-      failed <= chosen.failed || start;
     end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n)
-      parity <= 1'b0;
-    else
-      parity <= parity_next;
   end
 
   always_ff @(posedge clk) begin
@@ -438,5 +422,8 @@ module fxdm_member_reader
     (landed_valid && landed_expect.known) |-> landed_expect == landed_plan);
   a_counts_kept : assert property (@(posedge clk) disable iff (!rst_n || !checks_on)
     landed_valid |-> landed_plan.count == ones(landed_keep));
+  a_frame_flag : assert property (@(posedge clk) disable iff (!rst_n || !checks_on)
+    advance |-> (frame_in && in_group(frame_in_position, 5'd0))
+                == ($past(advance) ? $past(rd_frame_taken) : $past(rd_frame)));
 
 endmodule

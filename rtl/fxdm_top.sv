@@ -51,6 +51,7 @@ module fxdm_top (
   logic [3:0][197:0] rd_data;
   logic [3:0]        rd_ready;
   logic [3:0]        rd_frame;
+  logic [3:0]        rd_frame_taken;
   logic [3:0][1:0]   member_oh_lock;
   logic [3:0][1:0]   member_mf_lock;
   logic [3:0][1:0]   member_crc_error;
@@ -135,6 +136,7 @@ module fxdm_top (
     .rd_data(rd_data[0]),
     .rd_ready(rd_ready[0]),
     .rd_frame(rd_frame[0]),
+    .rd_frame_taken(rd_frame_taken[0]),
     .rd_advance(grp_advance),
     .rd_start(rd_start),
     .oh_lock(member_oh_lock[0]),
@@ -159,6 +161,7 @@ module fxdm_top (
     .rd_data(rd_data[1]),
     .rd_ready(rd_ready[1]),
     .rd_frame(rd_frame[1]),
+    .rd_frame_taken(rd_frame_taken[1]),
     .rd_advance(grp_advance),
     .rd_start(rd_start),
     .oh_lock(member_oh_lock[1]),
@@ -183,6 +186,7 @@ module fxdm_top (
     .rd_data(rd_data[2]),
     .rd_ready(rd_ready[2]),
     .rd_frame(rd_frame[2]),
+    .rd_frame_taken(rd_frame_taken[2]),
     .rd_advance(grp_advance),
     .rd_start(rd_start),
     .oh_lock(member_oh_lock[2]),
@@ -207,6 +211,7 @@ module fxdm_top (
     .rd_data(rd_data[3]),
     .rd_ready(rd_ready[3]),
     .rd_frame(rd_frame[3]),
+    .rd_frame_taken(rd_frame_taken[3]),
     .rd_advance(grp_advance),
     .rd_start(rd_start),
     .oh_lock(member_oh_lock[3]),
@@ -292,6 +297,7 @@ module fxdm_top (
     .run(rd_start),
     .rd_ready(rd_ready),
     .rd_frame(rd_frame),
+    .rd_frame_taken(rd_frame_taken),
     .grp_advance(grp_advance),
     .grp_frame(grp_frame),
     .mismatch_pulse(mismatch_pulse)
