@@ -48,8 +48,9 @@ if {[info exists ::env(EXTRA_SDC)] && $::env(EXTRA_SDC) ne ""} {
 }
 
 # Paths across levels, as the timing budgets document lists them
-set member_status {u_member*/rd_ready u_member*/rd_frame u_member*/oh_lock* u_member*/mf_lock*
-  u_member*/crc_error* u_member*/oh_c* u_member*/frame_start u_member*/fill* u_member*/overflow}
+set member_status {u_member*/rd_ready u_member*/rd_frame u_member*/rd_frame_taken
+  u_member*/oh_lock* u_member*/mf_lock* u_member*/crc_error* u_member*/oh_c* u_member*/frame_start
+  u_member*/fill* u_member*/overflow}
 set table_access {u_demux/sched_req u_demux/sched_write u_demux/sched_table u_demux/sched_entry*
   u_demux/sched_word* u_demux/sched_wdata*}
 set demux_answers {u_demux/cal_active u_demux/sched_done u_demux/sched_error u_demux/sched_rdata*}

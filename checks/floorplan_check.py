@@ -34,7 +34,7 @@ LEVELS = {
         "pins": {
             "south": [bit_major("rx_data", 66, 3), ["rx_valid", "core_clk"]],
             "north": [bit_major("rd_data", 66, 3),
-                      ["rd_ready", "rd_frame", "rd_advance", "rd_start", "frame_start", "overflow"]
+                      ["rd_ready", "rd_frame", "rd_frame_taken", "rd_advance", "rd_start", "frame_start", "overflow"]
                       + bits("oh_lock", 0, 1) + bits("mf_lock", 0, 1) + bits("crc_error", 0, 1)
                       + bits("oh_c", 0, 1) + bits("oh_cr", 0, 1) + bits("oh_ca", 0, 1) + bits("fill", 0, 8)],
         },

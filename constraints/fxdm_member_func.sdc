@@ -38,7 +38,7 @@ set_input_delay {*}$core -min 0 $stream_inputs
 set reader_inputs [get_ports {rd_advance rd_start}]
 set_input_delay {*}$core -max 331 $reader_inputs
 set_input_delay {*}$core -min 0 $reader_inputs
-set reader_outputs [get_ports {rd_data[*] rd_ready rd_frame}]
+set reader_outputs [get_ports {rd_data[*] rd_ready rd_frame rd_frame_taken}]
 set_output_delay {*}$core -max 681 $reader_outputs
 set_output_delay {*}$core -min 0 $reader_outputs
 

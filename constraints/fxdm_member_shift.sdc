@@ -36,6 +36,6 @@ set_output_delay {*}$core -min 0 [get_ports {scan_out[*]}]
 set functional_inputs [get_ports {core_rst_n rx_data[*] rx_valid rd_advance rd_start}]
 set_input_delay {*}$core -max 4000 $functional_inputs
 set_input_delay {*}$core -min 0 $functional_inputs
-set functional_outputs [get_ports {rd_data[*] rd_ready rd_frame oh_lock[*] mf_lock[*] crc_error[*] oh_c[*] oh_cr[*] oh_ca[*] frame_start fill[*] overflow}]
+set functional_outputs [get_ports {rd_data[*] rd_ready rd_frame rd_frame_taken oh_lock[*] mf_lock[*] crc_error[*] oh_c[*] oh_cr[*] oh_ca[*] frame_start fill[*] overflow}]
 set_output_delay {*}$core -max 4000 $functional_outputs
 set_output_delay {*}$core -min 0 $functional_outputs

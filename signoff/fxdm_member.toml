@@ -23,7 +23,7 @@ modes = ["func"]
 input_ns = [0.0, 0.47]
 
 [[timing.port]]
-name = ["rd_data", "rd_ready", "rd_frame", "oh_lock", "mf_lock", "crc_error", "oh_c", "oh_cr", "oh_ca", "frame_start", "fill", "overflow"]
+name = ["rd_data", "rd_ready", "rd_frame", "rd_frame_taken", "oh_lock", "mf_lock", "crc_error", "oh_c", "oh_cr", "oh_ca", "frame_start", "fill", "overflow"]
 modes = ["func"]
 output_ns = [0.0, 0.681]
 

@@ -87,7 +87,7 @@ place_edge_pins south $pin_layers [concat [lrange $rx_pins 99 197] rx_valid] [ex
 # north edge: scan, read data bit-major, read control, status
 set north [concat scan_en [bus_bits scan_in 0 3] [bus_bits scan_out 0 3] \
   [bit_major rd_data 66 3] \
-  rd_ready rd_frame rd_advance rd_start core_rst_n \
+  rd_ready rd_frame rd_frame_taken rd_advance rd_start core_rst_n \
   [bus_bits oh_lock 0 1] [bus_bits mf_lock 0 1] [bus_bits crc_error 0 1] \
   [bus_bits oh_c 0 1] [bus_bits oh_cr 0 1] [bus_bits oh_ca 0 1] \
   frame_start [bus_bits fill 0 8] overflow]

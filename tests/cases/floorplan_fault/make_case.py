@@ -76,14 +76,14 @@ def main():
     if not args.good:
         read_data[1], read_data[2] = read_data[2], read_data[1]
     north = (["scan_en"] + bits("scan_in", 0, 3) + bits("scan_out", 0, 3) + read_data
-             + ["rd_ready", "rd_frame", "rd_advance", "rd_start", "core_rst_n"]
+             + ["rd_ready", "rd_frame", "rd_frame_taken", "rd_advance", "rd_start", "core_rst_n"]
              + bits("oh_lock", 0, 1) + bits("mf_lock", 0, 1) + bits("crc_error", 0, 1)
              + bits("oh_c", 0, 1) + bits("oh_cr", 0, 1) + bits("oh_ca", 0, 1)
              + ["frame_start"] + bits("fill", 0, 8) + ["overflow"])
     outputs = set(bits("scan_out", 0, 3) + bits("rd_data", 0, 197) + bits("oh_lock", 0, 1)
                   + bits("mf_lock", 0, 1) + bits("crc_error", 0, 1) + bits("oh_c", 0, 1)
                   + bits("oh_cr", 0, 1) + bits("oh_ca", 0, 1) + bits("fill", 0, 8)
-                  + ["rd_ready", "rd_frame", "frame_start", "overflow"])
+                  + ["rd_ready", "rd_frame", "rd_frame_taken", "frame_start", "overflow"])
     pins = []
     for edge, names, y in (("south", south, 19), ("north", north, die[3] - 19)):
         step = (core_width - 2000) // len(names)
