@@ -1,0 +1,190 @@
+ECO revision
+============
+
+The ECO revision of ``fxdm_top`` adds two changes to the top's own logic after
+netlist freeze: an agreement check on the calendar switch, and a headroom flag
+for each member's deskew buffer. Both revisions are delivered. The partitions,
+the top's ports, its clock tree and its power grid stay as in the base revision,
+and the changes are made on its routed database. The RTL of the ECO revision is
+``rtl/`` with the two patches in ``eco/`` applied in order, which
+``eco/apply.sh`` writes into a build folder. Ports and registers of the base
+revision are in :doc:`interface`.
+
+Calendar switch agreement
+-------------------------
+
+In the base revision the calendar controller follows the reference instance
+alone. Once a switch is armed and acknowledged, a change of the reference's C
+to the target moves ``cal_next``, and an instance that switches a frame early
+or late goes unnoticed. In the ECO revision the switch takes effect only when
+every instance shows the new calendar at the same boundary.
+
+Each instance holds the C of its last good OH block 1. While the group is
+aligned, the OH blocks 1 of one OH frame reach the top within about
+``DESKEW_DEPTH`` (504 cycles) of each other, and OH frames are 109,125 cycles
+apart. So from the latest instance's OH block 1 until the earliest instance's
+next one, the eight values held all belong to one OH frame. We take a boundary
+to be one OH frame of the group, and judge it at two points:
+
+* **Switch.** While a switch is armed and acknowledged (``CAL_CTRL.CA_SENT``
+  equal to ``TARGET``), a change of any instance's C that leaves all eight
+  instances on the target, each in Lock for two cycles or more, moves
+  ``cal_next`` to the target and ends the armed state. That change is the OH
+  block 1 of the last instance to reach the boundary.
+* **Check.** When the group's first advance of an OH frame (``grp_advance``
+  with ``grp_frame``) passes the top, the eight C must be equal, or the
+  agreement alarm sets. This is the cycle in which the demux takes
+  ``cal_next``, and by then every instance has delivered its C for the frame.
+
+A switch that meets disagreement is not dropped. It stays armed, the calendar
+holds, and the switch completes in the first later frame in which a change of C
+leaves all eight on the target. Software abandons it by writing
+``CAL_CTRL.ARM`` = 0, after which agreement on the other calendar no longer
+moves ``cal_next``. While armed, both tables refuse accesses as in the base
+revision.
+
+For example, take instance 5 one frame late on a switch to calendar B. In frame
+F the other seven show B and instance 5 still shows A, so ``cal_next`` stays at
+A, the switch stays armed, and the alarm sets at the first group of F. In frame
+F + 1 the OH block 1 of instance 5 brings the eighth B, ``cal_next`` becomes B,
+and the demux takes B at the first group of F + 1.
+
+=================================================  =======================  ===========================
+Case                                               ``cal_next``             Alarm
+=================================================  =======================  ===========================
+All eight change to the target in one OH frame,    target, at the last      none
+armed and acknowledged                             instance's OH block 1
+Some instances change, the rest in a later frame   holds until the frame    agreement, once per frame
+                                                   of the last change       that disagrees
+One instance never follows                         holds                    agreement at every frame
+All eight change before the acknowledge, or with   holds                    unexpected change of C, as
+nothing armed                                                               in the base revision
+C of one instance wrong for one frame              holds                    agreement, and unexpected
+                                                                            change if it is the reference
+ARM written 0 while the instances disagree         holds from then on       agreement while they differ
+=================================================  =======================  ===========================
+
+The unexpected calendar alarm (``mux_alarm[6]`` and ``CAL_COUNT``) still judges
+the reference's C alone. At the start of alignment ``cal_next`` still loads the
+reference's C, and the check at the first group raises the alarm if the other
+instances differ. While the group is not aligned no frame advance comes, and
+only the check waits. The switch follows the same rule as when aligned.
+
+The agreement alarm is sticky. It is ``ECO_ALARM.CAL_DISAGREE``, stays set
+until software writes 1 to that bit, and shows as a level on ``mux_alarm[7]``
+one cycle later. An alarm in the cycle of a clear wins.
+
+``cal_next`` moves in the cycle after the last C reaches the top's capture
+registers, as it does for the reference's C in the base revision. In the
+testbench's workload run, ``cal_next`` changed 6 cycles before the demux took
+it, against 7 in the base revision, where the reference was not the last
+instance. The demux needs ``cal_next`` stable for two cycles, so any logic added
+to this path must leave at least two.
+
+Deskew headroom flags
+---------------------
+
+The top registers each member's ``fill`` on arrival and shows it in ``FILL01``
+and ``FILL23``. The flags use this same value. The headroom of member *m* is
+256 words less its fill, the words its buffer can still take before one is
+dropped. The flag of member *m* sets when its headroom is at most
+``HEADROOM_THRESHOLD``, that is when fill + THRESHOLD >= 256, and stays set until
+software writes 1 to it. Fill reads 0 while the readers are stopped, so the
+flags set only while the group runs.
+
+With 504 cycles of skew the fill peaks at 253 words (:doc:`specification`,
+Deskew depth), so a threshold of 3 flags a group at the full deskew depth and a
+threshold of 2 or less does not. The reset value 0 flags only a full buffer, one
+word before an overflow. A threshold of 16 sets a member's flag once its fill
+reaches 240 words.
+
+Registers
+---------
+
+In the base revision both registers read 0 and ignore writes, and
+``mux_alarm[7]`` is 0. Reserved bits read 0 and ignore writes. In ``ECO_ALARM``
+a 1 written to a bit clears it and a 0 leaves it.
+
+=======  ==================  ====  =====  ===================================
+Address  Register            Type  Reset  Fields
+=======  ==================  ====  =====  ===================================
+0xF80    HEADROOM_THRESHOLD  RW    0      [7:0] THRESHOLD
+0xF84    ECO_ALARM           W1C   0      [0] CAL_DISAGREE, [7:4] HEADROOM
+=======  ==================  ====  =====  ===================================
+
+============  ==================================================================
+Field         Meaning
+============  ==================================================================
+THRESHOLD     headroom in words at which a member's flag sets
+CAL_DISAGREE  the eight C differed at the first group of an OH frame, shown on
+              ``mux_alarm[7]``
+HEADROOM      bit 4 + *m* is the flag of member *m*
+============  ==================================================================
+
+Implementation
+--------------
+
+Both changes sit in the top's own logic, in the channel between the member row
+and the demux, west of the centre.
+
+==================  =====================================================  ===========================
+Unit                Change                                                 New registers
+==================  =====================================================  ===========================
+u_calendar          agreement of the eight C on the switch, and the check  ``disagreement_pulse``
+                    at the first group of a frame
+u_register_file     decode of 0xF80 and 0xF84, sticky bits, threshold,     ``agreement_alarm``,
+                    comparators and read data                              ``headroom_threshold`` (8),
+                                                                           ``headroom_flag`` (4)
+u_alarm_counters    pin register of ``mux_alarm[7]``, a tie cell in the    ``mux_alarm[7]``
+                    base revision
+==================  =====================================================  ===========================
+
+The new registers have synchronous resets, run on the ungated ``core_clk``, and
+join existing leaves of the clock tree and existing scan chains. No clock gate
+is added, so the threshold loads through a mux. ``HEADROOM_THRESHOLD`` and
+``ECO_ALARM`` decode from the held access address rather than from select
+registers, so that each change adds no more registers than its function needs.
+
+Synthesis of the top alone gives these figures:
+
+======  ==========================  =========  =====================  ==========================
+Change  Requirement                 Registers  Cells of the top       Gates feeding the new
+                                                                      registers, and added to
+                                                                      others
+======  ==========================  =========  =====================  ==========================
+ECO 1   about 60 gates and 3 flops  3          2,699 to 2,720 (+21)   30, and 13 on the switch
+                                                                      and the read data
+ECO 2   about 120 gates and         12         2,720 to 2,822 (+102)  84, and 32 on the read data
+        12 flops
+======  ==========================  =========  =====================  ==========================
+
+Resynthesis also reshapes logic that the change does not touch, so the cells of
+the whole top are a guide only. Every path into a new or changed register has
+over 300 ps of slack at the slow corner before layout. The requirement allows
+each change to add at most 300 cells and to move at most 1% of the top's cells.
+
+Sign-off and verification
+-------------------------
+
+The ECO revision is signed off as ``fxdm_top-eco`` under the same limits as the
+base revision. Its frozen table compares the final layout with the base
+revision's routed database. Ports, pins, pin order, outline and clock tree must
+be unchanged, apart from the new registers joining its leaves, and so must every
+wire on M6, V6 and M7, which carry the power straps and the wires across the
+partitions. The new logic is therefore wired on M5 and below. Equivalence is
+proved against the ECO revision's RTL.
+
+The testbench runs the ECO revision with the base revision's streams and must
+check:
+
+* a switch with all eight C changing within the deskew depth,
+* one instance a frame late, with the alarm at the first frame and the switch
+  at the second,
+* one instance that never follows, then a disarm,
+* ``mux_alarm[7]`` as a level that follows ``ECO_ALARM.CAL_DISAGREE`` and its
+  clear,
+* ``HEADROOM_THRESHOLD`` read and write, reserved bits included,
+* each member's flag below, at and above the threshold, held and cleared.
+
+Note that in the ECO revision the error run's wrong C on instance 0A, for one
+frame with nothing armed, also sets the agreement alarm.

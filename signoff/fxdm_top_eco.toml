@@ -1,0 +1,124 @@
+include = "signoff/fxdm_top.limits.toml"
+name = "fxdm_top-$revision"
+design = "designs/fxdm_top_eco.json"
+
+[vars]
+revision = "eco"
+
+[files]
+synth = "build/eco/fxdm_top/synth.v"
+def = "build/eco/fxdm_top/final.def"
+gds = "build/eco/fxdm_top/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/fxdm_top_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/fxdm_top_shift.sdc"]
+
+# Port budgets beside the specification's, derived in the timing budgets document
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.331]
+output_ns = [0.0, 0.331]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4
+
+# Memories inside the partitions
+[[macro]]
+name = "fakeram_256x128"
+model = ["sim/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["sim/fakeram7_64x256.sv"]
+
+# Hardened partitions, unchanged from the base revision
+[[macro]]
+name = "fxdm_member"
+lef = "build/fxdm_member/views/fxdm_member.lef"
+gds = "build/fxdm_member/views/fxdm_member.gds"
+lib = { slow = "build/fxdm_member/views/fxdm_member_SS.lib", typical = "build/fxdm_member/views/fxdm_member_TT.lib", fast = "build/fxdm_member/views/fxdm_member_FF.lib" }
+
+[[macro]]
+name = "fxdm_demux"
+lef = "build/fxdm_demux/views/fxdm_demux.lef"
+gds = "build/fxdm_demux/views/fxdm_demux.gds"
+lib = { slow = "build/fxdm_demux/views/fxdm_demux_SS.lib", typical = "build/fxdm_demux/views/fxdm_demux_TT.lib", fast = "build/fxdm_demux/views/fxdm_demux_FF.lib" }
+
+[[inserted]]
+hold = { scan_en = 0, "u_member*/scan_in*" = 0, "u_demux/scan_in*" = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and the chains stitched after placement, through the partitions' scan pins, which the RTL ties to 0"
+
+# Register port crossing
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb_slave.request", "u_register_file.acknowledge", "u_register_file.core_ready"]
+reason = "four-phase request and acknowledge, and the core-ready level, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb_slave.request_address", "u_ahb_slave.request_write", "u_ahb_slave.request_wdata", "u_register_file.response_error", "u_register_file.response_rdata"]
+reason = "held stable while the request or the acknowledge that qualifies them is up"
+
+# Resets
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "ahb_resetn"]
+modes = ["func"]
+reason = "asynchronous reset pins, each with a reset synchronizer of its own"
+
+# Inputs that the specification fixes
+[[allow]]
+what = "unread_input"
+names = ["ahb_hburst", "ahb_hprot", "ahb_htrans[0]"]
+reason = "every access is a single word, so burst and protection are ignored, and htrans[1] alone tells a transfer (NONSEQ, SEQ) from none (IDLE, BUSY)"
+
+# Code that no input reaches
+[[coverage.exclude]]
+module = "fxdm_top_ahb_slave"
+text = ["default: begin"]
+reason = "the transfer state holds one of its five named codes from reset on, so the arm for the three unused codes is never taken"
+
+[[coverage.exclude]]
+module = "fxdm_top_register_file"
+text = ["default: begin"]
+reason = "the access state holds one of its five named codes from reset on, so the arm for the three unused codes is never taken"
+
+# The changes are made on the base revision's routed database. M6, V6 and M7
+# hold the top's power straps and its wires across the partitions.
+[frozen]
+start = "build/fxdm_top/final.def"
+keep = ["ports", "clock_tree", "pins", "pin_order", "outline"]
+layers = ["M6", "V6", "M7"]
+except = [
+  "u_calendar.disagreement_pulse*",
+  "u_register_file.agreement_alarm*",
+  "u_register_file.headroom_threshold*",
+  "u_register_file.headroom_flag*",
+  "u_alarm_counters.mux_alarm[7]*",
+]
+reason = "the fifteen registers that the two changes add join existing leaves of the clock tree, and mux_alarm[7] replaces a tie cell of the base revision"
+
+# Each change adds at most 300 cells and moves at most 1% of the top's cells.
+[[goal]]
+figure = "cells_added"
+max = 600
+
+[[goal]]
+figure = "cells_moved_pct"
+value = "100.0 * cells_moved / placed_cells"
+max = 1.0
