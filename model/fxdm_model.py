@@ -36,8 +36,11 @@ DESKEW_DEPTH = 504
 HALF_FRAME_CYCLES = 54562
 AGE_MAX = 0xFFFF
 CAL_ENTRIES = 40
+CAL_SLOTS = 20
 LANE_FIELD_BITS = 21
 SOURCE_ZERO = 12
+SCHEDULE_POSITIONS = CAL_ENTRIES * LANES
+HALVES_PER_FRAME = GROUPS_PER_FRAME
 
 MASK64 = (1 << 64) - 1
 HASH_MULTIPLIER = 0x9E3779B97F4A7C15
@@ -397,6 +400,41 @@ def align(frame_starts, lock_cycle, enable_cycle=0):
     return events
 
 
+# calendar order
+
+def calendar_slot(position):
+    """Instance (0 to 7) and slot (0 to 19) of a calendar position: slot s of
+    instance 0 comes first, then slot s of instances 1 to 7, then slot s + 1."""
+    return position % INSTANCES, (position // INSTANCES) % CAL_SLOTS
+
+
+def calendar_position(member, inst, period, index):
+    """Calendar position, counted from the first data of an OH frame, of the
+    data block with this identity."""
+    return INSTANCES * (period * DATA_PER_PERIOD + index) + 2 * member + inst
+
+
+def position_identity(position):
+    """(member, inst, period, index) of the data block at a calendar position."""
+    instance = position % INSTANCES
+    period, index = divmod(position // INSTANCES, DATA_PER_PERIOD)
+    return instance >> 1, instance & 1, period, index
+
+
+def position_block(frame, position):
+    member, inst, period, index = position_identity(position)
+    return data_block(member, inst, frame, period, index)
+
+
+def block_position(block):
+    """Frame and calendar position of one of our data blocks, or None."""
+    fields = decode_data_block(block)
+    if fields is None:
+        return None
+    member, inst, frame, period, index = fields
+    return frame, calendar_position(member, inst, period, index)
+
+
 # schedule tables
 
 def lane_field(entry, lane):
@@ -412,40 +450,75 @@ def make_entry(lanes, spare=0):
 
 
 def slot_of(entry_number, source):
-    """Instance (0 to 7) and calendar slot (0 to 19) that a source block of
-    an entry carries: position q in the member's data has q mod 120 equal to
-    3 * entry + p, because 3 * 40 blocks cover three calendar rounds."""
-    member, place = divmod(source, BLOCKS_PER_CYCLE)
-    q = BLOCKS_PER_CYCLE * entry_number + place
-    return 2 * member + (q & 1), (q >> 1) % 20
+    """Instance and slot that a source of an entry carries: source i of entry
+    e is calendar position 12e + i of the 480-position schedule period."""
+    return calendar_slot(LANES * entry_number + source)
 
 
-def full_table(seed, client_base):
-    """Every lane of every entry valid, each entry a permutation of the
-    twelve sources, client identifiers per instance slot."""
+def ascending_lanes(lanes):
+    """The same lanes with each client's real sources sorted over the lanes
+    that the client holds, so that the rate adapter, which takes lane 0
+    first, sees every client's blocks in calendar order."""
+    lanes = list(lanes)
+    places = {}
+    for lane, (valid, source, client) in enumerate(lanes):
+        if valid and source < SOURCE_ZERO:
+            places.setdefault(client, []).append(lane)
+    for client, held in places.items():
+        sources = sorted(lanes[lane][1] for lane in held)
+        for lane, source in zip(held, sources):
+            lanes[lane] = (1, source, client)
+    return lanes
+
+
+def keeps_calendar_order(table):
+    """Entries whose lanes give some client its real sources out of order
+    (or one source twice), as (entry, client)."""
+    faults = []
+    for number, entry in enumerate(table):
+        last = {}
+        for lane in range(LANES):
+            valid, source, client = lane_field(entry, lane)
+            if not valid or source >= SOURCE_ZERO:
+                continue
+            if client in last and last[client] >= source:
+                faults.append((number, client))
+            last[client] = source
+    return faults
+
+
+def full_table(seed, client_base, shared=()):
+    """Every lane of every entry valid, each entry a permutation of the twelve
+    sources on ascending lanes per client. Clients hold groups of slots
+    (instance, slot); each tuple of slots in shared is one client of its own."""
     rng = random.Random(seed)
-    slots = [(k, s) for k in range(INSTANCES) for s in range(20)]
-    rng.shuffle(slots)
     client_of = {}
     client = 0
-    while slots:
-        size = min(len(slots), rng.choice((1, 2, 4, 5, 10, 20)))
-        for slot in slots[:size]:
+    for slots in shared:
+        for slot in slots:
             client_of[slot] = client_base + client
-        slots = slots[size:]
+        client += 1
+    free = [(k, s) for k in range(INSTANCES) for s in range(CAL_SLOTS) if (k, s) not in client_of]
+    rng.shuffle(free)
+    while free:
+        size = min(len(free), rng.choice((1, 2, 4, 5, 10, 20)))
+        for slot in free[:size]:
+            client_of[slot] = client_base + client
+        free = free[size:]
         client += 1
     table = []
     for number in range(CAL_ENTRIES):
         sources = list(range(LANES))
         rng.shuffle(sources)
         lanes = [(1, source, client_of[slot_of(number, source)]) for source in sources]
-        table.append(make_entry(lanes))
+        table.append(make_entry(ascending_lanes(lanes)))
     return table
 
 
 def sparse_table(seed, client_base):
     """Invalid lanes, repeated sources and sources 12 to 15 (a block of
-    zeros), with at least one valid lane of a real source in each entry."""
+    zeros), with at least one valid lane of a real source in each entry. A
+    client never gets one source twice, and its sources ascend over its lanes."""
     rng = random.Random(seed)
     table = []
     for number in range(CAL_ENTRIES):
@@ -457,23 +530,50 @@ def sparse_table(seed, client_base):
         if not any(valid and source < SOURCE_ZERO for valid, source, _ in lanes):
             lane = rng.randrange(LANES)
             lanes[lane] = (1, rng.randrange(SOURCE_ZERO), lanes[lane][2])
-        table.append(make_entry(lanes, rng.getrandbits(4)))
+        taken = set()
+        for lane, (valid, source, client) in enumerate(lanes):
+            while valid and source < SOURCE_ZERO and (client, source) in taken:
+                client = client_base + rng.randrange(1 << 12)
+            taken.add((client, source))
+            lanes[lane] = (valid, source, client)
+        table.append(make_entry(ascending_lanes(lanes), rng.getrandbits(4)))
     return table
 
 
-def expected_advance(table, frame, group, block_of=frame_data_block):
-    """Client lanes for the advance that delivers a group: (valid, client,
-    data); sources 12 to 15 give a block of zeros."""
-    entry = table[group % CAL_ENTRIES]
+def expected_half(table, frame, half, block_of=position_block):
+    """Client lanes of one output half, counted from the first half of an OH
+    frame: (valid, client, data). Half h reads entry h mod 40 and carries
+    calendar positions 12h to 12h + 11; sources 12 to 15 give a block of zeros."""
+    entry = table[half % CAL_ENTRIES]
     lanes = []
     for lane in range(LANES):
         valid, source, client = lane_field(entry, lane)
         data = 0
         if source < SOURCE_ZERO:
-            member, place = divmod(source, BLOCKS_PER_CYCLE)
-            data = block_of(member, frame, BLOCKS_PER_CYCLE * group + place)
+            data = block_of(frame, LANES * half + source)
         lanes.append((valid, client, data))
     return lanes
+
+
+def client_order_faults(halves):
+    """Blocks that reach a client out of calendar order, from the block
+    identities alone: halves in bus order, lanes of one half in lane order."""
+    last = {}
+    faults = []
+    for number, lanes in enumerate(halves):
+        for lane, (valid, client, data) in enumerate(lanes):
+            place = block_position(data) if valid else None
+            if place is None:
+                continue
+            if client in last and last[client] >= place:
+                faults.append((number, lane, client))
+            last[client] = place
+    return faults
+
+
+def pair_groups(stream, frame, pair):
+    """The even and odd group of a pair of one member, as its reader delivers them."""
+    return member_groups(stream, frame, 2 * pair, 2)
 
 
 # calendar controller, at the level of frames and fields
@@ -619,13 +719,61 @@ def self_check():
     expect([kind for _, kind, *_ in locks[6].events].count("lock_loss") == 1, "second bad OH block in a frame")
     expect([kind for _, kind, *_ in locks[7].events].count("lock_loss") == 0, "single bad OH block")
 
+    # calendar order: the 24 blocks of a pair over the four members
+    streams = [MemberStream(member, lambda frame: FramePlan()) for member in range(MEMBERS)]
+    last_pair = GROUPS_PER_FRAME // 2 - 1
+    for pair in (0, 1, 6, 7, 19, 20, GROUPS_PER_PERIOD // 2 - 1, GROUPS_PER_PERIOD // 2, last_pair):
+        base = 24 * pair
+        slot = 3 * pair % CAL_SLOTS
+        positions = []
+        crossing = []
+        for member, stream in enumerate(streams):
+            even, odd = pair_groups(stream, 16, pair)
+            found = [block_position(block) for block in even + odd]
+            positions += [position for _, position in found]
+            slots = [calendar_slot(position) for _, position in found]
+            expect(slots[:3] == [(2 * member, slot), (2 * member + 1, slot), (2 * member, (slot + 1) % 20)],
+                   f"even group of member {member} in pair {pair}")
+            for place, (_, position) in enumerate(found):
+                first_half = position < base + LANES
+                if first_half == (place >= BLOCKS_PER_CYCLE):
+                    crossing.append((member, place))
+        expect(sorted(positions) == list(range(base, base + 24)), f"pair {pair} holds positions 24j to 24j + 23")
+        expect(sorted(crossing) == [(0, 3), (1, 3), (2, 2), (3, 2)],
+               f"halves of pair {pair} need B(s+1) of members 0 and 1 and A(s+1) of members 2 and 3")
+    expect(GROUPS_PER_PERIOD % 2 == 0 and (INSTANCES * DATA_PER_PERIOD) % SCHEDULE_POSITIONS == 0,
+           "pairs and schedule periods fit an OH period")
+
     # client bus: full tables carry every data block once per schedule period
-    table = full_table(1, 0x100)
+    shared = (((1, 1), (2, 1)),)
+    table = full_table(1, 0x100, shared)
     delivered = set()
-    for group in range(CAL_ENTRIES):
-        for valid, _, data in expected_advance(table, 16, group):
-            delivered.add(data)
+    halves = [expected_half(table, 16, half) for half in range(CAL_ENTRIES)]
+    for lanes in halves:
+        delivered.update(data for _, _, data in lanes)
     expect(len(delivered) == 480, "a full table delivers all 480 blocks")
+    expect(client_order_faults(halves) == [], "full table keeps every client in calendar order")
+    sparse = sparse_table(4, 0x400)
+    expect(keeps_calendar_order(table) == [] and keeps_calendar_order(sparse) == [], "ascending lanes per client")
+    expect(client_order_faults([expected_half(sparse, 16, half) for half in range(2 * CAL_ENTRIES)]) == [],
+           "sparse table keeps every client in calendar order")
+
+    # the shared client takes B slot 1 of member 0 ahead of A slot 1 of member 1
+    held = [(lane, data) for lane, (_, client, data) in enumerate(halves[0]) if client == 0x100]
+    identities = [decode_data_block(data) for _, data in held]
+    expect([(member, inst, index) for member, inst, _, _, index in identities] == [(0, 1, 1), (1, 0, 1)],
+           "shared client order within the first half")
+
+    # both order checks see a client whose two lanes are swapped
+    swapped = list(table)
+    lanes = [lane_field(swapped[0], lane) for lane in range(LANES)]
+    if len(held) == 2:
+        first, second = held[0][0], held[1][0]
+        lanes[first], lanes[second] = lanes[second], lanes[first]
+    swapped[0] = make_entry(lanes)
+    expect(keeps_calendar_order(swapped) == [(0, 0x100)], "table order check on swapped lanes")
+    expect(client_order_faults([expected_half(swapped, 16, half) for half in range(2)]) != [],
+           "bus order check on swapped lanes")
 
     # calendar switch sequence
     controller = CalendarController()

@@ -10,6 +10,7 @@ module fxdm_tb;
   real period_ns;
   real ahb_stretch;
   real core_edge_time;
+  real ahb_edge_time;
   int cycle;
   int run_limit;
   string test;
@@ -132,6 +133,7 @@ module fxdm_tb;
   initial begin
     cycle = 0;
     core_edge_time = 0.0;
+    ahb_edge_time = 0.0;
     run_limit = 1_000_000;
     deferred = "";
     cal_baseline = 0;
@@ -145,6 +147,9 @@ module fxdm_tb;
     cycle <= cycle + 1;
   end
 
+  always @(posedge ahb_clk)
+    ahb_edge_time = $realtime;
+
   // watchdog and mux_ca against the calendar controller's rules
   bit mux_ca_checked;
   logic last_mux_ca;
@@ -155,12 +160,12 @@ module fxdm_tb;
 
   always @(posedge core_clk) begin
     if (cycle > run_limit)
-      fail($sformatf("watchdog: test %s still running after %0d cycles", test, run_limit));
+      stop_run($sformatf("watchdog: test %s still running after %0d cycles", test, run_limit));
     if (mux_ca_checked) begin
       if (mux_ca != last_mux_ca && mux_ca != streams.mux_ca_expected)
-        fail($sformatf("cycle %0d: mux_ca changed to %0b with no acknowledge due", cycle, mux_ca));
+        stop_run($sformatf("cycle %0d: mux_ca changed to %0b with no acknowledge due", cycle, mux_ca));
       if (mux_ca != streams.mux_ca_expected && cycle > streams.mux_ca_due + 32)
-        fail($sformatf("cycle %0d: mux_ca still %0b, %0d cycles after the CR that sets it",
+        stop_run($sformatf("cycle %0d: mux_ca still %0b, %0d cycles after the CR that sets it",
                        cycle, mux_ca, cycle - streams.mux_ca_due));
     end
     last_mux_ca = mux_ca;
@@ -191,8 +196,8 @@ module fxdm_tb;
     end
   endtask
 
-  task automatic wait_group(int data_frame, int group);
-    while (scoreboard.frame_now < data_frame || (scoreboard.frame_now == data_frame && scoreboard.group_now < group))
+  task automatic wait_half(int data_frame, int half);
+    while (scoreboard.frame_now < data_frame || (scoreboard.frame_now == data_frame && scoreboard.half_now < half))
       @(posedge core_clk);
   endtask
 
@@ -264,14 +269,15 @@ module fxdm_tb;
     fail("the core side never became ready");
   endtask
 
-  // Place the next address phase in a given core cycle by stretching one
-  // low phase of ahb_clk. Returns right after the rising edge before it.
-  task automatic align_address_phase(int target_cycle);
+  // Place the next address phase in a given core cycle, its sampling edge
+  // a given time after the core edge, by stretching one low phase of
+  // ahb_clk. Returns right after the rising edge before it.
+  task automatic align_address_phase(int target_cycle, real edge_offset = 0.31);
     real target_time;
     real lead_time;
     forever begin
       @(posedge ahb_clk);
-      target_time = core_edge_time + (target_cycle - cycle) * period_ns + 0.31;
+      target_time = core_edge_time + (target_cycle - cycle) * period_ns + edge_offset;
       lead_time = target_time - $realtime;
       if (lead_time < 2.5)
         fail($sformatf("cycle %0d: too late to place an access in cycle %0d", cycle, target_cycle));
@@ -494,13 +500,13 @@ module fxdm_tb;
     return latest;
   endfunction
 
-  // The boundary is the demux's first advance of the new frame, four cycles
-  // before its first client cycle. It is predicted from the latest member's
-  // next frame start and the delay from frame start to client bus seen
-  // three frames earlier (same place in the word) or else one frame earlier,
-  // less the error of the last prediction. The offset counts from the
-  // boundary to the middle of the access, which is where the core side
-  // takes it.
+  // The boundary is the odd advance of the new frame's first pair, at which
+  // the schedule takes cal_next, four cycles before the first half. It is
+  // predicted from the latest member's next frame start and the delay from
+  // frame start to client bus seen three frames earlier (same place in the
+  // word) or else one frame earlier, less the error of the last prediction.
+  // The offset counts from the boundary to the middle of the access, which
+  // is where the core side takes it.
   task automatic boundary_access(int switch_frame, bit new_cal, int duration, int wanted, output int offset);
     int latest;
     int earlier;
@@ -528,7 +534,7 @@ module fxdm_tb;
     if (!error)
       fail($sformatf("cycle %0d: %s of the new table %0d cycles from the boundary answered OKAY",
                      cycle, kind, wanted));
-    wait_group(switch_frame, 0);
+    wait_half(switch_frame, 0);
     offset = ahb.address_cycle + duration / 2 - (scoreboard.boundary_cycle[switch_frame % 64] - 4);
     prediction_error += scoreboard.boundary_cycle[switch_frame % 64] - 4 - predicted;
     if (offset >= -8 && offset <= 8)
@@ -572,37 +578,51 @@ module fxdm_tb;
       fail($sformatf("bench: frame %0d expected on calendar %0b", switch_frame, new_cal));
   endtask
 
-  // window from an OH period to another, latency from a member's arrivals
-  task automatic open_window(int from_frame, int from_period, int to_frame, int to_period, int member);
-    scoreboard.latency_member = member;
-    scoreboard.measure_from = from_frame * GROUPS_PER_FRAME + from_period * GROUPS_PER_PERIOD;
-    scoreboard.measure_to = to_frame * GROUPS_PER_FRAME + to_period * GROUPS_PER_PERIOD;
+  // window from an OH period to another, latency from some members' arrivals
+  task automatic open_window(int from_frame, int from_period, int to_frame, int to_period, logic [3:0] members);
+    scoreboard.latency_members = members;
+    scoreboard.measure_from = from_frame * HALVES_PER_FRAME + from_period * HALVES_PER_PERIOD;
+    scoreboard.measure_to = to_frame * HALVES_PER_FRAME + to_period * HALVES_PER_PERIOD;
     scoreboard.measure_blocks = 0;
     scoreboard.measuring = 1'b0;
     scoreboard.measured = 1'b0;
-    scoreboard.latency_min = 1 << 30;
-    scoreboard.latency_max = 0;
+    for (int m = 0; m < 4; m++) begin
+      scoreboard.latency_min[m] = 1 << 30;
+      scoreboard.latency_max[m] = 0;
+    end
   endtask
 
   task automatic check_window_blocks();
     longint expected;
     expected = longint'(scoreboard.measure_to - scoreboard.measure_from) * 12;
     if (!scoreboard.measured)
-      fail($sformatf("bench: the window from group %0d was not measured", scoreboard.measure_from));
+      fail($sformatf("bench: the window from half %0d was not measured", scoreboard.measure_from));
     if (scoreboard.measure_blocks != expected)
-      fail($sformatf("%0d client blocks in %0d groups, expected %0d", scoreboard.measure_blocks,
+      fail($sformatf("%0d client blocks in %0d halves, expected %0d", scoreboard.measure_blocks,
                      scoreboard.measure_to - scoreboard.measure_from, expected));
   endtask
 
-  // Latency as in the first window. Across a frame start it may rise up to
-  // the specification's limit.
-  task automatic check_window_latency(int latency_min, int latency_max, bit frame_start, string what);
-    check_window_blocks();
-    $display("%s: latency %0d to %0d cycles", what, scoreboard.latency_min, scoreboard.latency_max);
-    if (scoreboard.latency_min != latency_min || scoreboard.latency_max > LATENCY_LIMIT
-        || (!frame_start && scoreboard.latency_max != latency_max))
-      fail($sformatf("%s: latency %0d to %0d cycles, %0d to %0d in the first window", what, scoreboard.latency_min,
-                     scoreboard.latency_max, latency_min, latency_max));
+  // A block is on rd_data 12 or 13 cycles after it reached the port, and a
+  // first half is on the bus three cycles after the odd group of its pair
+  // is on rd_data, so no block comes sooner than LATENCY_FLOOR. The worst
+  // of every window is the figure.
+  localparam int LATENCY_FLOOR = 15;
+  int latency_worst;
+
+  task automatic check_latency(int member, int min_low, int min_high, int max_low, int max_high, string what);
+    int lowest;
+    int highest;
+    lowest = scoreboard.latency_min[member];
+    highest = scoreboard.latency_max[member];
+    $display("%s: member %0d latency %0d to %0d cycles", what, member, lowest, highest);
+    if (highest > latency_worst)
+      latency_worst = highest;
+    if (lowest < LATENCY_FLOOR || highest > LATENCY_LIMIT)
+      fail($sformatf("%s: member %0d latency %0d to %0d cycles, outside %0d to %0d", what, member, lowest, highest,
+                     LATENCY_FLOOR, LATENCY_LIMIT));
+    if (lowest < min_low || lowest > min_high || highest < max_low || highest > max_high)
+      fail($sformatf("%s: member %0d latency %0d to %0d cycles, expected a least of %0d to %0d and a most of %0d to %0d",
+                     what, member, lowest, highest, min_low, min_high, max_low, max_high));
   endtask
 
   // The sustained workload: four members at full rate, all 160 slots in
@@ -610,18 +630,22 @@ module fxdm_tb;
   // input repeats exactly, from the fourth OH period of the first frame:
   // the readers start with slack that absorbs the stalls of the first OH
   // pairs. Latency over the same window is that of the latest member's
-  // blocks. A second window spans a frame start, whose stalls may add to
-  // it, and the figure is the larger of the two.
+  // blocks, and the three periods meet every place of a pair in a deskew
+  // word. Table A gives client 1000 slot 1 of instances 1 and 2, whose
+  // blocks come from the odd and the even group of a pair.
   //
   // The calendar switches into the two frames after alignment. Before the
   // first, member 0 is the latest and has gaps of 1, 3 and 6 cycles in the
-  // OH period before last, and the second window spans the boundary;
-  // before the second switch, member 0 leads by 400 cycles, and a third
-  // window in the frame between them, on the three others, must match the
-  // first. Each boundary gets one refused access to the new table, and
-  // +switches=N adds switches in the following frames, each at the next
-  // offset from the boundary. The run ends with ENABLE = 0 while aligned
-  // and a core reset with the streams running.
+  // OH period before last, and a second window spans the frame start,
+  // where the readers do not stall. Before the second switch, member 0
+  // leads by 400 cycles, and a third window in the frame between them
+  // measures the three others, in step. Member 1 takes the places of
+  // member 0 in a pair and must match the first window; members 2 and 3
+  // have A(s+1) and B(s+1) in the second half, so their blocks come as in
+  // the first window or one cycle later. Each boundary gets one refused
+  // access to the new table, and +switches=N adds switches in the
+  // following frames, each at the next offset from the boundary. The run
+  // ends with ENABLE = 0 while aligned and a core reset in traffic.
   task automatic test_workload();
     int first;
     int duration;
@@ -637,10 +661,11 @@ module fxdm_tb;
     for (int k = 0; k < 17; k++)
       offsets_seen[k] = 0;
     prediction_error = 0;
+    latency_worst = 0;
     set_start(30, 30, 30, 30, 300, 0, 100, 200);
     bring_up(1'b0, TABLE_FULL_A, TABLE_FULL_B);
     first = scoreboard.start_frame;
-    open_window(first, 3, first, 6, 0);
+    open_window(first, 3, first, 6, 4'b0001);
     expect_status(1'b1, 8'hFF, 8'hFF, 8'h00);
     expect_cal_ctrl(0, 0, 0, 0, 0, 0, 0);
     duration = access_cycles();
@@ -659,17 +684,17 @@ module fxdm_tb;
     throughput = real'(scoreboard.measure_blocks) / (real'(window) * period_ns);
     $display("skew %0d cycles, high-water marks %0d %0d %0d %0d words", skew_of_frame(first), marks[0], marks[1],
              marks[2], marks[3]);
-    $display("%0d blocks in %0d cycles, latency %0d to %0d cycles", scoreboard.measure_blocks, window,
-             scoreboard.latency_min, scoreboard.latency_max);
+    $display("%0d blocks in %0d cycles", scoreboard.measure_blocks, window);
     $display("FIGURE client_gblocks_per_s %.5f", throughput);
-    latency_min = scoreboard.latency_min;
-    latency_max = scoreboard.latency_max;
-    if (latency_max > LATENCY_LIMIT)
-      fail($sformatf("latency %0d cycles, above the limit of %0d", latency_max, LATENCY_LIMIT));
+    check_latency(0, LATENCY_FLOOR, LATENCY_LIMIT, LATENCY_FLOOR, LATENCY_LIMIT, "first window");
+    latency_min = scoreboard.latency_min[0];
+    latency_max = scoreboard.latency_max[0];
 
     // Gaps on the latest member two OH periods before the first switch, of
     // an even sum, so that its words meet the write slots as before, and a
-    // window across the frame start that follows.
+    // window across the frame start that follows. Its two OH periods meet
+    // two of the three places of a pair in a word, so its latency lies
+    // within that of the first window.
     while (!(streams.frame[0] == first && streams.period[0] == 6))
       @(posedge core_clk);
     streams.gap(0, 1);
@@ -677,31 +702,36 @@ module fxdm_tb;
     streams.gap(0, 3);
     core_cycles(3000);
     streams.gap(0, 6);
-    open_window(first, 7, first + 1, 1, 0);
+    open_window(first, 7, first + 1, 1, 4'b0001);
     switch_into(first + 1, duration);
     prepare_switch(first + 2, 1'b0);
     if (!scoreboard.measured)
       fail("bench: the window across the frame start is still open");
-    check_window_latency(latency_min, latency_max, 1'b1, "member 0 across a frame start");
-    $display("FIGURE latency_cycles %0d", scoreboard.latency_max > latency_max ? scoreboard.latency_max : latency_max);
+    check_window_blocks();
+    check_latency(0, latency_min, latency_max, latency_min, latency_max, "across a frame start");
 
     // Member 0 moves 400 cycles ahead of the other three, which are then
-    // in step. Each member holds the same read lag, so the rest of the
-    // frame must show the same latency as the first window.
+    // in step and hold the same read lag as member 0 did.
     scoreboard.stall_limit = 1000;
     streams.gap(1, 710);
     streams.gap(2, 610);
     streams.gap(3, 510);
     core_cycles(1200);
     scoreboard.stall_limit = 40;
-    open_window(first + 1, 3, first + 1, 6, 1);
+    open_window(first + 1, 3, first + 1, 6, 4'b1110);
 
     // second frame after alignment
     switch_into(first + 2, duration);
-    check_window_latency(latency_min, latency_max, 1'b0, "members 1 to 3 the latest");
+    check_window_blocks();
+    check_latency(1, latency_min, latency_min, latency_max, latency_max, "members 1 to 3 the latest");
+    check_latency(2, latency_min, latency_min + 1, latency_max, latency_max + 1, "members 1 to 3 the latest");
+    check_latency(3, latency_min, latency_min + 1, latency_max, latency_max + 1, "members 1 to 3 the latest");
+    if (scoreboard.latency_min[2] != scoreboard.latency_min[3] || scoreboard.latency_max[2] != scoreboard.latency_max[3])
+      fail("members 2 and 3 in step with different latencies");
     for (int m = 1; m < 4; m++)
       if (streams.frame_start_history[m][(first + 2) % 64] - streams.frame_start_history[0][(first + 2) % 64] != 400)
         fail($sformatf("bench: member 0 does not lead member %0d by 400 cycles", m));
+    $display("FIGURE latency_cycles %0d", latency_worst);
 
     // further switches, one frame each
     for (int n = 2; n < switches; n++) begin
@@ -713,6 +743,8 @@ module fxdm_tb;
         $display("offset %0d: %0d refused accesses", k - 8, offsets_seen[k]);
     expect_no_alarms();
     expect_status(1'b1, 8'hFF, 8'hFF, {8{scoreboard.cal_now}});
+    check_shared_client();
+    check_boundaries();
 
     // ENABLE = 0 while aligned stops the readers for good
     scoreboard.allow_restart();
@@ -727,9 +759,26 @@ module fxdm_tb;
     core_reset_in_streams();
   endtask
 
-  // Core reset alone, with the streams running, and an access in the first
-  // AHB cycle after core_rst_n rises; registers return to reset, tables keep
-  // their contents.
+  task automatic check_shared_client();
+    $display("client %04h: %0d times slot 1 of instance 1 then slot 1 of instance 2", scoreboard.SHARED_CLIENT,
+             scoreboard.shared_in_order);
+    if (scoreboard.shared_in_order == 0)
+      fail($sformatf("client %04h never received slot 1 of instances 1 and 2 in calendar order",
+                     scoreboard.SHARED_CLIENT));
+  endtask
+
+  // Frame flags: the bench sees member 0's flag in the pairs and entries
+  // of the client bus, and the agreement of all four in the frame alarm.
+  task automatic check_boundaries();
+    $display("frame flags: %0d frame boundaries in traffic, %0d with the last groups two or more cycles apart",
+             scoreboard.boundaries, scoreboard.boundaries_apart);
+    if (scoreboard.boundaries_apart == 0)
+      fail("bench: no frame boundary with one member ready with the last group while another was not");
+  endtask
+
+  // Core reset alone, in traffic, and an access in the first AHB cycle
+  // after core_rst_n rises; registers return to reset, tables keep their
+  // contents. The PHY adaptation shares the reset, so the streams stop.
   task automatic core_reset_in_streams();
     logic [31:0] rdata;
     bit error;
@@ -807,7 +856,9 @@ module fxdm_tb;
   // is bad, OMF is wrong again on 3A and the B instances, and 3A loses
   // Lock. In the next frame OMF is wrong once more on the other A instances
   // and 0B to 2B send a bad OH block 1. Alignment restarts once 3A is back
-  // in Lock, and a long gap on member 3 then overflows the others.
+  // in Lock. The core alone is then reset in traffic, with C = 1 on every
+  // instance since the start, and the group realigns on calendar B once the
+  // restarted streams lock. A long gap on member 3 then overflows the others.
   task automatic test_errors();
     int first;
     int crc [8];
@@ -825,7 +876,7 @@ module fxdm_tb;
     reg_write(ADDR_CTRL, 32'h1);
     skew_frames = 1;
     void'($value$plusargs("skew_frames=%d", skew_frames));
-    run_limit = (6 + skew_frames) * FRAME_CYCLES_MIN;
+    run_limit = (7 + skew_frames) * FRAME_CYCLES_MIN;
 
     // OMF misses on every instance in the frame that aligns
     streams.plan_omf_flip[(16 + skew_frames) % 64] = 8'hFF;
@@ -860,7 +911,7 @@ module fxdm_tb;
       fail("bring-up with C = 1 started on calendar A");
     expect_status(1'b1, 8'hFF, 8'hFF, 8'hFF);
     reg_expect(ADDR_CAL_CTRL, 32'h0000_0430, 32'hFFFF_FFFD);
-    wait_group(first, GROUPS_PER_PERIOD + 100);
+    wait_half(first, HALVES_PER_PERIOD + 100);
     read_high_water(marks);
     $display("skew %0d: high-water marks %0d %0d %0d %0d words", DESKEW_DEPTH, marks[0], marks[1], marks[2],
              marks[3]);
@@ -943,6 +994,30 @@ module fxdm_tb;
       crc[k] = 0;
     expect_counters(crc, 0, 0, 0, 0, 0, 0);
 
+    // The core alone is reset in traffic on calendar B, and enabled again.
+    // The streams restart on an instance A block, here just before the next
+    // frame and with the same skew (member 0 keeps the cycle of its gap), so
+    // the instances lock anew one frame later. The first aligned frame must
+    // take table B, and no change of C may be seen.
+    core_reset_in_streams();
+    for (int b = 0; b < 8; b++)
+      scoreboard.alarm_count[b] = 0;
+    streams.delay[0] = 1;
+    streams.start(first + 4);
+    reg_write(ADDR_CTRL, 32'h1);
+    scoreboard.expect_run();
+    wait_aligned(FRAME_CYCLES_MIN + 2000, "after a core reset in traffic");
+    if (scoreboard.start_frame != first + 5 || scoreboard.cal_now != 1'b1)
+      fail($sformatf("after a core reset: aligned at frame %0d on calendar %0b, expected frame %0d on calendar 1",
+                     scoreboard.start_frame, scoreboard.cal_now, first + 5));
+    wait_half(first + 5, 3 * CAL_ENTRIES);
+    reg_expect(ADDR_CAL_CTRL, 32'h0000_0430, 32'hFFFF_FFFD);
+    expect_status(1'b1, 8'hFF, 8'h00, 8'hFF);
+    expect_counters(crc, 0, 0, 0, 0, 0, 0);
+    if (scoreboard.alarm_count[ALARM_CAL] != 0)
+      fail($sformatf("%0d unexpected-calendar alarms after a core reset", scoreboard.alarm_count[ALARM_CAL]));
+    $display("core reset in traffic: realigned at frame %0d on calendar B", scoreboard.start_frame);
+
     // overflow: member 3 stops for 800 cycles while the others write on
     scoreboard.allow_restart();
     scoreboard.stall_limit = 2000;
@@ -952,7 +1027,7 @@ module fxdm_tb;
     if (scoreboard.alarm_count[ALARM_OVERFLOW] == 0)
       fail("no overflow after 800 cycles without member 3");
     reg_expect(ADDR_OVERFLOW_COUNT, 32'(scoreboard.alarm_count[ALARM_OVERFLOW]));
-    expect_status(1'b0, 8'hFF, 8'hBF, 8'hFF);
+    expect_status(1'b0, 8'hFF, 8'h00, 8'hFF);
     read_high_water(marks);
     $display("overflow: %0d alarms, high-water marks %0d %0d %0d %0d words", scoreboard.alarm_count[ALARM_OVERFLOW],
              marks[0], marks[1], marks[2], marks[3]);
@@ -960,6 +1035,7 @@ module fxdm_tb;
       fail($sformatf("member 0 high-water mark %0d words after an overflow", marks[0]));
     reg_write(ADDR_HWM01, 32'h0);
     reg_expect(ADDR_HWM01, 32'h0);
+    check_boundaries();
   endtask
 
   // register port
@@ -1042,6 +1118,101 @@ module fxdm_tb;
     mux_ca_checked = 1'b1;
     $display("core reset across 64 transfers: %0d answered OKAY, %0d ERROR", taken, refused);
     expect_reset_values();
+  endtask
+
+  function automatic string answer_name(bit error);
+    if (error)
+      return "ERROR";
+    return "OKAY";
+  endfunction
+
+  // A write of CTRL.ENABLE = 1 whose core reset comes as a single low
+  // cycle of core_rst_n, the shortest pulse that its synchronizer surely
+  // takes. The pulse falls 0 to 3 core cycles after the first ahb_clk edge
+  // of the data phase, long before an answer can cross back, and the
+  // address phase sits at two offsets from the core edge, so the pulse
+  // meets ahb_clk at eight phases. The master must get ERROR, and the
+  // request must not be served once the reset ends.
+  task automatic short_reset_sweep();
+    logic [31:0] rdata;
+    bit error;
+    bit dropped;
+    for (int k = 0; k < 8; k++) begin
+      int target;
+      int reset_cycle;
+      real edge_offset;
+      real ahb_phase;
+      edge_offset = k < 4 ? 0.31 : 1.51;
+      target = cycle + 60;
+      reset_cycle = target - 1 + int'($ceil((edge_offset + 2.2) / period_ns)) + k % 4;
+      ahb_phase = 0.0;
+      fork
+        begin
+          align_address_phase(target, edge_offset);
+          ahb.transfer(1'b1, ADDR_CTRL, 3'b010, 32'h1, rdata, error, dropped, 1'b1);
+        end
+        begin
+          while (cycle < reset_cycle)
+            @(posedge core_clk);
+          #0.3;
+          core_rst_n = 1'b0;
+          ahb_phase = $realtime - ahb_edge_time;
+          @(posedge core_clk);
+          #0.3;
+          core_rst_n = 1'b1;
+        end
+      join
+      if (dropped)
+        fail($sformatf("CTRL write dropped by a one-cycle core reset %0.2f ns after an ahb_clk edge", ahb_phase));
+      if (!error)
+        defer($sformatf("CTRL write with a one-cycle core reset %0d cycles into its request, %0.2f ns after an ahb_clk edge, answered OKAY",
+                        k % 4, ahb_phase));
+      wait_core_ready();
+      reg_read(ADDR_CTRL, rdata);
+      $display("one-cycle core reset %0.2f ns after an ahb_clk edge: %s, CTRL reads %08h", ahb_phase,
+               answer_name(error), rdata);
+      if (rdata != 32'h0)
+        fail($sformatf("CTRL reads %08h after a one-cycle core reset across its write", rdata));
+    end
+  endtask
+
+  // An access cut by ahb_resetn one to four ahb_clk cycles into its data
+  // phase, and a new access in the first cycle after the release, while
+  // the port's synchronized reset still runs. An ID read (OKAY) and a read
+  // of an unmapped address (ERROR) take turns, so that the new access
+  // cannot pass with the answer of the one cut.
+  task automatic ahb_cut_sweep();
+    logic [11:0] unmapped;
+    unmapped = 12'hF30;
+    for (int k = 0; k < 8; k++) begin
+      logic [31:0] rdata;
+      logic [31:0] cut_rdata;
+      bit error;
+      bit dropped;
+      bit cut_error;
+      bit cut_dropped;
+      bit cut_mapped;
+      cut_mapped = k % 2 == 0;
+      fork
+        ahb.transfer(1'b0, cut_mapped ? ADDR_ID : unmapped, 3'b010, 32'h0, cut_rdata, cut_error, cut_dropped);
+        begin
+          repeat (2 + 1 + k / 2) @(posedge ahb_clk);
+          #0.2;
+          ahb_resetn = 1'b0;
+          repeat (3) @(posedge ahb_clk);
+          #0.2;
+          ahb_resetn = 1'b1;
+        end
+      join
+      if (!cut_dropped)
+        fail($sformatf("bench: the access was not cut %0d cycles into its data phase", 1 + k / 2));
+      ahb.transfer(1'b0, cut_mapped ? unmapped : ADDR_CONFIG, 3'b010, 32'h0, rdata, error, dropped, 1'b1);
+      if (dropped || error != cut_mapped || (!cut_mapped && rdata != CONFIG_VALUE))
+        fail($sformatf("access right after an AHB reset that cut a read of %03h %0d cycles in: error %0b, data %08h",
+                       cut_mapped ? ADDR_ID : unmapped, 1 + k / 2, error, rdata));
+    end
+    reg_expect(ADDR_ID, ID_VALUE);
+    $display("AHB reset across 8 reads: the access right after each got its own answer");
   endtask
 
   // table words of the AHB reset sweep
@@ -1246,7 +1417,9 @@ module fxdm_tb;
       end
 
     reset_sweep();
+    short_reset_sweep();
     ahb_reset_sweep();
+    ahb_cut_sweep();
     table_access();
   endtask
 
@@ -1263,7 +1436,7 @@ module fxdm_tb;
     if (deferred != "")
       fail(deferred);
     if (failures == 0) begin
-      $display("test %s: %0d cycles, %0d advances, %0d register transfers", test, cycle, scoreboard.advances,
+      $display("test %s: %0d cycles, %0d output halves, %0d register transfers", test, cycle, scoreboard.halves,
                ahb.transfers);
       $display("BENCH PASS");
     end

@@ -142,22 +142,22 @@ module fxdm_tb_ahb
       // the port's reset goes through a two-flop synchronizer
       reset_edges++;
       if (monitor_on && (hsel || htrans != IDLE))
-        fail($sformatf("AHB reset: master drives hsel %0b htrans %02b", hsel, htrans));
+        stop_run($sformatf("AHB reset: master drives hsel %0b htrans %02b", hsel, htrans));
       if (monitor_on && reset_edges > 3 && (!hreadyout || hresp))
-        fail($sformatf("AHB reset: hreadyout %0b hresp %0b", hreadyout, hresp));
+        stop_run($sformatf("AHB reset: hreadyout %0b hresp %0b", hreadyout, hresp));
       data_phase = 1'b0;
       first_data_cycle = 1'b0;
     end else begin
       reset_edges = 0;
       if (monitor_on) begin
         if (last_resp && !last_ready && !(hresp && hreadyout))
-          fail("ERROR response not completed in its second cycle");
+          stop_run("ERROR response not completed in its second cycle");
         if (hresp && hreadyout && !(last_resp && !last_ready))
-          fail("ERROR response without its first cycle");
+          stop_run("ERROR response without its first cycle");
         if (!data_phase && (!hreadyout || hresp))
-          fail($sformatf("hreadyout %0b hresp %0b with no transfer in its data phase", hreadyout, hresp));
+          stop_run($sformatf("hreadyout %0b hresp %0b with no transfer in its data phase", hreadyout, hresp));
         if (first_data_cycle && hreadyout)
-          fail($sformatf("transfer answered %0s with no wait state", hresp ? "ERROR" : "OKAY"));
+          stop_run($sformatf("transfer answered %0s with no wait state", hresp ? "ERROR" : "OKAY"));
       end
       first_data_cycle = 1'b0;
       if (hreadyout) begin
@@ -165,8 +165,10 @@ module fxdm_tb_ahb
         first_data_cycle = data_phase;
       end
     end
-    last_ready = hreadyout;
-    last_resp = hresp;
+
+    // An ERROR response that the port's reset cuts short is not carried past it.
+    last_ready = resetn ? hreadyout : 1'b1;
+    last_resp = resetn ? hresp : 1'b0;
   end
 
 endmodule

@@ -7,6 +7,9 @@ package fxdm_tb_pkg;
   localparam int PERIOD_DATA = 40920;
   localparam int GROUPS_PER_PERIOD = 13640;
   localparam int GROUPS_PER_FRAME = 8 * GROUPS_PER_PERIOD;
+  localparam int INSTANCE_DATA = PERIOD_DATA / 2;
+  localparam int HALVES_PER_PERIOD = GROUPS_PER_PERIOD;
+  localparam int HALVES_PER_FRAME = GROUPS_PER_FRAME;
   localparam int FRAME_CYCLES_MIN = 109125;
   localparam int CAL_ENTRIES = 40;
   localparam int TABLE_COUNT = 4;
@@ -54,13 +57,19 @@ package fxdm_tb_pkg;
   localparam int ALARM_CAL = 6;
 
   // The first failure ends the run. The calling process would go on to the
-  // end of the time step, so it waits here until the simulation stops.
+  // end of the time step, so fail() waits there until the simulation stops.
+  // The monitors call stop_run() instead, which keeps their processes free
+  // of delays and so faster to simulate.
   int failures = 0;
 
-  task automatic fail(string text);
+  function automatic void stop_run(string text);
     failures++;
     $display("BENCH FAIL at %0.3f ns: %s", $realtime, text);
     $finish;
+  endfunction
+
+  task automatic fail(string text);
+    stop_run(text);
     #1;
   endtask
 
@@ -72,15 +81,6 @@ package fxdm_tb_pkg;
     identity = {member[1:0], inst[0], frame[15:0], period[2:0], index[14:0]};
     product = 64'(identity) * 64'h9E37_79B9_7F4A_7C15;
     return {identity, product[63:37], 2'b10};
-  endfunction
-
-  // block at a position over one member's data of an OH frame
-  function automatic logic [65:0] frame_block(int member, int frame, int position);
-    int period;
-    int rest;
-    period = position / PERIOD_DATA;
-    rest = position % PERIOD_DATA;
-    return data_block(member, rest & 1, frame, period, rest >> 1);
   endfunction
 
   // check field agrees, so the block is one of ours
@@ -95,9 +95,30 @@ package fxdm_tb_pkg;
     return int'(block[62:47]);
   endfunction
 
-  // position over the member's data of its OH frame
-  function automatic int block_position(logic [65:0] block);
-    return int'(block[46:44]) * PERIOD_DATA + 2 * int'(block[43:29]) + int'(block[63]);
+  // Calendar position n from the first data of an OH frame: slot
+  // (n div 8) mod 20 of instance n mod 8, instance 2m + 1 being B of member m.
+  // Unsigned arithmetic here and below simulates several times faster.
+  function automatic int unsigned block_position(logic [65:0] block);
+    int unsigned index;
+    index = 32'(block[46:44]) * 32'(INSTANCE_DATA) + 32'(block[43:29]);
+    return {index[28:0], block[65:63]};
+  endfunction
+
+  function automatic logic [65:0] position_block(int frame, int unsigned position);
+    int unsigned index;
+    int unsigned period;
+    index = position >> 3;
+    period = index / 32'(INSTANCE_DATA);
+    return data_block(int'(position[2:1]), int'(position[0]), frame, int'(period), int'(index - period * 32'(INSTANCE_DATA)));
+  endfunction
+
+  // position of a calendar position's block over its member's data
+  function automatic int unsigned member_position(int unsigned position);
+    int unsigned index;
+    int unsigned period;
+    index = position >> 3;
+    period = index / 32'(INSTANCE_DATA);
+    return period * 32'(PERIOD_DATA) + 2 * (index - period * 32'(INSTANCE_DATA)) + 32'(position[0]);
   endfunction
 
   function automatic logic [31:0] table_address(int cal, int entry, int word);

@@ -39,6 +39,7 @@ module fxdm_tb_streams
   int frame_start_cycle [4];
   int frame_start_frame [4];
   int frame_start_history [4][64];
+  int last_data_history [4][64];
   int base_cycle [4];
   int base_position [4];
   bit linear [4];
@@ -84,8 +85,10 @@ module fxdm_tb_streams
       frame_start_frame[m] = -1;
       lead[m] = 30;
       delay[m] = 0;
-      for (int f = 0; f < 64; f++)
+      for (int f = 0; f < 64; f++) begin
         frame_start_history[m][f] = 0;
+        last_data_history[m][f] = 0;
+      end
       base_cycle[m] = 0;
       base_position[m] = 0;
       linear[m] = 1'b0;
@@ -284,6 +287,8 @@ module fxdm_tb_streams
             frame_start_frame[m] = frame[m];
             frame_start_history[m][frame[m] % 64] = cycle + 1;
           end
+          if (offset[m] == MEMBER_PERIOD_BLOCKS - 1 && period[m] == 7)
+            last_data_history[m][frame[m] % 64] = cycle + 1;
           if (m == 0 && offset[m] == 0 && period[m] < 3)
             reference_oh(frame[m], period[m]);
           step(m);
