@@ -117,7 +117,7 @@ in :doc:`timing` (Paths across levels), and of the scan links between levels:
 
 * ``rxN_*`` pins to the member input registers,
 * member ``rd_data`` to the demux input registers,
-* member ``rd_ready``, ``rd_frame`` and status to the top's registers,
+* member ``rd_ready``, ``rd_frame``, ``rd_frame_taken`` and status to the top's registers,
 * ``grp_advance`` to the member readers and the demux counter, and
   ``grp_frame`` to the demux,
 * ``rd_start``, ``cal_next`` and the partition resets,

@@ -115,3 +115,69 @@ finding, and what is still open.
        hierarchy at SS and FF, which reports the client and mux paths and the
        demux output registers' arrival against the top's mean; and the clocks
        and port budget checks of the top's sign-off (``signoff-3``).
+
+Second review
+-------------
+
+A second reading of the plan against the requirements found four more cases.
+Each was checked on the design as it then stood with the directed test named
+in the last column.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R9
+     - A member delivers A(s), B(s) and A(s+1) in one group and B(s+1), A(s+2)
+       and B(s+2) in the next. A client on slot *s* + 1 of instance 1 (member
+       0, B) and of instance 2 (member 1, A) has its first block in the later
+       group and its second in the earlier one. A crossbar that chooses among
+       one group's twelve blocks puts them on the bus swapped, whatever the
+       table holds, and the rate adapter keeps that order.
+     - serious
+     - The calendar order is stated slot by slot across the eight instances.
+       The demux keeps each even group until the odd group of its pair arrives
+       and delivers the pair as two halves of twelve consecutive calendar
+       positions, and a schedule entry names calendar positions. Some blocks
+       wait up to two cycles more, which the fix of R10 pays back.
+     - COVER_R9
+   * - R10
+     - A reader registers its frame flag before it sees whether its current
+       offer is taken. Member 0 offers a frame's last group while member 1 is
+       not ready; a flag that assumed the offer taken marks the next group as
+       the frame's first, and the demux restarts its schedule one group early.
+     - serious
+     - The first RTL avoided the case by offering a frame's first group, and
+       the group before it, only after a cycle without an offer, which cost a
+       cycle of latency through the OH period after each frame start. Each
+       reader now registers two flags (``rd_frame`` and ``rd_frame_taken``) and
+       the top picks one by its own advance, so groups pass a frame boundary
+       back to back.
+     - COVER_R10
+   * - R11
+     - The core alone is reset while the far end sends C = 1. The calendar
+       state returns to A, and if only a change of C to an armed calendar moves
+       ``cal_next``, the demux routes every client by table A for good.
+     - serious
+     - Each alignment start loads ``cal_next`` with the reference instance's C,
+       and the arming rule governs only later changes. C counts as changed only
+       after its instance has been in Lock for two cycles, so the first C after
+       lock is not a change.
+     - COVER_R11
+   * - R12
+     - A write that sets the enable is pending when the core alone is reset for
+       its minimum time. The core's synchronizer still shows the request high
+       when the reset ends, and a core that took it as new would set the enable
+       although the master got ERROR.
+     - serious
+     - After a core reset the core side waits until its free-running
+       synchronizer shows the request low before it takes a request. After an
+       AHB reset the port raises no request until the synchronized acknowledge
+       is low and 7 cycles have passed, longer than a late acknowledge takes to
+       rise and fall.
+     - COVER_R12

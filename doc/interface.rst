@@ -192,9 +192,11 @@ Where requests meet
    * - Table access meets a schedule read of the same SRAM in a cycle of the access
      - the demux refuses it (ERROR), the schedule read goes on
    * - Access pending when ``core_rst_n`` falls
-     - two-cycle ERROR; the request is never served after the reset, so every register
-       is at its reset value, while a table write may or may not have taken effect
-       before the reset and is read back by software (design review R12)
+     - OKAY if the core answered it before its synchronized reset took effect, up to
+       three core cycles after the fall, otherwise a two-cycle ERROR. The request is
+       never served after the reset, so every register is at its reset value; a table
+       write may or may not have taken effect and is read back by software (design
+       review R12)
    * - New access while the core is in reset
      - two-cycle ERROR
    * - First access after a core reset ends

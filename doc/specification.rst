@@ -184,10 +184,15 @@ offers groups back to back across a frame boundary, and needs no stall there
 
 While stopped, a reader keeps its repack queue filled from the most recent
 frame start, with ``rd_ready`` at 0, so that the latest member starts without
-losing read slots. The repack queue holds seven groups of three blocks, which
-covers a word arriving on top of two leftover blocks and two groups held back
-for the frame boundary, plus one word for a member that is far behind its
-writer.
+losing read slots. The repack queue holds seven groups of three blocks. A
+reader far behind its writer sets the size: it must read in every read slot
+while the group runs, because the slots only just keep pace with its writer,
+and it counts a word only once the word lands. Two groups for back-to-back
+offers and room for a word counted at six blocks make 12 blocks, and the
+other nine take up the swing between the group's stalls and the member's own
+OH blocks. With five groups the errors run overflows at the full deskew depth;
+six pass the bench but leave less margin than its few skews and phases can
+show.
 
 Group alignment
 ---------------
@@ -371,6 +376,10 @@ Resets
 
 ``core_rst_n`` and ``ahb_resetn`` are asynchronous, active low, and each has its
 own reset synchronizer in the top. All other logic uses synchronous resets.
+The synchronizer samples its reset like any asynchronous input, because the
+scan flops have no asynchronous reset, so the synchronized reset follows the
+port by two clock edges in both directions. Each reset must therefore stay low
+across at least three rising edges of its own clock.
 
 * **Core reset.** The core's internal reset lasts at least 8 core cycles after
   ``core_rst_n`` rises, which is more than three ``ahb_clk`` periods, so the AHB
@@ -378,10 +387,15 @@ own reset synchronizer in the top. All other logic uses synchronous resets.
   the member inputs are ignored, the readers stop, the registers return to
   their reset values, the enable is 0 and the schedule tables keep their
   contents (SRAMs have no reset). The core-ready level, which the AHB side
-  synchronizes, is 0.
+  synchronizes, is 0. A request that the core answers before its synchronized
+  reset takes effect, up to three core cycles after ``core_rst_n`` falls, ends
+  OKAY, and the reset then returns the register to its reset value. After the
+  reset the core side takes no request until its synchronizer, which has no
+  reset, shows the request low, so a request from before the reset is never
+  served (design review R12).
 * **AHB reset.** Only ``ahb_resetn`` resets the AHB side. While it is low the
-  master drives IDLE, as AHB-Lite requires, no transfer is accepted and
-  ``ahb_hreadyout`` is 1. The port's synchronized reset ends two ``ahb_clk``
+  master drives IDLE, as AHB-Lite requires, no transfer is accepted and, from
+  the second ``ahb_clk`` edge after ``ahb_resetn`` falls, ``ahb_hreadyout`` is 1. The port's synchronized reset ends two ``ahb_clk``
   cycles after ``ahb_resetn`` rises; a transfer whose address phase falls in
   those two cycles is held with ``ahb_hreadyout`` low and served once the reset
   has ended, so the first cycle after the reset can carry a transfer. Traffic
@@ -389,8 +403,10 @@ own reset synchronizer in the top. All other logic uses synchronous resets.
   answered.
 * **AHB side during a core reset.** While the synchronized core-ready level is
   0, a pending transfer and every new one end with a two-cycle ERROR response.
-  After a core reset the AHB side sends no new request until the core side's
-  acknowledge reads 0.
+  After a core reset, and after its own reset, the AHB side sends no new
+  request until the core side's acknowledge reads 0 and, after its own reset,
+  seven cycles have passed, which is longer than an acknowledge of a dropped
+  request takes to rise and fall again at this side.
 
 Clocks and modes
 ----------------
@@ -464,14 +480,20 @@ written into the deskew buffer                              c + 4 or 5
 read, once the two words behind it are written              + 5
 in the reader's output register                             + 2
 on ``rd_data``                                              c + 12 or 13
-through the demux input register and two crossbar stages    + 3
-on the client bus                                           c + 15 or 16
 ==========================================================  ============
 
-During the OH period that follows a frame start the latest member's blocks
-take one cycle more (c + 17), because of the stall before the frame's first
-group. The testbench measures the whole path on the latest member's blocks
-and prints the worst as ``FIGURE latency_cycles`` (17).
+A group is therefore on ``rd_data`` at most 13 cycles after its last block
+entered the member. The demux delivers a pair 3 cycles (first half) or 4
+cycles (second half) after its odd group is on ``rd_data``. A member's six
+blocks of a pair enter within three consecutive cycles, so a block of the
+first half reaches the client bus at most 2 + 13 + 3 = 18 cycles after it
+entered, when it came two cycles before the pair's last block. The second
+half's earliest block, A(s+1) of an even group, enters at most one cycle
+before the pair's last block, which bounds the second half at 1 + 13 + 4 = 18
+cycles. The readers need no stall at a frame start, so this holds in every OH
+period. The testbench measures the whole path on the latest member's blocks,
+with each member the latest in some window, and prints the worst as
+``FIGURE latency_cycles``.
 
 Floorplan
 ---------

@@ -56,9 +56,9 @@ the shares on the far side of that port.
      - 431
      - 250 demux
      - ``rd_*`` output 681, ``member_data`` input 681
-   * - member ``rd_ready``, ``rd_frame`` and status to top registers
+   * - member ``rd_ready``, both frame flags and status to top registers
      - 250 member
-     - 681 including the AND and the register
+     - 681 including the AND, the flag select and the register
      -
      - output 681
    * - ``grp_advance``, ``grp_frame``, ``rd_start``, ``cal_next`` and the
