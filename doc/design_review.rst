@@ -145,7 +145,10 @@ in the last column.
        and delivers the pair as two halves of twelve consecutive calendar
        positions, and a schedule entry names calendar positions. Some blocks
        wait up to two cycles more, which the fix of R10 pays back.
-     - COVER_R9
+     - ``+test=workload``: a client on slot 1 of instances 1 and 2, whose
+       blocks come out in that order, and the bench's order check, which needs
+       no model, on every client of both tables. On the demux before the fix the
+       order check fails (a client's position 15 after its position 21).
    * - R10
      - A reader registers its frame flag before it sees whether its current
        offer is taken. Member 0 offers a frame's last group while member 1 is
@@ -158,7 +161,11 @@ in the last column.
        reader now registers two flags (``rd_frame`` and ``rd_frame_taken``) and
        the top picks one by its own advance, so groups pass a frame boundary
        back to back.
-     - COVER_R10
+     - ``+test=workload`` and ``+test=errors``: at every frame boundary the
+       first output carries calendar position 0 and ``FRAME_COUNT`` stays 0,
+       with a member ready on a frame's last group while another is not; the
+       reader's assertion ``a_frame_flag`` at every advance. A top that takes
+       ``rd_frame`` alone fails the first check.
    * - R11
      - The core alone is reset while the far end sends C = 1. The calendar
        state returns to A, and if only a change of C to an armed calendar moves
@@ -168,7 +175,9 @@ in the last column.
        and the arming rule governs only later changes. C counts as changed only
        after its instance has been in Lock for two cycles, so the first C after
        lock is not a change.
-     - COVER_R11
+     - ``+test=errors``: the core reset while traffic runs on calendar B,
+       then aligned again on B with no unexpected-calendar alarm. A controller
+       that judges C one cycle after Lock fails it.
    * - R12
      - A write that sets the enable is pending when the core alone is reset for
        its minimum time. The core's synchronizer still shows the request high
@@ -180,4 +189,8 @@ in the last column.
        AHB reset the port raises no request until the synchronized acknowledge
        is low and 7 cycles have passed, longer than a late acknowledge takes to
        rise and fall.
-     - COVER_R12
+     - ``+test=regs``: a CTRL write cut by a short core reset at eight phases
+       of ``ahb_clk``, with ENABLE at 0 after each, and accesses cut by an AHB
+       reset followed at once by a new one, which gets its own answer. The case
+       first expected ERROR in every phase and failed in six; the specification
+       now states that an answer given before the synchronized reset ends OKAY.
