@@ -69,67 +69,6 @@ proc to_dbu {microns} {
   expr {round($microns * [[ord::get_db_block] getDbUnitsPerMicron])}
 }
 
-proc faces_partition {net} {
-  foreach iterm [$net getITerms] {
-    if {[[[$iterm getInst] getMaster] isBlock]} {
-      return 1
-    }
-  }
-  return 0
-}
-
-# Port buffers. Each port on the west edge meets a buffer of its own beside
-# its pin. The ports that face a partition run straight to its pins, since no
-# row lies between a partition and the die edge.
-set clock_ports {}
-foreach clock [all_clocks] {
-  foreach source [get_property $clock sources] {
-    lappend clock_ports [get_full_name $source]
-  }
-}
-set port_buffers 0
-foreach bterm [$block getBTerms] {
-  set net [$bterm getNet]
-  set name [$bterm getName]
-  if {$net eq "NULL" || [$bterm getSigType] ne "SIGNAL" || $name in $clock_ports || [faces_partition $net]} {
-    continue
-  }
-  set bare 0
-  foreach iterm [$net getITerms] {
-    set master [[$iterm getInst] getMaster]
-    if {[$bterm getIoType] eq "INPUT" && ![string match BUF* [$master getName]]} {
-      set bare 1
-    }
-    if {[$bterm getIoType] eq "OUTPUT" && [$iterm isOutputSignal] &&
-        ![string match BUF* [$master getName]] && ![string match TIE* [$master getName]]} {
-      set bare 1
-    }
-  }
-  if {!$bare} {
-    continue
-  }
-  lassign [center [$bterm getBBox]] x y
-  set x [expr {max([$core xMin], min([$core xMax], $x))}]
-  set y [expr {max([$core yMin], min([$core yMax], $y))}]
-  set label [string map {[ _ ] {}} $name]
-  insert_buffer -net [get_nets -of_objects [get_ports $name]] -buffer_cell $port_buffer_master \
-    -location [list [to_um $x] [to_um $y]] -buffer_name port_buffer_$label -net_name ${label}_port
-  incr port_buffers
-}
-puts "Port buffers: $port_buffers"
-
-# A net from a port straight to a partition pin crosses the strip between
-# the partition and the die edge, where no row lies, so repairs leave it.
-set straight_nets {}
-foreach bterm [$block getBTerms] {
-  set net [$bterm getNet]
-  if {$net ne "NULL" && [$bterm getSigType] eq "SIGNAL" && [$bterm getName] ni $clock_ports &&
-      [faces_partition $net]} {
-    lappend straight_nets [$net getName]
-  }
-}
-set_dont_touch [get_nets $straight_nets]
-
 # The partition clock pins stay off the tree builder's trees and get
 # branches of their own below.
 set clock_net [[$block findBTerm $cts_clock] getNet]
@@ -321,18 +260,24 @@ while 1 {
   set previous $latest
 }
 
-# The root stages then take the size that brings the latest pin nearest its
-# target, and the pins move along the trunk once more.
+# The root stages then take the size that leaves the worst pin nearest its
+# target once the pins have moved along the trunk again. Judging only the
+# pins on the clock pin's own net fails once the last stage has moved them
+# all onto the trunk, because every size then looks alike.
 if {[llength $root_cells]} {
   set best ""
   foreach master $cts_branch_sizes {
     foreach inst $root_cells {
       $inst swapMaster [[ord::get_db] findMaster $master]
     }
-    set latest [latest_at_root [branch_offsets $cts_clock $roles $leads] $taps]
-    if {$best eq "" || abs($latest) < abs($best_latest)} {
+    set taps [tap_pins $cts_clock $roles $leads $branch_buffers $trunk $stage_delay]
+    set worst 0.0
+    dict for {role offset} [branch_offsets $cts_clock $roles $leads] {
+      set worst [expr {max($worst, abs($offset))}]
+    }
+    if {$best eq "" || $worst < $best_worst} {
       set best $master
-      set best_latest $latest
+      set best_worst $worst
     }
   }
   foreach inst $root_cells {
@@ -429,6 +374,7 @@ set arrivals [write_clock_arrivals $level_dir/reports/clock_arrivals_cts.txt \
   "4_cts, wires estimated from the placement" $cts_clock $roles $cts_leads $insertions]
 check_clock_arrivals $arrivals $roles $cts_arrival_tolerance
 check_enable_tree $scan_enable $enable_max_fanout
+set port_buffers [check_port_buffers]
 
 # reports
 define_path_groups

@@ -4,6 +4,8 @@ source flow/finish.tcl
 source flow/fxdm_top/partitions.tcl
 source flow/fxdm_top/clock.tcl
 
+check_port_buffers
+
 # The tree stage's estimate follows, for comparison.
 set arrivals_file $level_dir/reports/clock_arrivals.txt
 write_clock_arrivals $arrivals_file "final, extracted parasitics" $cts_clock [partition_roles] $cts_leads \

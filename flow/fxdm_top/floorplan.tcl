@@ -52,27 +52,34 @@ set channel [format %.3f [expr {$member_pitch - $member_width}]]
 set row_width [expr {3 * $member_pitch + $member_width}]
 set core_width [snap_up $row_width $placement_grid]
 
-set member_y $die_edge
+set south_strip [expr {$port_rows_south * $row_height + $macro_halo_y}]
+set north_strip [expr {$port_rows_north * $row_height + $macro_halo_y}]
+set member_y [expr {$die_edge + [snap_up $south_strip $row_height]}]
 set demux_y [expr {$member_y + [snap_up [expr {$member_height + $demux_gap}] $row_height]}]
 set demux_gap_used [format %.3f [expr {$demux_y - $member_y - $member_height}]]
-set core_top [expr {$member_y + [snap_up [expr {$demux_y + $demux_height - $member_y}] $row_height]}]
+set stack_top [expr {$demux_y + $demux_height + $north_strip}]
+set stack_top [expr {$die_edge + [snap_up [expr {$stack_top - $die_edge}] $row_height]}]
+
+set die_width [expr {$core_width + 2 * $die_edge}]
+set die_height [snap_up [expr {$die_width / $die_aspect}] $row_height]
+if {$stack_top + $die_edge > $die_height} {
+  set die_height [snap_up [expr {$stack_top + $die_edge}] $row_height]
+  set die_width [snap_up [expr {$die_height * $die_aspect}] $placement_grid]
+  set core_width [expr {$die_width - 2 * $die_edge}]
+}
+set core_top [expr {$die_height - $die_edge}]
+set row_x [snap [expr {($die_width - $row_width) / 2}] $placement_grid]
+set demux_x [snap [expr {($die_width - $demux_width) / 2}] $placement_grid]
+set west_strip [format %.3f [expr {$row_x - $die_edge}]]
+set east_strip [format %.3f [expr {$die_edge + $core_width - $row_x - $row_width}]]
+# The limit binds the channels between partitions. The end strips, between
+# the member row and the die edge, widen with the stack's height, because the
+# outline is held at 2.4:1.
 foreach {name width} [list "member channel" $channel "demux gap" $demux_gap_used] {
   if {$width > $channel_limit} {
     fail_check "$name of $width um is wider than $channel_limit um"
   }
 }
-
-set die_width [expr {$core_width + 2 * $die_edge}]
-set die_height [snap_up [expr {$die_width / $die_aspect}] $row_height]
-if {$core_top + $die_edge > $die_height} {
-  set die_height [snap_up [expr {$core_top + $die_edge}] $row_height]
-  set die_width [snap_up [expr {$die_height * $die_aspect}] $placement_grid]
-  set core_width [expr {$die_width - 2 * $die_edge}]
-}
-set row_x [expr {$die_edge + [snap [expr {($core_width - $row_width) / 2}] $placement_grid]}]
-set demux_x [snap [expr {($die_width - $demux_width) / 2}] $placement_grid]
-set west_strip [expr {$row_x - $die_edge}]
-set east_strip [expr {$die_edge + $core_width - $row_x - $row_width}]
 
 initialize_floorplan -site [$site getName] \
   -die_area [list 0 0 $die_width $die_height] \
@@ -85,6 +92,8 @@ puts [format "Outline: member %.3f x %.3f um, demux %.3f x %.3f um, channels %.3
   $member_width $member_height $demux_width $demux_height $channel $demux_gap_used]
 puts [format "Outline: strips of %.3f and %.3f um at the west and east ends of the member row" \
   $west_strip $east_strip]
+puts [format "Outline: port strips of %.3f um under the members and %.3f um over the demux" \
+  [expr {$member_y - $die_edge}] [expr {$core_top - $demux_y - $demux_height}]]
 
 # Member 0 to 3 west to east, the demux above them at the centre
 proc place_partition {inst x y} {
@@ -98,6 +107,12 @@ foreach inst $members index {0 1 2 3} {
   place_partition $inst [expr {$row_x + $index * $member_pitch}] $member_y
 }
 place_partition $demux $demux_x $demux_y
+
+set_routing_layers -signal $routing_layers -clock $clock_routing_layers
+
+# Rows and taps
+tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \
+  -halo_width_x $macro_halo_x -halo_width_y $macro_halo_y
 
 # Keep-outs. The routing blockages stop short of each partition edge by the
 # depth of its pins, so that the pins stay reachable from outside.
@@ -118,12 +133,6 @@ foreach inst [concat $members [list $demux]] {
       [expr {[$box xMax] - $inset}] [expr {[$box yMax] - $inset}]
   }
 }
-
-set_routing_layers -signal $routing_layers -clock $clock_routing_layers
-
-# Rows and taps
-tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \
-  -halo_width_x $macro_halo_x -halo_width_y $macro_halo_y
 
 source flow/fxdm_top/pins.tcl
 

@@ -1,14 +1,24 @@
-# Partition procedures of the top
+# Partition and port procedures of the top
 
-# Member index from the receive port that feeds it
+# Member index from the receive port that feeds it, back through its port
+# buffer and any buffers or hold delay cells that repair put in between
 proc member_index {inst} {
   set net [[$inst findITerm rx_valid] getNet]
-  if {$net ne "NULL"} {
+  for {set depth 0} {$depth < 8 && $net ne "NULL"} {incr depth} {
     foreach bterm [$net getBTerms] {
       if {[regexp {^rx([0-9]+)_valid$} [$bterm getName] -> index]} {
         return $index
       }
     }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      break
+    }
+    set master [[[$driver getInst] getMaster] getName]
+    if {![string match BUF* $master] && ![string match HB* $master]} {
+      break
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
   }
   fail_check "[$inst getName] is fed by no rx<m>_valid port"
 }
@@ -194,4 +204,62 @@ proc place_mux_registers {patterns offset} {
   }
   puts [format "Mux status registers: %d beside the west pins at x %.2f" [llength $fixed] [expr {double($x) / $dbu}]]
   return $fixed
+}
+
+# Ports that sources of the clocks drive
+proc clock_ports {} {
+  set ports {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      lappend ports [get_full_name $source]
+    }
+  }
+  return $ports
+}
+
+# Signal ports that carry a value: a net with a cell on it, and no tie cell
+# driving it
+proc live_ports {} {
+  set ports {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$bterm getSigType] ne "SIGNAL" || ![llength [$net getITerms]]} {
+      continue
+    }
+    set tied 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] && [string match TIE* [[[$iterm getInst] getMaster] getName]]} {
+        set tied 1
+      }
+    }
+    if {!$tied} {
+      lappend ports $bterm
+    }
+  }
+  return $ports
+}
+
+# Every live port but the clocks meets exactly one buffer and nothing else.
+proc check_port_buffers {} {
+  set clocks [clock_ports]
+  set bare {}
+  set buffered 0
+  foreach bterm [live_ports] {
+    if {[$bterm getName] in $clocks} {
+      continue
+    }
+    set iterms [[$bterm getNet] getITerms]
+    set iterm [lindex $iterms 0]
+    if {[llength $iterms] == 1 && [string match BUF* [[[$iterm getInst] getMaster] getName]] &&
+        [$iterm isOutputSignal] == ([$bterm getIoType] eq "OUTPUT")} {
+      incr buffered
+    } else {
+      lappend bare [$bterm getName]
+    }
+  }
+  puts "Port buffers: $buffered ports meet a buffer of their own"
+  if {[llength $bare]} {
+    fail_check "[llength $bare] ports meet no buffer of their own: [lrange $bare 0 4]"
+  }
+  return $buffered
 }

@@ -1,4 +1,4 @@
-# Top placement stage: global placement around the partitions, scan chains, repeaters
+# Top placement stage: global placement around the partitions, scan chains, port buffers, repeaters
 
 source flow/common.tcl
 source flow/report.tcl
@@ -30,6 +30,81 @@ foreach chain $chains {
   puts "Scan chain: [join $chain { }]"
 }
 
+# Port buffers. Every live port but the clocks gets a buffer of its own
+# beside its pin: in the strips under the members and over the demux, spread
+# over their rows in pin order, and in the first column of the core on the
+# west edge. The port keeps its net, which then holds the port and its
+# buffer alone, and both are held through every repair, because the timing
+# repairs would otherwise take the buffer out again.
+set block [ord::get_db_block]
+set die [$block getDieArea]
+set core [$block getCoreArea]
+set row_step [[[lindex [$block getRows] 0] getSite] getHeight]
+set buffer_cell [[ord::get_db] findMaster $port_buffer_master]
+set clocks [clock_ports]
+set edges [dict create south {} north {} west {} east {}]
+foreach bterm [live_ports] {
+  if {[$bterm getName] in $clocks} {
+    continue
+  }
+  set pin [$bterm getBBox]
+  set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+  set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+  set reach [dict create south [expr {$y - [$die yMin]}] north [expr {[$die yMax] - $y}] \
+    west [expr {$x - [$die xMin]}] east [expr {[$die xMax] - $x}]]
+  set edge [lindex [lsort -stride 2 -index 1 -integer $reach] 0]
+  dict lappend edges $edge [list $x $y $bterm]
+}
+
+set port_nets {}
+set port_cells {}
+dict for {edge ports} $edges {
+  set index 0
+  foreach port [lsort -integer -index [expr {$edge in {south north} ? 0 : 1}] $ports] {
+    lassign $port x y bterm
+    set x [expr {max([$core xMin], min([$core xMax] - [$buffer_cell getWidth], $x))}]
+    switch $edge {
+      south {
+        set y [expr {[$core yMin] + ($index % $port_rows_south) * $row_step}]
+      }
+      north {
+        set y [expr {[$core yMax] - (1 + $index % $port_rows_north) * $row_step}]
+      }
+      default {
+        set x [expr {$edge eq "west" ? [$core xMin] : [$core xMax] - [$buffer_cell getWidth]}]
+        set y [expr {min(max($y, [$core yMin]), [$core yMax] - $row_step)}]
+        set y [expr {[$core yMin] + ($y - [$core yMin]) / $row_step * $row_step}]
+      }
+    }
+    incr index
+
+    set name [$bterm getName]
+    set label [string map {[ _ ] {}} $name]
+    set port_net [$bterm getNet]
+    set inner [odb::dbNet_create $block ${label}_inner]
+    foreach iterm [$port_net getITerms] {
+      $iterm disconnect
+      $iterm connect $inner
+    }
+    set buffer [odb::dbInst_create $block $buffer_cell port_buffer_$label]
+    if {[$bterm getIoType] eq "OUTPUT"} {
+      [$buffer findITerm A] connect $inner
+      [$buffer findITerm Y] connect $port_net
+    } else {
+      [$buffer findITerm A] connect $port_net
+      [$buffer findITerm Y] connect $inner
+    }
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    lappend port_nets [$port_net getName]
+    lappend port_cells [$buffer getName]
+  }
+}
+global_connect
+set_dont_touch [get_cells $port_cells]
+set_dont_touch [get_nets $port_nets]
+puts "Port buffers: [llength $port_cells]"
+
 # Repeaters. The buses from the members to the demux cross the channels and
 # run over the members on M6 and M7, so long wires are cut into stretches
 # that the legalizer then moves into the channels and free regions. The scan
@@ -59,6 +134,7 @@ check_macros $macro_orientations
 check_supplies {VDD VSS} place
 check_constrained $unconstrained_allowed
 check_partition_keepouts $macro_halo_x $macro_halo_y
+set port_buffers [check_port_buffers]
 
 # reports, the member to demux buses first, before the path groups split them
 set demux_inputs [get_pins [[dict get $roles demux] getName]/member_data*]
@@ -92,6 +168,7 @@ write_report $level_dir/reports/place_summary.txt {
     puts "cells_$kind $count"
   }
   puts [format "utilization %.4f" [start_utilization $macro_halo_x $macro_halo_y]]
+  puts "port_buffers $port_buffers"
   report_design_area
   foreach chain $chains {
     puts "scan_chain [join $chain { }]"

@@ -3,28 +3,38 @@
 # Floorplan. The outline follows from the partitions. The member row sets
 # the width:
 #
-#   W = 4 * member width + 3 * channel + 2 * edge
+#   W = 4 * member width + 3 * channel + 2 * (end strip + edge)
 #
 # where the 10 um channels are rounded up until every member origin lands on
 # the 0.432 um grid (a whole number of sites and of M3 to M5 tracks, so that
-# partition pins stay on the top's tracks), and the edge between core and die
-# is 2.16 um (eight rows). The height is W / 2.4 in whole rows, unless the
-# stack is taller:
+# partition pins stay on the top's tracks). The height is W / 2.4 in whole
+# rows, unless the stack is taller:
 #
-#   H = edge + member height + gap + demux height + edge
+#   H = edge + south strip + member height + gap + demux height
+#       + north strip + edge
 #
-# with the demux 10 um (rounded up to whole rows) above the members and its
-# north edge at the top of the core. The width then follows from the height,
-# and the member row is centred in it.
+# with the demux 10 um (rounded up to whole rows) above the members. Every
+# rx and client port meets a buffer of its own in the rows of the strip
+# between its partition and the die edge, so a strip is its rows of port
+# buffers and the partition halo. The south strip holds 199 BUFx4 under each
+# member (75 um of cells in a 102 um member width) in four rows, because the
+# tap insertion drops a strip of three rows or fewer between a partition and
+# the core edge. The north strip holds the 996 client buffers (376 um of
+# cells over the 152 um demux) in six rows, two fifths full, so that each
+# buffer stays within a few um of its pins. The core starts one row inside
+# the die, which keeps the outer rails and the end caps off the die
+# boundary.
 #
-# Members of 100 x 107 um and a demux of 150 x 58 um give 435.0 x 181.4 um,
-# set by the member row. The placed member (102.168 x 109.08 um) and the
-# routed demux (152.172 x 68.04 um) give a stack of 2.16 + 109.08 + 10.26 +
-# 68.04 + 2.16 = 191.70 um, taller than 443.66 / 2.4 = 184.86 um, so the die
-# is 460.08 x 191.70 um, with 10.152 um channels between the members and
-# strips of 8.21 and 8.42 um at the west and east ends of the row.
+# Members of 102.168 x 109.620 um and a demux of 152.172 x 73.980 um give a
+# stack of 0.27 + 2.16 + 109.62 + 10.26 + 73.98 + 2.70 + 0.27 = 199.26 um,
+# taller than the member row (439.13 + 2 * 0.27) / 2.4 = 183.19 um, so the
+# die is 478.224 x 199.26 um. The members sit 2.43 um above the south edge
+# with 10.152 um channels, and the strips at the west and east ends of the
+# row are 19.17 and 19.39 um.
 set die_aspect 2.4
-set die_edge 2.16
+set die_edge 0.27
+set port_rows_south 4
+set port_rows_north 6
 set member_channel 10.0
 set demux_gap 10.0
 set channel_limit 12.0
@@ -57,13 +67,30 @@ set west_pin_top_margin 6.0
 set clock_pin_layer M5
 
 # Power grid
+#
+# Each member draws 38.5 mW, 55 mA at 0.7 V, through 18 VDD and 19 VSS pins
+# on M5, about 3 mA a pin. The pins are only 0.12 um wide (3.9 ohm/um), and
+# the sign-off analysis draws each pin's whole current at its middle, so the
+# top's drop is set by the stretch of pin between that point and the nearest
+# V5 via, and by the V5 vias themselves (two bar cuts, 5.9 ohm). At a 10.8 um
+# pitch the nearest M6 strap lay 2 to 3 um from the middle, which alone gave
+# 25 mV. A band of three VDD and VSS pairs of M6 at a 0.72 um pitch
+# crosses the middle of the pins, with a strap of each net 0.18 um from it,
+# and shares each pin's current among three vias. Along the rest of the pins
+# a pair every 10.8 um feeds the member as its own grid expects, with about
+# 2 mV along the pin between two pairs. The demux takes 38.7 mA through 12
+# M6 pins a net, which meet the M7 straps directly, and its current enters
+# at the middle of those pins, so one M7 pair is centred on the demux. The
+# straps come in adjacent VDD and VSS pairs at the wide-metal spacing, so
+# that a pair can straddle a point. With the partitions of run signoff-4,
+# sign-off read 0.86% (VDD) and 0.83% (VSS) of drop at 185 mW against the
+# top's 2% share, where the earlier grid read 4.90% and 3.97%.
 set rail_width 0.018
+set strap_pitch 10.8
+set strap_pair_spacing 0.072
 set strap_m6_width 0.288
-set strap_m6_pitch 10.8
-set strap_m6_offset 2.7
 set strap_m7_width 0.544
-set strap_m7_pitch 10.8
-set strap_m7_offset 2.7
+set member_band_pairs 3
 
 # A cut pitch that keeps the V6 cuts of M6 to M7 vias 45 nm apart
 set m6_m7_cut_pitch 0.078
@@ -97,14 +124,16 @@ set partition_chain_count 4
 set partition_scan_buffer BUFx4_ASAP7_75t_L
 set scan_no_end *stage1*
 
+# Port buffers. A BUFx4 takes about 35 ps at SS into the 4 fF of a port,
+# inside the 40 ps of top wiring on the rx inputs and the 56 ps on the
+# client outputs.
+set port_buffer_master BUFx4_ASAP7_75t_L
+
 # Checks: scan outputs are timed in shift mode only, and the first stages of
 # the reset synchronizers only by the maximum delay from their reset port.
 # The register port inputs that nothing reads show as unconstrained
 # endpoints once the tree stands.
 set unconstrained_allowed {scan_out* u_reset.*stage1*/D ahb_hburst* ahb_hprot* ahb_htrans\\[0\\]}
-
-# Port buffers on the west edge
-set port_buffer_master BUFx4_ASAP7_75t_L
 
 # Clock tree
 #
