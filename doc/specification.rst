@@ -17,18 +17,19 @@ Levels
 ================  ===========  ======================  ======================  ===================
 Level             Module       Instances               Cells (corrected plan)  Memories
 ================  ===========  ======================  ======================  ===================
-Member partition  fxdm_member  u_member0 to u_member3  18,000                  4 x fakeram_256x128
-Demux partition   fxdm_demux   u_demux                 19,000                  2 x fakeram7_64x256
-Top               fxdm_top                             9,000 own               the five partitions
+Member partition  fxdm_member  u_member0 to u_member3  18,500                  4 x fakeram_256x128
+Demux partition   fxdm_demux   u_demux                 22,000                  2 x fakeram7_64x256
+Top               fxdm_top                             11,500 own              the five partitions
 ================  ===========  ======================  ======================  ===================
 
-The plan counted 52,000 unique and 115,000 placed cells. The first synthesis
-gave 13,754 cells for the member, 15,490 for the demux and 2,683 of the top's
-own, and the routed levels hold 17,693, 18,947 and 8,837 placed cells (fill
-and taps aside), or 73,151 over the whole hierarchy. The planned sizes are
-corrected to these figures: about 18,000 for the member, 19,000 for the demux,
-9,000 of the top's own (half of them repeaters and clock buffers), 46,000
-unique and 73,000 placed. Every unit is at full size, with the deskew depth
+The plan counted 52,000 unique and 115,000 placed cells. Synthesis gives
+14,232 cells for the member, 17,497 for the demux and 2,699 of the top's own,
+and the routed levels hold 18,440, 21,985 and 11,394 placed cells (fill, taps
+and partitions aside; the top's figure is mostly its port, repeater, hold and
+clock buffers), or 51,819 unique and 107,139 placed over the whole hierarchy
+(runs ``route-5``, ``demux-5`` and ``top-5``). The planned sizes are corrected
+to these figures: about 18,500 for the member, 22,000 for the demux and
+11,500 of the top's own. Every unit is at full size, with the deskew depth
 set. Every partition has one clock port, ``core_clk``. The top also has
 ``ahb_clk`` for the register port.
 
@@ -498,16 +499,16 @@ with each member the latest in some window, and prints the worst as
 Floorplan
 ---------
 
-The outlines follow from the first synthesis and the start utilizations. Here
+The outlines follow from the synthesis and the start utilizations. Here
 utilization is standard-cell area (taps included, fill excluded) over the core
 area less the macros and their halos.
 
 ============  ==========================  ==============  ====================
 Level         Die (um)                    Start util.     Routing layers
 ============  ==========================  ==============  ====================
-fxdm_member   102.17 x 109.08             54.3% (54%)     M1 to M5
-fxdm_demux    152.17 x 68.04              46.0% (46%)     M1 to M6
-fxdm_top      460.08 x 191.70 (2.40:1)                    M1 to M7
+fxdm_member   102.17 x 109.62             53.9% (54%)     M1 to M5
+fxdm_demux    152.17 x 73.98              46.2% (46%)     M1 to M6
+fxdm_top      478.22 x 199.26 (2.40:1)                    M1 to M7
 ============  ==========================  ==============  ====================
 
 **Member.** The four 256x128 SRAMs (16.72 x 84.0 um, which cannot turn) stand in
@@ -534,14 +535,18 @@ the west end (mirrored) and table B at the east end, both with their pin edges
 towards the 66 bit-slices between them, inputs at the south and client
 registers at the north. The height follows from the cell area at 46%.
 
-**Top.** The member row sets the width: four members of 102.17 um with 10.15 um
-channels and about 10 um at each end. The height is the member row, a 10.26 um
-channel and the demux, plus 2.16 um at the south and north edges, and the
-width is then stretched to 2.4 times the height. Members sit 2.16 um above the
-south edge, member 0 to 3 from west to east, and the demux stands 10.26 um
-above the member row at the north centre, so no channel is wider than 12 um.
-Every ``rxN`` and ``client`` pin stands under or over its partition pin, and the
-AHB-Lite, ``mux_*``, reset and scan pins are on the west edge. Nothing of the top
+**Top.** Four members of 102.17 um with 10.15 um channels make the member row.
+The height is the member row, a 10.26 um channel and the demux, plus the rows
+of port buffers: every ``rxN`` and ``client`` port meets a buffer of its own
+between its partition pin and the die edge, in four rows under the members
+and six over the demux. The stack is taller than the member row's width over
+2.4, so the width is stretched to 2.4 times the height and the row leaves
+strips of about 19 um at its ends. Members sit 2.43 um above the south edge,
+member 0 to 3 from west to east, and the demux stands 10.26 um above the
+member row at the north centre, so no channel between partitions is wider
+than 12 um. Every ``rxN`` and ``client`` pin stands under or over its
+partition pin, and the AHB-Lite, ``mux_*``, reset and scan pins are on the
+west edge. Nothing of the top
 is placed over a partition. The top crosses members on M6 and M7 and the demux
 on M7 only, and its repeaters for the member-to-demux buses stand in the
 channels.
@@ -552,8 +557,12 @@ Power
 M1 and M2 carry follow-pin rails everywhere. The member has M5 straps at a
 5.4 um pitch, which are its supply pins and cross the SRAMs' M4 rails. The
 demux has M5 and M6 straps at 5.4 um with its pins on M6. The top has M6 and M7
-straps at 10.8 um with its pins on M7, and joins the partitions' pins by vias
-from its M6 and M7 straps. The static IR limit of 3% per rail is shared out as
+straps in adjacent VDD and VSS pairs every 10.8 um with its pins on M7, and
+joins the partitions' pins by vias from them. A member's M5 pins are only
+0.12 um wide and the analysis draws each pin's current at its middle, so a
+band of three M6 pairs at a 0.72 um pitch crosses the middle of the member
+pins, and one M7 pair is centred on the demux, whose current enters at the
+middle of its M6 pins. The static IR limit of 3% per rail is shared out as
 1% inside each partition and 2% in the top, because the drops add. Each
 256x128 SRAM counts 5 mW and each 64x256 SRAM 4 mW.
 

@@ -29,3 +29,7 @@ top-2,fxdm_top,final,48.4,0.0,-6.5,,0,,e76f511,final partition views; members le
 signoff-3,fxdm_top,signoff,56.9,0.0,3.1,,0,88197,e76f511,21 checks pass; equiv rtl crossings power ir drc electrical levels record fail (see signoff_first)
 top-3,fxdm_top,final,72.8,0.0,-9.3,,0,,e4a4ba4,FF hold miss on client outputs in the flow's report; rx pins at their member pins
 signoff-4,fxdm_top,signoff,102.5,0.0,7.2,,0,88197,e4a4ba4,26 checks pass incl. DRC and LVS; ir fails (4.90%); electrical levels record open
+route-5,fxdm_member,final,33.9,0.0,11.6,66,0,8515,18acbfe,two frame flags per reader and no stall at a frame start; die 102.168 x 109.62 um
+demux-5,fxdm_demux,final,22.6,0.0,10.4,9,0,6939,0abc4e0,pair order: even and odd registers and the half select; 6042 registers; die 152.172 x 73.98 um
+top-4,fxdm_top,final,16.2,0.0,-13.9,463,0,,ca166cd,new partitions with the previous top flow; FF hold miss on rx inputs of member 0 (its pin 33.7 ps late)
+top-5,fxdm_top,final,28.9,0.0,11.1,72,0,,f563a4a,top grid band over the member supply pins and a buffer on every port; die 478.224 x 199.26 um
