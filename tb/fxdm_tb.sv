@@ -14,6 +14,8 @@ module fxdm_tb;
   int cycle;
   int run_limit;
   string test;
+  string revision;
+  bit eco;
   string deferred;
   int cal_baseline;
 
@@ -149,6 +151,35 @@ module fxdm_tb;
 
   always @(posedge ahb_clk)
     ahb_edge_time = $realtime;
+
+  // Each reset must stay low across three rising edges of its own clock,
+  // because its synchronizer samples it like any other input.
+  int core_reset_edges;
+  int ahb_reset_edges;
+  initial begin
+    core_reset_edges = 0;
+    ahb_reset_edges = 0;
+  end
+
+  always @(posedge core_clk)
+    if (!core_rst_n)
+      core_reset_edges++;
+
+  always @(posedge ahb_clk)
+    if (!ahb_resetn)
+      ahb_reset_edges++;
+
+  always @(posedge core_rst_n) begin
+    if (core_reset_edges < 3)
+      stop_run($sformatf("bench: core_rst_n low across %0d core_clk edges", core_reset_edges));
+    core_reset_edges = 0;
+  end
+
+  always @(posedge ahb_resetn) begin
+    if (ahb_reset_edges < 3)
+      stop_run($sformatf("bench: ahb_resetn low across %0d ahb_clk edges", ahb_reset_edges));
+    ahb_reset_edges = 0;
+  end
 
   // watchdog and mux_ca against the calendar controller's rules
   bit mux_ca_checked;
@@ -347,6 +378,41 @@ module fxdm_tb;
         fail($sformatf("mux_alarm bit %0d pulsed %0d times", b, scoreboard.alarm_count[b]));
   endtask
 
+  // ECO_ALARM with the headroom flags given and the agreement alarm as the
+  // bench expects it; both ECO registers read 0 in the base revision.
+  task automatic expect_eco_alarm(logic [3:0] flags);
+    logic [31:0] expected;
+    expected = eco ? {24'h0, flags, 3'b000, scoreboard.agreement_expected} : 32'h0;
+    reg_expect(ADDR_ECO_ALARM, expected);
+    if (mux_alarm[ALARM_AGREEMENT] != expected[0])
+      fail($sformatf("cycle %0d: mux_alarm[7] %0b while ECO_ALARM reads %08h", cycle, mux_alarm[ALARM_AGREEMENT],
+                     expected));
+  endtask
+
+  // Writing 0, and 1 to every other bit, leaves the agreement alarm set; a
+  // 1 in bit 0 clears it and mux_alarm[7] falls before the write is answered.
+  task automatic clear_agreement();
+    reg_write(ADDR_ECO_ALARM, 32'h0);
+    expect_eco_alarm(4'h0);
+    reg_write(ADDR_ECO_ALARM, 32'hFFFF_FFFE);
+    expect_eco_alarm(4'h0);
+    scoreboard.agreement_clearing = 1'b1;
+    reg_write(ADDR_ECO_ALARM, 32'h1);
+    scoreboard.agreement_clearing = 1'b0;
+    scoreboard.agreement_expected = 1'b0;
+    if (mux_alarm[ALARM_AGREEMENT])
+      fail($sformatf("cycle %0d: mux_alarm[7] still set once its clear is answered", cycle));
+    expect_eco_alarm(4'h0);
+  endtask
+
+  // an agreement alarm that the bench's scenario must have set, then its clear
+  task automatic agreement_alarm_seen(string what);
+    if (eco && !scoreboard.agreement_expected)
+      fail($sformatf("bench: %s raised no agreement alarm", what));
+    expect_eco_alarm(4'h0);
+    clear_agreement();
+  endtask
+
   // high-water marks of the four deskew buffers
   task automatic read_high_water(output int marks [4]);
     logic [31:0] data;
@@ -455,12 +521,15 @@ module fxdm_tb;
 
   // During the frame before the switch: the far end requests the calendar
   // that is not in use, software arms, the acknowledge goes out, and C
-  // changes at the next frame.
-  task automatic prepare_switch(int switch_frame, bit new_cal);
+  // changes at the next frame, a frame later on the instances in late.
+  task automatic prepare_switch(int switch_frame, bit new_cal, logic [7:0] late = 8'h00);
     if (streams.frame[0] != switch_frame - 1 || streams.period[0] != 0)
       fail($sformatf("bench: preparing the switch into frame %0d too late", switch_frame));
     streams.set_all_cr_from(switch_frame - 1, new_cal);
     streams.set_all_c_from(switch_frame, new_cal);
+    for (int k = 0; k < 8; k++)
+      if (late[k])
+        streams.plan_c[switch_frame % 64][k] = ~new_cal;
     arm_switch(new_cal);
     while (mux_ca != new_cal)
       @(posedge core_clk);
@@ -569,6 +638,10 @@ module fxdm_tb;
     old_cal = scoreboard.cal_now;
     new_cal = ~old_cal;
     boundary_access(switch_frame, new_cal, duration, next_offset(), offset);
+    if (streams.cal_of_frame[switch_frame % 64] != new_cal) begin
+      switch_held(switch_frame, new_cal);
+      return;
+    end
     poll_active(new_cal);
     rewrite_old(old_cal);
     reg_expect(ADDR_CAL_CTRL, {21'h0, new_cal, new_cal, new_cal, 2'b00, new_cal, new_cal, 4'b0000},
@@ -576,6 +649,43 @@ module fxdm_tb;
     reg_expect(ADDR_CAL_COUNT, 32'(cal_baseline));
     if (streams.cal_of_frame[switch_frame % 64] != new_cal)
       fail($sformatf("bench: frame %0d expected on calendar %0b", switch_frame, new_cal));
+  endtask
+
+  // ECO revision, an instance a frame late: the calendar holds, the switch
+  // stays armed and the agreement alarm is set. Software clears the alarm,
+  // disarms while the instances still disagree, and arms again, so that the
+  // switch completes when the late instance follows.
+  task automatic switch_held(int switch_frame, bit new_cal);
+    bit old_cal;
+    old_cal = ~new_cal;
+    if (!eco || !streams.armed)
+      fail($sformatf("bench: frame %0d expected on calendar %0b with no switch pending", switch_frame, old_cal));
+    $display("frame %0d: instances %02h still on calendar %0b, the switch holds", switch_frame,
+             streams.held_at_frame[switch_frame % 64] ^ {8{new_cal}}, old_cal);
+    expect_cal_ctrl(1'b1, new_cal, old_cal, old_cal, new_cal, new_cal, new_cal);
+    agreement_alarm_seen($sformatf("the disagreement at frame %0d", switch_frame));
+    reg_write(ADDR_CAL_CTRL, 32'h0);
+    streams.armed = 1'b0;
+    reg_expect(ADDR_CAL_CTRL, {21'h0, new_cal, new_cal, new_cal, 2'b00, old_cal, old_cal, 4'b0000}, 32'hFFFF_FFFD);
+    arm_switch(new_cal);
+    expect_cal_ctrl(1'b1, new_cal, old_cal, old_cal, new_cal, new_cal, new_cal);
+    reg_expect(ADDR_CAL_COUNT, 32'(cal_baseline));
+  endtask
+
+  // A switch still armed completes at the next frame start of the latest
+  // member, also with the group stopped; the demux has not taken it yet.
+  task automatic finish_held_switch(int next_frame);
+    bit new_cal;
+    new_cal = streams.target;
+    for (int m = 0; m < 4; m++)
+      wait_frame_start(m, next_frame);
+    core_cycles(60);
+    if (streams.armed || streams.cal_next != new_cal)
+      fail($sformatf("bench: the switch to calendar %0b is still pending at frame %0d", new_cal, next_frame));
+    expect_cal_ctrl(1'b0, new_cal, ~new_cal, new_cal, new_cal, new_cal, new_cal);
+    expect_eco_alarm(4'h0);
+    reg_expect(ADDR_CAL_COUNT, 32'(cal_baseline));
+    $display("frame %0d: the late instance follows, calendar %0b is next", next_frame, new_cal);
   endtask
 
   // window from an OH period to another, latency from some members' arrivals
@@ -625,6 +735,12 @@ module fxdm_tb;
                      what, member, lowest, highest, min_low, min_high, max_low, max_high));
   endtask
 
+  // Instance 2B follows the last switch a frame late. The base revision
+  // switches with the reference instance and never notices; the ECO
+  // revision holds the calendar, raises the agreement alarm and switches
+  // at the next frame.
+  localparam logic [7:0] LATE_INSTANCE = 8'h20;
+
   // The sustained workload: four members at full rate, all 160 slots in
   // use. Throughput is taken over three whole OH periods, after which the
   // input repeats exactly, from the fourth OH period of the first frame:
@@ -644,8 +760,10 @@ module fxdm_tb;
   // have A(s+1) and B(s+1) in the second half, so their blocks come as in
   // the first window or one cycle later. Each boundary gets one refused
   // access to the new table, and +switches=N adds switches in the
-  // following frames, each at the next offset from the boundary. The run
-  // ends with ENABLE = 0 while aligned and a core reset in traffic.
+  // following frames, each at the next offset from the boundary. All
+  // eight instances change C at the first switch, within the 300 cycles of
+  // skew. The run ends with ENABLE = 0 while aligned, a held switch
+  // completing with the group stopped, and a core reset in traffic.
   task automatic test_workload();
     int first;
     int duration;
@@ -704,7 +822,7 @@ module fxdm_tb;
     streams.gap(0, 6);
     open_window(first, 7, first + 1, 1, 4'b0001);
     switch_into(first + 1, duration);
-    prepare_switch(first + 2, 1'b0);
+    prepare_switch(first + 2, 1'b0, switches == 2 ? LATE_INSTANCE : 8'h00);
     if (!scoreboard.measured)
       fail("bench: the window across the frame start is still open");
     check_window_blocks();
@@ -735,14 +853,14 @@ module fxdm_tb;
 
     // further switches, one frame each
     for (int n = 2; n < switches; n++) begin
-      prepare_switch(first + 1 + n, ~scoreboard.cal_now);
+      prepare_switch(first + 1 + n, ~scoreboard.cal_now, n == switches - 1 ? LATE_INSTANCE : 8'h00);
       switch_into(first + 1 + n, duration);
     end
     for (int k = 0; k < 17; k++)
       if (offsets_seen[k] != 0)
         $display("offset %0d: %0d refused accesses", k - 8, offsets_seen[k]);
     expect_no_alarms();
-    expect_status(1'b1, 8'hFF, 8'hFF, {8{scoreboard.cal_now}});
+    expect_status(1'b1, 8'hFF, 8'hFF, streams.held_c);
     check_shared_client();
     check_boundaries();
 
@@ -752,9 +870,11 @@ module fxdm_tb;
     core_cycles(20);
     scoreboard.expect_quiet();
     core_cycles(300);
-    expect_status(1'b0, 8'hFF, 8'hFF, {8{scoreboard.cal_now}});
+    expect_status(1'b0, 8'hFF, 8'hFF, streams.held_c);
     reg_expect(ADDR_FILL01, 32'h0);
     reg_expect(ADDR_FILL23, 32'h0);
+    if (streams.armed)
+      finish_held_switch(first + switches + 1);
 
     core_reset_in_streams();
   endtask
@@ -788,6 +908,7 @@ module fxdm_tb;
     #0.3;
     core_rst_n = 1'b0;
     mux_ca_checked = 1'b0;
+    scoreboard.agreement_clearing = 1'b1;
     streams.stop();
     scoreboard.hold_from = cycle + 12;
     $display("cycle %0d: core reset", cycle);
@@ -806,6 +927,8 @@ module fxdm_tb;
     streams.clear_reference();
     wait_core_ready();
     scoreboard.expect_quiet();
+    scoreboard.agreement_clearing = 1'b0;
+    scoreboard.agreement_expected = 1'b0;
     mux_ca_checked = 1'b1;
     expect_reset_values();
     if (mux_ca != 1'b0 || mux_alarm != 8'h00)
@@ -845,20 +968,80 @@ module fxdm_tb;
     reg_expect(ADDR_CTRL, 32'h1);
   endtask
 
+  task automatic read_fill(output int fill [4]);
+    logic [31:0] data;
+    reg_read(ADDR_FILL01, data);
+    fill[0] = int'(data[8:0]);
+    fill[1] = int'(data[24:16]);
+    reg_read(ADDR_FILL23, data);
+    fill[2] = int'(data[8:0]);
+    fill[3] = int'(data[24:16]);
+  endtask
+
+  // Headroom flags at the steady fill of an aligned group. For each member
+  // the threshold goes just below, to and just above its headroom, and the
+  // flags of all four are judged at every step. Then all four are set, held
+  // once the threshold drops to 0, and cleared one at a time.
+  task automatic headroom_flags();
+    int fill [4];
+    int after [4];
+    logic [3:0] flags;
+    read_fill(fill);
+    for (int m = 0; m < 4; m++)
+      for (int step = -1; step <= 1; step++) begin
+        int threshold;
+        threshold = 256 - fill[m] + step;
+        if (threshold < 0 || threshold > 255 || fill[m] == 0)
+          fail($sformatf("bench: member %0d with a fill of %0d words", m, fill[m]));
+        reg_write(ADDR_HEADROOM, 32'hFFFF_FF00 | 32'(threshold));
+        reg_expect(ADDR_HEADROOM, eco ? 32'(threshold) : 32'h0);
+        reg_write(ADDR_ECO_ALARM, 32'hF0);
+        for (int n = 0; n < 4; n++)
+          flags[n] = fill[n] + threshold >= 256;
+        expect_eco_alarm(flags);
+      end
+
+    // held and cleared
+    reg_write(ADDR_HEADROOM, 32'd255);
+    expect_eco_alarm(4'hF);
+    reg_write(ADDR_HEADROOM, 32'h0);
+    core_cycles(1000);
+    expect_eco_alarm(4'hF);
+    reg_write(ADDR_ECO_ALARM, 32'hFFFF_FF0F);
+    expect_eco_alarm(4'hF);
+    flags = 4'hF;
+    for (int m = 0; m < 4; m++) begin
+      reg_write(ADDR_ECO_ALARM, 32'h10 << m);
+      flags[m] = 1'b0;
+      expect_eco_alarm(flags);
+    end
+    read_fill(after);
+    for (int m = 0; m < 4; m++)
+      if (after[m] != fill[m])
+        fail($sformatf("bench: fill of member %0d moved from %0d to %0d words", m, fill[m], after[m]));
+    $display("headroom flags: fills %0d %0d %0d %0d words, each flag below, at and above its threshold", fill[0],
+             fill[1], fill[2], fill[3]);
+  endtask
+
   // The streams lock with a skew of DESKEW_DEPTH + 1, ENABLE = 1 and no
   // table written: the skew alarm comes at each OH frame (one by default,
   // +skew_frames=N for more) and nothing reaches the client bus. With one
   // cycle less skew and both tables written, the group aligns on calendar B
   // at the next frame with the earliest buffer nearly full, while OMF is
-  // wrong on every instance. Then an AHB reset in traffic, and in one frame
+  // wrong on every instance and instance 1A still shows C = 0, which sets
+  // the agreement alarm of the ECO revision. The headroom flags are tried
+  // at that steady fill. Then an AHB reset in traffic, and in one frame
   // C flips on instance 0A with nothing armed, a CRC fails on instance 2B
   // (whose CR is dropped), instance 2A sends CR and CA, one OH block of 3B
   // is bad, OMF is wrong again on 3A and the B instances, and 3A loses
   // Lock. In the next frame OMF is wrong once more on the other A instances
   // and 0B to 2B send a bad OH block 1. Alignment restarts once 3A is back
   // in Lock. The core alone is then reset in traffic, with C = 1 on every
-  // instance since the start, and the group realigns on calendar B once the
-  // restarted streams lock. A long gap on member 3 then overflows the others.
+  // instance, and the group realigns on calendar B once the restarted
+  // streams lock. A long gap on member 3 then overflows the others, which
+  // sets the headroom flag of member 0 at the reset threshold.
+  localparam int STRAGGLER = 2;
+
   task automatic test_errors();
     int first;
     int crc [8];
@@ -870,13 +1053,15 @@ module fxdm_tb;
     // Members 0 and 2 span the skew and start at the same block, so it
     // holds from frame to frame; members 1 and 3 move by a cycle as the
     // place of their frame start in the cycle turns.
-    set_start(30, 36, 30, 34, 0, 198, DESKEW_DEPTH + 1, 349);
-    streams.set_all_c_from(14, 1'b1);
-    streams.start(15);
-    reg_write(ADDR_CTRL, 32'h1);
     skew_frames = 1;
     void'($value$plusargs("skew_frames=%d", skew_frames));
     run_limit = (7 + skew_frames) * FRAME_CYCLES_MIN;
+    set_start(30, 36, 30, 34, 0, 198, DESKEW_DEPTH + 1, 349);
+    streams.set_all_c_from(14, 1'b1);
+    for (int f = 14; f <= 16 + skew_frames; f++)
+      streams.plan_c[f % 64][STRAGGLER] = 1'b0;
+    streams.start(15);
+    reg_write(ADDR_CTRL, 32'h1);
 
     // OMF misses on every instance in the frame that aligns
     streams.plan_omf_flip[(16 + skew_frames) % 64] = 8'hFF;
@@ -890,7 +1075,7 @@ module fxdm_tb;
                        DESKEW_DEPTH + 1));
       if (f == 16)
         check_bring_up_alarms();
-      expect_status(1'b0, 8'hFF, 8'hFF, 8'hFF);
+      expect_status(1'b0, 8'hFF, 8'hFF, streams.held_c);
       expect_counters(crc, 0, f - 15, 0, 0, 0, 0);
       reg_expect(ADDR_FILL01, 32'h0);
       reg_expect(ADDR_FILL23, 32'h0);
@@ -909,8 +1094,9 @@ module fxdm_tb;
       fail($sformatf("bench: aligned at frame %0d with a skew of %0d", first, skew_of_frame(first)));
     if (scoreboard.cal_now != 1'b1)
       fail("bring-up with C = 1 started on calendar A");
-    expect_status(1'b1, 8'hFF, 8'hFF, 8'hFF);
+    expect_status(1'b1, 8'hFF, 8'hFF, streams.held_c);
     reg_expect(ADDR_CAL_CTRL, 32'h0000_0430, 32'hFFFF_FFFD);
+    agreement_alarm_seen("instance 1A on calendar A at the alignment");
     wait_half(first, HALVES_PER_PERIOD + 100);
     read_high_water(marks);
     $display("skew %0d: high-water marks %0d %0d %0d %0d words", DESKEW_DEPTH, marks[0], marks[1], marks[2],
@@ -920,6 +1106,7 @@ module fxdm_tb;
         fail($sformatf("member %0d high-water mark %0d words at a skew of %0d", m, marks[m], DESKEW_DEPTH));
     if (scoreboard.alarm_count[ALARM_OVERFLOW] != 0)
       fail("overflow at a skew of DESKEW_DEPTH");
+    headroom_flags();
     ahb_reset_in_traffic();
 
     // the error frame
@@ -967,6 +1154,7 @@ module fxdm_tb;
     expect_status(1'b0, 8'hBF, 8'h15, 8'hFE);
     if (!mux_alarm[ALARM_LOCK] || !mux_alarm[ALARM_MF_LOCK])
       fail($sformatf("lock alarms %02b while 3A hunts", mux_alarm[1:0]));
+    agreement_alarm_seen("the wrong C on instance 0A");
 
     // C back on 0A. A single OMF miss after a good frame keeps the A
     // instances of members 0 to 2 in multiframe lock.
@@ -1033,6 +1221,7 @@ module fxdm_tb;
              marks[0], marks[1], marks[2], marks[3]);
     if (marks[0] != 256)
       fail($sformatf("member 0 high-water mark %0d words after an overflow", marks[0]));
+    expect_eco_alarm({marks[3] == 256, marks[2] == 256, marks[1] == 256, marks[0] == 256});
     reg_write(ADDR_HWM01, 32'h0);
     reg_expect(ADDR_HWM01, 32'h0);
     check_boundaries();
@@ -1041,7 +1230,7 @@ module fxdm_tb;
   // register port
 
   // Core reset at sixteen offsets across one pending table write and one
-  // pending read, as pulses of 2 and 50 cycles. Each transfer ends in a
+  // pending read, low across 3 and 50 core_clk edges. Each transfer ends in a
   // two-cycle ERROR or in OKAY, and a write is read back with its entry.
   logic [31:0] shadow [16][8];
 
@@ -1066,7 +1255,7 @@ module fxdm_tb;
     for (int pass = 0; pass < 4; pass++) begin
       int width;
       bit write;
-      width = pass < 2 ? 2 : 50;
+      width = pass < 2 ? 3 : 50;
       write = pass % 2 == 0;
       for (int k = 0; k < 16; k++) begin
         int target;
@@ -1126,25 +1315,36 @@ module fxdm_tb;
     return "OKAY";
   endfunction
 
-  // A write of CTRL.ENABLE = 1 whose core reset comes as a single low
-  // cycle of core_rst_n, the shortest pulse that its synchronizer surely
-  // takes. The pulse falls 0 to 3 core cycles after the first ahb_clk edge
-  // of the data phase, long before an answer can cross back, and the
-  // address phase sits at two offsets from the core edge, so the pulse
-  // meets ahb_clk at eight phases. The master must get ERROR, and the
-  // request must not be served once the reset ends.
+  // A write of CTRL.ENABLE = 1 cut by the shortest core reset allowed,
+  // core_rst_n low across three core_clk edges. The fall moves from before
+  // the request reaches the core to after the core has answered, in steps
+  // of a core cycle and at two phases of ahb_clk. The core answers no later
+  // than three core cycles after the fall, and its acknowledge then takes
+  // two ahb_clk edges through the synchronizer and a third to reach
+  // hreadyout, so an OKAY that ends later was served after the reset.
+  // ERROR is always allowed. ENABLE, and the headroom threshold written
+  // before, must read 0 after every reset.
   task automatic short_reset_sweep();
     logic [31:0] rdata;
     bit error;
     bit dropped;
-    for (int k = 0; k < 8; k++) begin
+    int answered;
+    answered = 0;
+    for (int k = 0; k < 16; k++) begin
       int target;
       int reset_cycle;
       real edge_offset;
+      real fall_time;
+      real bound_time;
+      real address_time;
+      real answer_time;
       real ahb_phase;
-      edge_offset = k < 4 ? 0.31 : 1.51;
+      edge_offset = k % 2 == 0 ? 0.31 : 0.79;
+      reg_write(ADDR_HEADROOM, 32'(k + 1));
       target = cycle + 60;
-      reset_cycle = target - 1 + int'($ceil((edge_offset + 2.2) / period_ns)) + k % 4;
+      reset_cycle = target - 3 + int'($ceil((edge_offset + 2.2) / period_ns)) + k / 2;
+      fall_time = 0.0;
+      bound_time = 0.0;
       ahb_phase = 0.0;
       fork
         begin
@@ -1156,24 +1356,42 @@ module fxdm_tb;
             @(posedge core_clk);
           #0.3;
           core_rst_n = 1'b0;
+          fall_time = $realtime;
           ahb_phase = $realtime - ahb_edge_time;
-          @(posedge core_clk);
+          repeat (3) @(posedge core_clk);
           #0.3;
           core_rst_n = 1'b1;
         end
+        begin
+          @(negedge core_rst_n);
+          #(3.0 * period_ns);
+          repeat (3) @(posedge ahb_clk);
+          bound_time = $realtime;
+        end
       join
+      address_time = ahb.address_time;
+      answer_time = ahb.answer_time;
       if (dropped)
-        fail($sformatf("CTRL write dropped by a one-cycle core reset %0.2f ns after an ahb_clk edge", ahb_phase));
+        fail($sformatf("CTRL write dropped by a core reset %0.2f ns after an ahb_clk edge", ahb_phase));
+      if (answer_time < fall_time)
+        fail($sformatf("bench: the CTRL write ended at %0.3f ns, before the core reset at %0.3f ns", answer_time,
+                       fall_time));
       if (!error)
-        defer($sformatf("CTRL write with a one-cycle core reset %0d cycles into its request, %0.2f ns after an ahb_clk edge, answered OKAY",
-                        k % 4, ahb_phase));
+        answered++;
+      if (!error && answer_time > bound_time)
+        defer($sformatf("CTRL write cut by a core reset at %0.3f ns answered OKAY at the ahb_clk edge of %0.3f ns, after the last edge for an answer given before the reset, %0.3f ns",
+                        fall_time, answer_time, bound_time));
       wait_core_ready();
       reg_read(ADDR_CTRL, rdata);
-      $display("one-cycle core reset %0.2f ns after an ahb_clk edge: %s, CTRL reads %08h", ahb_phase,
-               answer_name(error), rdata);
+      $display("core reset %0.2f ns after the address phase, %0.2f ns after an ahb_clk edge: %s at %0.2f ns (bound %0.2f ns), CTRL reads %08h",
+               fall_time - address_time, ahb_phase, answer_name(error), answer_time - fall_time,
+               bound_time - fall_time, rdata);
       if (rdata != 32'h0)
-        fail($sformatf("CTRL reads %08h after a one-cycle core reset across its write", rdata));
+        fail($sformatf("CTRL reads %08h after a core reset across its write", rdata));
+      reg_expect(ADDR_HEADROOM, 32'h0);
     end
+    if (answered == 0 || answered == 16)
+      fail($sformatf("bench: %0d of 16 writes cut by a core reset answered OKAY; the sweep misses the answer", answered));
   endtask
 
   // An access cut by ahb_resetn one to four ahb_clk cycles into its data
@@ -1362,17 +1580,31 @@ module fxdm_tb;
     reg_expect(table_address(0, 3, 1)[11:0], pattern(0, 3, 1));
   endtask
 
+  // The ECO registers read 0 and ignore writes in the base revision. In the
+  // ECO revision the threshold keeps bits 7:0, and with the readers stopped
+  // no threshold sets a flag, 255 included. The last threshold stays for
+  // the core reset sweep, which must return it to 0.
+  task automatic eco_registers();
+    logic [31:0] values [5];
+    values = '{32'hFFFF_FFFF, 32'h1234_5600, 32'hFFFF_FFA5, 32'h0000_005A, 32'h8000_00FF};
+    foreach (values[i]) begin
+      reg_write(ADDR_HEADROOM, values[i]);
+      reg_expect(ADDR_HEADROOM, eco ? {24'h0, values[i][7:0]} : 32'h0);
+      reg_write(ADDR_ECO_ALARM, 32'hFFFF_FFFF);
+      expect_eco_alarm(4'h0);
+    end
+  endtask
+
   // Register map: reset values, reserved bits, read-only writes, unmapped
   // addresses and transfers that are not a word; then the core and AHB
   // reset sweeps and the table accesses.
   task automatic test_regs();
     logic [11:0] unmapped [14];
-    logic [11:0] read_only [9];
+    logic [11:0] read_only [7];
     run_limit = 100000;
     unmapped = '{12'h500, 12'h7FC, 12'hD00, 12'hEFC, 12'hF28, 12'hF2C, 12'hF3C, 12'hF78, 12'hF7C, 12'hF88,
                  12'hF90, 12'hFC0, 12'hFFC, 12'hF30};
-    read_only = '{ADDR_ID, ADDR_CONFIG, ADDR_STATUS, ADDR_RX_CAL, ADDR_FILL01, ADDR_FILL23, ADDR_HEADROOM,
-                  ADDR_ECO_ALARM, ADDR_STATUS};
+    read_only = '{ADDR_ID, ADDR_CONFIG, ADDR_STATUS, ADDR_RX_CAL, ADDR_FILL01, ADDR_FILL23, ADDR_STATUS};
     expect_reset_values();
 
     foreach (unmapped[i]) begin
@@ -1415,6 +1647,7 @@ module fxdm_tb;
         reg_write(address, 32'hFFFF_FFFF);
         reg_expect(address, 32'h0);
       end
+    eco_registers();
 
     reset_sweep();
     short_reset_sweep();
@@ -1426,6 +1659,13 @@ module fxdm_tb;
   initial begin
     if (!$value$plusargs("test=%s", test))
       test = "workload";
+    if (!$value$plusargs("revision=%s", revision))
+      revision = "base";
+    if (revision != "base" && revision != "eco")
+      fail($sformatf("unknown revision %s", revision));
+    eco = revision == "eco";
+    streams.agreement_rule = eco;
+    scoreboard.agreement_rule = eco;
     power_on();
     case (test)
       "workload": test_workload();
@@ -1436,8 +1676,8 @@ module fxdm_tb;
     if (deferred != "")
       fail(deferred);
     if (failures == 0) begin
-      $display("test %s: %0d cycles, %0d output halves, %0d register transfers", test, cycle, scoreboard.halves,
-               ahb.transfers);
+      $display("test %s, %s revision: %0d cycles, %0d output halves, %0d register transfers, %0d agreement alarms",
+               test, revision, cycle, scoreboard.halves, ahb.transfers, scoreboard.agreement_alarms);
       $display("BENCH PASS");
     end
     $finish;

@@ -23,9 +23,13 @@ module fxdm_tb_ahb
   localparam logic [1:0] NONSEQ = 2'b10;
   localparam int WAIT_LIMIT = 200;
 
-  // last transfer
+  // last transfer, with the rising edges that sampled its address and
+  // ended its wait states
   int address_cycle;
   int end_cycle;
+  real address_time;
+  real answer_time;
+  real rise_time;
   int wait_states;
   int transfers;
   bit monitor_on;
@@ -42,6 +46,9 @@ module fxdm_tb_ahb
     hwdata = '0;
     address_cycle = 0;
     end_cycle = 0;
+    address_time = 0.0;
+    answer_time = 0.0;
+    rise_time = 0.0;
     wait_states = 0;
     transfers = 0;
     monitor_on = 1'b0;
@@ -81,6 +88,7 @@ module fxdm_tb_ahb
     hburst = 3'b000;
     @(posedge clk);
     address_cycle = core_cycle;
+    address_time = $realtime;
     #0.1;
     hsel = 1'b0;
     htrans = IDLE;
@@ -93,6 +101,7 @@ module fxdm_tb_ahb
       ready = hreadyout;
       rdata = hrdata;
       error = hresp;
+      answer_time = rise_time;
       if (!resetn || reset_seen)
         dropped = 1'b1;
       else if (!ready)
@@ -119,6 +128,9 @@ module fxdm_tb_ahb
     hsel = 1'b0;
     htrans = IDLE;
   endtask
+
+  always @(posedge clk)
+    rise_time = $realtime;
 
   // protocol monitor
   bit data_phase;

@@ -55,6 +55,7 @@ package fxdm_tb_pkg;
   localparam int ALARM_OVERFLOW = 4;
   localparam int ALARM_FRAME = 5;
   localparam int ALARM_CAL = 6;
+  localparam int ALARM_AGREEMENT = 7;
 
   // The first failure ends the run. The calling process would go on to the
   // end of the time step, so fail() waits there until the simulation stops.

@@ -64,6 +64,16 @@ module fxdm_tb_scoreboard
   int latency_max [4];
   int latency_min [4];
 
+  // ECO revision: mux_alarm[7] follows the eight C at each frame's first
+  // group. It rises a few cycles before that group's first half reaches
+  // the bus, and falls only at a clear or a core reset.
+  localparam int AGREEMENT_LEAD = 40;
+  bit agreement_rule;
+  bit agreement_expected;
+  bit agreement_clearing;
+  int agreement_rise;
+  int agreement_alarms;
+
   // The reference model's client bus for sample halves of frame 16, per
   // table, half and lane: {valid, client, data}.
   localparam int MODEL_FRAME = 16;
@@ -128,6 +138,11 @@ module fxdm_tb_scoreboard
     end
     source_frame = -1;
     source_half = -1;
+    agreement_rule = 1'b0;
+    agreement_expected = 1'b0;
+    agreement_clearing = 1'b0;
+    agreement_rise = -1;
+    agreement_alarms = 0;
     last_data = '0;
     last_id = '0;
     last_alarm = '0;
@@ -254,6 +269,26 @@ module fxdm_tb_scoreboard
     return -1;
   endfunction
 
+  task automatic agreement_check(int data_frame);
+    logic [7:0] c;
+    bit differ;
+    if (!agreement_rule)
+      return;
+    c = fxdm_tb.streams.held_at_frame[data_frame % 64];
+    differ = c != 8'h00 && c != 8'hFF;
+    if (differ) begin
+      if (!mux_alarm[ALARM_AGREEMENT])
+        stop_run($sformatf("cycle %0d: frame %0d starts with C %02h on the eight instances and mux_alarm[7] at 0",
+                           cycle, data_frame, c));
+      agreement_expected = 1'b1;
+      agreement_alarms++;
+    end else if (agreement_rise >= 0) begin
+      stop_run($sformatf("cycle %0d: mux_alarm[7] rose at cycle %0d, and frame %0d starts with the eight C equal (%02h)",
+                         cycle, agreement_rise, data_frame, c));
+    end
+    agreement_rise = -1;
+  endtask
+
   // first half of a new alignment, decoded from a block of ours
   task automatic restart();
     int found;
@@ -279,6 +314,7 @@ module fxdm_tb_scoreboard
     start_frame = frame_now;
     mode = RUN;
     $display("cycle %0d: aligned, frame %0d on calendar %0d", cycle, frame_now, cal_now);
+    agreement_check(frame_now);
     if (block_position(block) >= 12)
       data_fault($sformatf("cycle %0d: the first output after alignment carries calendar position %0d of frame %0d, not the first half",
                            cycle, block_position(block), frame_now));
@@ -338,8 +374,10 @@ module fxdm_tb_scoreboard
         frame_now = next_frame;
         half_now = next_half;
         cal_now = next_cal;
-        if (half_now == 0)
+        if (half_now == 0) begin
           frame_boundary(frame_now);
+          agreement_check(frame_now);
+        end
       end
     end
     if (half_now == 0)
@@ -424,9 +462,18 @@ module fxdm_tb_scoreboard
       for (int b = 0; b < 8; b++)
         if (mux_alarm[b])
           alarm_count[b]++;
-      if (mux_alarm[7])
+      if (!agreement_rule && mux_alarm[ALARM_AGREEMENT])
         stop_run($sformatf("cycle %0d: reserved alarm bit 7 set", cycle));
-      if (mux_alarm[6:2] != '0 || mux_alarm[1:0] != last_alarm[1:0])
+      if (agreement_rule) begin
+        if (mux_alarm[ALARM_AGREEMENT] && !last_alarm[ALARM_AGREEMENT] && agreement_rise < 0)
+          agreement_rise = cycle;
+        if (!mux_alarm[ALARM_AGREEMENT] && last_alarm[ALARM_AGREEMENT] && !agreement_clearing)
+          stop_run($sformatf("cycle %0d: mux_alarm[7] fell with no clear and no core reset", cycle));
+        if (agreement_rise >= 0 && cycle - agreement_rise > AGREEMENT_LEAD)
+          stop_run($sformatf("cycle %0d: mux_alarm[7] rose at cycle %0d with no frame's first group after it",
+                             cycle, agreement_rise));
+      end
+      if (mux_alarm[6:2] != '0 || mux_alarm[1:0] != last_alarm[1:0] || mux_alarm[7] != last_alarm[7])
         $display("cycle %0d: mux_alarm %08b", cycle, mux_alarm);
       if (client_valid == '0) begin
         if (cycle >= hold_from && (client_data != last_data || client_id != last_id))

@@ -56,6 +56,14 @@ module fxdm_tb_streams
   int unexpected_changes;
   bit cal_of_frame [64];
 
+  // C of the last good OH block 1 of each instance, and as the group's
+  // first advance of each frame finds it. With agreement_rule set (ECO
+  // revision) an armed switch waits until all eight show the target.
+  bit agreement_rule;
+  logic [7:0] held_c;
+  logic [7:0] held_valid;
+  logic [7:0] held_at_frame [64];
+
   localparam logic [65:0] POISON = {28'hABC_DEF1, 4'h5, 22'h15_5555, 1'b1, 1'b0, 8'h4B, 2'b01};
 
   initial begin
@@ -73,6 +81,7 @@ module fxdm_tb_streams
       plan_bad_oh[f] = '0;
       c_sent[f] = '0;
       cal_of_frame[f] = 1'b0;
+      held_at_frame[f] = '0;
     end
     for (int m = 0; m < 4; m++) begin
       frame[m] = 0;
@@ -93,6 +102,8 @@ module fxdm_tb_streams
       base_position[m] = 0;
       linear[m] = 1'b0;
     end
+    agreement_rule = 1'b0;
+    held_c = '0;
     clear_reference();
   end
 
@@ -105,6 +116,7 @@ module fxdm_tb_streams
     mux_ca_expected = 1'b0;
     mux_ca_due = 0;
     unexpected_changes = 0;
+    held_valid = '0;
   endtask
 
   // plan from a frame on
@@ -206,15 +218,16 @@ module fxdm_tb_streams
       c_sent[f] = plan_c[f] ^ plan_c_flip[f];
       if (reference_valid && c != reference_c) begin
         if (armed && mux_ca == target && c == target) begin
-          cal_next = target;
-          armed = 1'b0;
+          if (!agreement_rule) begin
+            cal_next = target;
+            armed = 1'b0;
+          end
         end else begin
           unexpected_changes++;
         end
       end
       reference_valid = 1'b1;
       reference_c = c;
-      cal_of_frame[f] = cal_next;
     end
     if (number == 2) begin
       crc_good = !plan_crc_bad[f][0] && !plan_c_flip[f][0] && plan_bad_oh[f][2:0] == 3'b000;
@@ -223,6 +236,29 @@ module fxdm_tb_streams
         mux_ca_due = cycle + 1;
       end
     end
+  endtask
+
+  // OH block 1 of any instance. A bad block carries no C.
+  task automatic instance_oh(int member, int inst, int oh_frame);
+    int f;
+    int flexe_instance;
+    bit c;
+    bit changed;
+    f = oh_frame % 64;
+    flexe_instance = 2 * member + inst;
+    c = plan_c[f][flexe_instance] ^ plan_c_flip[f][flexe_instance];
+    if (!plan_bad_oh[f][8 * flexe_instance]) begin
+      changed = held_valid[flexe_instance] && held_c[flexe_instance] != c;
+      held_c[flexe_instance] = c;
+      held_valid[flexe_instance] = 1'b1;
+      if (agreement_rule && changed && armed && mux_ca == target && held_valid == 8'hFF
+          && held_c == {8{target}}) begin
+        cal_next = target;
+        armed = 1'b0;
+      end
+    end
+    held_at_frame[f] = held_c;
+    cal_of_frame[f] = cal_next;
   endtask
 
   // Blocks that only resemble a frame start go first after a start: a data
@@ -291,6 +327,8 @@ module fxdm_tb_streams
             last_data_history[m][frame[m] % 64] = cycle + 1;
           if (m == 0 && offset[m] == 0 && period[m] < 3)
             reference_oh(frame[m], period[m]);
+          if (offset[m] < 2 && period[m] == 0)
+            instance_oh(m, offset[m], frame[m]);
           step(m);
         end
         rx_valid[m] <= 1'b1;
