@@ -33,3 +33,4 @@ route-5,fxdm_member,final,33.9,0.0,11.6,66,0,8515,18acbfe,two frame flags per re
 demux-5,fxdm_demux,final,22.6,0.0,10.4,9,0,6939,0abc4e0,pair order: even and odd registers and the half select; 6042 registers; die 152.172 x 73.98 um
 top-4,fxdm_top,final,16.2,0.0,-13.9,463,0,,ca166cd,new partitions with the previous top flow; FF hold miss on rx inputs of member 0 (its pin 33.7 ps late)
 top-5,fxdm_top,final,28.9,0.0,11.1,72,0,,f563a4a,top grid band over the member supply pins and a buffer on every port; die 478.224 x 199.26 um
+signoff-5,fxdm_member,signoff,47.3,0.0,10.5,,0,8515,e864749,every check passes (mutants 27 of 30 and 19 of 20, IR 0.50%); the verdict fails only on the two pending rows that no longer match a failure

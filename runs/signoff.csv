@@ -13,3 +13,17 @@ fxdm_demux,setup_slack_ns,0.058333
 fxdm_demux,synth_cells,15490
 fxdm_demux,timed_endpoints,24024
 fxdm_demux,wire_length_um,213476
+fxdm_member,bench_client_gblocks_per_s,12.4994
+fxdm_member,bench_latency_cycles,17
+fxdm_member,cell_area_um2,2850.87
+fxdm_member,core_area_um2,10746.9
+fxdm_member,die_area_um2,11199.7
+fxdm_member,excepted_endpoints,0
+fxdm_member,exceptions,2
+fxdm_member,hold_slack_ns,0.010512
+fxdm_member,period_ns,0.96
+fxdm_member,power_mw,38.1075
+fxdm_member,setup_slack_ns,0.047316
+fxdm_member,synth_cells,14228
+fxdm_member,timed_endpoints,15254
+fxdm_member,wire_length_um,183180
