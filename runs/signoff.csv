@@ -1,18 +1,18 @@
 name,figure,value
 fxdm_demux,bench_client_gblocks_per_s,12.4994
 fxdm_demux,bench_latency_cycles,17
-fxdm_demux,cell_area_um2,3305.69
-fxdm_demux,core_area_um2,9882.79
-fxdm_demux,die_area_um2,10353.8
+fxdm_demux,cell_area_um2,3795.47
+fxdm_demux,core_area_um2,10773.9
+fxdm_demux,die_area_um2,11257.7
 fxdm_demux,excepted_endpoints,0
 fxdm_demux,exceptions,2
-fxdm_demux,hold_slack_ns,0.005917
+fxdm_demux,hold_slack_ns,0.009939
 fxdm_demux,period_ns,0.96
-fxdm_demux,power_mw,27.0579
-fxdm_demux,setup_slack_ns,0.058333
-fxdm_demux,synth_cells,15490
-fxdm_demux,timed_endpoints,24024
-fxdm_demux,wire_length_um,213476
+fxdm_demux,power_mw,26.7512
+fxdm_demux,setup_slack_ns,0.021384
+fxdm_demux,synth_cells,17495
+fxdm_demux,timed_endpoints,27360
+fxdm_demux,wire_length_um,227730
 fxdm_member,bench_client_gblocks_per_s,12.4994
 fxdm_member,bench_latency_cycles,17
 fxdm_member,cell_area_um2,2850.87
