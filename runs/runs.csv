@@ -36,3 +36,4 @@ top-5,fxdm_top,final,28.9,0.0,11.1,72,0,,f563a4a,top grid band over the member s
 signoff-5,fxdm_member,signoff,47.3,0.0,10.5,,0,8515,e864749,every check passes (mutants 27 of 30 and 19 of 20, IR 0.50%); the verdict fails only on the two pending rows that no longer match a failure
 signoff-6,fxdm_demux,signoff,21.4,0.0,9.9,,0,6939,7230dd9,every check passes (mutants 30 of 30 and 16 of 20, IR 0.34%); the verdict fails only on the pending row that no longer matches a failure
 signoff-7,fxdm_member,signoff,47.3,0.0,10.5,,0,8515,6541080,SIGNOFF PASS: 27 checks pass
+signoff-8,fxdm_demux,signoff,21.4,0.0,9.9,,0,6939,66ad48a,SIGNOFF PASS: 27 checks pass
