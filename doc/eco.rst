@@ -169,10 +169,13 @@ Sign-off and verification
 The ECO revision is signed off as ``fxdm_top-eco`` under the same limits as the
 base revision. Its frozen table compares the final layout with the base
 revision's routed database. Ports, pins, pin order, outline and clock tree must
-be unchanged, apart from the new registers joining its leaves, and so must every
-wire on M6, V6 and M7, which carry the power straps and the wires across the
-partitions. The new logic is therefore wired on M5 and below. Equivalence is
-proved against the ECO revision's RTL.
+be unchanged, apart from the new registers joining its leaves. The power grid
+and every wire of the base revision stay where they are: the ECO stage holds
+every net that it does not reroute as fixed wiring of its exact shapes, and
+stops if any base wire on M6, V6 or M7 has moved. The channel between the
+members and the demux has too few free tracks on M2 to M5 for the rerouted
+nets, so these may take free tracks on M6 and M7 beside the base wiring.
+Equivalence is proved against the ECO revision's RTL.
 
 The testbench runs the ECO revision with the base revision's streams and must
 check:

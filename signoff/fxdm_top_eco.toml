@@ -103,7 +103,6 @@ reason = "the access state holds one of its five named codes from reset on, so t
 [frozen]
 start = "build/fxdm_top/final.def"
 keep = ["ports", "clock_tree", "pins", "pin_order", "outline"]
-layers = ["M6", "V6", "M7"]
 except = [
   "u_calendar.disagreement_pulse*",
   "u_register_file.agreement_alarm*",

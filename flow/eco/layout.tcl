@@ -1,0 +1,273 @@
+# ECO of the top: the new revision's cones on the base revision's routed database
+
+source flow/common.tcl
+source flow/report.tcl
+source flow/fxdm_top/partitions.tcl
+source flow/eco/procs.tcl
+
+define_corners SS FF
+foreach corner {SS FF} {
+  foreach lib $::env(LIBS_$corner) {
+    read_liberty -corner $corner $lib
+  }
+}
+read_db $::env(BASE_DIR)/final.odb
+set ::clock_tree_built 1
+read_sdc_checked $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+source $platform_dir/setRC.tcl
+set_dont_use $::env(PNR_DONT_USE)
+source_hook eco
+
+set block [ord::get_db_block]
+set base_counts [logic_counts]
+set reports $level_dir/reports
+file mkdir $reports
+
+# M6 and M7 carry the power straps and the wires across the partitions. No
+# shape of the base revision there may move, so every net that touches them
+# keeps its wires, and no gate on such a net is removed.
+set frozen_layers {M6 V6 M7}
+set repair_rounds 3
+set frozen_before [layer_shapes $frozen_layers]
+
+# cone comparison
+set work_dir $level_dir/work
+file mkdir $work_dir
+write_netlist_dump $work_dir/base_netlist.tsv $frozen_before
+set keep_options [list --keep {scan_in[[]*[]]}]
+foreach ports [concat [dict values $scan_chains] [dict values $partition_chains]] {
+  foreach port [concat {*}$ports] {
+    lappend keep_options --keep $port
+  }
+}
+set lib_options {}
+foreach lib $::env(LIBS_SS) {
+  lappend lib_options --lib $lib
+}
+exec $::env(PYTHON) flow/eco/cones.py --base $work_dir/base_netlist.tsv --new $::env(ECO_NETLIST) --top $level \
+  {*}$lib_options {*}$keep_options --hold $scan_enable=0 --buffer $buffer_master --out $work_dir/patch.tsv \
+  >@ stdout 2>@ stderr
+
+# netlist patch
+set removed [apply_patch $work_dir/patch.tsv]
+puts "Patch: [llength $::eco_cells] cells added, $removed removed"
+
+# A new mux status register stands in the column of the others, beside the
+# west pins, as they do.
+set column {}
+foreach inst [$block getInsts] {
+  foreach pattern $mux_register_cells {
+    if {[string match $pattern [$inst getName]] && [lsearch -exact $::eco_cells $inst] < 0} {
+      lappend column [box_center [$inst getBBox]]
+    }
+  }
+}
+foreach inst $::eco_cells {
+  foreach pattern $mux_register_cells {
+    if {[string match $pattern [$inst getName]] && [llength $column]} {
+      set xs [lmap place $column {lindex $place 0}]
+      set ys [lmap place $column {lindex $place 1}]
+      dict set ::eco_targets [$inst getName] [list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::max {*}$ys]]
+    }
+  }
+}
+
+# Placement, with every other cell locked. No new cell may stand under the
+# lowest wires of a net with frozen wires, which would shut its pins in, nor
+# on the landing of any via, which would short to it.
+set frozen_names {}
+set other_names {}
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$net isSpecial] || [dict exists $::eco_nets $name] || [$net getWire] eq "NULL"} {
+    continue
+  }
+  if {[dict exists $frozen_before $name]} {
+    lappend frozen_names $name
+  } else {
+    lappend other_names $name
+  }
+}
+set blockers [concat [wire_boxes $frozen_names {M1 M2} $::eco_targets 40] \
+  [wire_boxes $other_names {M1} $::eco_targets 40]]
+remove_fillers
+set locked [lock_cells $::eco_cells]
+place_at_targets $::eco_cells $::eco_targets
+legalize_cells $::eco_cells $blockers 2
+join_clock_leaves $::eco_clock_candidates $::eco_flops $frozen_before
+join_scan_chains $::eco_flops $frozen_before
+global_connect
+
+# Setup and electrical repair of the new paths on estimated wires, and the
+# repair's own cells placed the same way
+estimate_parasitics -placement
+set ::eco_cells [concat $::eco_cells [repair_new_logic $::eco_cells $::eco_nets [list design {} setup $setup_margin]]]
+set ::eco_nets [dict merge $::eco_nets [cell_nets $::eco_cells]]
+legalize_cells $::eco_cells $blockers 2
+unlock_cells $locked
+global_connect
+
+# Routing. The changed nets lose their wires, and so do the nets whose wires
+# cross a new cell low enough to block its pins. All others are held as they
+# are. The channel between the member row and the demux has too few free
+# tracks on M2 to M5 once the partitions' wires are held, so the rerouted nets
+# may take free tracks on M6 and M7 too.
+set rerouted $::eco_nets
+foreach name [nets_over_boxes $other_names {M2 M3} [cell_boxes $::eco_cells] 0.2] {
+  dict set rerouted $name 1
+}
+set drc_count [route_nets [dict keys $rerouted] $frozen_before $routing_layers $clock_routing_layers \
+  $reports/route_drc.rpt]
+
+# Setup and hold repair of the new paths on extracted wires, where the
+# estimate fell short. The nets that it changes are routed again, for a few
+# rounds at most. Setup aims further than on estimated wires, because each
+# round routes those nets anew.
+set routed_setup_margin 50
+for {set round 1} {$round <= $repair_rounds} {incr round} {
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  foreach corner {SS FF} {
+    write_spef $work_dir/routed_$corner.spef
+    read_spef -corner $corner $work_dir/routed_$corner.spef
+  }
+  set eco_pins [get_pins -quiet [lmap inst $::eco_cells {string cat [$inst getName] /*}]]
+  set setup_slack [worst_slack_through $eco_pins max SS]
+  set hold_slack [worst_slack_through $eco_pins min FF]
+  puts [format "Round %d: worst slack through the new cells %.1f ps at SS, hold %.1f ps at FF" $round \
+    $setup_slack $hold_slack]
+  set steps {}
+  if {$setup_slack < 0} {
+    dict set steps setup $routed_setup_margin
+  }
+  if {$hold_slack < 0} {
+    dict set steps hold $hold_margin
+  }
+  if {![dict size $steps]} {
+    break
+  }
+  set masters [lmap inst $::eco_cells {[$inst getMaster] getName}]
+  set locked [lock_cells $::eco_cells]
+  set added [repair_new_logic $::eco_cells $::eco_nets $steps]
+  set changed_cells $added
+  foreach inst $::eco_cells master $masters {
+    if {[[$inst getMaster] getName] ne $master} {
+      lappend changed_cells $inst
+    }
+  }
+  puts "Repair on extracted wires: [llength $added] cells added, [llength $changed_cells] changed"
+  set ::eco_cells [concat $::eco_cells $added]
+  set ::eco_nets [dict merge $::eco_nets [cell_nets $added]]
+  set relocked [lock_cells $changed_cells]
+  legalize_cells $changed_cells $blockers 2
+  unlock_cells $relocked
+  unlock_cells $locked
+  global_connect
+  if {![llength $changed_cells]} {
+    break
+  }
+  set again [cell_nets $changed_cells]
+  foreach name [nets_over_boxes $other_names {M2 M3} [cell_boxes $changed_cells] 0.2] {
+    dict set again $name 1
+  }
+  set rerouted [dict merge $rerouted $again]
+  set drc_count [route_nets [dict keys $again] $frozen_before $routing_layers $clock_routing_layers \
+    $reports/route_drc.rpt]
+}
+if {$drc_count} {
+  fail_check "$drc_count violations left by the router"
+}
+
+# Frozen layers. The held nets must have kept every shape there; what the
+# rerouted nets now have there is listed.
+set frozen_after [layer_shapes $frozen_layers]
+set moved [moved_nets $frozen_before $frozen_after]
+set new_shapes {}
+foreach name [dict keys $frozen_after] {
+  if {![dict exists $frozen_before $name]} {
+    lappend new_shapes $name
+  }
+}
+write_report $reports/frozen_layers.txt {
+  puts "nets of the base revision whose shapes on [join $frozen_layers {, }] moved: [llength $moved]"
+  foreach name $moved {
+    puts "  moved $name"
+  }
+  puts "rerouted nets with new shapes on [join $frozen_layers {, }]: [llength $new_shapes]"
+  foreach name $new_shapes {
+    puts "  new $name"
+  }
+}
+if {[llength $moved]} {
+  fail_check "[llength $moved] nets lost shapes on [join $frozen_layers {, }]"
+}
+puts "Frozen layers: no shape of the base revision moved, [llength $new_shapes] rerouted nets have new shapes there"
+
+# Fill every gap of the rows, in the flavor of the cells beside it.
+set fill_masters {}
+foreach flavor {L R SL} {
+  lappend fill_masters FILLER_ASAP7_75t_$flavor FILLERxp5_ASAP7_75t_$flavor
+}
+filler_placement $fill_masters
+global_connect
+
+# checks
+check_placement -verbose -report_file_name $reports/final_legality.txt
+check_macros $macro_orientations
+check_supplies {VDD VSS} final
+check_partition_keepouts $macro_halo_x $macro_halo_y
+set antennas [check_antennas -report_file $reports/final_antenna.txt]
+
+write_db $level_dir/final.odb.partial
+write_def $level_dir/final.def.partial
+write_verilog -remove_cells [concat $tap_master $fill_masters] $level_dir/final.v.partial
+
+# Extracted timing. The shift mode is timed from these parasitics in a
+# session of its own.
+set views_dir $level_dir/views
+file mkdir $views_dir
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+foreach corner {SS FF TT} {
+  write_spef $views_dir/${level}_$corner.spef.partial
+}
+foreach corner {SS FF} {
+  read_spef -corner $corner $views_dir/${level}_$corner.spef.partial
+}
+
+define_path_groups
+set eco_pins [get_pins -quiet [lmap inst $::eco_cells {string cat [$inst getName] /*}]]
+write_report $reports/final_timing.txt {
+  foreach corner {SS FF} {
+    puts "corner $corner"
+    report_checks -path_delay max -corner $corner -group_path_count 3 -format end
+    report_checks -path_delay min -corner $corner -group_path_count 3 -format end
+  }
+  puts "paths through the new cells"
+  report_checks -path_delay max -corner SS -through $eco_pins -group_path_count 1 -fields {slew capacitance fanout}
+  report_checks -path_delay min -corner FF -through $eco_pins -group_path_count 1
+  report_check_types -max_slew -max_capacitance -max_fanout -violators
+}
+set eco_counts [logic_counts]
+write_report $reports/final_summary.txt {
+  puts "level $level"
+  puts "mode func"
+  foreach corner {SS FF} {
+    puts [format "wns_ps_%s %.1f" $corner [worst_slack -max -corner $corner]]
+    puts [format "tns_ps_%s %.1f" $corner [total_negative_slack -max -corner $corner]]
+    puts [format "hold_wns_ps_%s %.1f" $corner [worst_slack -min -corner $corner]]
+  }
+  puts "eco_cells_added [llength $::eco_cells]"
+  puts "eco_cells_removed $removed"
+  puts "eco_nets_changed [dict size $::eco_nets]"
+  puts "nets_rerouted [dict size $rerouted]"
+  puts "eco_nets_on_frozen_layers [llength $new_shapes]"
+  puts "drc $drc_count"
+  puts "antennas $antennas"
+  dict for {kind count} $eco_counts {
+    puts "cells_$kind $count (base [dict get $base_counts $kind])"
+  }
+}
+
+foreach file [list final.odb final.v views/${level}_SS.spef views/${level}_FF.spef views/${level}_TT.spef final.def] {
+  file rename -force $level_dir/$file.partial $level_dir/$file
+}
