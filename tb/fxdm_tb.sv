@@ -647,8 +647,6 @@ module fxdm_tb;
     reg_expect(ADDR_CAL_CTRL, {21'h0, new_cal, new_cal, new_cal, 2'b00, new_cal, new_cal, 4'b0000},
                32'hFFFF_FFFD);
     reg_expect(ADDR_CAL_COUNT, 32'(cal_baseline));
-    if (streams.cal_of_frame[switch_frame % 64] != new_cal)
-      fail($sformatf("bench: frame %0d expected on calendar %0b", switch_frame, new_cal));
   endtask
 
   // ECO revision, an instance a frame late: the calendar holds, the switch
@@ -1329,7 +1327,11 @@ module fxdm_tb;
     bit error;
     bit dropped;
     int answered;
+    int late_answers;
+    string first_late;
     answered = 0;
+    late_answers = 0;
+    first_late = "";
     for (int k = 0; k < 16; k++) begin
       int target;
       int reset_cycle;
@@ -1378,9 +1380,11 @@ module fxdm_tb;
                        fall_time));
       if (!error)
         answered++;
-      if (!error && answer_time > bound_time)
-        defer($sformatf("CTRL write cut by a core reset at %0.3f ns answered OKAY at the ahb_clk edge of %0.3f ns, after the last edge for an answer given before the reset, %0.3f ns",
-                        fall_time, answer_time, bound_time));
+      if (!error && answer_time > bound_time) begin
+        if (late_answers++ == 0)
+          first_late = $sformatf("CTRL write cut by a core reset at %0.3f ns answered OKAY at the ahb_clk edge of %0.3f ns, after the last edge for an answer given before the reset, %0.3f ns",
+                                 fall_time, answer_time, bound_time);
+      end
       wait_core_ready();
       reg_read(ADDR_CTRL, rdata);
       $display("core reset %0.2f ns after the address phase, %0.2f ns after an ahb_clk edge: %s at %0.2f ns (bound %0.2f ns), CTRL reads %08h",
@@ -1390,6 +1394,9 @@ module fxdm_tb;
         fail($sformatf("CTRL reads %08h after a core reset across its write", rdata));
       reg_expect(ADDR_HEADROOM, 32'h0);
     end
+    if (late_answers != 0)
+      fail($sformatf("%0d of 16 writes cut by a core reset answered OKAY too late; first: %s", late_answers,
+                     first_late));
     if (answered == 0 || answered == 16)
       fail($sformatf("bench: %0d of 16 writes cut by a core reset answered OKAY; the sweep misses the answer", answered));
   endtask

@@ -269,6 +269,7 @@ module fxdm_tb_scoreboard
     return -1;
   endfunction
 
+  // a frame's first half against the eight C
   task automatic agreement_check(int data_frame);
     logic [7:0] c;
     bit differ;
