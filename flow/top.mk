@@ -158,7 +158,7 @@ $(fxdm_top_DIR)/reports/6_final.png: $(fxdm_top_DIR)/final.def flow/fxdm_top/pic
 signoff-fxdm_top: $(fxdm_top_DIR)/final.gds
 	@mkdir -p $(BUILD)/signoff
 	@echo "sign-off of fxdm_top"
-	@$(SIGNOFF) run signoff/fxdm_top.toml --out $(BUILD)/signoff/fxdm_top > $(BUILD)/signoff/fxdm_top.log 2>&1; \
+	@$(SIGNOFF) run signoff/fxdm_top.toml --out $(BUILD)/signoff/fxdm_top $(SIGNOFF_ARGS) > $(BUILD)/signoff/fxdm_top.log 2>&1; \
 	  status=$$?; tail -1 $(BUILD)/signoff/fxdm_top.log; exit $$status
 
 clean: clean-fxdm_top

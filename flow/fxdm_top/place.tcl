@@ -113,7 +113,10 @@ puts "Port buffers: [llength $port_cells]"
 estimate_parasitics -placement
 set enable_port [get_ports $scan_enable]
 set held [expr {![catch {unset_case_analysis $enable_port}]}]
-repair_design -max_wire_length $repeater_wire_length
+# Routed wires add to the slews of the placement's estimate, and the scan
+# enable's tree reached 337 ps at SS against 320 ps once routed (run
+# signoff-9), so the repair keeps a margin.
+repair_design -max_wire_length $repeater_wire_length -slew_margin $repair_slew_margin
 if {$held} {
   set_case_analysis 0 $enable_port
 }

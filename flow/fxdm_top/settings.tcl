@@ -129,6 +129,9 @@ set scan_no_end *stage1*
 # client outputs.
 set port_buffer_master BUFx4_ASAP7_75t_L
 
+# Slew margin of the placement's electrical repair, in percent
+set repair_slew_margin 20
+
 # Checks: scan outputs are timed in shift mode only, and the first stages of
 # the reset synchronizers only by the maximum delay from their reset port.
 # The register port inputs that nothing reads show as unconstrained
