@@ -68,7 +68,7 @@ finding, and what is still open.
        core-ready level and ends transfers with a two-cycle ERROR while it is
        low. The core's internal reset lasts at least 8 core cycles.
      - ``+test=regs``: ``core_rst_n`` at 16 offsets across a pending write and
-       a pending read, pulses of 2 and 50 cycles, under the AHB-Lite protocol
+       a pending read, pulses of 3 and 50 edges, under the AHB-Lite protocol
        monitor; ``+test=workload``: a core reset with the streams running and an
        access in the first cycle after it ends.
    * - R5
@@ -189,8 +189,12 @@ in the last column.
        AHB reset the port raises no request until the synchronized acknowledge
        is low and 7 cycles have passed, longer than a late acknowledge takes to
        rise and fall.
-     - ``+test=regs``: a CTRL write cut by a short core reset at eight phases
-       of ``ahb_clk``, with ENABLE at 0 after each, and accesses cut by an AHB
-       reset followed at once by a new one, which gets its own answer. The case
-       first expected ERROR in every phase and failed in six; the specification
-       now states that an answer given before the synchronized reset ends OKAY.
+     - ``+test=regs``: a CTRL write cut by a core reset of three edges at
+       sixteen phases of ``ahb_clk``, with OKAY accepted only where the core
+       could have answered before its synchronized reset and ENABLE at 0 after
+       each, and accesses cut by an AHB reset followed at once by a new one,
+       which gets its own answer. The case first expected ERROR in every phase
+       and failed in six of eight; the specification now states that an answer
+       given before the synchronized reset ends OKAY. With resets of the
+       allowed width, removing the core's wait for a low request is not seen:
+       the request has already fallen when the core leaves reset.
