@@ -37,3 +37,8 @@ signoff-5,fxdm_member,signoff,47.3,0.0,10.5,,0,8515,e864749,every check passes (
 signoff-6,fxdm_demux,signoff,21.4,0.0,9.9,,0,6939,7230dd9,every check passes (mutants 30 of 30 and 16 of 20, IR 0.34%); the verdict fails only on the pending row that no longer matches a failure
 signoff-7,fxdm_member,signoff,47.3,0.0,10.5,,0,8515,6541080,SIGNOFF PASS: 27 checks pass
 signoff-8,fxdm_demux,signoff,21.4,0.0,9.9,,0,6939,66ad48a,SIGNOFF PASS: 27 checks pass
+signoff-9,fxdm_top,signoff,84.3,0.0,11.2,,0,,6c93e9c,28 checks pass (IR 0.85%, mutants 29 of 30 and 19 of 20); electrical fails on 77 scan enable pins at 337 ps of slew against 320 ps; record not written (the target dropped --record)
+top-6,fxdm_top,final,4.4,0.0,9.5,352,0,,7c7871f,20% slew margin in the placement's repair; more repair buffers, more edges over the adjusted capacity
+eco-0,fxdm_top-eco,eco,68.2,0.0,-2.4,,0,,2c2c478,ECO stage on the layout of top-4: 176 cells added, 13 removed, none moved; equivalence, DRC, LVS and routing pass; frozen fails on new M6/M7 wires; hold miss is the base's rx inputs
+eco-1,fxdm_top-eco,eco,,,,,14,,7c7871f,ECO stage on the base of top-6 (the layout of signoff-10): detailed routing leaves 14 violations beside the register file; extraction stops
+signoff-10,fxdm_top,signoff,60.1,0.0,9.5,,0,,7c7871f,SIGNOFF PASS: 29 checks pass (IR 0.85%, mutants 29 of 30 and 19 of 20, coverage 99.5% and 99.1%)

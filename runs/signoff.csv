@@ -27,3 +27,18 @@ fxdm_member,setup_slack_ns,0.047316
 fxdm_member,synth_cells,14228
 fxdm_member,timed_endpoints,15254
 fxdm_member,wire_length_um,183180
+fxdm_top-base,bench_client_gblocks_per_s,12.4994
+fxdm_top-base,bench_latency_cycles,17
+fxdm_top-base,cell_area_um2,1245.13
+fxdm_top-base,core_area_um2,94925.4
+fxdm_top-base,die_area_um2,95290.9
+fxdm_top-base,excepted_endpoints,440
+fxdm_top-base,exceptions,14
+fxdm_top-base,hold_slack_ns,0.009467
+fxdm_top-base,max_delays_ns,0.96
+fxdm_top-base,period_ns,0.96
+fxdm_top-base,power_mw,182.94
+fxdm_top-base,setup_slack_ns,0.06005
+fxdm_top-base,synth_cells,2694
+fxdm_top-base,timed_endpoints,8424
+fxdm_top-base,wire_length_um,177991

@@ -10,9 +10,10 @@ partitions: the member partition, placed four times, and the demux partition.
 
 ![Top level after routing](doc/images/fxdm_top.png)
 
-The picture is the routed top (run `top-3`, commit e4a4ba4, made by `make gds-fxdm_top
+The picture is the routed top (run `top-5`, commit f563a4a, made by `make gds-fxdm_top
 readme-picture`): the four members along the south edge, the demux at the
-north centre, the top's own logic and repeaters in the channels.
+north centre, the top's own logic and repeaters in the channels, and the rows
+of port buffers along the south and north edges.
 
 ## Targets and results
 
@@ -24,66 +25,91 @@ and are estimates.
 
 | Target | Specification | Measured | Run, commit | Status |
 |---|---|---|---|---|
-| Core clock, member | 960 ps | setup +27.2 ps, hold +11.7 ps | signoff-1, cd6f772 | met |
-| Core clock, demux | 960 ps | setup +58.3 ps, hold +5.9 ps | signoff-2, f14df69 | met |
-| Core clock, top | 960 ps | setup +102.5 ps, hold +7.2 ps | signoff-4, e4a4ba4 | met |
-| Cross-level paths, flat | no negative slack | none at SS and FF, func and shift | own check on the top of e76f511 | met |
-| Client throughput | >= 12.499 G blocks/s | 12.49939 | bench workload, signoff-3 | met |
-| Latency, latest member to client bus | <= 18 cycles | 17 | bench workload, signoff-3 | met |
+| Core clock, member | 960 ps | setup +47.3 ps, hold +10.5 ps | signoff-7, 6541080 | met |
+| Core clock, demux | 960 ps | setup +21.4 ps, hold +9.9 ps | signoff-8, 66ad48a | met |
+| Core clock, top | 960 ps | setup +60.1 ps, hold +9.5 ps | signoff-10, 7c7871f | met |
+| Cross-level paths, flat | no negative slack | none at SS and FF, func and shift | own check on the layout of top-5, f563a4a | met |
+| Client throughput | >= 12.499 G blocks/s | 12.49939 | bench workload, signoff-7 | met |
+| Latency, latest member to client bus | <= 18 cycles | 17 (bound 18 derived in the specification) | bench workload, signoff-7 | met |
 | Deskew depth | 384 to 1,024 cycles | 504 cycles (483.8 ns) | bench errors run | met |
-| Static IR drop | 1% per partition, 2% top | member 0.52%, demux 0.33%, top 4.90% (VDD) | signoff-1, -2, -4 | open at the top |
-| SLVT share | <= 35% | member 4.0%, demux 0%, top 8.9% | own check | met |
-| Member and demux start utilization | 54% and 46% | 54.0% and 46.0% | own check | met |
-| Top outline, channels | 2.4:1, <= 12 um | 460.08 x 191.70 um, 10.15 to 10.26 um | own check | met |
-| Mutants, coverage | 85% / 70%, 90% | top 30/30 and 18/20, lines 99.5%, branches 99.4% | bench at 5066b6e | met at the top; partitions open |
-| Sign-off | SIGNOFF PASS at every level | member and demux fail on mutants; the top passes 26 checks (DRC and LVS among them) and fails IR, port buffers, levels and record | signoff-1, -2, -4 | open |
+| Static IR drop | 1% per partition, 2% top | member 0.50%, demux 0.34%, top 0.85% | signoff-7, -8, -10 | met |
+| SLVT share | <= 35% | member 4.9%, demux 0%, top 7.2% | own check on f563a4a | met |
+| Member and demux start utilization | 54% and 46% | 53.9% and 46.2% | own check on f563a4a | met |
+| Top outline, channels | 2.4:1, <= 12 um | 478.22 x 199.26 um, 10.15 to 10.26 um | own check on f563a4a | met |
+| Mutants, coverage | 85% / 70%, 90% | member 27/30 and 19/20, demux 30/30 and 16/20, top 29/30 and 19/20; lines and branches 100% in the partitions, 99.5% and 99.1% at the top | signoff-7, -8, -10 | met |
+| Sign-off | SIGNOFF PASS at every level | member PASS, demux PASS, top PASS | signoff-7, -8, -10 | met for the base revision |
+| ECO revision | SIGNOFF PASS at every level | stage on an earlier base: equivalence, DRC, LVS and routing pass, 176 cells added, none moved; on the current base 14 router violations left; no whole run | own runs of the stage | open |
 
 ## What is closed and what is open
 
 Closed: the specification and interface (doc/), the reference model (model/),
-the RTL of every unit at full size, the self-checking testbench (three runs,
-35.9 s) with its figures, coverage and mutants at the top, the constraints of
-every level and mode, and every level placed, clock-tree built, routed with no
-DRC violation from the router, and streamed to GDS. Both partitions pass every
-layout, deck and timing check of the sign-off command, and the project's own
-checks (scan flush of every chain, four-state reset, flat timing, layout
-targets) pass on the routed hierarchy.
+the RTL of every unit at full size, the self-checking testbench (three runs)
+with its figures, the constraints of every level and mode, and every level
+placed, clock-tree built, routed with no violation from the router, and
+streamed to GDS. The second review of the plan (design review R9 to R12) is
+settled: the client bus now carries the calendar slot by slot across the
+eight instances, which the demux delivers by pairs of groups; the readers
+register two frame flags and need no stall at a frame start; the calendar
+after a core reset and the register port across both resets are covered by
+directed cases. Every level of the base revision passes its whole sign-off
+run (SIGNOFF PASS: member signoff-7, demux signoff-8, top signoff-10), with the
+top's new grid over the member pins (IR 0.85%) and a buffer on every port. The project's own checks (scan flush of every chain, four-state reset,
+flat timing, layout targets) pass on the routed hierarchy.
 
-Open, each with its figure in signoff/pending: the partitions' mutants were
-last run before the bench's sharper checks; the top's ports have no buffers
-where they meet partition pins directly; the top's static IR drop is 4.90%
-against its 2% share, because its grid over the members is too sparse; the
-member's record in runs/signoff.csv. The two ECOs are not started. The design is not signed off.
+Open: the ECO revision. Its patches (eco/), specification (doc/eco.rst), bench
+cases (`+revision=eco`), sign-off configuration (signoff/fxdm_top_eco.toml) and
+the scripted ECO stage on the routed database (flow/eco.mk) are in place, and
+the bench passes both revisions (33.8 s base, 39.3 s ECO). The stage ran on an
+earlier base layout, before the port buffers, and there passed equivalence
+with the ECO RTL, DRC, LVS and routing with 176 cells added and none moved. On
+the current base its detailed routing leaves 14 violations in the congested
+region beside the register file, so extraction stops, and the ECO revision has
+had no whole sign-off run. The hand-off release of both revisions is not
+built. The bench's three runs took 43 s together in one sign-off run on a
+loaded machine, over the 40 s of the plan.
 
 ## Known weaknesses
 
 - The bench's calendar switch run checks accesses at offsets -2 and 0 from the
-  boundary; the full sweep from -8 to +8 (`+test=workload +switches=19`) takes
-  95 s and runs only outside the sign-off bench, which is held to 40 s.
-- The three runs take 36 to 41 s, depending on the machine's load.
+  boundary; the full sweep from -8 to +8 (`+test=workload +switches=19`)
+  runs only outside the sign-off bench, which is held to 40 s.
 - The member's equivalence job takes values that the RTL leaves unknown as
   free.
 - The member's clock pin lies on its south edge, so the top's clock branches
-  run partly in the 2.16 um strip under the members.
-- The flow's own report of the top shows a 9 ps hold miss at FF on client
-  outputs that sign-off's slack does not show: the demux pin lands early in
-  steps of a trunk stage.
-- Two mutants survive at the top: a lost reset term of the reader's output
-  flag, which no output can show, and an extra stall at a frame start on a
-  member that is not the latest, which stays inside the 18-cycle limit.
+  run partly in the strip under the members.
+- Mutants that survive: in the member, an inverted clock on one repack slot's
+  clock gate, a stuck rank bit of the first word after a frame record, and two
+  lost reset terms (lock select of instance B, packer half flag) whose state
+  the bench never sees before it is written; in the demux, four control
+  mutants in the table access unit's collision logic (the bench meets too few
+  collisions of a write with a schedule read); at the top, a reader's offer
+  that ignores a stopped delivery and a lost reset term of a reader's read
+  pipeline, which the bench's resets do not reach.
+- With resets of the allowed width (three edges) the bench cannot show the
+  core's wait for a low request after a core reset: the request has already
+  fallen when the core leaves reset, so removing the wait goes unseen.
+- The ECO bench does not cover an armed instance that never follows raising
+  the alarm over two frames, nor agreement after a disarm leaving `cal_next`
+  alone; each would cost another OH frame of the 40 s.
+- The repack queue keeps seven groups; six pass the bench at the full deskew
+  depth but the margin cannot be shown over all skews and phases.
+- The bench measures the latency at 17 cycles; the derived bound is 18, the
+  limit, reached only by a pair whose blocks span three input cycles with the
+  read lag at its longer value.
 
 ## RTL freeze
 
-The RTL is frozen at commit 19ca4a2, the last change to rtl/; a later RTL
-change needs a reason from a report, a review or a failing test, and the ECOs
-come as patches in eco/. From here CI also holds the coverage. The outlines at
-freeze, which can join the limits as a goal on `die_area_um2`, are:
+The RTL was frozen at commit 19ca4a2. It changed since for the second review
+of the plan: the demux's pair order (0abc4e0, design review R9) and the
+readers' two frame flags (18acbfe, R10), each with its reason in the commit
+message. The ECOs come as patches in eco/. The outlines now, which can join
+the limits as a goal on `die_area_um2`, are:
 
 | Level | Die (um) | die_area_um2 | Start utilization |
 |---|---|---|---|
-| fxdm_member | 102.168 x 109.080 | 11,144 | 54.0% |
-| fxdm_demux | 152.172 x 68.040 | 10,354 | 46.0% |
-| fxdm_top | 460.080 x 191.700 (2.40:1) | 88,197 | |
+| fxdm_member | 102.168 x 109.620 | 11,200 | 53.9% |
+| fxdm_demux | 152.172 x 73.980 | 11,258 | 46.2% |
+| fxdm_top | 478.224 x 199.260 (2.40:1) | 95,291 | |
 
 ## Building
 
