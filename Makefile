@@ -1,6 +1,7 @@
 # CATTAIL-FXDM implementation flow: synthesis, layout stages and checks by level
 
-THREADS ?= 8
+# Layout results repeat exactly only at one thread count, so it is pinned.
+THREADS := 4
 BUILD := build
 FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7

@@ -27,3 +27,8 @@ name = "core_clk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.029]
+
+# outline at RTL freeze: 46% start utilization
+[[goal]]
+figure = "die_area_um2"
+max = 11258

@@ -67,3 +67,8 @@ min = 12.499
 [[goal]]
 figure = "bench_latency_cycles"
 max = 18
+
+# outline at RTL freeze: 2.4:1, members in a row along the south edge
+[[goal]]
+figure = "die_area_um2"
+max = 95291
