@@ -96,7 +96,7 @@ final-fxdm_top: $(fxdm_top_DIR)/final.def
 gds-fxdm_top: $(fxdm_top_DIR)/final.gds $(fxdm_top_DIR)/reports/6_final.png
 .PHONY: cts-fxdm_top route-fxdm_top final-fxdm_top gds-fxdm_top signoff-fxdm_top
 
-$(fxdm_top_DIR)/stamps/cts: FORCE $(fxdm_top_DIR)/3_place.def
+$(fxdm_top_DIR)/stamps/cts: FORCE $(fxdm_top_DIR)/3_place.def $(fxdm_top_LIBS)
 	$(call stamp,$(fxdm_top_DIR)/3_place.odb $(fxdm_top_DIR)/synth.sdc $(fxdm_top_CTS_SCRIPTS) $(fxdm_top_LIBS) \
 	  $(fxdm_top_LATENCIES) $(PNR_HOOKS),$(LIBS_SS) $(LIBS_FF) $(PNR_DONT_USE))
 
