@@ -71,7 +71,7 @@ $(fxdm_top_DIR)/reports/3_place.png: $(fxdm_top_DIR)/3_place.def flow/fxdm_top/p
 # Back end: clock tree, routing, final database, GDS and picture. The clock
 # branches of the partitions follow the insertion delays that their own
 # final stages report; a partition without a report counts as the settings'
-# default. A partition without a GDS stays an empty cell in the top's GDS.
+# default. The partitions' GDS are merged into the top's.
 fxdm_member_LATENCY ?= $(BUILD)/fxdm_member/reports/clock_latency.txt
 fxdm_demux_LATENCY ?= $(BUILD)/fxdm_demux/reports/clock_latency.txt
 fxdm_member_GDS ?= $(fxdm_member_VIEWS)/fxdm_member.gds
@@ -86,9 +86,8 @@ fxdm_top_FINAL_SCRIPTS := flow/finish.tcl flow/report.tcl $(fxdm_top_SHARED_SCRI
 fxdm_top_env = $(call level_env,fxdm_top) MEMBER_CLOCK_LATENCY=$(wildcard $(fxdm_member_LATENCY)) \
   DEMUX_CLOCK_LATENCY=$(wildcard $(fxdm_demux_LATENCY))
 
-fxdm_top_PARTITION_GDS = $(abspath $(wildcard $(fxdm_member_GDS) $(fxdm_demux_GDS)))
-fxdm_top_BLACK_BOXES = $(BLACK_BOXES)$(if $(wildcard $(fxdm_member_GDS)),,|fxdm_member)$(if \
-  $(wildcard $(fxdm_demux_GDS)),,|fxdm_demux)
+fxdm_top_PARTITION_GDS = $(abspath $(fxdm_member_GDS) $(fxdm_demux_GDS))
+fxdm_top_BLACK_BOXES = $(BLACK_BOXES)
 
 cts-fxdm_top: $(fxdm_top_DIR)/4_cts.odb
 route-fxdm_top: $(fxdm_top_DIR)/5_route.odb
@@ -129,7 +128,7 @@ $(fxdm_top_DIR)/final.def: $(fxdm_top_DIR)/stamps/final
 
 # The LEFs go by their full paths: the layer technology reads them from the
 # DEF's folder otherwise.
-$(fxdm_top_DIR)/stamps/gds: FORCE $(fxdm_top_DIR)/final.def
+$(fxdm_top_DIR)/stamps/gds: FORCE $(fxdm_top_DIR)/final.def $(fxdm_member_GDS) $(fxdm_demux_GDS)
 	$(call stamp,$(fxdm_top_DIR)/final.def flow/gds.py flow/fxdm_top/gds_fold.py $(fxdm_top_LEFS) \
 	  $(fxdm_top_PARTITION_GDS),$(LEF_FILES) $(CELL_GDS) $(LAYER_TECH) $(fxdm_top_BLACK_BOXES))
 
