@@ -1,48 +1,178 @@
 Integration notes
 =================
 
-CATTAIL-FXDM is delivered as one hardened top, ``fxdm_top``, with its four
-member partitions and its demux partition inside. The chip carries four copies,
-one per 800G line group. This page lists what the chip around it has to provide
-and what software has to do. Ports and registers are in :doc:`interface`.
+CATTAIL-FXDM is delivered as one hardened block, ``fxdm_top``, of 478.224 x
+199.26 um. It holds the four member partitions in a row along the south edge
+and the demux partition at the north centre, with the top's own logic in the
+channels between them. The block is routed on M1 to M7, and its abstract
+blocks every one of these layers over the whole die, so the chip routes over
+it above M7 only. Two revisions are delivered, the base revision and the
+ECO revision. They have the same outline, pins, supply straps and partitions,
+and differ in the top's own logic (see the last section). Ports and registers
+are described in :doc:`interface`, and the port budgets are derived in
+:doc:`timing`.
+
+Pins
+----
+
+The datapath pins sit on the two long edges, each straight below or above
+the partition pin that it feeds or leaves, and the register port, alarms,
+resets and scan pins sit on the west edge. The east edge has no pins. The
+pin tables under ``views/`` list every signal pin of the top and of both
+partitions with its edge, order, layer and position, and sign-off checks that
+they equal the layout. The top's pins are grouped as follows, with the order
+counted from west to east on the north and south edges and from north to
+south on the west edge, and the position of each pin's centre along its edge.
+
+=====  =========  ===========================================  ======  =================
+Edge   Order      Pins                                         Layer   Position (um)
+=====  =========  ===========================================  ======  =================
+north  1 - 792    ``client_data``, bit-major                   M3, M5  165.033 - 282.588
+north  793 - 984  ``client_id``, bit-major                     M3, M5  282.717 - 311.100
+north  985 - 996  ``client_valid``                             M3, M5  311.265 - 312.876
+south  1 - 199    ``rx0_data``, bit-major, then ``rx0_valid``  M3, M5  21.753 - 119.292
+south  200 - 398  ``rx1_data``, ``rx1_valid``                  M3, M5  134.073 - 231.612
+south  399        ``core_clk``                                 M5      239.100
+south  400 - 598  ``rx2_data``, ``rx2_valid``                  M3, M5  246.393 - 343.932
+south  599 - 797  ``rx3_data``, ``rx3_valid``                  M3, M5  358.713 - 456.252
+west   1, 2       ``ahb_clk``, ``ahb_resetn``                  M4      193.260, 192.876
+west   3 - 95     ``ahb_h*``                                   M4      192.492 - 157.164
+west   96 - 104   ``mux_alarm``, ``mux_ca``                    M4      156.780 - 153.708
+west   105        ``core_rst_n``                               M4      153.324
+west   106        ``scan_en``                                  M4      152.940
+west   107 - 122  ``scan_in``, ``scan_out``                    M4      152.556 - 146.796
+=====  =========  ===========================================  ======  =================
+
+Bit-major order puts bit *b* of every block of a bus side by side before bit
+*b* + 1. On the south edge the three blocks of a member come as
+``rxN_data[b]``, ``rxN_data[66+b]`` and ``rxN_data[132+b]``, about 0.49 um
+apart, and on the north edge the twelve lanes as ``client_data[66l+b]`` for
+*l* = 0 to 11, then the identifiers as ``client_id[16l+b]``, about 0.15 um
+apart. The layers alternate from M3 at order 1 in every datapath group. The
+west pins are 0.384 um apart on M4, and the register port pins come in the
+order ``ahb_haddr``, ``ahb_hburst``, ``ahb_hprot``, ``ahb_hrdata``,
+``ahb_hready``, ``ahb_hreadyout``, ``ahb_hresp``, ``ahb_hsel``,
+``ahb_hsize``, ``ahb_htrans``, ``ahb_hwdata`` and ``ahb_hwrite``, each from
+bit 0.
+
+Every live port but the two clocks meets a ``BUFx4_ASAP7_75t_L`` of its own
+beside its pin, in the rows between the partition and the die edge for the
+datapath ports and in the first column of the core for the west pins.
 
 Clocks and resets
 -----------------
 
-``core_clk`` runs at 1,041.67 MHz, the 66-bit block rate divided by three, and
-enters on the south edge between members 1 and 2. ``ahb_clk`` runs at up to
-400 MHz and has no phase relation to ``core_clk``. In scan shift both run at
-100 MHz on the same ports with ``scan_en`` at 1.
+==============  ===============  ============  ======================================================
+Pin             Functional mode  Shift mode    Requirement
+==============  ===============  ============  ======================================================
+``core_clk``    960 ps           10 ns         runs while ``core_rst_n`` is low
+``ahb_clk``     2.5 ns           10 ns         no phase relation to ``core_clk``
+``core_rst_n``  asynchronous     asynchronous  low across at least three rising edges of ``core_clk``
+``ahb_resetn``  asynchronous     asynchronous  low across at least three rising edges of ``ahb_clk``
+==============  ===============  ============  ======================================================
 
-``core_rst_n`` and ``ahb_resetn`` are asynchronous and active low. Each is
-synchronized inside the top, and each resets only its own domain, so either
-can be pulsed alone. The core clock must run while ``core_rst_n`` is low. The
-PHY adaptation must be reset with the core and must restart each member stream
-on an instance A block, because the design takes the first block after a core
-reset as instance A.
+Sign-off assumes 29 ps of setup and 8 ps of hold uncertainty on both clocks
+and a ``BUFx4_ASAP7_75t_L`` driving each clock pin. ``core_clk`` enters at
+the south edge centre and is distributed by the top, which reaches each
+partition's clock pin early by that partition's own insertion delay, so that
+every register of the hierarchy switches with the top's own.
 
-Member inputs
+Each reset is synchronized inside the top and resets only its own domain, so
+either can be pulsed alone. Its synchronizer samples it like any input,
+because the scan flops have no asynchronous reset, which is why a reset must
+span three edges of its clock. The path from each reset pin to its
+synchronizer is bounded to 960 ps and has no hold check. The core stays in
+reset for at least 8 core cycles after ``core_rst_n`` rises. The PHY
+adaptation must be reset with the core and must restart each member stream on
+an instance A block, because the block takes the first block after a core
+reset as instance A. While ``ahb_resetn`` is low the AHB-Lite master drives
+IDLE, and the first cycle after the reset can carry a transfer.
+
+Port budgets
+------------
+
+The block was signed off with its ports at these delays outside it, counted
+from the mean arrival of the clock at the top's own registers. The timing
+views of the hand-off time the ports from the ``core_clk`` and ``ahb_clk``
+pins instead, with the block's clock insertion delay inside, and are what the
+chip's timing reads. Every minimum delay is 0, every input is driven by a
+``BUFx4_ASAP7_75t_L`` and every output drives 4 fF.
+
+================================  ========  =================  ========================================
+Ports                             Clock     Outside the block  Meaning for the chip
+================================  ========  =================  ========================================
+``rx0_*`` to ``rx3_*``            core_clk  430 ps             inputs settle within 430 ps of the edge
+``client_*``                      core_clk  625 ps             outputs settle within 306 ps of the edge
+``mux_ca``, ``mux_alarm``         core_clk  385 ps             outputs settle within 546 ps of the edge
+``ahb_h*``                        ahb_clk   1,250 ps           half the period, inputs and outputs
+``scan_in``, ``scan_out`` 0 to 6  core_clk  331 ps             functional mode, carry no data
+``scan_in[7]``, ``scan_out[7]``   ahb_clk   331 ps             functional mode, carry no data
+``core_rst_n``, ``ahb_resetn``              960 ps             bound from the pin to the synchronizer
+every port in shift mode          both      4,000 ps           at the 10 ns shift clock
+================================  ========  =================  ========================================
+
+The ``mux_*`` outputs leave from registers beside their west pins, and the
+client outputs from the demux registers right under the north pins, which
+is why their budgets outside are large. Lanes whose ``client_valid`` bit is 0
+carry no client block, and in cycles without an advance the client bus holds
+its last data. ``write_timing_model`` leaves out path exceptions given with
+``-through`` or ``-to``, so the timing views can be tighter than the block on
+paths that such an exception relaxes.
+
+Supply
+------
+
+The supply pins ``VDD`` and ``VSS`` are the top's M7 straps, 0.544 um wide,
+in adjacent pairs 0.072 um apart every 10.8 um across the die. Each net has
+46 straps, 45 of them the full height of the die and one ending about 113 um
+from the south edge. The chip's grid must reach every strap from M8, because
+sign-off feeds the block at its straps, and the chip's own drop down to them
+comes on top of the figures below.
+
+The static IR limit is 3% of the supply per rail for the whole block. It is
+shared out as 1% inside each partition and 2% in the top, because the drops
+add from the top's straps down to a partition's cells.
+
+=========================  ========  ========  =====================
+Level                      IR limit  Measured  Power on the workload
+=========================  ========  ========  =====================
+``fxdm_member``, each      1%        0.50%     38.1 mW
+``fxdm_demux``             1%        0.34%     26.8 mW
+``fxdm_top``, whole block  2%        0.85%     182.9 mW
+=========================  ========  ========  =====================
+
+The figures come from the sign-off runs ``signoff-7`` (member), ``signoff-8``
+(demux) and ``signoff-10`` (top, base revision), at TT on the testbench's
+workload. The top's power counts every partition.
+
+Scan
+----
+
+The block has eight scan chains, each from ``scan_in[k]`` to
+``scan_out[k]``. Every flop is a mux-D scan flop, and chains never mix clock
+domains. The lengths and polarities below were traced by the scan flush check
+(``make check-scan``) on the routed levels of commit c86682b, which shifted
+all 20,637 scan flops without a wrong bit.
+
+=====  ========  ========================================  ==========  =============
+Chain  Clock     Flops                                     Length      Polarity
+=====  ========  ========================================  ==========  =============
+0 - 3  core_clk  the four chains of member *k*, in series  3,462 each  non-inverting
+4      core_clk  the four chains of the demux, in series   6,042       non-inverting
+5, 6   core_clk  the top's own ``core_clk`` flops          328 each    non-inverting
+7      ahb_clk   the top's own ``ahb_clk`` flops           91          inverting
+=====  ========  ========================================  ==========  =============
+
+With ``scan_en`` at 1 every flop takes its scan input and every clock gate
+stays open, and both clocks shift at 10 ns. In functional mode ``scan_en``
+must be held at 0, and sign-off times each mode with the pin at its value.
+The pin feeds a buffer tree that reaches registers of both clocks. The ASAP7
+scan flop has only an inverted output, so every flop on a chain inverts,
+and a chain's polarity follows from its flops and inverters. The scan flush
+check is described in :doc:`checks`.
+
+Register port
 -------------
-
-``rxN_data`` and ``rxN_valid`` come from the FEC block next to the south edge.
-Each member's pins lie under that member in bit-major order from west to east:
-``rxN_data[b]``, ``rxN_data[66+b]`` and ``rxN_data[132+b]`` (bit *b* of the three
-blocks) side by side, then bit *b* + 1, with ``core_clk`` between bits 32 and 33.
-The inputs go straight into registers, with 430 ps of the period spent
-outside.
-
-Client bus
-----------
-
-The client bus leaves on the north edge. Its pins are in bit-major order: for
-bit *b* the twelve lanes' ``client_data[66l+b]`` lie side by side, followed by
-bit *b* + 1. The rate adapter decodes its client-buffer writes from the bus in
-the same cycle, so the bus has 625 ps outside the block. Lanes whose
-``client_valid`` bit is 0 carry no client block, and in cycles without an
-advance the bus holds its last data.
-
-Register port and software
---------------------------
 
 Bring-up:
 
@@ -54,18 +184,69 @@ Bring-up:
 3. Set ``CTRL.ENABLE``. The group aligns at the next OH frame and starts on the
    calendar that the far end's C bit names.
 
-Calendar switch: write the new calendar into the table that is not
-``CAL_CTRL.ACTIVE``, then write ``CAL_CTRL.ARM`` = 1. The design acknowledges
-the far end's request on ``mux_ca`` and switches at the OH frame in which the far
-end's C bit changes. Both tables refuse accesses (ERROR) from the arming until
-``CAL_CTRL.ACTIVE`` shows the new calendar.
+For a calendar switch, software writes the new calendar into the table that
+is not ``CAL_CTRL.ACTIVE`` and then writes ``CAL_CTRL.ARM`` = 1. The block
+acknowledges the far end's request on ``mux_ca`` and switches at the OH frame
+in which the far end's C bit changes. Both tables refuse accesses (ERROR)
+from the arming until ``CAL_CTRL.ACTIVE`` shows the new calendar. An access
+that is pending when the core is reset ends with ERROR, and a write may or
+may not have taken effect, so software reads such a register back.
 
-An access that is pending when the core is reset ends with ERROR, and a write
-may or may not have taken effect, so software reads such a register back.
+Hand-off
+--------
 
-Alarms
-------
+``make handoff`` writes one folder for each revision, ``build/handoff/base``
+and ``build/handoff/eco``, from the layouts that the flow has built. The
+partitions are the same in both. ``manifest.sha256`` lists every file of a
+folder with its SHA-256, and ``sha256sum -c manifest.sha256`` inside the
+folder checks a copy.
 
-``mux_alarm`` and ``mux_ca`` leave from registers beside the west-edge pins with
-385 ps outside. The alarm bits are listed in :doc:`interface`, and every event
-is also counted in a register.
+=================================  ====================================================================
+File                               Contents
+=================================  ====================================================================
+``fxdm_top.gds``                   layout with both partitions merged in, SRAMs as black boxes
+``fxdm_top.v``                     routed netlist, without taps and fill
+``fxdm_top.lef``                   abstract for the chip
+``fxdm_top_<corner>.lib``          timing view at SS, FF and TT
+``fxdm_top_<corner>.spef``         extracted parasitics of the top's own wiring
+``fxdm_top_<mode>.sdc``            constraints of the ``func`` and ``shift`` modes
+``fxdm_top_pins.txt``              pin table
+``timing/``                        timing reports at SS and FF in both modes
+``fxdm_member/``, ``fxdm_demux/``  each partition's abstract, timing views, parasitics, routed netlist,
+                                   constraints and pin table
+``manifest.sha256``                every other file with its SHA-256
+=================================  ====================================================================
+
+Each timing view is written in a session that holds its corner alone, from
+the functional constraints without ``set_driving_cell``, because the port
+driver would otherwise count into every arc. Each timing report reads one
+corner's libraries and parasitics with the routed database. The constraints
+count the port budgets from the mean clock arrival with the procedure
+``at_mean_arrival``, which they source from the sign-off command's
+``sdc.tcl``. The platform has one set of extraction rules, so the three
+parasitics files of a level are equal.
+
+Revisions
+---------
+
+The ECO revision is made on the base revision's routed database (:doc:`eco`).
+Its sign-off configuration requires the ports, pins, pin order, outline and
+clock tree to be those of the base revision, and its pin table to equal the
+base revision's. The chip can therefore take either revision in the same
+place, with the same grid and routing over it.
+
+=============================  ==================================  ===============================================
+Item                           Base revision                       ECO revision
+=============================  ==================================  ===============================================
+Calendar switch                follows the reference instance's C  waits until all eight instances show the target
+``mux_alarm[7]``               0                                   calendar agreement alarm, a level
+``HEADROOM_THRESHOLD``, 0xF80  reads 0                             RW, [7:0] threshold in words
+``ECO_ALARM``, 0xF84           reads 0                             W1C, [0] CAL_DISAGREE, [7:4] headroom flags
+Partitions, pins, supply grid  as built                            the same
+Top layout and views           base layout                         base layout with the two changes
+=============================  ==================================  ===============================================
+
+Software written for the base revision also runs on the ECO revision. Both
+new registers reset to 0, a threshold of 0 flags only a full buffer, and a
+switch that all eight instances follow in one OH frame completes as before.
+The new alarms are cleared by writing 1 to their bits.

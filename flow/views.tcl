@@ -7,10 +7,12 @@ set views_dir $level_dir/views
 file mkdir $views_dir
 
 # The final database once the level is routed, its placement until then. A
-# final database older than the placement belongs to an earlier layout.
+# final database older than the placement belongs to an earlier layout. The
+# ECO revision has a final database alone.
 set stage 3_place
 set final $level_dir/final.odb
-if {[file exists $final] && [file mtime $final] >= [file mtime $level_dir/3_place.odb]} {
+set placed $level_dir/3_place.odb
+if {[file exists $final] && (![file exists $placed] || [file mtime $final] >= [file mtime $placed])} {
   set stage final
 }
 puts "Views from $stage.odb"
@@ -18,7 +20,17 @@ puts "Views from $stage.odb"
 if {$view eq "lef"} {
   read_db $level_dir/$stage.odb
   write_abstract_lef -bloat_occupied_layers $views_dir/$level.lef.partial
-  file rename -force $views_dir/$level.lef.partial $views_dir/$level.lef
+
+  # The writer's version banner is dropped, so that the view changes only
+  # with the layout and equals its copy committed under views/.
+  set source [open $views_dir/$level.lef.partial]
+  set lines [split [read $source] "\n"]
+  close $source
+  set copy [open $views_dir/$level.lef.new w]
+  puts -nonewline $copy [join [lsearch -all -inline -not -regexp $lines {^# generated-by:}] "\n"]
+  close $copy
+  file delete $views_dir/$level.lef.partial
+  file rename -force $views_dir/$level.lef.new $views_dir/$level.lef
 } else {
   # The port driver would count into every arc of the model, so the view is
   # timed from a copy of the constraints without set_driving_cell.

@@ -58,3 +58,12 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and the chains stitched after placement"
+
+# Committed abstract view and pin order, equal to those just built
+[[rebuilt]]
+committed = "views/fxdm_demux.lef"
+built = "build/fxdm_demux/views/fxdm_demux.lef"
+
+[[rebuilt]]
+committed = "views/fxdm_demux_pins.txt"
+built = "build/fxdm_demux/views/fxdm_demux_pins.txt"

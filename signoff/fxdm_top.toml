@@ -57,6 +57,19 @@ lef = "build/fxdm_demux/views/fxdm_demux.lef"
 gds = "build/fxdm_demux/views/fxdm_demux.gds"
 lib = { slow = "build/fxdm_demux/views/fxdm_demux_SS.lib", typical = "build/fxdm_demux/views/fxdm_demux_TT.lib", fast = "build/fxdm_demux/views/fxdm_demux_FF.lib" }
 
+# Committed pin order and partition abstracts, equal to those just built
+[[rebuilt]]
+committed = "views/fxdm_top_pins.txt"
+built = "build/fxdm_top/views/fxdm_top_pins.txt"
+
+[[rebuilt]]
+committed = "views/fxdm_member.lef"
+built = "build/fxdm_member/views/fxdm_member.lef"
+
+[[rebuilt]]
+committed = "views/fxdm_demux.lef"
+built = "build/fxdm_demux/views/fxdm_demux.lef"
+
 [[inserted]]
 hold = { scan_en = 0, "u_member*/scan_in*" = 0, "u_demux/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]

@@ -57,6 +57,20 @@ lef = "build/fxdm_demux/views/fxdm_demux.lef"
 gds = "build/fxdm_demux/views/fxdm_demux.gds"
 lib = { slow = "build/fxdm_demux/views/fxdm_demux_SS.lib", typical = "build/fxdm_demux/views/fxdm_demux_TT.lib", fast = "build/fxdm_demux/views/fxdm_demux_FF.lib" }
 
+# The committed pin order holds for this revision too, as read from its
+# final layout, and the partition abstracts are the committed ones.
+[[rebuilt]]
+committed = "views/fxdm_top_pins.txt"
+built = "build/eco/fxdm_top/views/fxdm_top_pins.txt"
+
+[[rebuilt]]
+committed = "views/fxdm_member.lef"
+built = "build/fxdm_member/views/fxdm_member.lef"
+
+[[rebuilt]]
+committed = "views/fxdm_demux.lef"
+built = "build/fxdm_demux/views/fxdm_demux.lef"
+
 [[inserted]]
 hold = { scan_en = 0, "u_member*/scan_in*" = 0, "u_demux/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]

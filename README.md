@@ -125,9 +125,12 @@ and the floorplan check with its planted fault. Other targets:
 | Target | What it builds |
 |---|---|
 | `make place-<level>` | synthesis, floorplan, scan, placement of one level |
-| `make views-<level>` | a partition's LEF and Liberty for the top |
+| `make views-<level>` | a level's LEF and Liberty for the level above (`views-fxdm_top` and `views-eco` for the chip) |
 | `make picture-<level>` | a layout picture |
 | `make equiv-<level>` | equivalence of the placed netlist with the RTL |
+| `make pins-<level>` | a level's pin order table (`pins-eco` for the ECO revision) |
+| `make handoff` | the hand-off folders of both revisions in `build/handoff/`, from the built layouts |
+| `make signoff` | every level from a clean checkout to GDS and through its whole sign-off, then the own checks and the hand-off (`SIGNOFF_ARGS="--release --record"`) |
 
 `build/` holds every result and may be a link to a scratch folder.
 
@@ -157,3 +160,4 @@ OpenROAD-flow-scripts under `$FLOW_HOME`.
 | signoff/ | sign-off configurations and the specification's limits |
 | checks/ | the project's own checks |
 | runs/ | run table and run records |
+| views/ | committed pin order tables and partition abstracts, checked against the build by sign-off |
