@@ -185,15 +185,120 @@ offers groups back to back across a frame boundary, and needs no stall there
 
 While stopped, a reader keeps its repack queue filled from the most recent
 frame start, with ``rd_ready`` at 0, so that the latest member starts without
-losing read slots. The repack queue holds seven groups of three blocks. A
-reader far behind its writer sets the size: it must read in every read slot
-while the group runs, because the slots only just keep pace with its writer,
-and it counts a word only once the word lands. Two groups for back-to-back
-offers and room for a word counted at six blocks make 12 blocks, and the
-other nine take up the swing between the group's stalls and the member's own
-OH blocks. With five groups the errors run overflows at the full deskew depth;
-six pass the bench but leave less margin than its few skews and phases can
-show.
+losing read slots.
+
+Repack queue
+~~~~~~~~~~~~
+
+The repack queue holds seven groups of three blocks, 21 blocks. A landed word
+joins it only if it fits, which the reader judges a cycle ahead. The queue as
+the next cycle finds it, plus the next word to land (counted at its kept
+blocks if the tag copy holds it, at six otherwise), must fit in the 21 slots,
+and when it does not, the reader gives up the read slot. The queue therefore
+never holds more than 21 blocks, and the size decides how many read slots a
+reader gives up and how low its queue runs.
+
+The rates are these. A member writes three blocks a cycle, one word every two
+cycles, and a reader reads at most one word per read slot, also every two
+cycles. A reader more than 16 cycles ahead of the latest member (a far
+reader) no longer finds its next words in the tag copy, and it reads exactly
+as fast as its writer writes, so every read slot that it gives up while the
+group runs stays in its deskew buffer as one more word. The group takes three
+blocks from every reader at each advance. A word brings six blocks, or four
+when it holds the member's OH pair, two blocks per OH period. The latest
+member runs a group short at its own OH pair and withholds ``rd_ready`` for a
+cycle, and the group pauses, two pause cycles in three OH periods (the 5.3
+per OH frame of the throughput). Between OH pairs a running queue swings
+over six values, one word in and two groups out every two cycles, and its own
+OH pair and the group's pause move it by -2 and +3 blocks.
+
+While stopped, a reader refills from the record. Its first word keeps the
+data behind the frame start, 4, 2 or 0 blocks when the OH block 1 sits at
+block 0, 2 or 4 of its word (the frame rank, always even because the frame
+start is an instance A block), and whole words follow while they fit. The
+stopped queue therefore holds 16, 20 or 18 blocks. The first advance comes 5
+to 8 cycles after ``rd_start`` rises, once the latest member's first word has
+landed, and a far reader, full from its refill, gives up two or three read
+slots meanwhile. From then on a far reader's queue, with its landed word,
+falls at most 7 blocks below its refill, so a reader of frame rank 0 falls
+to 9 blocks at the lowest. Its ``rd_ready`` needs exactly 9 there, the group
+leaving in the cycle and two more for back-to-back offers.
+
+The high-water mark comes with a far reader of frame rank 4 and the latest
+member at frame rank 0. The far reader stops at three whole words. The
+latest member's first word keeps four blocks, so it offers one group and then
+has one block left, and the group pauses in the cycle after its first
+advance. The far reader's landed word, which had waited for room, joins in
+that pause. With the far reader 504 cycles ahead and its words written in
+the cycle in which they complete, and cycles counted from the first in which
+the readers deliver:
+
+=====  =======  ==========================  =============================
+Cycle  Advance  Far reader, queue + landed  Latest reader, queue + landed
+=====  =======  ==========================  =============================
+1 - 4  no       18 + 6                      0
+5      yes      18 + 6                      0 + 4
+6      no       15 + 6                      1
+7      yes      21                          1 + 6
+8      yes      18                          4
+=====  =======  ==========================  =============================
+
+The queue is full, yet no read slot is given up for it, since the advances
+of cycles 7 and 8 make room for the word in flight. A far reader gives up at
+most one read slot after the first advance, at the first or second OH pair,
+and none after that.
+
+The rate model runs every member's packer, pointers and reader counts cycle
+by cycle, and the top's group advance. It reproduces the deskew high-water
+marks of the bench's errors run at a skew of 504 (252, 153, 2 and 78 words)
+and the overflow of that run with five groups (``model/rates.py --check``). Its sweep (``model/rates.py
+--repack-sweep``, and ``--slots 18`` for six groups) runs one member against
+the latest member over every skew from 0 to ``DESKEW_DEPTH``, every pair of
+frame ranks and both write phases, for three OH periods after the start,
+9,090 cases:
+
+================================================  ==============  ==============
+Figure                                            Seven groups    Six groups
+================================================  ==============  ==============
+Queue high-water mark                             21 blocks       18 blocks
+Stopped queue, most                               20 blocks       18 blocks
+Far reader's low-water mark, with landed word     9 blocks        7 blocks
+Cases in which a member 2 or more cycles ahead    0               2,937
+withholds ``rd_ready`` after the first advance
+Read slots given up while delivering, most        4               4
+Read slots given up after the first advance       1               1
+Earliest member's fill at a skew of 504, most     253 words       253 words
+================================================  ==============  ==============
+
+The high-water mark of 21 blocks is reached at every skew from 7 to 504
+cycles in both write phases (and at 6 in one), whenever the reader's frame
+rank is 4 and the latest member's is 0. Closer to the latest member a reader
+is held by the read lag. At seven groups no member more than a cycle ahead
+of the latest ever withholds ``rd_ready`` after the first advance, so the
+group pauses for the latest members alone, and one member against the latest
+stands for a group of four. A far member against two late members, 0 to 2
+cycles apart, in 648 cases of the same sweep gives the same figures. The
+reader asserts that its queue never holds more than 21 blocks
+(``a_queue_bound``).
+
+The margin against seven groups is therefore none at either end. At the top
+the queue fills to its size, which is harmless because the fit test holds
+the landed word back and the read slots given up stay within the deskew
+depth (253 of 256 words at a skew of 504). At the bottom the refill of frame
+rank 0 leaves exactly the 9 blocks that ``rd_ready`` needs. With six groups
+a far reader's queue falls to 7 blocks and it withholds ``rd_ready``, so the
+group also pauses for members far from the latest. With five groups a group
+of four like the errors run's overflows at the full deskew depth.
+
+No run of the bench pairs a far member of frame rank 4 with a latest member
+of frame rank 0, so the bench stays below the high-water mark (the model
+gives 20 blocks for the errors run). A case for it runs four members at full
+rate with no gaps. The latest member has its frame start at block 0 of its
+word, one member leads it by 504 cycles and the other two by any skews from
+7 to 503 cycles, all three with their frame starts at block 4. The case runs
+again with every member one cycle later, for the other write phase. A stream
+that starts *lead* blocks ahead of frame 15 has frame rank
+(*lead* + 4 (*f* - 15)) mod 6 at frame *f*.
 
 Group alignment
 ---------------

@@ -422,6 +422,11 @@ module fxdm_member_reader
     (landed_valid && landed_expect.known) |-> landed_expect == landed_plan);
   a_counts_kept : assert property (@(posedge clk) disable iff (!rst_n || !checks_on)
     landed_valid |-> landed_plan.count == ones(landed_keep));
+  // The fit test a cycle ahead keeps every append within the slots. All 21
+  // are used when a landed word joins in the pause after a start, so the
+  // bound has no margin below the size.
+  a_queue_bound : assert property (@(posedge clk) disable iff (!rst_n || !checks_on)
+    count <= 5'(SLOTS));
   a_frame_flag : assert property (@(posedge clk) disable iff (!rst_n || !checks_on)
     advance |-> (frame_in && in_group(frame_in_position, 5'd0))
                 == ($past(advance) ? $past(rd_frame_taken) : $past(rd_frame)));
