@@ -38,6 +38,19 @@ expect_rejected "constraint that matches nothing" {
   read_sdc_checked $stray
 }
 
+# an output delay against a reference pin in a form that the flow cannot move
+set register [get_full_name [lindex [all_registers -clock_pins] 0]]
+set output [get_full_name [lindex [all_outputs] 0]]
+set falling $faults_dir/falling_reference.sdc
+set channel [open $falling w]
+puts $channel "create_clock -name core_clk -period 960 \[get_ports core_clk\]"
+puts $channel "set_output_delay 100 -clock core_clk -clock_fall -reference_pin \[get_pins {$register}\] \[get_ports {$output}\]"
+close $channel
+read_sdc $falling
+expect_rejected "output delay that the flow cannot move" {
+  output_references
+}
+
 # a macro moved onto its neighbour
 set macros {}
 foreach inst [$block getInsts] {

@@ -10,11 +10,15 @@ foreach corner {SS FF} {
   }
 }
 read_db $level_dir/4_cts.odb
+source $platform_dir/setRC.tcl
+set_wire_rc -clock -layer M5
+
+# The port delays count from the register nearest the mean arrival, so the
+# constraints are read once the wires have an estimate.
+estimate_parasitics -placement
 set ::clock_tree_built 1
 read_sdc_checked $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
-source $platform_dir/setRC.tcl
-set_wire_rc -clock -layer M5
 set_dont_use $::env(PNR_DONT_USE)
 set_routing_layers -signal $routing_layers -clock $clock_routing_layers
 source_hook route
@@ -24,6 +28,7 @@ set_global_routing_layer_adjustment $routing_layers 0.2
 global_route -congestion_iterations 100 -verbose \
   -congestion_report_file $level_dir/reports/route_congestion.rpt
 estimate_parasitics -global_routing
+match_output_references [output_references] {SS FF}
 set global_wns [worst_slack -max -corner SS]
 set global_hold [worst_slack -min -corner FF]
 
@@ -32,7 +37,10 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 5
 unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
-repair_timing -hold -hold_margin 12 -max_buffer_percent 40
+# The input delays now count from the reference pin on estimated wires, which
+# arrives about 5 ps later at FF than the one on ideal wires did, so the
+# margin takes those 5 ps on openly.
+repair_timing -hold -hold_margin 17 -max_buffer_percent 40
 set_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
 detailed_placement
 global_route -end_incremental

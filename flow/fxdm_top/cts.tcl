@@ -334,6 +334,9 @@ detailed_placement
 read_sdc_checked $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
+# Output delays as sign-off reads them, at whichever corner moves them least
+match_output_references [output_references] {SS FF}
 write_report $level_dir/reports/cts_tree.txt {
   foreach corner {SS FF} {
     report_clock_skew -scenes $corner
