@@ -42,3 +42,19 @@ top-6,fxdm_top,final,4.4,0.0,9.5,352,0,,7c7871f,20% slew margin in the placement
 eco-0,fxdm_top-eco,eco,68.2,0.0,-2.4,,0,,2c2c478,ECO stage on the layout of top-4: 176 cells added, 13 removed, none moved; equivalence, DRC, LVS and routing pass; frozen fails on new M6/M7 wires; hold miss is the base's rx inputs
 eco-1,fxdm_top-eco,eco,,,,,14,,7c7871f,ECO stage on the base of top-6 (the layout of signoff-10): detailed routing leaves 14 violations beside the register file; extraction stops
 signoff-10,fxdm_top,signoff,60.1,0.0,9.5,,0,,7c7871f,SIGNOFF PASS: 29 checks pass (IR 0.85%, mutants 29 of 30 and 19 of 20, coverage 99.5% and 99.1%)
+correl-1,fxdm_member,final,33.9,0.0,11.6,,0,8515,c86682b,final stage alone on the base layout with the constraints read after extraction and output delays moved to sign-off's reading; sign-off 47.3 and 10.5 (signoff-7); the setup gap is the extraction
+correl-1,fxdm_demux,final,22.7,0.0,10.4,,0,6939,c86682b,final stage alone on the base layout as correl-1 of the member; sign-off 21.4 and 9.9 (signoff-8)
+correl-1,fxdm_top,final,55.7,0.0,9.5,,0,,c86682b,final stage alone on the base layout of top-6 (4.4 before); sign-off 60.1 and 9.5 (signoff-10); client outputs now +55.7 against +60.0
+correl-2,fxdm_member,final,42.1,0.0,6.1,20,0,8516,c86682b,rebuilt from the floorplan with output delays moved in the clock tree and routing stages; worst setup is scan_en at the functional budget; 18358 cells
+correl-2,fxdm_member,timing,56.0,0.0,3.9,,,8516,c86682b,sign-off timing group alone; hold at FF from scan_in[0] to u_overhead.in_data[70]
+correl-2,fxdm_demux,final,27.5,0.0,6.5,8,0,6869,c86682b,rebuilt as correl-2 of the member; 20736 cells against 21985
+correl-2,fxdm_demux,timing,29.3,0.0,7.3,,,6869,c86682b,sign-off timing group alone
+correl-2,fxdm_top,final,58.9,0.0,9.7,401,0,57418,c86682b,rebuilt on the correl-2 partitions; 10625 cells against 11800
+correl-2,fxdm_top,timing,67.4,0.0,9.7,,,57418,c86682b,sign-off timing group alone; every timing check passes
+room-1,fxdm_top-eco,eco,,,,51,14,,18dd1e8,ECO stage on the base of top-6 rebuilt: 175 cells added and 29 removed; 59 new cells placed up to 7.4 um from their targets; all global-route overflow within 10 um of new cells; 14 router violations on M2 and M4 at x = 163.2 um in the mouth of the channel under the demux; extraction stops
+room-2,fxdm_top,final,22.0,0.0,11.1,84,0,,18dd1e8,register port's AHB side in a region beside its west pins; core side with calendar and alarm counters and capture in a region west of the demux's south-west corner (343 of 1131 um2); 8 congested edges in the channel mouth against 64
+room-3,fxdm_top-eco,eco,,,,0,0,,18dd1e8,ECO stage on room-2: 171 cells added and 57 removed; global route and detailed routing clean; stops at the frozen layers: 4 read data input nets had M6 wires
+room-4,fxdm_top,final,0.6,0.0,9.5,147,0,,18dd1e8,as room-2 with no signal wire on M6 or M7 over the core region; 11 congested edges in the channel mouth; the flow's worst setup is a client output
+room-5,fxdm_top-eco,eco,2.9,0.0,8.7,0,0,,18dd1e8,ECO stage on room-4 passes: 170 cells added and 62 removed; none placed over 2.3 um from its target; global route without overflow; no base shape on M6 or M7 moved
+room-6,fxdm_top,signoff,51.7,0.0,9.0,,,,18dd1e8,timing and electrical checks of room-4 alone: 8 pass; worst setup at a client output; register port crossing 351.9 ps inside its 960 ps bound
+room-7,fxdm_top-eco,signoff,54.6,0.0,8.8,,,,18dd1e8,timing and electrical checks of the ECO revision of room-5 alone: 8 pass

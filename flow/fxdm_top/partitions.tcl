@@ -206,6 +206,80 @@ proc place_mux_registers {patterns offset} {
   return $fixed
 }
 
+# A fence region for the registers that match the patterns, and for the
+# logic of their input cones back to other registers, ports and partitions.
+# Cells that match an excluded pattern or are already in a region stay out.
+proc create_placement_region {name box patterns excluded} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set region [odb::dbRegion_create $block $name]
+  odb::dbBox_create $region {*}[lmap value $box {expr {round($value * $dbu)}}]
+  $region setRegionType INCLUSIVE
+  set group [odb::dbGroup_create $region $name]
+
+  set registers {}
+  foreach inst [$block getInsts] {
+    set inst_name [$inst getName]
+    if {[$inst getGroup] ne "NULL" || [$inst isFixed]} {
+      continue
+    }
+    set hit 0
+    foreach pattern $patterns {
+      if {[string match $pattern $inst_name]} {
+        set hit 1
+      }
+    }
+    foreach pattern $excluded {
+      if {[string match $pattern $inst_name]} {
+        set hit 0
+      }
+    }
+    if {$hit} {
+      $group addInst $inst
+      lappend registers $inst_name
+    }
+  }
+  if {![llength $registers]} {
+    fail_check "no cell matches the patterns of placement region $name"
+  }
+
+  set inputs [get_pins -quiet [concat [lmap inst_name $registers {string cat $inst_name /D}] \
+    [lmap inst_name $registers {string cat $inst_name /ENA}]]]
+  set cone 0
+  foreach cell [get_fanin -to $inputs -flat -only_cells] {
+    set inst [$block findInst [get_full_name $cell]]
+    if {$inst eq "NULL" || [$inst getGroup] ne "NULL" || [$inst isFixed]} {
+      continue
+    }
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master isSequential]} {
+      continue
+    }
+    $group addInst $inst
+    incr cone
+  }
+
+  set area 0.0
+  foreach inst [$group getInsts] {
+    set master [$inst getMaster]
+    set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  }
+  lassign $box x0 y0 x1 y1
+  set room [expr {($x1 - $x0) * ($y1 - $y0)}]
+  puts [format "Placement region %s: %d registers and %d cells of their input cones, %.1f um2 in %.1f um2 (%.1f%%)" \
+    $name [llength $registers] $cone $area $room [expr {100 * $area / $room}]]
+  return $region
+}
+
+proc remove_placement_regions {regions} {
+  foreach region $regions {
+    foreach group [$region getGroups] {
+      odb::dbGroup_destroy $group
+    }
+    odb::dbRegion_destroy $region
+  }
+}
+
 # Ports that sources of the clocks drive
 proc clock_ports {} {
   set ports {}

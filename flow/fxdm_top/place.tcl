@@ -12,9 +12,22 @@ set_dont_use $::env(PNR_DONT_USE)
 set_routing_layers -signal $routing_layers -clock $clock_routing_layers
 source_hook place
 
-# Timing-driven placement, with the mux status registers held beside their pins
+# Keep-outs of the register core on the upper layers
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+foreach layer $register_core_blocked_layers {
+  odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] \
+    {*}[lmap value $register_core_box {expr {round($value * $dbu)}}]
+}
+
+# Timing-driven placement, with the mux status registers held beside their
+# pins and the register port's two sides in their regions
 set roles [partition_roles]
 set mux_registers [place_mux_registers $mux_register_cells $mux_register_offset]
+set regions {}
+dict for {name region} $placement_regions {
+  lappend regions [create_placement_region $name {*}$region $mux_register_cells]
+}
 global_placement -timing_driven -density $place_density
 foreach inst $mux_registers {
   $inst setPlacementStatus PLACED
@@ -177,6 +190,10 @@ write_report $level_dir/reports/place_summary.txt {
     puts "scan_chain [join $chain { }]"
   }
 }
+
+# The regions end here, so that the later stages' cells may use their free
+# sites.
+remove_placement_regions $regions
 
 write_db $level_dir/3_place.odb
 write_verilog -remove_cells [list $tap_master] $level_dir/3_place.v

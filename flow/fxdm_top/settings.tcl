@@ -106,6 +106,33 @@ set repeater_wire_length 170
 set mux_register_cells {u_calendar.mux_ca* u_alarm_counters.mux_alarm*}
 set mux_register_offset 1.0
 
+# Placement regions, each a box in um and the registers that it holds. A
+# region also takes the logic of its registers' input cones, and is lifted
+# once the stage's placement is legal.
+#
+# Left to itself, placement packed the register port, the calendar, the
+# alarm counters and the capture registers at the target density into the
+# mouth of the channel under the demux, between x = 135 and 165 um, which the
+# 198 wires of the member 0 bus and the demux's schedule port pass as well
+# (run top-6). The ECO revision changes this logic, and its new cells found
+# neither free sites nor free tracks there. So the AHB side of the register
+# port stands beside its west pins, and only the crossing's payload and
+# handshake wires run to the core side. That side stands with the calendar,
+# the counters and the capture registers west of the demux's south-west
+# corner, above the channel, in a region whose 1,131 um2 their 343 um2 fill
+# to 30% (run room-4).
+set register_core_box {124.0 125.0 161.7 155.0}
+set placement_regions [dict create \
+  ahb_side {{4.0 150.0 28.0 195.0} {u_ahb_slave.*}} \
+  register_core [list $register_core_box {u_register_file.* u_calendar.* u_alarm_counters.* u_capture.*}]]
+
+# The ECO stage holds every wire of the base on M6 and M7 where it is, so a
+# changed register whose input net has a wire there stops it. In run room-3
+# four of the eight read data registers that the ECO revision changes had
+# such nets, about 25 um long, inside the region. No signal wire of the top
+# enters M6 or M7 over the region, so that the nets there stay on M2 to M5.
+set register_core_blocked_layers {M6 M7}
+
 # Scan. Chains 0 to 3 run through the four chains of member 0 to 3 in
 # series, chain 4 through those of the demux, chains 5 and 6 through the
 # top's own core_clk flops and chain 7 through its ahb_clk flops.
