@@ -48,6 +48,7 @@
       "tb/fxdm_tb_streams.sv",
       "tb/fxdm_tb_ahb.sv",
       "tb/fxdm_tb_scoreboard.sv",
+      "tb/fxdm_tb_demux_unit.sv",
       "tb/fxdm_tb.sv"
     ],
     "inc": [],

@@ -122,7 +122,9 @@ scan_out           out   4
 The top issues a new ``sched_req`` only after the previous access has ended.
 Every access ends with ``sched_done`` 3 cycles after its request. A read uses
 the SRAM in the cycle after the request, and a write uses it in that cycle and
-the next, which are the cycles checked for a collision.
+the next, which are the cycles checked for a collision. ``sched_rdata``
+changes only when a read that was not refused ends, and holds through writes
+and refused reads.
 
 Register map
 ------------

@@ -110,6 +110,10 @@ module fxdm_tb;
     .mux_alarm(mux_alarm)
   );
 
+  fxdm_tb_demux_unit demux_unit (
+    .core_clk(core_clk)
+  );
+
   // core clock from +period_ns
   initial begin
     period_ns = 0.96;
@@ -1677,7 +1681,10 @@ module fxdm_tb;
     case (test)
       "workload": test_workload();
       "errors": test_errors();
-      "regs": test_regs();
+      "regs": fork
+        test_regs();
+        demux_unit.run();
+      join
       default: fail($sformatf("unknown test %s", test));
     endcase
     if (deferred != "")
