@@ -58,3 +58,5 @@ room-4,fxdm_top,final,0.6,0.0,9.5,147,0,,18dd1e8,as room-2 with no signal wire o
 room-5,fxdm_top-eco,eco,2.9,0.0,8.7,0,0,,18dd1e8,ECO stage on room-4 passes: 170 cells added and 62 removed; none placed over 2.3 um from its target; global route without overflow; no base shape on M6 or M7 moved
 room-6,fxdm_top,signoff,51.7,0.0,9.0,,,,18dd1e8,timing and electrical checks of room-4 alone: 8 pass; worst setup at a client output; register port crossing 351.9 ps inside its 960 ps bound
 room-7,fxdm_top-eco,signoff,54.6,0.0,8.8,,,,18dd1e8,timing and electrical checks of the ECO revision of room-5 alone: 8 pass
+signoff-11,fxdm_member,signoff,47.3,0.0,10.5,,0,8515,c86682b,SIGNOFF PASS on a clean rebuild of the base on a new machine: every figure equals signoff-7
+signoff-12,fxdm_demux,signoff,21.4,0.0,9.9,,0,6939,3d1a1ec,SIGNOFF PASS on a clean rebuild of the base with the committed abstract and pin table compared: every figure equals signoff-8
