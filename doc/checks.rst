@@ -22,10 +22,13 @@ Scan flush                      latest netlist of each level                    
 Reset in four states            top RTL, SRAM models, ``checks/reset_tb.sv``         ``check-reset``
 Flat timing across levels       netlists and parasitics of all three levels          ``check-flat-timing``
 Layout targets                  floorplan and latest DEF, sign-off reports           ``check-targets``
+Scan flush of the ECO steps     each ECO step's final netlist, the partitions'       ``check-scan-eco``
+Supply grid of the ECO          final DEF of the base and of the ECO revision        ``check-grid-eco``
 ==============================  ===================================================  ==========================
 
-``make -k checks`` runs all four and ``make check-faults`` the four fault
-cases. The four sessions of the flat timing can run side by side with
+``make -k checks`` runs the first four and ``make check-faults`` the fault
+cases of all five kinds. The two ECO checks run once the ECO stage
+(:doc:`eco`) has built its steps. The four sessions of the flat timing can run side by side with
 ``make -j 4 check-flat-timing``. The other checks use up to four threads each
 and run one at a time. The latest netlist or DEF of a level is ``final.v`` or
 ``final.def`` once routing has written it, and the placed one (``3_place.v``,
@@ -56,6 +59,11 @@ The partitions have four chains each. The top has eight: chains 0 to 3 run
 through the four chains of member 0 to 3 in series, chain 4 through those of
 the demux, chains 5 and 6 through the top's own ``core_clk`` flops and chain 7
 through its ``ahb_clk`` flops.
+
+Each step of the ECO revision has a scan target of its own
+(``check-scan-eco-step1``, ``check-scan-eco-step2``). The flush runs the same
+way on the step's final netlist, so a new register that is not a scan flop on
+a chain fails the trace, and every chain must shift through its new flops.
 
 Reset in four states
 ~~~~~~~~~~~~~~~~~~~~
@@ -167,6 +175,19 @@ The IR drop is read from the figure ``ir_drop_pct`` of the level's sign-off
 report. Where there is none yet, the check prints the placement estimate
 beside the failure, but the drop counts as not measured and fails.
 
+Supply grid of the ECO revision
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ECO stage reroutes nets on every layer up to M7, so sign-off's frozen
+table no longer holds the wiring layers (:doc:`eco`), and with them the top's
+rails, straps and vias. ``checks/supply_grid.py`` holds them instead. It
+reads the ``SPECIALNETS`` section of the base revision's final DEF and of the
+ECO revision's, takes every net with ``USE POWER`` or ``USE GROUND``, and
+compares their routing statements as sets, with each point written out in
+full. The definitions of the vias that those statements name must match too.
+Any shape lost or added fails the check, and so does a supply net that is
+missing on one side, or a base with no supply net at all.
+
 Fault cases
 ~~~~~~~~~~~
 
@@ -194,8 +215,13 @@ Fault cases
      - A top floorplan with a 14 um channel before member 3
        (``tests/cases/targets_fault``)
      - ``FAIL channels between members 10.152, 10.152, 14.152 um``
+   * - ``check-grid-eco-fault``
+     - The base revision's final DEF with one M7 strap of ``VDD`` moved
+       0.5 um sideways (``tests/cases/grid_fault``)
+     - ``FAIL VDD (power): 51775 shapes, base 51775, 1 lost and 1 new``
 
-The scan and targets cases are written by the ``make_case.py`` beside them,
-which also writes a good twin that the fault target checks first and that
-must pass. The reset case is written from the current calendar controller by
+The scan, targets and grid cases are written by the ``make_case.py`` beside
+them, which also writes a good twin that the fault target checks first and
+that must pass. The grid case and its twin are written from the base
+revision's final DEF, so they follow the current grid. The reset case is written from the current calendar controller by
 its ``make_case.py``.

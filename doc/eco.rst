@@ -163,19 +163,88 @@ the whole top are a guide only. Every path into a new or changed register has
 over 300 ps of slack at the slow corner before layout. The requirement allows
 each change to add at most 300 cells and to move at most 1% of the top's cells.
 
+Layout in two steps
+-------------------
+
+The two changes are laid out one after the other, so that each is measured
+alone. Step 1 makes the calendar agreement on the base revision's routed
+database, and step 2 adds the headroom flags on the database that step 1
+leaves. Each step synthesizes its own RTL tree (``rtl/`` with the patches
+applied so far), compares its cones with those of the database it starts
+from, and writes a database, a netlist and parasitics of its own. Step 2's
+results are the ECO revision.
+
+====  ========================  ===============================  ==========================
+Step  RTL                       Starts from                      Results in
+====  ========================  ===============================  ==========================
+1     calendar agreement        ``build/fxdm_top/final.odb``     ``build/eco/step1/fxdm_top``
+2     both changes              step 1's ``final.odb``           ``build/eco/fxdm_top``
+====  ========================  ===============================  ==========================
+
+In each step the new cells are placed with every other cell locked, away from
+the landings of frozen wires and from under the M7 strap pairs. The changed
+nets, and the nets whose low wires cross a new cell, are routed while every
+other net is held as it is. Repairs may change only the new cells and the
+changed nets. Where the router leaves violations, the nets at the markers and
+their neighbours within 1 um are routed again. If that still leaves some, a
+pin there has lost its access, so every net with a pin within 3 um of a marker
+is routed again as well, and the global routing capacity around the markers
+is halved so that nets that only pass go around them.
+
+A step stops when violations remain, when it adds more than 300 cells, when
+it moves more than 1% of the top's cells, or when it moves, resizes or removes
+a partition or a tap. It writes its figures to ``reports/eco_step.txt`` and
+its row of the runs table to ``reports/runs_row.csv``. Cells are counted
+without fill, and a net counts as rerouted when any of its wires or vias
+differs from the start. Run ``eco-2`` on the base of commit 692d821 gave:
+
+========================================  =========  ===========
+Figure                                    Step 1     Step 2
+========================================  =========  ===========
+Cells added (flops among them)            51 (3)     149 (12)
+Cells removed                             10         33
+Cells resized                             0          0
+Cells moved                               0          0
+Nets rerouted                             407        1,006
+Nets removed                              9          44
+Router violations after each pass         0          13, 17, 0
+Setup slack at SS, ``func``               8.9 ps     5.8 ps
+Hold slack at FF, ``func``                8.6 ps     7.2 ps
+========================================  =========  ===========
+
+The slacks are the stage's own, on its extracted parasitics; the base
+revision's final report gave 4.4 ps and 9.5 ps. In step 2 the router left 13
+violations under the M7 strap pair at x = 163 um, on nets of the register
+file's read multiplexer and of the new registers beside it. The retry with
+neighbours left 17, and the retry with every net of a pin nearby and the
+capacity cut closed the route. Sign-off's frozen check counts the removed nets
+as rerouted too (416 for step 1 alone).
+
 Sign-off and verification
 -------------------------
 
 The ECO revision is signed off as ``fxdm_top-eco`` under the same limits as the
 base revision. Its frozen table compares the final layout with the base
-revision's routed database. Ports, pins, pin order, outline and clock tree must
-be unchanged, apart from the new registers joining its leaves. The power grid
-and every wire of the base revision stay where they are: the ECO stage holds
-every net that it does not reroute as fixed wiring of its exact shapes, and
-stops if any base wire on M6, V6 or M7 has moved. The channel between the
-members and the demux has too few free tracks on M2 to M5 for the rerouted
-nets, so these may take free tracks on M6 and M7 beside the base wiring.
-Equivalence is proved against the ECO revision's RTL.
+revision's routed database. Ports, pins, pin order, outline and placement must
+be unchanged, and so must the clock tree apart from the new registers joining
+its leaves. The cells that the changes replace are listed as exceptions. The
+stage holds every net that it does not reroute as fixed wiring of its exact
+shapes, and stops if a held net's wire on M6, V6 or M7 has moved. A net with
+wires there that a change gives new pins is rerouted like any changed net
+(in run ``eco-2``, two nets of the base and one of step 1 in step 2). The
+channel between the members and the demux has too few free tracks on M2 to M5
+for the rerouted nets, so these may take free tracks on M6 and M7 beside the
+base wiring. The frozen table therefore holds no wiring layer up to M7, and the
+supply grid check of our own (:doc:`checks`) holds the rails, straps and vias
+of ``VDD`` and ``VSS`` to the base revision's instead. Sign-off's frozen and
+equivalence checks alone, on the results of run ``eco-2``, passed with 196
+cells added, 39 removed, none resized or moved, and 1,203 nets rerouted
+against the base.
+
+Each step's final netlist is proved equivalent to its own RTL tree
+(``make equiv-eco-step1 equiv-eco-step2``), and sign-off's equivalence covers
+the last. The scan flush runs through every chain of each step
+(``make check-scan-eco``), so each new flop must sit on a chain.
 
 The testbench runs the ECO revision with the base revision's streams and must
 check:

@@ -13,10 +13,11 @@ latest_netlist = $(firstword $(wildcard $(BUILD)/$(1)/final.v) $(BUILD)/$(1)/3_p
 latest_def = $(firstword $(wildcard $(BUILD)/$(1)/final.def) $(BUILD)/$(1)/3_place.def)
 
 .PHONY: checks check-faults check-scan check-reset check-flat-timing check-targets \
-  check-scan-fault check-reset-fault check-flat-timing-fault check-targets-fault
+  check-scan-fault check-reset-fault check-flat-timing-fault check-targets-fault \
+  check-grid-eco check-grid-eco-fault
 
 checks: check-scan check-reset check-flat-timing check-targets
-check-faults: check-scan-fault check-reset-fault check-flat-timing-fault check-targets-fault
+check-faults: check-scan-fault check-reset-fault check-flat-timing-fault check-targets-fault check-grid-eco-fault
 
 # Scan flush
 
@@ -46,6 +47,17 @@ check-scan-fxdm_top: $(CELL_MODELS)
 	  $(foreach level,fxdm_top fxdm_member fxdm_demux,--netlist $(call latest_netlist,$(level)))
 
 .PHONY: check-scan-fxdm_member check-scan-fxdm_demux check-scan-fxdm_top
+
+# Each ECO step's final netlist over the partitions' own; a new flop that no
+# chain reaches fails the trace.
+check-scan-eco: check-scan-eco-step1 check-scan-eco-step2
+
+check-scan-eco-step1 check-scan-eco-step2: check-scan-eco-%: $(CELL_MODELS)
+	@$(SCAN_FLUSH) --top fxdm_top --clock core_clk --clock ahb_clk --work $(CHECKS_DIR)/scan_eco_$* \
+	  --netlist $(eco_$*_DIR)/fxdm_top/final.v \
+	  $(foreach level,fxdm_member fxdm_demux,--netlist $(call latest_netlist,$(level)))
+
+.PHONY: check-scan-eco check-scan-eco-step1 check-scan-eco-step2
 
 # The good twin of the fault case must pass, and the case itself fail on the
 # chain that holds the flop off the scan enable.
@@ -177,4 +189,25 @@ check-targets-fault:
 	  > $(CHECKS_DIR)/targets_fault/fault.log; then \
 	  cat $(CHECKS_DIR)/targets_fault/fault.log; echo "the targets check accepted a 14 um channel"; exit 1; fi
 	@grep "FAIL channels between members" $(CHECKS_DIR)/targets_fault/fault.log
+	@echo "fault case rejected as it should be"
+
+# Supply grid of the ECO revision
+
+# Every supply net's special wiring in the revision's final DEF must equal the
+# base's: rails, straps and vias, with the vias' definitions.
+GRID_CHECK = $(PYTHON) checks/supply_grid.py --base $(BUILD)/fxdm_top/final.def
+
+check-grid-eco:
+	@$(GRID_CHECK) --revision $(eco_top_DIR)/final.def
+
+# The good twin is the base copied as it is; the case has one M7 strap of VDD
+# moved by 0.5 um.
+check-grid-eco-fault:
+	@mkdir -p $(CHECKS_DIR)/grid_fault
+	@$(PYTHON) tests/cases/grid_fault/make_case.py --good --def $(BUILD)/fxdm_top/final.def $(CHECKS_DIR)/grid_fault/good.def
+	@$(GRID_CHECK) --revision $(CHECKS_DIR)/grid_fault/good.def
+	@$(PYTHON) tests/cases/grid_fault/make_case.py --def $(BUILD)/fxdm_top/final.def $(CHECKS_DIR)/grid_fault/moved_strap.def
+	@if $(GRID_CHECK) --revision $(CHECKS_DIR)/grid_fault/moved_strap.def > $(CHECKS_DIR)/grid_fault/fault.log; then \
+	  cat $(CHECKS_DIR)/grid_fault/fault.log; echo "the grid check accepted a moved strap"; exit 1; fi
+	@grep "^FAIL VDD (power): .* 1 lost and 1 new" $(CHECKS_DIR)/grid_fault/fault.log
 	@echo "fault case rejected as it should be"

@@ -2,13 +2,17 @@ include = "signoff/fxdm_top.limits.toml"
 name = "fxdm_top-$revision"
 design = "designs/fxdm_top_eco.json"
 
+# The ECO revision is step 2 of the ECO stage. -D step=build/eco/step1 judges
+# step 1 alone, where the frozen exceptions of the second change match nothing
+# and fail.
 [vars]
 revision = "eco"
+step = "build/eco"
 
 [files]
-synth = "build/eco/fxdm_top/synth.v"
-def = "build/eco/fxdm_top/final.def"
-gds = "build/eco/fxdm_top/final.gds"
+synth = "$step/fxdm_top/synth.v"
+def = "$step/fxdm_top/final.def"
+gds = "$step/fxdm_top/final.gds"
 
 [[mode]]
 name = "func"
@@ -112,19 +116,41 @@ module = "fxdm_top_register_file"
 text = ["default: begin"]
 reason = "the access state holds one of its five named codes from reset on, so the arm for the three unused codes is never taken"
 
-# The changes are made on the base revision's routed database. M6, V6 and M7
-# hold the top's power straps and its wires across the partitions.
+# The changes are made on the base revision's routed database in two steps,
+# one for each change, and no cell of the base moves. The wiring layers that
+# the table leaves out are these:
+#   M1 and V1: the new cells' pins are reached there, and so are the pins of
+#     every rerouted net.
+#   M2 to M5 and V2 to V4: the changed nets and their neighbours are rerouted
+#     on them.
+#   V5, M6, V6 and M7: the channel between the member row and the demux has
+#     too few free tracks on M2 to M5, so rerouted nets also take free tracks
+#     here beside the base wiring. The top's straps on M6 and M7, and its rails
+#     and vias on every layer, are held by the supply grid check of our own,
+#     which compares each supply net's special wiring with the base's.
+# Nothing of the top lies above M7, so V7 and up stay in the table.
 [frozen]
 start = "build/fxdm_top/final.def"
-keep = ["ports", "clock_tree", "pins", "pin_order", "outline"]
+keep = ["ports", "clock_tree", "placement", "pins", "pin_order", "outline"]
+layers = ["V7", "M8", "V8", "M9", "V9", "Pad"]
 except = [
   "u_calendar.disagreement_pulse*",
   "u_register_file.agreement_alarm*",
   "u_register_file.headroom_threshold*",
   "u_register_file.headroom_flag*",
   "u_alarm_counters.mux_alarm[7]*",
+  # removed by step 1
+  "_03784_", "_03785_", "_03790_", "_04116_", "_04848_", "_04849_",
+  "_05491_", "_05492_", "_05545_", "_05554_",
+  # removed by step 2
+  "_03781_", "_03782_", "_03786_", "_03787_", "_03803_", "_03805_",
+  "_03806_", "_03809_", "_03810_", "_03811_", "_03824_", "_03826_",
+  "_03829_", "_03831_", "_03832_", "_03835_", "_03836_", "_03839_",
+  "_03841_", "_03842_", "_03857_", "_03860_", "_03861_", "_03862_",
+  # repair buffers of the base, removed by step 2
+  "load_slew5044", "load_slew5056", "load_slew5060", "load_slew5062", "load_slew6409",
 ]
-reason = "the fifteen registers that the two changes add join existing leaves of the clock tree, and mux_alarm[7] replaces a tie cell of the base revision"
+reason = "the fifteen registers that the two changes add join existing leaves of the clock tree, and mux_alarm[7] replaces a tie cell of the base revision. The cells removed are gates, tie cells and buffers of the replaced cones, which drive nothing in the ECO revision."
 
 # Each change adds at most 300 cells and moves at most 1% of the top's cells.
 [[goal]]

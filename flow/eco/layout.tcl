@@ -21,14 +21,17 @@ source_hook eco
 
 set block [ord::get_db_block]
 set base_counts [logic_counts]
+set start_cells [cell_record]
+set start_wires [wire_record]
 set reports $level_dir/reports
 file mkdir $reports
 
 # M6 and M7 carry the power straps and the wires across the partitions. No
-# shape of the base revision there may move, so every net that touches them
-# keeps its wires, and no gate on such a net is removed.
+# shape there of a net that the change leaves alone may move, so every such
+# net keeps its wires, and no gate on such a net is removed.
 set frozen_layers {M6 V6 M7}
 set repair_rounds 3
+set ::eco_routed [dict create]
 set frozen_before [layer_shapes $frozen_layers]
 
 # cone comparison
@@ -75,7 +78,10 @@ foreach inst $::eco_cells {
 
 # Placement, with every other cell locked. No new cell may stand under the
 # lowest wires of a net with frozen wires, which would shut its pins in, nor
-# on the landing of any via, which would short to it.
+# on the landing of any via, which would short to it. Nor may it stand under a
+# pair of M7 straps, whose via stacks down to the M2 rails take tracks on M3
+# to M6 there: beside the register file the router left shorts under such a
+# pair.
 set frozen_names {}
 set other_names {}
 foreach net [$block getNets] {
@@ -90,7 +96,7 @@ foreach net [$block getNets] {
   }
 }
 set blockers [concat [wire_boxes $frozen_names {M1 M2} $::eco_targets 40] \
-  [wire_boxes $other_names {M1} $::eco_targets 40]]
+  [wire_boxes $other_names {M1} $::eco_targets 40] [supply_boxes {VDD VSS} M7 $::eco_targets 40]]
 remove_fillers
 set locked [lock_cells $::eco_cells]
 place_at_targets $::eco_cells $::eco_targets
@@ -119,6 +125,9 @@ foreach name [nets_over_boxes $other_names {M2 M3} [cell_boxes $::eco_cells] 0.2
 }
 set drc_count [route_nets [dict keys $rerouted] $frozen_before $routing_layers $clock_routing_layers \
   $reports/route_drc.rpt]
+if {$drc_count} {
+  fail_check "$drc_count violations left by the router"
+}
 
 # Setup and hold repair of the new paths on extracted wires, where the
 # estimate fell short. The nets that it changes are routed again, for a few
@@ -173,15 +182,24 @@ for {set round 1} {$round <= $repair_rounds} {incr round} {
   set rerouted [dict merge $rerouted $again]
   set drc_count [route_nets [dict keys $again] $frozen_before $routing_layers $clock_routing_layers \
     $reports/route_drc.rpt]
-}
-if {$drc_count} {
-  fail_check "$drc_count violations left by the router"
+  if {$drc_count} {
+    fail_check "$drc_count violations left by the router"
+  }
 }
 
-# Frozen layers. The held nets must have kept every shape there; what the
-# rerouted nets now have there is listed.
+# Frozen layers. The held nets must have kept every shape there. A net with
+# shapes there whose pins the change itself moves is routed anew like any
+# changed net, and is listed with what the rerouted nets now have there.
 set frozen_after [layer_shapes $frozen_layers]
-set moved [moved_nets $frozen_before $frozen_after]
+set moved {}
+set changed_frozen {}
+foreach name [moved_nets $frozen_before $frozen_after] {
+  if {[dict exists $::eco_routed $name]} {
+    lappend changed_frozen $name
+  } else {
+    lappend moved $name
+  }
+}
 set new_shapes {}
 foreach name [dict keys $frozen_after] {
   if {![dict exists $frozen_before $name]} {
@@ -189,9 +207,13 @@ foreach name [dict keys $frozen_after] {
   }
 }
 write_report $reports/frozen_layers.txt {
-  puts "nets of the base revision whose shapes on [join $frozen_layers {, }] moved: [llength $moved]"
+  puts "held nets whose shapes on [join $frozen_layers {, }] moved: [llength $moved]"
   foreach name $moved {
     puts "  moved $name"
+  }
+  puts "changed nets with start shapes on [join $frozen_layers {, }], routed anew: [llength $changed_frozen]"
+  foreach name $changed_frozen {
+    puts "  changed $name"
   }
   puts "rerouted nets with new shapes on [join $frozen_layers {, }]: [llength $new_shapes]"
   foreach name $new_shapes {
@@ -201,7 +223,8 @@ write_report $reports/frozen_layers.txt {
 if {[llength $moved]} {
   fail_check "[llength $moved] nets lost shapes on [join $frozen_layers {, }]"
 }
-puts "Frozen layers: no shape of the base revision moved, [llength $new_shapes] rerouted nets have new shapes there"
+puts "Frozen layers: no held net moved, [llength $changed_frozen] changed nets routed anew there,\
+  [llength $new_shapes] rerouted nets have new shapes there"
 
 # Fill every gap of the rows, in the flavor of the cells beside it.
 set fill_masters {}
@@ -266,6 +289,83 @@ write_report $reports/final_summary.txt {
   dict for {kind count} $eco_counts {
     puts "cells_$kind $count (base [dict get $base_counts $kind])"
   }
+}
+
+# Figures of this step alone, against its start database. The limits hold
+# for each change: at most 300 cells added and 1% of the top's cells moved,
+# and no partition, tap or other fixed cell touched.
+set step $::env(ECO_STEP)
+set end_cells [cell_record]
+set changes [cell_changes $start_cells $end_cells]
+set top_cells 0
+dict for {name record} $start_cells {
+  if {[lindex $record end] eq "cell"} {
+    incr top_cells
+  }
+}
+set moved_pct [expr {100.0 * [llength [dict get $changes moved]] / $top_cells}]
+set end_wires [wire_record]
+set nets_rerouted 0
+dict for {name items} $end_wires {
+  if {![dict exists $start_wires $name] || [dict get $start_wires $name] ne $items} {
+    incr nets_rerouted
+  }
+}
+set nets_removed 0
+foreach name [dict keys $start_wires] {
+  if {![dict exists $end_wires $name]} {
+    incr nets_removed
+  }
+}
+set fixed_touched {}
+foreach kind {removed resized moved} {
+  foreach name [dict get $changes $kind] {
+    if {[lindex [dict get $start_cells $name] end] eq "fixed"} {
+      lappend fixed_touched "$name ($kind)"
+    }
+  }
+}
+set wns_ss [worst_slack -max -corner SS]
+set tns_ss [total_negative_slack -max -corner SS]
+set hold_ff [worst_slack -min -corner FF]
+write_report $reports/eco_step.txt {
+  puts "step $step"
+  puts "patches $::env(ECO_PATCHES)"
+  puts "start $::env(BASE_DIR)/final.odb"
+  foreach kind {added removed resized moved} {
+    puts "cells_$kind [llength [dict get $changes $kind]]"
+  }
+  puts "top_cells $top_cells"
+  puts [format "cells_moved_pct %.3f" $moved_pct]
+  puts "nets_rerouted $nets_rerouted"
+  puts "nets_removed $nets_removed"
+  puts "nets_given_to_router [dict size $::eco_routed]"
+  puts "router_violations $drc_count"
+  puts [format "wns_ps_SS %.1f" $wns_ss]
+  puts [format "hold_wns_ps_FF %.1f" $hold_ff]
+  foreach kind {added removed resized moved} {
+    foreach name [lsort [dict get $changes $kind]] {
+      set record [expr {$kind eq "removed" ? $start_cells : $end_cells}]
+      puts "  $kind $name [lindex [dict get $record $name] 0]"
+    }
+  }
+}
+set run [expr {[info exists ::env(ECO_RUN)] && $::env(ECO_RUN) ne "" ? "$::env(ECO_RUN)-$step" : "eco-$step"}]
+set note [format "%s (%s): %d cells added; %d removed; %d resized; %d moved (%.2f%%); %d nets rerouted" \
+  $step [join $::env(ECO_PATCHES) " "] [llength [dict get $changes added]] [llength [dict get $changes removed]] \
+  [llength [dict get $changes resized]] [llength [dict get $changes moved]] $moved_pct $nets_rerouted]
+write_report $reports/runs_row.csv {
+  puts [join [list $run fxdm_top-eco eco-$step [format %.1f $wns_ss] [format %.1f $tns_ss] [format %.1f $hold_ff] \
+    {} $drc_count {} $::env(ECO_COMMIT) $note] ,]
+}
+if {[llength [dict get $changes added]] > 300} {
+  fail_check "$step adds [llength [dict get $changes added]] cells, more than 300"
+}
+if {$moved_pct > 1.0} {
+  fail_check [format "%s moves %.2f%% of the top's cells, more than 1%%" $step $moved_pct]
+}
+if {[llength $fixed_touched]} {
+  fail_check "$step changes fixed cells: [join [lrange $fixed_touched 0 9] {, }]"
 }
 
 foreach file [list final.odb final.v views/${level}_SS.spef views/${level}_FF.spef views/${level}_TT.spef final.def] {

@@ -223,6 +223,38 @@ proc wire_boxes {names layers targets reach} {
   return $boxes
 }
 
+# Boxes of the supply nets' special wires on one layer, within a reach of the
+# targets
+proc supply_boxes {names layer targets reach} {
+  set block [ord::get_db_block]
+  set reach [expr {round($reach * [$block getDbUnitsPerMicron])}]
+  set xs {}
+  set ys {}
+  dict for {name place} $targets {
+    lappend xs [lindex $place 0]
+    lappend ys [lindex $place 1]
+  }
+  set x0 [expr {[tcl::mathfunc::min {*}$xs] - $reach}]
+  set y0 [expr {[tcl::mathfunc::min {*}$ys] - $reach}]
+  set x1 [expr {[tcl::mathfunc::max {*}$xs] + $reach}]
+  set y1 [expr {[tcl::mathfunc::max {*}$ys] + $reach}]
+  set boxes {}
+  foreach name $names {
+    foreach swire [[$block findNet $name] getSWires] {
+      foreach sbox [$swire getWires] {
+        if {[$sbox isVia] || [[$sbox getTechLayer] getName] ne $layer} {
+          continue
+        }
+        if {[$sbox xMax] < $x0 || [$sbox xMin] > $x1 || [$sbox yMax] < $y0 || [$sbox yMin] > $y1} {
+          continue
+        }
+        lappend boxes [list [$sbox xMin] [expr {max([$sbox yMin], $y0)}] [$sbox xMax] [expr {min([$sbox yMax], $y1)}]]
+      }
+    }
+  }
+  return $boxes
+}
+
 # Every cell but the given ones is locked; the returned record unlocks them.
 proc lock_cells {free} {
   set keep [dict create]
@@ -342,31 +374,119 @@ proc cell_nets {cells} {
 
 # The given nets lose their wires and are routed again while every other net
 # is held. Where the router leaves violations, the nets at them are routed
-# once more with their neighbours, but for the protected ones. Returns the
-# violations left.
+# again with their neighbours, but for the protected ones. If that leaves
+# some, a pin there has no access left: every net with a pin in a wider area
+# around the markers loses its wires too, and all are routed once more. Each
+# retry also takes half the global routing capacity from M2 to M5 around the
+# markers, so that the guides of nets that only pass lead around them.
+# Returns the violations left.
 proc route_nets {names protected layers clock_layers report} {
   set count [route_once $names $layers $clock_layers $report]
-  if {$count} {
-    set channel [open $report]
-    set text [read $channel]
-    close $channel
-    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-    set boxes {}
-    foreach {- x0 y0 x1 y1} [regexp -all -inline -line \
-        {^\s*bbox = \(\s*([-0-9.]+),\s*([-0-9.]+)\s*\) - \(\s*([-0-9.]+),\s*([-0-9.]+)\s*\)} $text] {
-      lappend boxes [lmap value [list $x0 $y0 $x1 $y1] {expr {round($value * $dbu)}}]
+  foreach margin {1.0 3.0} with_pins {0 1} {
+    if {!$count} {
+      break
     }
+    set boxes [marker_boxes $report]
+    crowd_regions $boxes 2.0 {M2 M3 M4 M5} 0.5
     set candidates {}
     foreach net [[ord::get_db_block] getNets] {
       if {![$net isSpecial] && ![dict exists $protected [$net getName]]} {
         lappend candidates [$net getName]
       }
     }
-    set again [nets_over_boxes $candidates {M1 M2 M3 M4 M5 M6 M7} $boxes 1.0]
-    puts "Routing again [llength $again] nets at $count violations"
-    set count [route_once $again $layers $clock_layers $report]
+    set again [dict create]
+    foreach name [nets_over_boxes $candidates {M1 M2 M3 M4 M5 M6 M7} $boxes $margin] {
+      dict set again $name 1
+    }
+    foreach name [marker_nets $report] {
+      if {[dict exists $protected $name]} {
+        puts "Protected net $name is at a violation"
+      } else {
+        dict set again $name 1
+      }
+    }
+    if {$with_pins} {
+      foreach name [pin_nets_in_boxes $boxes $margin] {
+        if {![dict exists $protected $name]} {
+          dict set again $name 1
+        }
+      }
+    }
+    puts "Routing again [dict size $again] nets at $count violations, within $margin um"
+    set count [route_once [dict keys $again] $layers $clock_layers $report]
   }
   return $count
+}
+
+# Global routing capacity cut on some layers around the given boxes
+proc crowd_regions {boxes margin layers adjustment} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set die [$block getDieArea]
+  foreach box $boxes {
+    lassign $box x0 y0 x1 y1
+    set region [list [expr {max($x0 / double($dbu) - $margin, [$die xMin] / double($dbu))}] \
+      [expr {max($y0 / double($dbu) - $margin, [$die yMin] / double($dbu))}] \
+      [expr {min($x1 / double($dbu) + $margin, [$die xMax] / double($dbu))}] \
+      [expr {min($y1 / double($dbu) + $margin, [$die yMax] / double($dbu))}]]
+    foreach layer $layers {
+      set_global_routing_region_adjustment $region -layer $layer -adjustment $adjustment
+    }
+  }
+}
+
+# Marker boxes of a violation report, in database units
+proc marker_boxes {report} {
+  set channel [open $report]
+  set text [read $channel]
+  close $channel
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set boxes {}
+  foreach {- x0 y0 x1 y1} [regexp -all -inline -line \
+      {^\s*bbox = \(\s*([-0-9.]+),\s*([-0-9.]+)\s*\) - \(\s*([-0-9.]+),\s*([-0-9.]+)\s*\)} $text] {
+    lappend boxes [lmap value [list $x0 $y0 $x1 $y1] {expr {round($value * $dbu)}}]
+  }
+  return $boxes
+}
+
+# Nets that a violation report names as the sources of its markers
+proc marker_nets {report} {
+  set channel [open $report]
+  set text [read $channel]
+  close $channel
+  set names [dict create]
+  foreach {- sources} [regexp -all -inline -line {^\s*srcs:(.*)$} $text] {
+    foreach source $sources {
+      if {[string match net:* $source]} {
+        dict set names [string range $source 4 end] 1
+      }
+    }
+  }
+  return [dict keys $names]
+}
+
+# Signal nets of the cells that lie within a margin of the given boxes
+proc pin_nets_in_boxes {boxes margin} {
+  set block [ord::get_db_block]
+  set reach [expr {round($margin * [$block getDbUnitsPerMicron])}]
+  set names [dict create]
+  foreach inst [$block getInsts] {
+    if {[is_physical [$inst getMaster]] || [[$inst getMaster] isBlock]} {
+      continue
+    }
+    set box [$inst getBBox]
+    foreach area $boxes {
+      lassign $area x0 y0 x1 y1
+      if {[$box xMin] < $x1 + $reach && $x0 - $reach < [$box xMax] &&
+          [$box yMin] < $y1 + $reach && $y0 - $reach < [$box yMax]} {
+        dict for {name -} [cell_nets [list $inst]] {
+          dict set names $name 1
+        }
+        break
+      }
+    }
+  }
+  return [dict keys $names]
 }
 
 proc route_once {names layers clock_layers report} {
@@ -379,6 +499,7 @@ proc route_once {names layers clock_layers report} {
         odb::dbWire_destroy [$net getWire]
       }
       dict set routed $name 1
+      dict set ::eco_routed $name 1
     }
   }
   set held_names {}
@@ -682,3 +803,69 @@ proc changed_shapes {before after} {
   return $changed
 }
 
+
+# Master and place of every cell but fill, by name
+proc cell_record {} {
+  set record [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] eq "CORE_SPACER"} {
+      continue
+    }
+    dict set record [$inst getName] [list [$master getName] {*}[$inst getLocation] [$inst getOrient] \
+      [expr {[$master isBlock] || [is_physical $master] ? "fixed" : "cell"}]]
+  }
+  return $record
+}
+
+# Wire shapes of every signal net, by name
+proc wire_record {} {
+  set shapes [odb::new_dbWireShapeItr]
+  set shape [odb::new_dbShape]
+  set record [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    set wire [$net getWire]
+    if {[$net isSpecial] || $wire eq "NULL"} {
+      continue
+    }
+    set items {}
+    $shapes begin $wire
+    while {[$shapes next $shape]} {
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} {
+          set via [$shape getVia]
+        }
+        lappend items [concat [$via getName] [$shape getViaXY]]
+      } else {
+        lappend items [list [[$shape getTechLayer] getName] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+      }
+    }
+    dict set record [$net getName] [lsort $items]
+  }
+  return $record
+}
+
+# Cells added, removed, resized and moved between two cell records
+proc cell_changes {before after} {
+  set changes [dict create added {} removed {} resized {} moved {}]
+  dict for {name now} $after {
+    if {![dict exists $before $name]} {
+      dict lappend changes added $name
+      continue
+    }
+    set was [dict get $before $name]
+    if {[lindex $was 0] ne [lindex $now 0]} {
+      dict lappend changes resized $name
+    }
+    if {[lrange $was 1 3] ne [lrange $now 1 3]} {
+      dict lappend changes moved $name
+    }
+  }
+  dict for {name was} $before {
+    if {![dict exists $after $name]} {
+      dict lappend changes removed $name
+    }
+  }
+  return $changes
+}

@@ -38,7 +38,7 @@ and are estimates.
 | Top outline, channels | 2.4:1, <= 12 um | 478.22 x 199.26 um, 10.15 to 10.26 um | own check on f563a4a | met |
 | Mutants, coverage | 85% / 70%, 90% | member 27/30 and 19/20, demux 30/30 and 16/20, top 29/30 and 19/20; lines and branches 100% in the partitions, 99.5% and 99.1% at the top | signoff-7, -8, -10 | met |
 | Sign-off | SIGNOFF PASS at every level | member PASS, demux PASS, top PASS | signoff-7, -8, -10 | met for the base revision |
-| ECO revision | SIGNOFF PASS at every level | stage on an earlier base: equivalence, DRC, LVS and routing pass, 176 cells added, none moved; on the current base 14 router violations left; no whole run | own runs of the stage | open |
+| ECO revision | SIGNOFF PASS at every level | two steps on the current base, routed with no violation: 51 and 149 cells added, none moved; frozen and equivalence pass, supply grid equal to the base; no whole run | eco-2, partial sign-off on 692d821 | open |
 
 ## What is closed and what is open
 
@@ -59,12 +59,14 @@ flat timing, layout targets) pass on the routed hierarchy.
 Open: the ECO revision. Its patches (eco/), specification (doc/eco.rst), bench
 cases (`+revision=eco`), sign-off configuration (signoff/fxdm_top_eco.toml) and
 the scripted ECO stage on the routed database (flow/eco.mk) are in place, and
-the bench passes both revisions (33.8 s base, 39.3 s ECO). The stage ran on an
-earlier base layout, before the port buffers, and there passed equivalence
-with the ECO RTL, DRC, LVS and routing with 176 cells added and none moved. On
-the current base its detailed routing leaves 14 violations in the congested
-region beside the register file, so extraction stops, and the ECO revision has
-had no whole sign-off run. The hand-off release of both revisions is not
+the bench passes both revisions (33.8 s base, 39.3 s ECO). The stage makes the
+two changes in two steps, each on the database of the one before, and on the
+current base (run eco-2) both steps route with no violation, add 51 and 149
+cells and move none. Each step's netlist is proved equivalent to its RTL, the
+scan flush runs through every chain of both steps, the supply grid equals the
+base's, and sign-off's frozen and equivalence checks pass on the ECO revision.
+Step 2 closed its route only in the last retry, in the congested region beside
+the register file, and the ECO revision has had no whole sign-off run. The hand-off release of both revisions is not
 built. The bench's three runs took 43 s together in one sign-off run on a
 loaded machine, over the 40 s of the plan.
 
