@@ -21,12 +21,37 @@ def drop_output_port(text, port):
     return header + body
 
 
+def tie_input(text, pin_path):
+    # A block input that the RTL ties low and the layout feeds (a scan chain
+    # through a partition) is tied low again in the copy, bit by bit.
+    instance, pin = pin_path.rsplit("/", 1)
+    start = re.search(r"^\s*\S+\s+%s\s*\(" % re.escape(instance), text, re.M)
+    if not start:
+        raise SystemExit(f"instance {instance} not found in the netlist")
+    end = text.index(");", start.end())
+    connection = re.compile(r"\.%s\s*\(" % re.escape(pin)).search(text, start.end(), end)
+    if not connection:
+        raise SystemExit(f"pin {pin_path} not found in the netlist")
+    depth = 1
+    position = connection.end()
+    while depth:
+        depth += {"(": 1, ")": -1}.get(text[position], 0)
+        position += 1
+    value = text[connection.end():position - 1].strip()
+    items = [item.strip() for item in value.strip("{}").split(",")] if value.startswith("{") else [value]
+    if any(":" in item or "'" in item for item in items):
+        raise SystemExit(f"pin {pin_path} is connected to {value}, not to single bits")
+    return text[:connection.end()] + f"{len(items)}'b{'0' * len(items)}" + text[position - 1:]
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--work", required=True)
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--top", required=True)
     parser.add_argument("--remove-port", action="append", default=[])
+    parser.add_argument("--tie-input", action="append", default=[], help="INSTANCE/PIN that the RTL ties low")
+    parser.add_argument("--set", action="append", default=[], help="KEY=VALUE of the job file")
     parser.add_argument("--lib", action="append", default=[])
     parser.add_argument("--clock", action="append", default=[])
     parser.add_argument("--constant", action="append", default=[])
@@ -43,6 +68,8 @@ def main():
     text = pathlib.Path(args.netlist).read_text()
     for port in args.remove_port:
         text = drop_output_port(text, port)
+    for pin_path in args.tie_input:
+        text = tie_input(text, pin_path)
     (inputs / "net.v").write_text(text)
 
     hints = []
@@ -81,6 +108,7 @@ def main():
         "report_json: report.json",
         "log_file: eqcheck.log",
     ]
+    job += [": ".join(item.split("=", 1)) for item in args.set]
     (work / "job.yaml").write_text("\n".join(job) + "\n")
 
 
