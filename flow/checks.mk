@@ -12,11 +12,12 @@ OPENROAD ?= openroad
 latest_netlist = $(firstword $(wildcard $(BUILD)/$(1)/final.v) $(BUILD)/$(1)/3_place.v)
 latest_def = $(firstword $(wildcard $(BUILD)/$(1)/final.def) $(BUILD)/$(1)/3_place.def)
 
-.PHONY: checks check-faults check-scan check-reset check-flat-timing check-targets \
+.PHONY: checks checks-eco check-faults check-scan check-reset check-flat-timing check-targets \
   check-scan-fault check-reset-fault check-flat-timing-fault check-targets-fault \
   check-grid-eco check-grid-eco-fault
 
 checks: check-scan check-reset check-flat-timing check-targets
+checks-eco: check-scan-eco check-reset-eco check-flat-timing-eco check-targets-eco check-grid-eco
 check-faults: check-scan-fault check-reset-fault check-flat-timing-fault check-targets-fault check-grid-eco-fault
 
 # Scan flush
@@ -92,6 +93,18 @@ check-reset:
 	@if [ "$$(cat $(CHECKS_DIR)/reset/top.status)" != 0 ] || ! grep -q "^reset check passed" $(CHECKS_DIR)/reset/top.log; then \
 	  echo "reset check failed, see $(CHECKS_DIR)/reset/top.log"; exit 1; fi
 
+# The ECO revision's RTL from its design description, patched files included
+ECO_RESET_RTL = $(call design_files,designs/fxdm_top_eco.json,) $(filter build/eco/%,$(shell $(PYTHON) -c \
+  'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/fxdm_top_eco.json))
+ECO_RESET_FILES = $(ECO_RESET_RTL:build/%=$(BUILD)/%) sim/fakeram_256x128.sv sim/fakeram7_64x256.sv \
+  sim/ICGx1_ASAP7_75t_L.sv checks/reset_tb.sv
+
+check-reset-eco: eco-rtl
+	$(call reset_run,eco,$(ECO_RESET_FILES))
+	@if [ "$$(cat $(CHECKS_DIR)/reset/eco.status)" != 0 ] || ! grep -q "^reset check passed" $(CHECKS_DIR)/reset/eco.log; then \
+	  echo "reset check of the ECO revision failed, see $(CHECKS_DIR)/reset/eco.log"; exit 1; fi
+.PHONY: check-reset-eco
+
 check-reset-fault:
 	$(call reset_run,fault,$(subst rtl/fxdm_top_calendar.sv,tests/cases/reset_unknown/fxdm_top_calendar.sv,$(RESET_FILES)))
 	@if [ "$$(cat $(CHECKS_DIR)/reset/fault.status)" = 0 ]; then \
@@ -102,12 +115,16 @@ check-reset-fault:
 # Flat timing
 
 FLAT_LEVELS := fxdm_top fxdm_member fxdm_demux
-FLAT_DIR := $(CHECKS_DIR)/flat
+FLAT_DIR ?= $(CHECKS_DIR)/flat
+
+# The ECO revision's top stands in for the base's with FLAT_TOP_DIR.
+FLAT_TOP_DIR ?= $(BUILD)/fxdm_top
+flat_dir = $(if $(filter fxdm_top,$(1)),$(FLAT_TOP_DIR),$(BUILD)/$(1))
 
 # A level counts as routed once its final netlist and both corners' SPEF exist.
-flat_routed = $(and $(wildcard $(BUILD)/$(1)/final.v),$(wildcard $(BUILD)/$(1)/views/$(1)_SS.spef),$(wildcard $(BUILD)/$(1)/views/$(1)_FF.spef))
-flat_netlist = $(if $(call flat_routed,$(1)),$(BUILD)/$(1)/final.v,$(BUILD)/$(1)/3_place.v)
-flat_spef = $(if $(call flat_routed,$(1)),$(BUILD)/$(1)/views/$(1)_$(2).spef,$(FLAT_DIR)/$(1)_placed.spef)
+flat_routed = $(and $(wildcard $(call flat_dir,$(1))/final.v),$(wildcard $(call flat_dir,$(1))/views/$(1)_SS.spef),$(wildcard $(call flat_dir,$(1))/views/$(1)_FF.spef))
+flat_netlist = $(if $(call flat_routed,$(1)),$(call flat_dir,$(1))/final.v,$(BUILD)/$(1)/3_place.v)
+flat_spef = $(if $(call flat_routed,$(1)),$(call flat_dir,$(1))/views/$(1)_$(2).spef,$(FLAT_DIR)/$(1)_placed.spef)
 FLAT_PLACED = $(strip $(foreach level,$(FLAT_LEVELS),$(if $(call flat_routed,$(level)),,$(level))))
 FLAT_STAGES = $(foreach level,$(FLAT_LEVELS),$(level) $(if $(call flat_routed,$(level)),routed,placed))
 
@@ -151,6 +168,12 @@ $(foreach corner,SS FF,$(foreach mode,func shift,$(eval $(call flat_rules,$(corn
 # The four sessions are independent: make -j 4 runs them side by side.
 check-flat-timing: flat-timing-SS-func flat-timing-SS-shift flat-timing-FF-func flat-timing-FF-shift
 
+# The routed ECO revision in place of the base's top, in a folder of its own
+check-flat-timing-eco:
+	@test -f $(eco_top_DIR)/final.v || { echo "flat timing cannot run: no routed ECO revision"; exit 1; }
+	@$(MAKE) --no-print-directory check-flat-timing FLAT_TOP_DIR=$(eco_top_DIR) FLAT_DIR=$(CHECKS_DIR)/flat_eco
+.PHONY: check-flat-timing-eco
+
 # The demux clocked late must fail its client outputs.
 check-flat-timing-fault: $(foreach level,$(FLAT_PLACED),$(FLAT_DIR)/$(level)_placed.spef)
 	$(call flat_run,SS,func,fault,tests/cases/flat_timing_fault/late_demux_clock.sdc)
@@ -169,6 +192,9 @@ target_partition = $(TARGETS) --level $(1) --def $(call latest_def,$(1)) --floor
 target_top = $(TARGETS) $(addprefix --lef ,$(fxdm_top_LEFS)) --macro fxdm_member --macro fxdm_demux \
   --level fxdm_top --def $(call latest_def,fxdm_top) --signoff-report $(BUILD)/signoff/fxdm_top/report.json
 
+target_eco = $(TARGETS) $(addprefix --lef ,$(fxdm_top_LEFS)) --macro fxdm_member --macro fxdm_demux \
+  --level fxdm_top --def $(eco_top_DIR)/final.def --signoff-report $(BUILD)/signoff/fxdm_top_eco/report.json
+
 # Every level is printed before the verdict.
 check-targets:
 	@status=0; \
@@ -176,6 +202,10 @@ check-targets:
 	$(call target_partition,fxdm_demux) || status=1; \
 	$(call target_top) || status=1; \
 	exit $$status
+
+check-targets-eco:
+	@$(call target_eco)
+.PHONY: check-targets-eco
 
 # The good twin meets every top target; the case has a 14 um channel.
 TARGET_CASE := tests/cases/targets_fault

@@ -146,7 +146,7 @@ endef
 # From a clean checkout: every level to GDS and through its whole sign-off,
 # partitions first, then the own checks and the hand-off, stopping at the
 # first failure. SIGNOFF_ARGS goes to every run (--release, --record).
-ECO_CHECKS ?= check-eco-fault
+ECO_CHECKS ?= checks-eco check-eco-fault
 signoff:
 	$(call signoff_level,handoff-fxdm_member,fxdm_member,fxdm_member)
 	$(call signoff_level,handoff-fxdm_demux,fxdm_demux,fxdm_demux)
