@@ -101,8 +101,10 @@ $(BUILD)/$(1)/3_place.def: $(BUILD)/$(1)/stamps/place
 	  || { grep -E "ERROR|FAILED|Error" $(BUILD)/$(1)/3_place.log | tail -20; exit 1; }
 	@cat $(BUILD)/$(1)/reports/place_summary.txt
 
-$(BUILD)/$(1)/stamps/views: FORCE $(BUILD)/$(1)/3_place.def
-	$$(call stamp,$(BUILD)/$(1)/3_place.odb flow/views.tcl $$($(1)_STAGE_SCRIPTS),$(LIBS_SS) $(LIBS_FF) $(LIBS_TT))
+# Views come from the routed database alone: views of a placement would time
+# the level above with estimated wires and no clock tree.
+$(BUILD)/$(1)/stamps/views: FORCE $(BUILD)/$(1)/final.def
+	$$(call stamp,$(BUILD)/$(1)/final.odb flow/views.tcl $$($(1)_STAGE_SCRIPTS),$(LIBS_SS) $(LIBS_FF) $(LIBS_TT))
 
 $(BUILD)/$(1)/views/$(1).lef: $(BUILD)/$(1)/stamps/views
 	@echo "abstract view of $(1)"

@@ -56,9 +56,13 @@ finding, and what is still open.
      - ``+test=workload``: member 0 leading by 400 cycles, the old table
        rewritten as soon as CAL_CTRL shows the switch, and an access to the new
        table at offsets -2 and 0 from the boundary, refused with no client block
-       different; the assertion in ``fxdm_sram_64x256``. The full sweep from -8
-       to +8 (``+test=workload +switches=19``) takes 95 s and runs outside
-       sign-off's bench, which is held to 40 s.
+       different; the assertion in ``fxdm_sram_64x256``. ``+test=regs``: a
+       standalone demux beside the top, driven at its own ports, meets a table
+       read and a table write of either table at every offset from -8 to +8 of
+       408 schedule boundaries, and every output is checked in every cycle
+       against the bench's own model of the demux. The top-level sweep
+       (``+test=workload +switches=19``, 95 s) still runs outside sign-off's
+       bench.
    * - R4
      - A write waits with ``ahb_hreadyout`` low when ``core_rst_n`` falls. The
        core side forgets it and a reset of the AHB side answered OKAY; a reset of
@@ -198,3 +202,72 @@ in the last column.
        given before the synchronized reset ends OKAY. With resets of the
        allowed width, removing the core's wait for a low request is not seen:
        the request has already fallen when the core leaves reset.
+
+Closure review
+--------------
+
+Reading the signed-off base revision against its layout and its tests found
+four more cases. The runs named in the last column are recorded in runs/.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R13
+     - The ECO stage on the base of signoff-10 left 14 router violations
+       beside the register file. The placer had packed the register file,
+       the calendar controller, the alarm counters and half of the AHB slave
+       into the mouth of the channel under the demux, which also carries the
+       bus of member 0 and the schedule port, so the new cells landed up to
+       7.4 um from their cones and global routing overflowed around them.
+     - moderate
+     - The AHB slave is placed in a region beside its west pins and the
+       register core (register file, calendar controller, alarm counters,
+       capture) in a region west of the demux's south-west corner, filled to
+       30%. No signal of the top uses M6 or M7 over that region, so rerouted
+       nets never meet the straps.
+     - Runs ``room-1`` to ``room-7`` (runs/eco_room.rst): the ECO stage on the
+       new base has no global-route overflow near its cells and no router
+       violation, and the register port crossing keeps 352 ps of its 960 ps
+       bound.
+   * - R14
+     - The flow's own timing of the top read +4.4 ps where sign-off read
+       +60.1 ps on the same layout. The router's timer takes the early
+       arrival at an output's reference pin for setup and gives credit for
+       the shared clock path, sign-off the late arrival and no credit, so the
+       flow repaired client outputs that passed (about 1,200 cells at the top).
+     - moderate
+     - The layout stages read the constraints on estimated or extracted wires
+       and move every output delay that counts from a reference pin by that
+       pin's spread, less the shared part, corner by corner.
+     - Runs ``correl-1`` and ``correl-2`` (runs/timing_correlation.rst): the
+       flow agrees with sign-off within 10 ps or reads lower at every level;
+       the stage checks' planted fault of an unreadable output delay.
+   * - R15
+     - The repack queue keeps seven groups, and six had passed the bench, so
+       its margin was not known. A far reader of frame rank 4 against a
+       latest member of frame rank 0 fills it to 21 blocks, its whole size.
+     - minor
+     - None in the RTL. The fit test a cycle ahead holds a landed word back
+       until it fits, so the queue never overflows, and the read slots that a
+       far reader gives up (4 at most) stay within the deskew depth. The
+       specification derives the bound (Reader, Repack queue).
+     - The rate model's sweep over every skew from 0 to ``DESKEW_DEPTH``,
+       every pair of frame ranks and both write phases (9,090 cases); the
+       reader's assertion ``a_queue_bound``, seen to fire at a bound of 19.
+   * - R16
+     - A build from an empty ``build/`` on a new machine started the top's
+       clock tree without the partitions' fast views, and merged the
+       partitions into the top's GDS as empty cells when their GDS views did
+       not yet exist.
+     - moderate
+     - Both views are prerequisites of the top's stages that read them, so
+       make builds them first.
+     - The clean rebuild (``signoff-11``, ``signoff-12``: every figure of
+       signoff-7 and signoff-8 repeated) and the clean ``make signoff`` of
+       the release.

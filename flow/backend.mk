@@ -65,9 +65,7 @@ $(BUILD)/$(1)/views/$(1).gds: $(BUILD)/$(1)/final.gds
 	@mkdir -p $(BUILD)/$(1)/views
 	cp $$< $$@
 
-# Once the level is routed, its views come from the final database and its
-# parasitics, so these join the inputs of the views. Until then they are the
-# placement's, and the level above can go on.
+# The views also follow the level's parasitics.
 $(BUILD)/$(1)/stamps/views: private $(1)_STAGE_SCRIPTS += $$(wildcard $(BUILD)/$(1)/final.odb \
   $(foreach corner,SS FF TT,$(BUILD)/$(1)/views/$(1)_$(corner).spef))
 

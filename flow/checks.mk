@@ -142,6 +142,7 @@ $(FLAT_DIR)/%_placed.spef: FORCE
 
 # $(call flat_run,corner,mode,name,extra SDC)
 define flat_run
+	@mkdir -p $(FLAT_DIR)
 	@for file in $(foreach level,$(FLAT_LEVELS),$(call flat_netlist,$(level)) $(call flat_spef,$(level),$(1))); do \
 	  test -f $$file || { echo "flat timing cannot run: no $$file"; exit 1; }; done
 	@CORNER=$(1) MODE=$(2) LIBS="$(LIBS_$(1))" ROUTED=$(if $(FLAT_PLACED),some,all) STAGES="$(FLAT_STAGES)" \

@@ -6,14 +6,11 @@ set view $::env(VIEW)
 set views_dir $level_dir/views
 file mkdir $views_dir
 
-# The final database once the level is routed, its placement until then. A
-# final database older than the placement belongs to an earlier layout. The
-# ECO revision has a final database alone.
-set stage 3_place
-set final $level_dir/final.odb
-set placed $level_dir/3_place.odb
-if {[file exists $final] && (![file exists $placed] || [file mtime $final] >= [file mtime $placed])} {
-  set stage final
+# Views come from the routed database, the only one with the level's clock
+# tree and extracted wires.
+set stage final
+if {![file exists $level_dir/final.odb]} {
+  error "no routed database of $level in $level_dir"
 }
 puts "Views from $stage.odb"
 
@@ -48,16 +45,10 @@ if {$view eq "lef"} {
 
   read_libraries $view
   read_db $level_dir/$stage.odb
-  if {$stage eq "final"} {
-    set ::clock_tree_built 1
-    read_sdc_checked $sdc
-    set_propagated_clock [all_clocks]
-    read_spef $views_dir/${level}_$view.spef
-  } else {
-    read_sdc_checked $sdc
-    source $platform_dir/setRC.tcl
-    estimate_parasitics -placement
-  }
+  set ::clock_tree_built 1
+  read_sdc_checked $sdc
+  set_propagated_clock [all_clocks]
+  read_spef $views_dir/${level}_$view.spef
   write_timing_model -library_name ${level}_$view $views_dir/${level}_$view.lib.partial
   file rename -force $views_dir/${level}_$view.lib.partial $views_dir/${level}_$view.lib
 }

@@ -60,5 +60,5 @@ room-6,fxdm_top,signoff,51.7,0.0,9.0,,,,18dd1e8,timing and electrical checks of 
 room-7,fxdm_top-eco,signoff,54.6,0.0,8.8,,,,18dd1e8,timing and electrical checks of the ECO revision of room-5 alone: 8 pass
 signoff-11,fxdm_member,signoff,47.3,0.0,10.5,,0,8515,c86682b,SIGNOFF PASS on a clean rebuild of the base on a new machine: every figure equals signoff-7
 signoff-12,fxdm_demux,signoff,21.4,0.0,9.9,,0,6939,3d1a1ec,SIGNOFF PASS on a clean rebuild of the base with the committed abstract and pin table compared: every figure equals signoff-8
-eco-2-step1,fxdm_top-eco,eco-step1,8.9,0.0,8.6,,0,,692d821,step1 (01_calendar_agreement.patch): 51 cells added; 10 removed; 0 resized; 0 moved (0.00%); 407 nets rerouted
-eco-2-step2,fxdm_top-eco,eco-step2,5.8,0.0,7.2,,0,,692d821,step2 (01_calendar_agreement.patch 02_headroom_flag.patch): 149 cells added; 33 removed; 0 resized; 0 moved (0.00%); 1006 nets rerouted
+eco-2-step1,fxdm_top-eco,eco-step1,8.9,0.0,8.6,,0,,f9be809,on the base of top-6; step1 (01_calendar_agreement.patch): 51 cells added; 10 removed; 0 resized; 0 moved (0.00%); 407 nets rerouted
+eco-2-step2,fxdm_top-eco,eco-step2,5.8,0.0,7.2,,0,,f9be809,on the base of top-6; step2 (01_calendar_agreement.patch 02_headroom_flag.patch): 149 cells added; 33 removed; 0 resized; 0 moved (0.00%); 1006 nets rerouted

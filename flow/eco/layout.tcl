@@ -257,13 +257,20 @@ foreach corner {SS FF} {
   read_spef -corner $corner $views_dir/${level}_$corner.spef.partial
 }
 
+# Output delays against a reference pin are moved to the arrivals that
+# sign-off takes, corner by corner, as in the final stage of the base.
 define_path_groups
 set eco_pins [get_pins -quiet [lmap inst $::eco_cells {string cat [$inst getName] /*}]]
+set references [output_references]
+set figures [dict create]
 write_report $reports/final_timing.txt {
   foreach corner {SS FF} {
-    puts "corner $corner"
+    set moved [match_output_references $references $corner]
+    puts "corner $corner, $moved output delays moved to their reference pins' sign-off arrival"
     report_checks -path_delay max -corner $corner -group_path_count 3 -format end
     report_checks -path_delay min -corner $corner -group_path_count 3 -format end
+    dict set figures $corner [list [worst_slack -max -corner $corner] \
+      [total_negative_slack -max -corner $corner] [worst_slack -min -corner $corner]]
   }
   puts "paths through the new cells"
   report_checks -path_delay max -corner SS -through $eco_pins -group_path_count 1 -fields {slew capacitance fanout}
@@ -274,10 +281,11 @@ set eco_counts [logic_counts]
 write_report $reports/final_summary.txt {
   puts "level $level"
   puts "mode func"
-  foreach corner {SS FF} {
-    puts [format "wns_ps_%s %.1f" $corner [worst_slack -max -corner $corner]]
-    puts [format "tns_ps_%s %.1f" $corner [total_negative_slack -max -corner $corner]]
-    puts [format "hold_wns_ps_%s %.1f" $corner [worst_slack -min -corner $corner]]
+  dict for {corner values} $figures {
+    lassign $values wns tns hold
+    puts [format "wns_ps_%s %.1f" $corner $wns]
+    puts [format "tns_ps_%s %.1f" $corner $tns]
+    puts [format "hold_wns_ps_%s %.1f" $corner $hold]
   }
   puts "eco_cells_added [llength $::eco_cells]"
   puts "eco_cells_removed $removed"
@@ -325,9 +333,8 @@ foreach kind {removed resized moved} {
     }
   }
 }
-set wns_ss [worst_slack -max -corner SS]
-set tns_ss [total_negative_slack -max -corner SS]
-set hold_ff [worst_slack -min -corner FF]
+lassign [dict get $figures SS] wns_ss tns_ss
+set hold_ff [lindex [dict get $figures FF] 2]
 write_report $reports/eco_step.txt {
   puts "step $step"
   puts "patches $::env(ECO_PATCHES)"

@@ -11,6 +11,12 @@ foreach corner {SS FF} {
   }
 }
 read_db $level_dir/final.odb
+
+# Constraints on the extracted wires and output delays moved corner by
+# corner, as in the final stage of the base
+foreach corner {SS FF} {
+  read_spef -corner $corner $level_dir/views/${level}_$corner.spef
+}
 set ::clock_tree_built 1
 read_sdc_checked $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
@@ -19,20 +25,26 @@ foreach corner {SS FF} {
 }
 
 define_path_groups
+set references [output_references]
+set figures [dict create]
 write_report $level_dir/reports/timing_$mode.txt {
   foreach corner {SS FF} {
-    puts "corner $corner"
+    set moved [match_output_references $references $corner]
+    puts "corner $corner, $moved output delays moved to their reference pins' sign-off arrival"
     report_checks -path_delay max -corner $corner -group_path_count 3 -format end
     report_checks -path_delay min -corner $corner -group_path_count 3 -format end
+    dict set figures $corner [list [worst_slack -max -corner $corner] \
+      [total_negative_slack -max -corner $corner] [worst_slack -min -corner $corner]]
   }
   report_checks -path_delay min -corner FF -group_path_count 1
   report_check_types -max_slew -max_capacitance -max_fanout -violators
 }
 write_report $level_dir/reports/summary_$mode.txt {
   puts "mode $mode"
-  foreach corner {SS FF} {
-    puts [format "wns_ps_%s %.1f" $corner [worst_slack -max -corner $corner]]
-    puts [format "tns_ps_%s %.1f" $corner [total_negative_slack -max -corner $corner]]
-    puts [format "hold_wns_ps_%s %.1f" $corner [worst_slack -min -corner $corner]]
+  dict for {corner values} $figures {
+    lassign $values wns tns hold
+    puts [format "wns_ps_%s %.1f" $corner $wns]
+    puts [format "tns_ps_%s %.1f" $corner $tns]
+    puts [format "hold_wns_ps_%s %.1f" $corner $hold]
   }
 }
