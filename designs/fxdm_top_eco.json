@@ -71,7 +71,8 @@
     "plusargs": [
       "+test=workload +revision=eco",
       "+test=errors +revision=eco",
-      "+test=regs +revision=eco"
+      "+test=regs +revision=eco",
+      "+test=agreement +revision=eco"
     ],
     "timescale": "1ns/1ps"
   },

@@ -690,6 +690,77 @@ module fxdm_tb;
     $display("frame %0d: the late instance follows, calendar %0b is next", next_frame, new_cal);
   endtask
 
+  // ECO revision, an armed switch that one instance never follows. The
+  // switch to calendar B is acknowledged in the frame after alignment and
+  // the other seven change in the next one. For two frames the calendar
+  // holds, the switch stays armed and the agreement alarm sets at each
+  // frame's first group, also after its clear. Software then disarms, and
+  // the instance that follows at last must leave cal_next on calendar A.
+  // The members span DESKEW_DEPTH, with member 3 and the late instance 3A
+  // the latest, so the group also runs three frames at the full skew. A
+  // lead of 32 blocks puts every frame start of alignment on block 0 of its
+  // deskew word, so the three members ahead of the latest refill their
+  // repack queues from there, which they never do in the errors run.
+  localparam logic [7:0] NEVER_INSTANCE = 8'h40;
+
+  task automatic held_frame(int data_frame);
+    wait_half(data_frame, 1);
+    if (streams.held_at_frame[data_frame % 64] != ~NEVER_INSTANCE || streams.cal_of_frame[data_frame % 64] != 1'b0)
+      fail($sformatf("bench: frame %0d starts with C %02h on calendar %0b", data_frame,
+                     streams.held_at_frame[data_frame % 64], streams.cal_of_frame[data_frame % 64]));
+    expect_cal_ctrl(1'b1, 1'b1, 1'b0, 1'b0, 1'b1, 1'b1, 1'b1);
+    agreement_alarm_seen($sformatf("instance 3A still on calendar A at frame %0d", data_frame));
+    expect_error(1'b0, table_address(1, 5, 2)[11:0]);
+    expect_error(1'b0, table_address(0, 5, 2)[11:0]);
+    $display("frame %0d: instances %02h on calendar B, the switch holds and the agreement alarm is set", data_frame,
+             ~NEVER_INSTANCE);
+  endtask
+
+  task automatic test_agreement();
+    int first;
+    int marks [4];
+    if (!eco)
+      fail("bench: +test=agreement needs +revision=eco");
+    run_limit = 5 * FRAME_CYCLES_MIN;
+    set_start(32, 32, 32, 32, 0, 168, 336, DESKEW_DEPTH);
+    open_window(16, 0, 16, 3, 4'b1000);
+    bring_up(1'b0, TABLE_FULL_A, TABLE_FULL_B);
+    first = scoreboard.start_frame;
+    if (skew_of_frame(first) != DESKEW_DEPTH)
+      fail($sformatf("bench: aligned with a skew of %0d", skew_of_frame(first)));
+    expect_cal_ctrl(0, 0, 0, 0, 0, 0, 0);
+
+    // armed and acknowledged; 3A stays on calendar A for two frames
+    prepare_switch(first + 1, 1'b1, NEVER_INSTANCE);
+    streams.plan_c[(first + 2) % 64] = ~NEVER_INSTANCE;
+    held_frame(first + 1);
+    full_skew_window(3, "calendar switch run");
+    read_high_water(marks);
+    $display("skew %0d: high-water marks %0d %0d %0d %0d words", DESKEW_DEPTH, marks[0], marks[1], marks[2],
+             marks[3]);
+    for (int m = 0; m < 4; m++)
+      if (marks[m] > 256)
+        fail($sformatf("member %0d high-water mark %0d words at a skew of %0d", m, marks[m], DESKEW_DEPTH));
+    held_frame(first + 2);
+
+    // disarmed while they disagree; the table not in use takes accesses again
+    reg_write(ADDR_CAL_CTRL, 32'h0);
+    streams.armed = 1'b0;
+    expect_cal_ctrl(1'b0, 1'b1, 1'b0, 1'b0, 1'b1, 1'b1, 1'b1);
+    expect_table_word(1, 5, 2, scoreboard.content[1]);
+
+    // 3A follows; the eight agree on B, and the group stays on A
+    wait_half(first + 3, 1);
+    if (streams.held_at_frame[(first + 3) % 64] != 8'hFF || streams.cal_of_frame[(first + 3) % 64] != 1'b0)
+      fail($sformatf("bench: frame %0d starts with C %02h on calendar %0b", first + 3,
+                     streams.held_at_frame[(first + 3) % 64], streams.cal_of_frame[(first + 3) % 64]));
+    expect_cal_ctrl(1'b0, 1'b1, 1'b0, 1'b0, 1'b1, 1'b1, 1'b1);
+    expect_eco_alarm(4'h0);
+    expect_status(1'b1, 8'hFF, 8'hFF, 8'hFF);
+    expect_no_alarms();
+    $display("frame %0d: the eight instances agree on calendar B after the disarm, calendar A stays", first + 3);
+  endtask
+
   // window from an OH period to another, latency from some members' arrivals
   task automatic open_window(int from_frame, int from_period, int to_frame, int to_period, logic [3:0] members);
     scoreboard.latency_members = members;
@@ -1027,8 +1098,8 @@ module fxdm_tb;
 
   // The streams lock with a skew of DESKEW_DEPTH + 1, ENABLE = 1 and no
   // table written: the skew alarm comes at each OH frame (one by default,
-  // +skew_frames=N for more) and nothing reaches the client bus. With one
-  // cycle less skew and both tables written, the group aligns on calendar B
+  // +skew_frames=N for more) and nothing reaches the client bus. With a skew
+  // of DESKEW_DEPTH and both tables written, the group aligns on calendar B
   // at the next frame with the earliest buffer nearly full, while OMF is
   // wrong on every instance and instance 1A still shows C = 0, which sets
   // the agreement alarm of the ECO revision. The headroom flags are tried
@@ -1038,11 +1109,32 @@ module fxdm_tb;
   // is bad, OMF is wrong again on 3A and the B instances, and 3A loses
   // Lock. In the next frame OMF is wrong once more on the other A instances
   // and 0B to 2B send a bad OH block 1. Alignment restarts once 3A is back
-  // in Lock. The core alone is then reset in traffic, with C = 1 on every
-  // instance, and the group realigns on calendar B once the restarted
-  // streams lock. A long gap on member 3 then overflows the others, which
-  // sets the headroom flag of member 0 at the reset threshold.
+  // in Lock, in the other write phase. The core alone is then reset in
+  // traffic, with C = 1 on every instance, and the group realigns on
+  // calendar B once the restarted streams lock. A long gap on member 3 then
+  // overflows the others, which sets the headroom flag of member 0 at the
+  // reset threshold.
   localparam int STRAGGLER = 2;
+
+  // The first three OH periods after an alignment at DESKEW_DEPTH meet every
+  // place of an OH pair in a deskew word. Every block must reach the client
+  // bus, and the latest member's within the latency limit.
+  task automatic full_skew_window(int latest, string what);
+    longint expected;
+    int per_schedule;
+    per_schedule = 0;
+    for (int entry = 0; entry < CAL_ENTRIES; entry++)
+      for (int lane = 0; lane < 12; lane++)
+        per_schedule += scoreboard.lane_field(scoreboard.content[scoreboard.cal_now], entry, lane) >> 20;
+    expected = longint'(scoreboard.measure_to - scoreboard.measure_from) / CAL_ENTRIES * per_schedule;
+    if (!scoreboard.measured)
+      fail($sformatf("bench: the window from half %0d was not measured", scoreboard.measure_from));
+    if (scoreboard.measure_blocks != expected)
+      fail($sformatf("skew %0d, %s: %0d client blocks in %0d halves, expected %0d", DESKEW_DEPTH, what,
+                     scoreboard.measure_blocks, scoreboard.measure_to - scoreboard.measure_from, expected));
+    check_latency(latest, LATENCY_FLOOR, LATENCY_LIMIT, LATENCY_FLOOR, LATENCY_LIMIT,
+                  $sformatf("skew %0d, %s", DESKEW_DEPTH, what));
+  endtask
 
   task automatic test_errors();
     int first;
@@ -1052,13 +1144,15 @@ module fxdm_tb;
     for (int k = 0; k < 8; k++)
       crc[k] = 0;
 
-    // Members 0 and 2 span the skew and start at the same block, so it
-    // holds from frame to frame; members 1 and 3 move by a cycle as the
-    // place of their frame start in the cycle turns.
+    // Members 0 and 2 span the skew. At the alignment the frame start of
+    // member 2, the latest, is on block 0 of its deskew word and those of
+    // the three others on block 4, which fills the repack queue of a member
+    // far ahead of the latest to its size. Member 2 moves by a cycle against
+    // the others as the place of its frame start in the cycle turns.
     skew_frames = 1;
     void'($value$plusargs("skew_frames=%d", skew_frames));
     run_limit = (7 + skew_frames) * FRAME_CYCLES_MIN;
-    set_start(30, 36, 30, 34, 0, 198, DESKEW_DEPTH + 1, 349);
+    set_start(32, 38, 34, 32, 0, 198, DESKEW_DEPTH + 1, 349);
     streams.set_all_c_from(14, 1'b1);
     for (int f = 14; f <= 16 + skew_frames; f++)
       streams.plan_c[f % 64][STRAGGLER] = 1'b0;
@@ -1070,8 +1164,8 @@ module fxdm_tb;
     for (int f = 16; f < 16 + skew_frames; f++) begin
       wait_frame_start(2, f);
       core_cycles(60);
-      if (skew_of_frame(f) != DESKEW_DEPTH + 1)
-        fail($sformatf("bench: skew %0d, intended %0d", skew_of_frame(f), DESKEW_DEPTH + 1));
+      if (f == 16 ? skew_of_frame(f) != DESKEW_DEPTH + 1 : skew_of_frame(f) <= DESKEW_DEPTH)
+        fail($sformatf("bench: skew %0d in frame %0d, intended %0d", skew_of_frame(f), f, DESKEW_DEPTH + 1));
       if (scoreboard.alarm_count[ALARM_SKEW] != f - 15)
         fail($sformatf("frame %0d: %0d skew alarms at a skew of %0d", f, scoreboard.alarm_count[ALARM_SKEW],
                        DESKEW_DEPTH + 1));
@@ -1083,12 +1177,13 @@ module fxdm_tb;
       reg_expect(ADDR_FILL23, 32'h0);
     end
 
-    // one cycle less, tables, enable
+    // skew of DESKEW_DEPTH, tables, enable
     reg_write(ADDR_CTRL, 32'h0);
-    streams.gap(0, 1);
+    streams.gap(0, streams.next_frame_start_cycle(2) - streams.next_frame_start_cycle(0) - DESKEW_DEPTH);
     write_table(0, TABLE_FULL_A);
     write_table(1, TABLE_SPARSE);
     reg_write(ADDR_CTRL, 32'h1);
+    open_window(16 + skew_frames, 0, 16 + skew_frames, 3, 4'b0100);
     scoreboard.expect_run();
     wait_aligned(FRAME_CYCLES_MIN + 2000, "at a skew of DESKEW_DEPTH");
     first = scoreboard.start_frame;
@@ -1135,6 +1230,7 @@ module fxdm_tb;
       @(posedge core_clk);
     if (streams.cal_of_frame[(first + 1) % 64] != 1'b1)
       fail("bench: the flipped C was taken for the routing");
+    full_skew_window(2, "first write phase");
 
     // 3A and the B instances leave multiframe lock at their second OMF
     // miss, 3A still in Lock
@@ -1165,12 +1261,34 @@ module fxdm_tb;
     expect_counters(crc, 1, skew_frames, 0, 0, 2, 5);
     expect_status(1'b0, 8'hBF, 8'h95, 8'hFF);
 
+    // Every member pauses for one cycle while the group is stopped. The skew
+    // stays, and each member's words now complete in the other slot of the
+    // write phase, so the realignment runs the second write phase.
+    for (int m = 0; m < 4; m++)
+      streams.gap(m, 1);
+    reg_write(ADDR_HWM01, 32'h0);
+    reg_write(ADDR_HWM23, 32'h0);
+    open_window(first + 3, 0, first + 3, 3, 4'b0100);
+
     // back in Lock, alignment restarts
     scoreboard.expect_run();
     wait_aligned(FRAME_CYCLES_MIN + 2000, "after the loss of Lock");
     if (scoreboard.start_frame != first + 3)
       fail($sformatf("realigned at frame %0d, expected %0d", scoreboard.start_frame, first + 3));
+    if (skew_of_frame(first + 3) != DESKEW_DEPTH)
+      fail($sformatf("bench: realigned with a skew of %0d", skew_of_frame(first + 3)));
     expect_status(1'b1, 8'hFF, 8'hBF, 8'hFF);
+    while (!scoreboard.measured)
+      @(posedge core_clk);
+    full_skew_window(2, "second write phase");
+    read_high_water(marks);
+    $display("skew %0d, second write phase: high-water marks %0d %0d %0d %0d words", DESKEW_DEPTH, marks[0],
+             marks[1], marks[2], marks[3]);
+    for (int m = 0; m < 4; m++)
+      if (marks[m] > 256)
+        fail($sformatf("member %0d high-water mark %0d words at a skew of %0d", m, marks[m], DESKEW_DEPTH));
+    if (scoreboard.alarm_count[ALARM_OVERFLOW] != 0)
+      fail("overflow at a skew of DESKEW_DEPTH in the second write phase");
 
     // counters clear on any write
     reg_write(ADDR_CRC_COUNT0, 32'h0);
@@ -1186,7 +1304,7 @@ module fxdm_tb;
 
     // The core alone is reset in traffic on calendar B, and enabled again.
     // The streams restart on an instance A block, here just before the next
-    // frame and with the same skew (member 0 keeps the cycle of its gap), so
+    // frame and again with a skew of DESKEW_DEPTH (member 0 a cycle late), so
     // the instances lock anew one frame later. The first aligned frame must
     // take table B, and no change of C may be seen.
     core_reset_in_streams();
@@ -1685,6 +1803,7 @@ module fxdm_tb;
         test_regs();
         demux_unit.run();
       join
+      "agreement": test_agreement();
       default: fail($sformatf("unknown test %s", test));
     endcase
     if (deferred != "")
