@@ -290,15 +290,14 @@ a far reader's queue falls to 7 blocks and it withholds ``rd_ready``, so the
 group also pauses for members far from the latest. With five groups a group
 of four like the errors run's overflows at the full deskew depth.
 
-No run of the bench pairs a far member of frame rank 4 with a latest member
-of frame rank 0, so the bench stays below the high-water mark (the model
-gives 20 blocks for the errors run). A case for it runs four members at full
-rate with no gaps. The latest member has its frame start at block 0 of its
-word, one member leads it by 504 cycles and the other two by any skews from
-7 to 503 cycles, all three with their frame starts at block 4. The case runs
-again with every member one cycle later, for the other write phase. A stream
-that starts *lead* blocks ahead of frame 15 has frame rank
-(*lead* + 4 (*f* - 15)) mod 6 at frame *f*.
+The bench's errors run aligns at this high-water mark in both write phases.
+The latest member has its frame start at block 0 of its word and the other
+three, 157 to 504 cycles ahead, at block 4. The group aligns once, every member
+then pauses for one cycle while the group is stopped, and it aligns again in
+the other write phase. Every block must reach the client bus in the three OH
+periods after each alignment, with no overflow. A stream that starts *lead*
+blocks ahead of frame 15 has frame rank (*lead* + 4 (*f* - 15)) mod 6 at
+frame *f*.
 
 Group alignment
 ---------------

@@ -18,6 +18,8 @@ module fxdm_tb;
   bit eco;
   string deferred;
   int cal_baseline;
+  bit parking;
+  bit ahb_parked;
 
   // design ports
   logic [3:0][197:0] rx_data;
@@ -122,7 +124,8 @@ module fxdm_tb;
     forever #(period_ns / 2.0) core_clk = ~core_clk;
   end
 
-  // AHB clock at 2.5 ns; a timed access may stretch one low phase
+  // AHB clock at 2.5 ns; a timed access may stretch one low phase. The
+  // clock stops low while parked and restarts on its own grid of edges.
   initial begin
     ahb_clk = 1'b0;
     ahb_stretch = 0.0;
@@ -133,6 +136,12 @@ module fxdm_tb;
       ahb_clk = 1'b0;
       #(1.25 + ahb_stretch);
       ahb_stretch = 0.0;
+      if (ahb_parked) begin
+        real parked_at;
+        parked_at = $realtime;
+        wait (!ahb_parked);
+        #(2.5 * $ceil(($realtime - parked_at) / 2.5) - ($realtime - parked_at));
+      end
     end
   end
 
@@ -143,6 +152,8 @@ module fxdm_tb;
     run_limit = 1_000_000;
     deferred = "";
     cal_baseline = 0;
+    parking = 1'b0;
+    ahb_parked = 1'b0;
     core_rst_n = 1'b0;
     ahb_resetn = 1'b0;
   end
@@ -206,6 +217,19 @@ module fxdm_tb;
     last_mux_ca = mux_ca;
   end
 
+  // outputs at their reset values while a core reset holds them
+  int reset_outputs_from;
+  bit reset_outputs_checked;
+  initial begin
+    reset_outputs_from = 0;
+    reset_outputs_checked = 1'b0;
+  end
+
+  always @(posedge core_clk)
+    if (reset_outputs_checked && cycle >= reset_outputs_from && (mux_ca != 1'b0 || mux_alarm != 8'h00))
+      stop_run($sformatf("cycle %0d: mux_ca %0b mux_alarm %08b, %0d cycles after a core reset reached them", cycle,
+                         mux_ca, mux_alarm, cycle - reset_outputs_from));
+
   // A failure that leaves the rest of the run meaningful is reported at its end.
   task automatic defer(string text);
     $display("cycle %0d: %s", cycle, text);
@@ -214,6 +238,18 @@ module fxdm_tb;
   endtask
 
   // waiting
+
+  // A run that sets parking stops the AHB clock in long waits, where no
+  // access is under way, because its edges cost simulation time and move
+  // nothing in the design. The regs run keeps it running throughout.
+  task automatic park_ahb();
+    if (parking)
+      ahb_parked = 1'b1;
+  endtask
+
+  task automatic unpark_ahb();
+    ahb_parked = 1'b0;
+  endtask
 
   task automatic core_cycles(int count);
     repeat (count) @(posedge core_clk);
@@ -224,22 +260,28 @@ module fxdm_tb;
     int deadline;
     starts = scoreboard.starts;
     deadline = cycle + limit;
+    park_ahb();
     while (scoreboard.starts == starts) begin
       @(posedge core_clk);
       if (cycle > deadline)
         fail($sformatf("cycle %0d: %s: no alignment within %0d cycles", cycle, what, limit));
     end
+    unpark_ahb();
   endtask
 
   task automatic wait_half(int data_frame, int half);
+    park_ahb();
     while (scoreboard.frame_now < data_frame || (scoreboard.frame_now == data_frame && scoreboard.half_now < half))
       @(posedge core_clk);
+    unpark_ahb();
   endtask
 
   // until a member has sent the frame start of a frame
   task automatic wait_frame_start(int member, int data_frame);
+    park_ahb();
     while (streams.frame_start_frame[member] < data_frame)
       @(posedge core_clk);
+    unpark_ahb();
   endtask
 
   // register port
@@ -591,6 +633,7 @@ module fxdm_tb;
     bit write;
     string kind;
     latest = latest_member();
+    park_ahb();
     while (!(streams.frame[latest] == switch_frame - 1 && streams.period[latest] == 7))
       @(posedge core_clk);
     @(negedge core_clk);
@@ -600,6 +643,7 @@ module fxdm_tb;
     address_target = predicted + wanted - duration / 2;
     while (cycle < address_target - 40)
       @(posedge core_clk);
+    unpark_ahb();
     align_address_phase(address_target);
     write = (wanted & 1) != 0;
     kind = write ? "write" : "read";
@@ -847,6 +891,7 @@ module fxdm_tb;
     int latency_max;
     real throughput;
     run_limit = 30 * FRAME_CYCLES_MIN;
+    parking = 1'b1;
     switches = 2;
     void'($value$plusargs("switches=%d", switches));
     for (int k = 0; k < 17; k++)
@@ -864,8 +909,10 @@ module fxdm_tb;
 
     // first switch armed while the throughput window runs
     prepare_switch(first + 1, 1'b1);
+    park_ahb();
     while (!scoreboard.measured)
       @(posedge core_clk);
+    unpark_ahb();
     check_window_blocks();
     read_high_water(marks);
     for (int m = 0; m < 4; m++)
@@ -983,7 +1030,17 @@ module fxdm_tb;
     mux_ca_checked = 1'b0;
     scoreboard.agreement_clearing = 1'b1;
     streams.stop();
-    scoreboard.hold_from = cycle + 12;
+
+    // The reset reaches the demux and the top's own registers at the fifth
+    // edge: two synchronizer edges, the stretch register and the copy for
+    // each partition. Halves in flight may come until then. From the next
+    // cycle no lane is valid and mux_ca and mux_alarm read 0, and client
+    // data and id hold from the cycle after, when the last half's data has
+    // landed with its valid bits cancelled.
+    scoreboard.quiet_from = cycle + 5;
+    scoreboard.hold_from = cycle + 6;
+    reset_outputs_from = cycle + 5;
+    reset_outputs_checked = 1'b1;
     $display("cycle %0d: core reset", cycle);
     core_cycles(20);
     @(posedge ahb_clk);
@@ -1004,6 +1061,7 @@ module fxdm_tb;
     scoreboard.agreement_expected = 1'b0;
     mux_ca_checked = 1'b1;
     expect_reset_values();
+    reset_outputs_checked = 1'b0;
     if (mux_ca != 1'b0 || mux_alarm != 8'h00)
       fail($sformatf("after a core reset: mux_ca %0b mux_alarm %08b", mux_ca, mux_alarm));
     for (int cal = 0; cal < 2; cal++)
@@ -1096,10 +1154,11 @@ module fxdm_tb;
              fill[1], fill[2], fill[3]);
   endtask
 
-  // The streams lock with a skew of DESKEW_DEPTH + 1, ENABLE = 1 and no
-  // table written: the skew alarm comes at each OH frame (one by default,
-  // +skew_frames=N for more) and nothing reaches the client bus. With a skew
-  // of DESKEW_DEPTH and both tables written, the group aligns on calendar B
+  // The register map, the AHB reset sweeps and the table accesses run
+  // while the streams lock, with a skew of DESKEW_DEPTH + 1, ENABLE = 1 and
+  // no table written: the skew alarm comes at each OH frame (one by default,
+  // +skew_frames=N for more) and nothing reaches the client bus. With one
+  // cycle less skew and both tables written, the group aligns on calendar B
   // at the next frame with the earliest buffer nearly full, while OMF is
   // wrong on every instance and instance 1A still shows C = 0, which sets
   // the agreement alarm of the ECO revision. The headroom flags are tried
@@ -1157,7 +1216,14 @@ module fxdm_tb;
     for (int f = 14; f <= 16 + skew_frames; f++)
       streams.plan_c[f % 64][STRAGGLER] = 1'b0;
     streams.start(15);
+
+    // register port checks while the streams lock
+    register_map();
+    ahb_reset_sweep();
+    ahb_cut_sweep();
+    table_access();
     reg_write(ADDR_CTRL, 32'h1);
+    parking = 1'b1;
 
     // OMF misses on every instance in the frame that aligns
     streams.plan_omf_flip[(16 + skew_frames) % 64] = 8'hFF;
@@ -1226,8 +1292,10 @@ module fxdm_tb;
     end
 
     // routing unchanged through the first OH period of the flipped frame
+    park_ahb();
     while (!(streams.frame[3] == first + 1 && streams.period[3] == 1 && streams.offset[3] > 600))
       @(posedge core_clk);
+    unpark_ahb();
     if (streams.cal_of_frame[(first + 1) % 64] != 1'b1)
       fail("bench: the flipped C was taken for the routing");
     full_skew_window(2, "first write phase");
@@ -1239,8 +1307,10 @@ module fxdm_tb;
 
     // 3A loses Lock at OH blocks 2 and 3, the single bad block of 3B does not count
     scoreboard.allow_restart();
+    park_ahb();
     while (!(streams.frame[3] == first + 1 && streams.period[3] == 2 && streams.offset[3] > 600))
       @(posedge core_clk);
+    unpark_ahb();
     scoreboard.expect_quiet();
     crc[0] = 1;
     crc[5] = 1;
@@ -1256,8 +1326,10 @@ module fxdm_tb;
 
     // C back on 0A. A single OMF miss after a good frame keeps the A
     // instances of members 0 to 2 in multiframe lock.
+    park_ahb();
     while (!(streams.frame[3] == first + 2 && streams.period[3] == 1))
       @(posedge core_clk);
+    unpark_ahb();
     expect_counters(crc, 1, skew_frames, 0, 0, 2, 5);
     expect_status(1'b0, 8'hBF, 8'h95, 8'hFF);
 
@@ -1307,6 +1379,7 @@ module fxdm_tb;
     // frame and again with a skew of DESKEW_DEPTH (member 0 a cycle late), so
     // the instances lock anew one frame later. The first aligned frame must
     // take table B, and no change of C may be seen.
+
     core_reset_in_streams();
     for (int b = 0; b < 8; b++)
       scoreboard.alarm_count[b] = 0;
@@ -1724,18 +1797,15 @@ module fxdm_tb;
     end
   endtask
 
-  // Register map: reset values, reserved bits, read-only writes, unmapped
-  // addresses and transfers that are not a word; then the core and AHB
-  // reset sweeps and the table accesses.
-  task automatic test_regs();
+  // Register map: unmapped addresses, transfers that are not a word,
+  // reserved bits and read-only writes. It needs no traffic and no lock,
+  // so the errors run makes it while its streams lock.
+  task automatic register_map();
     logic [11:0] unmapped [14];
     logic [11:0] read_only [7];
-    run_limit = 100000;
     unmapped = '{12'h500, 12'h7FC, 12'hD00, 12'hEFC, 12'hF28, 12'hF2C, 12'hF3C, 12'hF78, 12'hF7C, 12'hF88,
                  12'hF90, 12'hFC0, 12'hFFC, 12'hF30};
     read_only = '{ADDR_ID, ADDR_CONFIG, ADDR_STATUS, ADDR_RX_CAL, ADDR_FILL01, ADDR_FILL23, ADDR_STATUS};
-    expect_reset_values();
-
     foreach (unmapped[i]) begin
       expect_error(1'b0, unmapped[i]);
       expect_error(1'b1, unmapped[i]);
@@ -1776,13 +1846,17 @@ module fxdm_tb;
         reg_write(address, 32'hFFFF_FFFF);
         reg_expect(address, 32'h0);
       end
-    eco_registers();
+  endtask
 
+  // Reset values, the ECO registers and the core reset sweeps. The
+  // register map, the AHB reset sweeps and the table accesses run in the
+  // errors run, while its streams lock.
+  task automatic test_regs();
+    run_limit = 100000;
+    expect_reset_values();
+    eco_registers();
     reset_sweep();
     short_reset_sweep();
-    ahb_reset_sweep();
-    ahb_cut_sweep();
-    table_access();
   endtask
 
   initial begin

@@ -32,10 +32,12 @@ module fxdm_tb_scoreboard
   bit second_due;
   int starts;
   int start_frame;
+  int start_cycle;
   int halves;
   int last_half_cycle;
   int stall_limit;
   int hold_from;
+  int quiet_from;
   int boundary_cycle [64];
   int alarm_count [8];
   logic [791:0] last_data;
@@ -73,6 +75,15 @@ module fxdm_tb_scoreboard
   bit agreement_clearing;
   int agreement_rise;
   int agreement_alarms;
+
+  // lanes of the bus, taken apart once for every check below
+  logic [65:0] lane_data [12];
+  logic [15:0] lane_id [12];
+
+  for (genvar lane = 0; lane < 12; lane++) begin : g_lane
+    assign lane_data[lane] = client_data[66 * lane +: 66];
+    assign lane_id[lane] = client_id[16 * lane +: 16];
+  end
 
   // The reference model's client bus for sample halves of frame 16, per
   // table, half and lane: {valid, client, data}.
@@ -116,10 +127,12 @@ module fxdm_tb_scoreboard
     second_due = 1'b0;
     starts = 0;
     start_frame = -1;
+    start_cycle = 0;
     halves = 0;
     last_half_cycle = 0;
     stall_limit = 40;
     hold_from = 0;
+    quiet_from = -1;
     ordered_blocks = 0;
     shared_in_order = 0;
     boundaries = 0;
@@ -165,7 +178,8 @@ module fxdm_tb_scoreboard
   endfunction
 
   // A core reset cancels the valid bits of halves in flight, whose data
-  // may still arrive; hold_from marks where the hold rule applies again.
+  // may still arrive. From quiet_from no output may be valid, and from
+  // hold_from client data and id hold.
 
   // traffic from now on may stop and restart at a new alignment
   task automatic allow_restart();
@@ -212,7 +226,7 @@ module fxdm_tb_scoreboard
     for (int lane = 0; lane < 12; lane++) begin
       logic [20:0] field;
       field = fields[base + 32'(lane)];
-      if (client_valid[lane] != field[20] || client_id[16 * lane +: 16] != field[15:0])
+      if (client_valid[lane] != field[20] || lane_id[lane] != field[15:0])
         return 1'b0;
     end
     return 1'b1;
@@ -223,7 +237,7 @@ module fxdm_tb_scoreboard
     load_sources(data_frame, half);
     base = entry_base(content[cal], half);
     for (int lane = 0; lane < 12; lane++)
-      if (client_data[66 * lane +: 66] != source_block[fields[base + 32'(lane)][19:16]])
+      if (lane_data[lane] != source_block[fields[base + 32'(lane)][19:16]])
         return 1'b0;
     return 1'b1;
   endfunction
@@ -240,12 +254,12 @@ module fxdm_tb_scoreboard
       if (client_valid[lane] != field[20])
         return $sformatf("lane %0d valid %0b, expected %0b (frame %0d half %0d calendar %0d)",
                          lane, client_valid[lane], field[20], data_frame, half, cal);
-      if (client_id[16 * lane +: 16] != field[15:0])
+      if (lane_id[lane] != field[15:0])
         return $sformatf("lane %0d client %04h, expected %04h (frame %0d half %0d calendar %0d)",
-                         lane, client_id[16 * lane +: 16], field[15:0], data_frame, half, cal);
-      if (client_data[66 * lane +: 66] != source_block[source])
+                         lane, lane_id[lane], field[15:0], data_frame, half, cal);
+      if (lane_data[lane] != source_block[source])
         return $sformatf("lane %0d data %017h, expected %017h from source %0d (frame %0d half %0d calendar %0d)",
-                         lane, client_data[66 * lane +: 66], source_block[source], source, data_frame, half, cal);
+                         lane, lane_data[lane], source_block[source], source, data_frame, half, cal);
     end
     return "no difference";
   endfunction
@@ -262,7 +276,7 @@ module fxdm_tb_scoreboard
   function automatic int opening_frame();
     for (int lane = 0; lane < 12; lane++) begin
       logic [65:0] block;
-      block = client_data[66 * lane +: 66];
+      block = lane_data[lane];
       if (client_valid[lane] && block_is_ours(block) && block[46:44] == 3'd0 && block[43:29] < 15'd3)
         return block_frame(block);
     end
@@ -296,7 +310,7 @@ module fxdm_tb_scoreboard
     logic [65:0] block;
     found = -1;
     for (int lane = 0; lane < 12; lane++) begin
-      block = client_data[66 * lane +: 66];
+      block = lane_data[lane];
       if (found < 0 && client_valid[lane] && block_is_ours(block))
         found = lane;
     end
@@ -304,7 +318,7 @@ module fxdm_tb_scoreboard
       stop_run($sformatf("cycle %0d: an output after alignment carries no known block", cycle));
       return;
     end
-    block = client_data[66 * found +: 66];
+    block = lane_data[found];
     frame_now = block_frame(block);
     half_now = 0;
     cal_now = fxdm_tb.streams.c_sent[frame_now % 64][0];
@@ -313,6 +327,7 @@ module fxdm_tb_scoreboard
     synced = 1'b1;
     starts++;
     start_frame = frame_now;
+    start_cycle = cycle;
     mode = RUN;
     $display("cycle %0d: aligned, frame %0d on calendar %0d", cycle, frame_now, cal_now);
     agreement_check(frame_now);
@@ -400,10 +415,10 @@ module fxdm_tb_scoreboard
       logic [15:0] client;
       longint key;
       int unsigned position;
-      block = client_data[66 * lane +: 66];
+      block = lane_data[lane];
       if (!client_valid[lane] || block[1:0] != 2'b10)
         continue;
-      client = client_id[16 * lane +: 16];
+      client = lane_id[lane];
       position = block_position(block);
       key = longint'({block[62:47], 21'(position)});
       if (key <= client_last[client])
@@ -459,6 +474,8 @@ module fxdm_tb_scoreboard
 
   // the edge that ends a cycle sees that cycle's outputs
   always @(posedge clk) begin
+    if (cycle == quiet_from)
+      expect_quiet();
     if (enabled) begin
       for (int b = 0; b < 8; b++)
         if (mux_alarm[b])

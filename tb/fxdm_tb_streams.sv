@@ -315,7 +315,14 @@ module fxdm_tb_streams
           base_cycle[m] = cycle + 1;
           base_position[m] = absolute_position(m);
         end
-        for (int k = 0; k < 3; k++) begin
+        // Three data blocks away from the OH blocks and the period's end
+        // need none of the bookkeeping below, and are most cycles.
+        if (sent[m] >= 18 && offset[m] >= 2 && offset[m] < MEMBER_PERIOD_BLOCKS - 3) begin
+          for (int k = 0; k < 3; k++)
+            word[66 * k +: 66] = data_block(m, (offset[m] + k) & 1, frame[m], period[m], (offset[m] + k - 2) >> 1);
+          offset[m] += 3;
+          sent[m] += 3;
+        end else for (int k = 0; k < 3; k++) begin
           word[66 * k +: 66] = sent[m] < 18 ? lookalike(sent[m]) : next_block(m);
           sent[m]++;
           if (offset[m] == 0 && period[m] == 0) begin
