@@ -42,6 +42,10 @@ module fxdm_tb;
   logic [31:0] ahb_hrdata;
   logic [7:0] scan_out;
 
+  fxdm_tb_demux_unit demux_unit (
+    .core_clk(core_clk)
+  );
+
   fxdm_top dut (
     .core_clk(core_clk),
     .core_rst_n(core_rst_n),
@@ -110,10 +114,6 @@ module fxdm_tb;
     .client_valid(client_valid),
     .client_id(client_id),
     .mux_alarm(mux_alarm)
-  );
-
-  fxdm_tb_demux_unit demux_unit (
-    .core_clk(core_clk)
   );
 
   // core clock from +period_ns
