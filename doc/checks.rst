@@ -23,12 +23,16 @@ Reset in four states            top RTL, SRAM models, ``checks/reset_tb.sv``    
 Flat timing across levels       netlists and parasitics of all three levels          ``check-flat-timing``
 Layout targets                  floorplan and latest DEF, sign-off reports           ``check-targets``
 Scan flush of the ECO steps     each ECO step's final netlist, the partitions'       ``check-scan-eco``
+Reset of the ECO revision       the ECO revision's RTL tree                          ``check-reset-eco``
+Flat timing of the ECO          the ECO revision's top with the partitions           ``check-flat-timing-eco``
+Layout targets of the ECO       the ECO revision's DEF and sign-off report           ``check-targets-eco``
 Supply grid of the ECO          final DEF of the base and of the ECO revision        ``check-grid-eco``
 ==============================  ===================================================  ==========================
 
 ``make -k checks`` runs the first four and ``make check-faults`` the fault
-cases of all five kinds. The two ECO checks run once the ECO stage
-(:doc:`eco`) has built its steps. The four sessions of the flat timing can run side by side with
+cases of all five kinds. ``make checks-eco`` runs the ECO revision's five once
+the ECO stage (:doc:`eco`) has built its steps; they are the base revision's
+checks on the ECO revision's files, so the base's fault cases stand for them. The four sessions of the flat timing can run side by side with
 ``make -j 4 check-flat-timing``. The other checks use up to four threads each
 and run one at a time. The latest netlist or DEF of a level is ``final.v`` or
 ``final.def`` once routing has written it, and the placed one (``3_place.v``,

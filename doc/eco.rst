@@ -124,8 +124,11 @@ HEADROOM      bit 4 + *m* is the flag of member *m*
 Implementation
 --------------
 
-Both changes sit in the top's own logic, in the channel between the member row
-and the demux, west of the centre.
+Both changes sit in the top's own logic, in the register core: the register
+file, calendar controller, alarm counters and capture registers, which the
+base floorplan places in a region west of the demux's south-west corner,
+filled to about 30% so that the changes find room beside their cones. No
+signal of the top crosses that region on M6 or M7.
 
 ==================  =====================================================  ===========================
 Unit                Change                                                 New registers
@@ -231,12 +234,11 @@ its leaves. The cells that the changes replace are listed as exceptions. The
 stage holds every net that it does not reroute as fixed wiring of its exact
 shapes, and stops if a held net's wire on M6, V6 or M7 has moved. A net with
 wires there that a change gives new pins is rerouted like any changed net
-(in run ``eco-2``, two nets of the base and one of step 1 in step 2). The
-channel between the members and the demux has too few free tracks on M2 to M5
-for the rerouted nets, so these may take free tracks on M6 and M7 beside the
-base wiring. The frozen table therefore holds no wiring layer up to M7, and the
-supply grid check of our own (:doc:`checks`) holds the rails, straps and vias
-of ``VDD`` and ``VSS`` to the base revision's instead. Sign-off's frozen and
+(in run ``eco-2``, two nets of the base and one of step 1 in step 2). Rerouted
+nets may take any free track up to M7 outside the register core, so the
+frozen table holds no wiring layer up to M7, and the supply grid check of our
+own (:doc:`checks`) holds the rails, straps and vias of ``VDD`` and ``VSS`` to
+the base revision's instead. Sign-off's frozen and
 equivalence checks alone, on the results of run ``eco-2``, passed with 196
 cells added, 39 removed, none resized or moved, and 1,203 nets rerouted
 against the base.

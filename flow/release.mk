@@ -145,7 +145,7 @@ endef
 
 # From a clean checkout: every level to GDS and through its whole sign-off,
 # partitions first, then the own checks and the hand-off, stopping at the
-# first failure. SIGNOFF_ARGS goes to every run (--release, --record).
+# first failure. SIGNOFF_ARGS goes to every run (--release or --record).
 ECO_CHECKS ?= checks-eco check-eco-fault
 signoff:
 	$(call signoff_level,handoff-fxdm_member,fxdm_member,fxdm_member)
@@ -156,3 +156,12 @@ signoff:
 	@$(MAKE) --no-print-directory handoff
 	@echo "every level signed off, checks passed, hand-off in $(HANDOFF_DIR)"
 .PHONY: signoff
+
+# A release run compares its figures with runs/signoff.csv and may not write
+# them, so a release takes two passes: the first records the figures of the
+# layout just built, the second signs every level off again at the release
+# bars. The second pass rebuilds nothing.
+release:
+	@$(MAKE) --no-print-directory signoff SIGNOFF_ARGS=--record
+	@$(MAKE) --no-print-directory signoff SIGNOFF_ARGS=--release
+.PHONY: release

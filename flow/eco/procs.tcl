@@ -329,8 +329,10 @@ proc repair_new_logic {cells changed steps} {
     }
   }
 
+  # The same slew margin as the base's placement repair: sign-off's extraction
+  # reads the scan enable tree's slews a little higher than the router's.
   if {[dict exists $steps design]} {
-    repair_design
+    repair_design -slew_margin $::repair_slew_margin
   }
   if {[dict exists $steps setup]} {
     repair_timing -setup -setup_margin [dict get $steps setup]
