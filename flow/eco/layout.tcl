@@ -146,6 +146,13 @@ for {set round 1} {$round <= $repair_rounds} {incr round} {
   puts [format "Round %d: worst slack through the new cells %.1f ps at SS, hold %.1f ps at FF" $round \
     $setup_slack $hold_slack]
   set steps {}
+
+  # Slews are repaired once more on the extracted wires, with the margin of
+  # the base: the estimate read the scan enable nets that took the new flops
+  # below the limit where sign-off's extraction read them over it.
+  if {$round == 1} {
+    dict set steps design {}
+  }
   if {$setup_slack < 0} {
     dict set steps setup $routed_setup_margin
   }
