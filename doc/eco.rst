@@ -199,29 +199,32 @@ it moves more than 1% of the top's cells, or when it moves, resizes or removes
 a partition or a tap. It writes its figures to ``reports/eco_step.txt`` and
 its row of the runs table to ``reports/runs_row.csv``. Cells are counted
 without fill, and a net counts as rerouted when any of its wires or vias
-differs from the start. Run ``eco-2`` on the base of commit 692d821 gave:
+differs from the start. Run ``record-1`` (steps ``record-1-step1`` and
+``record-1-step2``, commit 8b8279d) gave:
 
 ========================================  =========  ===========
 Figure                                    Step 1     Step 2
 ========================================  =========  ===========
-Cells added (flops among them)            51 (3)     149 (12)
-Cells removed                             10         33
+Cells added (flops among them)            53 (3)     166 (12)
+Cells removed                             12         73
 Cells resized                             0          0
 Cells moved                               0          0
-Nets rerouted                             407        1,006
-Nets removed                              9          44
-Router violations after each pass         0          13, 17, 0
-Setup slack at SS, ``func``               8.9 ps     5.8 ps
-Hold slack at FF, ``func``                8.6 ps     7.2 ps
+Nets rerouted                             338        729
+Nets removed                              11         73
+Router violations                         0          0
+Setup slack at SS, ``func``               100.5 ps   93.6 ps
+Hold slack at FF, ``func``                14.0 ps    13.5 ps
 ========================================  =========  ===========
 
-The slacks are the stage's own, on its extracted parasitics; the base
-revision's final report gave 4.4 ps and 9.5 ps. In step 2 the router left 13
-violations under the M7 strap pair at x = 163 um, on nets of the register
-file's read multiplexer and of the new registers beside it. The retry with
-neighbours left 17, and the retry with every net of a pin nearby and the
-capacity cut closed the route. Sign-off's frozen check counts the removed nets
-as rerouted too (416 for step 1 alone).
+The slacks are the stage's own, on its extracted parasitics, read as the base's
+final stage reads them (+97.7 ps and +13.2 ps on the base). Step 2 removes
+cells that step 1 added as well as cells of the base. Slews are repaired on
+the estimated wires with the base's margin of 20%, and once more on the
+extracted wires: the scan enable net that takes the new flops of step 2 read
+0.3247 ns in sign-off against its limit of 0.32 ns when the stage repaired on
+the estimate alone (run ``signoff-17``). On the base of signoff-10, before the
+register core had its own region, step 2 needed both retries of the router
+(run ``eco-2``).
 
 Sign-off and verification
 -------------------------

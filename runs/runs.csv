@@ -62,3 +62,14 @@ signoff-11,fxdm_member,signoff,47.3,0.0,10.5,,0,8515,c86682b,SIGNOFF PASS on a c
 signoff-12,fxdm_demux,signoff,21.4,0.0,9.9,,0,6939,3d1a1ec,SIGNOFF PASS on a clean rebuild of the base with the committed abstract and pin table compared: every figure equals signoff-8
 eco-2-step1,fxdm_top-eco,eco-step1,8.9,0.0,8.6,,0,,f9be809,on the base of top-6; step1 (01_calendar_agreement.patch): 51 cells added; 10 removed; 0 resized; 0 moved (0.00%); 407 nets rerouted
 eco-2-step2,fxdm_top-eco,eco-step2,5.8,0.0,7.2,,0,,f9be809,on the base of top-6; step2 (01_calendar_agreement.patch 02_headroom_flag.patch): 149 cells added; 33 removed; 0 resized; 0 moved (0.00%); 1006 nets rerouted
+record-1,fxdm_member,final,32.2,0.0,13.8,23,0,2906,93bafcc,clean build of the recording pass: output delays read as sign-off reads them; route hold margin 17 ps; 19288 cells
+record-1,fxdm_demux,final,30.4,0.0,12.9,4,0,3961,93bafcc,clean build of the recording pass; 24796 cells
+record-1,fxdm_top,final,97.7,0.0,13.2,219,0,1291,93bafcc,clean build of the recording pass: register core in its region, no top signal on M6/M7 over it; 12848 cells
+signoff-13,fxdm_member,signoff,45.8,0.0,11.3,,0,2906,93bafcc,SIGNOFF PASS with --record (mutants 27 of 30 and 19 of 20, IR 0.50%)
+signoff-14,fxdm_demux,signoff,32.1,0.0,11.9,,0,3961,93bafcc,power and IR fail: the power check took the activity of the bench's second demux, idle outside the regs run
+signoff-15,fxdm_demux,signoff,32.1,0.0,11.9,,0,3961,8db8d90,SIGNOFF PASS with --record (mutants 30 of 30 and 20 of 20, IR 0.33%, 26.9 mW)
+signoff-16,fxdm_top,signoff,99.2,0.0,13.5,,0,1291,8db8d90,SIGNOFF PASS with --record (mutants 29 of 30 and 19 of 20, IR 0.85%, 183.1 mW); flow read +97.7 and +13.2
+signoff-17,fxdm_top-eco,signoff,,,,,,,8db8d90,electrical fails: 30 scan enable pins at 0.3247 ns against 0.32 after step 2; every other check passes
+record-1-step1,fxdm_top-eco,eco-step1,100.5,0.0,14.0,,0,,8b8279d,calendar agreement on the base of record-1: 53 cells added (3 flops); 12 removed; 0 resized; 0 moved; 338 nets rerouted; no router violation
+record-1-step2,fxdm_top-eco,eco-step2,93.6,0.0,13.5,,0,,8b8279d,headroom flags on step 1: 166 cells added (12 flops); 73 removed; 0 resized; 0 moved; 729 nets rerouted; no router violation
+signoff-18,fxdm_top-eco,signoff,102.7,0.0,11.9,,0,1308,8b8279d,SIGNOFF PASS with --record (frozen: 214 cells added, 80 removed, none moved, 984 nets rerouted; mutants 29 of 30 and 19 of 20, IR 0.85%, 182.6 mW)
