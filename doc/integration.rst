@@ -137,13 +137,14 @@ add from the top's straps down to a partition's cells.
 Level                      IR limit  Measured  Power on the workload
 =========================  ========  ========  =====================
 ``fxdm_member``, each      1%        0.50%     38.1 mW
-``fxdm_demux``             1%        0.34%     26.8 mW
-``fxdm_top``, whole block  2%        0.85%     182.9 mW
+``fxdm_demux``             1%        0.33%     26.9 mW
+``fxdm_top``, whole block  2%        0.85%     183.1 mW
 =========================  ========  ========  =====================
 
-The figures come from the sign-off runs ``signoff-7`` (member), ``signoff-8``
-(demux) and ``signoff-10`` (top, base revision), at TT on the testbench's
-workload. The top's power counts every partition.
+The figures come from the sign-off runs ``signoff-13`` (member),
+``signoff-15`` (demux) and ``signoff-16`` (top, base revision) of run
+``record-1``, at TT on the testbench's workload. The top's power counts every
+partition. The ECO revision's top reads 0.85% and 182.6 mW (``signoff-18``).
 
 Scan
 ----
@@ -151,8 +152,8 @@ Scan
 The block has eight scan chains, each from ``scan_in[k]`` to
 ``scan_out[k]``. Every flop is a mux-D scan flop, and chains never mix clock
 domains. The lengths and polarities below were traced by the scan flush check
-(``make check-scan``) on the routed levels of commit c86682b, which shifted
-all 20,637 scan flops without a wrong bit.
+(``make check-scan``) on the routed levels of run ``record-1``, which shifted
+all 20,637 scan flops of the base revision without a wrong bit.
 
 =====  ========  ========================================  ==========  =============
 Chain  Clock     Flops                                     Length      Polarity
@@ -162,6 +163,11 @@ Chain  Clock     Flops                                     Length      Polarity
 5, 6   core_clk  the top's own ``core_clk`` flops          328 each    non-inverting
 7      ahb_clk   the top's own ``ahb_clk`` flops           91          inverting
 =====  ========  ========================================  ==========  =============
+
+In the ECO revision the 15 new flops join chains 5 and 6, which become 332
+flops (non-inverting) and 339 flops (inverting); the scan flush of the ECO
+revision (``make check-scan-eco``) shifted all 20,652 flops without a wrong
+bit.
 
 With ``scan_en`` at 1 every flop takes its scan input and every clock gate
 stays open, and both clocks shift at 10 ns. In functional mode ``scan_en``

@@ -42,7 +42,7 @@ folder, with the same make targets.
   enable net, which took new flops in step 2: 0.3247 ns against 0.32 ns. The
   ECO stage had repaired slews only on estimated wires and with no margin.
   With the base's margin of 20% (e33b384) sign-off still read 0.3225 ns, so the
-  stage now repairs slews once more on the extracted wires (@ECOFIX@).
+  stage now repairs slews once more on the extracted wires (8b8279d; ``signoff-18``).
 
 Results
 -------
@@ -50,17 +50,17 @@ Results
 =======================  ==============  ==============  ==============  ==============
 Figure                   fxdm_member     fxdm_demux      fxdm_top        fxdm_top, ECO
 =======================  ==============  ==============  ==============  ==============
-Run                      signoff-13      signoff-15      signoff-16      @ECORUN@
-Verdict                  SIGNOFF PASS    SIGNOFF PASS    SIGNOFF PASS    @ECOVERDICT@
-Setup at SS              +45.8 ps        +32.1 ps        +99.2 ps        @ECOSETUP@
-Hold at FF               +11.3 ps        +11.9 ps        +13.5 ps        @ECOHOLD@
-Flow's final setup/hold  +32.2/+13.8 ps  +30.4/+12.9 ps  +97.7/+13.2 ps  @ECOFLOW@
-Static IR drop           0.50%           0.33%           0.85%           @ECOIR@
-Power (TT, workload)     38.1 mW         26.9 mW         183.1 mW        @ECOPOWER@
-Mutants, all / control   27/30, 19/20    30/30, 20/20    29/30, 19/20    @ECOMUT@
-Coverage, lines/branch   100%, 100%      100%, 100%      99.5%, 99.1%    @ECOCOV@
-Cells placed             19,288          24,796          12,848          @ECOCELLS@
-Bench, all runs          20.3 s          20.0 s          25.8 s          @ECOBENCH@
+Run                      signoff-13      signoff-15      signoff-16      signoff-18
+Verdict                  SIGNOFF PASS    SIGNOFF PASS    SIGNOFF PASS    SIGNOFF PASS
+Setup at SS              +45.8 ps        +32.1 ps        +99.2 ps        +102.7 ps
+Hold at FF               +11.3 ps        +11.9 ps        +13.5 ps        +11.9 ps
+Flow's final setup/hold  +32.2/+13.8 ps  +30.4/+12.9 ps  +97.7/+13.2 ps  +93.6/+13.5 ps
+Static IR drop           0.50%           0.33%           0.85%           0.85%
+Power (TT, workload)     38.1 mW         26.9 mW         183.1 mW        182.6 mW
+Mutants, all / control   27/30, 19/20    30/30, 20/20    29/30, 19/20    29/30, 19/20
+Coverage, lines/branch   100%, 100%      100%, 100%      99.5%, 99.1%    99.5%, 99.1%
+Cells placed             19,288          24,796          12,848          12,982
+Bench, all runs          20.3 s          20.0 s          25.8 s          31.6 s
 =======================  ==============  ==============  ==============  ==============
 
 The flow now reads the top within 1.5 ps of sign-off for setup and 0.3 ps for
@@ -75,7 +75,14 @@ signoff-8, the member 19,288 against 18,440, and hold at FF rose from 9.9 and
 The project's own checks passed on the base revision: the scan flush of all
 eight chains (20,637 flops), the four-state reset, flat timing with no
 negative slack at SS and FF in both modes, and every layout target (SLVT
-share 5.1%, 0.0% and 6.9%, channels 10.152 and 10.260 um). @ECOCHECKS@
+share 5.1%, 0.0% and 6.9%, channels 10.152 and 10.260 um). On the ECO
+revision the scan flush passed through every chain of both steps (20,640 and
+20,652 flops; the new flops sit on chains 5 and 6), the four-state reset passed
+on its RTL, flat timing of the hierarchy with the ECO top showed no negative
+slack at SS and FF in both modes, the layout targets held (SLVT share 6.8%),
+and the supply grid equalled the base's (VDD 51,775 and VSS 52,501 special
+shapes). The hand-off folders of both revisions were built (38 files each,
+with a manifest of their checksums).
 
 What was not run
 ----------------

@@ -7,105 +7,158 @@ through one deskew buffer per member, and steers the twelve data blocks of each
 cycle through a scheduled crossbar onto a client bus of twelve tagged lanes. It
 is built in ASAP7 at 1,041.67 MHz (960 ps) as a top with two hardened
 partitions: the member partition, placed four times, and the demux partition.
+Two revisions are delivered. The ECO revision adds a calendar switch agreement
+check and deskew headroom flags to the base revision, as two ECOs on the base's
+routed database (doc/eco.rst).
 
 ![Top level after routing](doc/images/fxdm_top.png)
 
-The picture is the routed top (run `top-5`, commit f563a4a, made by `make gds-fxdm_top
-readme-picture`): the four members along the south edge, the demux at the
-north centre, the top's own logic and repeaters in the channels, and the rows
-of port buffers along the south and north edges.
+The picture is the routed base top of run `record-1` (commit 93bafcc, made by
+`make gds-fxdm_top readme-picture`): the four members along the south edge, the
+demux at the north centre, the register core west of the demux's south-west
+corner, the top's own logic and repeaters in the channels, and the rows of port
+buffers along the south and north edges.
+
+## Release 1.0
+
+Release 1.0 is the commit that carries this README. Its figures come from run
+`record-1` (runs/record_1.rst): a build folder that started empty, every level
+of both revisions rebuilt to GDS by `make signoff SIGNOFF_ARGS=--record` with
+the flow of commit 93bafcc, each level signed off and its figures recorded, and
+the project's own checks and the hand-off folders built on the result. Every
+level of both revisions gives SIGNOFF PASS. The pass stopped twice on the way
+(the demux's power check, the ECO's slews), and each fix (8db8d90, e33b384,
+8b8279d) left the layouts of the levels before it as built, so the pass went
+on from the failed level on the same folder. The second pass, at the release bars (`--release`,
+which compare every figure with the recorded ones), runs on the same build
+folder: the member passed it (`signoff-19`); the demux, the base top and the
+ECO revision had not finished it when this README was written.
 
 ## Targets and results
 
 Figures come from the runs named in the table; the runs are listed in
-[runs/runs.csv](runs/runs.csv) and recorded in runs/. Timing is at SS
-(0.63 V, 100 C) for setup and FF for hold, with 5% derates, extracted
-parasitics and 29/8 ps uncertainty. SRAM figures rest on typical-only models
-and are estimates.
+[runs/runs.csv](runs/runs.csv) and recorded in runs/, and short excerpts of
+the sign-off reports are in runs/excerpts/. Timing is at SS (0.63 V, 100 C)
+for setup and FF for hold, with 5% derates, extracted parasitics and 29/8 ps
+uncertainty. SRAM figures rest on typical-only models and are estimates.
 
-| Target | Specification | Measured | Run, commit | Status |
-|---|---|---|---|---|
-| Core clock, member | 960 ps | setup +47.3 ps, hold +10.5 ps | signoff-7, 6541080 | met |
-| Core clock, demux | 960 ps | setup +21.4 ps, hold +9.9 ps | signoff-8, 66ad48a | met |
-| Core clock, top | 960 ps | setup +60.1 ps, hold +9.5 ps | signoff-10, 7c7871f | met |
-| Cross-level paths, flat | no negative slack | none at SS and FF, func and shift | own check on the layout of top-5, f563a4a | met |
-| Client throughput | >= 12.499 G blocks/s | 12.49939 | bench workload, signoff-7 | met |
-| Latency, latest member to client bus | <= 18 cycles | 17 (bound 18 derived in the specification) | bench workload, signoff-7 | met |
-| Deskew depth | 384 to 1,024 cycles | 504 cycles (483.8 ns) | bench errors run | met |
-| Static IR drop | 1% per partition, 2% top | member 0.50%, demux 0.34%, top 0.85% | signoff-7, -8, -10 | met |
-| SLVT share | <= 35% | member 4.9%, demux 0%, top 7.2% | own check on f563a4a | met |
-| Member and demux start utilization | 54% and 46% | 53.9% and 46.2% | own check on f563a4a | met |
-| Top outline, channels | 2.4:1, <= 12 um | 478.22 x 199.26 um, 10.15 to 10.26 um | own check on f563a4a | met |
-| Mutants, coverage | 85% / 70%, 90% | member 27/30 and 19/20, demux 30/30 and 16/20, top 29/30 and 19/20; lines and branches 100% in the partitions, 99.5% and 99.1% at the top | signoff-7, -8, -10 | met |
-| Sign-off | SIGNOFF PASS at every level | member PASS, demux PASS, top PASS | signoff-7, -8, -10 | met for the base revision |
-| ECO revision | SIGNOFF PASS at every level | two steps on the current base, routed with no violation: 51 and 149 cells added, none moved; frozen and equivalence pass, supply grid equal to the base; no whole run | eco-2, partial sign-off on 692d821 | open |
+| Target | Specification | Base revision | ECO revision | Runs | Status |
+|---|---|---|---|---|---|
+| Core clock, member | 960 ps | setup +45.8 ps, hold +11.3 ps | same partition | signoff-13 | met |
+| Core clock, demux | 960 ps | setup +32.1 ps, hold +11.9 ps | same partition | signoff-15 | met |
+| Core clock, top | 960 ps | setup +99.2 ps, hold +13.5 ps | setup +102.7 ps, hold +11.9 ps | signoff-16, signoff-18 | met |
+| Cross-level paths, flat | no negative slack | none at SS and FF, func and shift | none at SS and FF, func and shift | own check on record-1 | met |
+| Client throughput | >= 12.499 G blocks/s | 12.49939 | 12.49939 | bench workload | met |
+| Latency, latest member to client bus | <= 18 cycles | 17 in the workload, 18 in the errors run's worst-case queue alignment | same | bench | met |
+| Deskew depth | 384 to 1,024 cycles | 504 cycles (483.8 ns) | same | bench errors run | met |
+| Static IR drop | 1% per partition, 2% top | member 0.50%, demux 0.33%, top 0.85% | top 0.85% | signoff-13, -15, -16, signoff-18 | met |
+| SLVT share | <= 35% | member 5.1%, demux 0%, top 6.9% | top 6.8% | own check on record-1 | met |
+| Outlines (locked goals) | 11,200, 11,258 and 95,291 um2 | 11,200, 11,258 and 95,291 um2 | same | signoff-13, -15, -16 | met |
+| Member and demux start utilization | 54% and 46% | 53.9% and 46.2% | same | own check on record-1 | met |
+| Top outline, channels | 2.4:1, <= 12 um | 478.22 x 199.26 um, 10.152 to 10.260 um | same | own check on record-1 | met |
+| Mutants | 85% of 30, 70% of 20 | member 27/30, 19/20; demux 30/30, 20/20; top 29/30, 19/20 | top 29/30, 19/20 | signoff-13, -15, -16, signoff-18 | met |
+| Coverage | 90% lines and branches | 100% in the partitions, top 99.5% and 99.1% | top 99.5% and 99.1% | same runs | met |
+| Each ECO change | <= 300 cells added, <= 1% moved | | step 1: 53 added, 12 removed; step 2: 166 added, 73 removed; none moved or resized | record-1-step1, -step2 | met |
+| ECO equivalence | each step proved | | both steps EQUIVALENT; sign-off's equivalence on the revision | record-1 | met |
+| Supply grid of the ECO | unchanged from the base | | VDD 51,775 and VSS 52,501 special shapes, all equal to the base | own check on record-1 | met |
+| Sign-off | SIGNOFF PASS at every level | member, demux, top PASS | top PASS (frozen: 214 cells added, 80 removed, none moved) | signoff-13, -15, -16, signoff-18 | met |
+| Release bars | `signoff run --release` at every level | member PASS; demux and top not finished | not finished | signoff-19 | open |
 
 ## What is closed and what is open
 
-Closed: the specification and interface (doc/), the reference model (model/),
-the RTL of every unit at full size, the self-checking testbench (three runs)
-with its figures, the constraints of every level and mode, and every level
-placed, clock-tree built, routed with no violation from the router, and
-streamed to GDS. The second review of the plan (design review R9 to R12) is
-settled: the client bus now carries the calendar slot by slot across the
-eight instances, which the demux delivers by pairs of groups; the readers
-register two frame flags and need no stall at a frame start; the calendar
-after a core reset and the register port across both resets are covered by
-directed cases. Every level of the base revision passes its whole sign-off
-run (SIGNOFF PASS: member signoff-7, demux signoff-8, top signoff-10), with the
-top's new grid over the member pins (IR 0.85%) and a buffer on every port. The project's own checks (scan flush of every chain, four-state reset,
-flat timing, layout targets) pass on the routed hierarchy.
+Closed for both revisions: the specification, interface, integration notes
+and design review (doc/), the reference and rate models (model/), the RTL of
+every unit at full size, the self-checking testbench with its figures, the
+constraints of every level and mode, every level laid out to GDS, the
+sign-off of every level (SIGNOFF PASS in run `record-1`), the project's own
+checks (scan flush of every chain, four-state reset, flat timing of the
+hierarchy, layout targets, and for the ECO revision the supply grid against
+the base), and the hand-off folders (`make handoff`: GDS, netlists, SDC of
+each mode, SPEF of each corner, timing at SS and FF in both modes, LEF and
+Liberty of the top and of each partition). The committed pin order tables and
+partition abstracts under views/ equal the ones built, which sign-off checks.
 
-Open: the ECO revision. Its patches (eco/), specification (doc/eco.rst), bench
-cases (`+revision=eco`), sign-off configuration (signoff/fxdm_top_eco.toml) and
-the scripted ECO stage on the routed database (flow/eco.mk) are in place, and
-the bench passes both revisions (33.8 s base, 39.3 s ECO). The stage makes the
-two changes in two steps, each on the database of the one before, and on the
-current base (run eco-2) both steps route with no violation, add 51 and 149
-cells and move none. Each step's netlist is proved equivalent to its RTL, the
-scan flush runs through every chain of both steps, the supply grid equals the
-base's, and sign-off's frozen and equivalence checks pass on the ECO revision.
-Step 2 closed its route only in the last retry, in the congested region beside
-the register file, and the ECO revision has had no whole sign-off run. The hand-off release of both revisions is not
-built. The bench's three runs took 43 s together in one sign-off run on a
-loaded machine, over the 40 s of the plan.
+The closure review (design review R13 to R16) is settled. The base floorplan
+keeps the register core in a region of its own, filled to 30% and clear of
+the top's M6 and M7 signals, and the ECO stage routes both changes there
+with no violation and moves no cell. The flow reads the top's timing within
+1.5 ps of sign-off (runs/timing_correlation.rst). The repack queue's worst
+case, 21 blocks of 21, is derived in the specification, swept in the rate
+model, asserted in the reader and run in the bench. A standalone demux in the
+testbench meets a table access at every offset from -8 to +8 of a schedule
+boundary, which caught the four collision mutants that had survived. Each
+ECO change stays within 300 cells, moves none, and is proved equivalent to
+the RTL with its patches, step by step.
+
+Open: the release bars for the demux, the base top and the ECO revision
+(the member passed them), whose runs take about 20 minutes a level after the
+recording pass. The release pass runs on the build of `record-1`, not on a
+second empty build folder. The ECO revision's testbench is close to the 40 s
+that sign-off plans for its runs (see below).
 
 ## Known weaknesses
 
-- The bench's calendar switch run checks accesses at offsets -2 and 0 from the
-  boundary; the full sweep from -8 to +8 (`+test=workload +switches=19`)
-  runs only outside the sign-off bench, which is held to 40 s.
+- The top-level calendar switch sweep from -8 to +8
+  (`+test=workload +switches=19`, 95 s) runs outside the sign-off bench. The
+  demux's own collision logic is swept at its ports in the `regs` run.
 - The member's equivalence job takes values that the RTL leaves unknown as
   free.
 - The member's clock pin lies on its south edge, so the top's clock branches
   run partly in the strip under the members.
-- Mutants that survive: in the member, an inverted clock on one repack slot's
-  clock gate, a stuck rank bit of the first word after a frame record, and two
-  lost reset terms (lock select of instance B, packer half flag) whose state
-  the bench never sees before it is written; in the demux, four control
-  mutants in the table access unit's collision logic (the bench meets too few
-  collisions of a write with a schedule read); at the top, a reader's offer
-  that ignores a stopped delivery and a lost reset term of a reader's read
-  pipeline, which the bench's resets do not reach.
+- Mutants that survive, each analysed with what was tried:
+  - member 6, an inverted clock on repack slot 6's clock gate: the slot loads
+    half a cycle early, and a slot being loaded is never in the queue, so no
+    output changes;
+  - member 13, a stuck bit of the first word's rank: it matters only for a
+    trimmed first word with five kept blocks, which needs instance B's OH
+    block untagged at a recorded frame start, with B out of Lock, while a
+    start needs all eight instances in Lock;
+  - member 27, a lost reset term of instance B's lock select: it shows only
+    after a member reset of one cycle, and the top holds it for at least 9;
+  - member 99, a lost reset term of the packer's half flag: a check that the
+    group starts after a core reset exactly as after power-on caught it in a
+    trial bench, but it needs the restart to repeat the power-on stream
+    placement, and the errors run's worst-case queue alignment leaves the
+    restart one cycle of skew apart, so the check is not in the bench;
+  - top 6, a reader's offer that ignores a stopped delivery: the offer
+    differs from `rd_ready` only while the reader is stopped, and at a start
+    the latest member's offer is already 0, so the group's timing never
+    changes;
+  - top 90, a lost reset term of a reader's `output_valid`: the extra landing
+    during a reset only loads registers without reset, which a later landing
+    overwrites before any read; output traces at both reset parities were
+    identical.
 - With resets of the allowed width (three edges) the bench cannot show the
-  core's wait for a low request after a core reset: the request has already
-  fallen when the core leaves reset, so removing the wait goes unseen.
-- The ECO bench does not cover an armed instance that never follows raising
-  the alarm over two frames, nor agreement after a disarm leaving `cal_next`
-  alone; each would cost another OH frame of the 40 s.
-- The repack queue keeps seven groups; six pass the bench at the full deskew
-  depth but the margin cannot be shown over all skews and phases.
-- The bench measures the latency at 17 cycles; the derived bound is 18, the
-  limit, reached only by a pair whose blocks span three input cycles with the
-  read lag at its longer value.
+  core's wait for a low request after a core reset.
+- The repack queue has no margin: its worst case fills all 21 blocks, and the
+  fit test, which holds a landed word back, is what keeps it from
+  overflowing. The latency reaches the limit of 18 cycles in that alignment.
+- The power check of a partition takes the activity of the last copy of the
+  block that the testbench elaborates, so the standalone demux is declared
+  ahead of the top, where the sign-off's own help says the named instance's
+  power is used.
+- The workload run holds `ahb_clk` low during its long waits to save
+  simulation time, so the workload power leaves out most of the 91 AHB-side
+  flops' clock activity.
+- The bench of the ECO revision, with its `agreement` run, took 31.6 s in
+  signoff-18 and up to 37 s on a loaded machine, close to the 40 s plan; the
+  base's took 25.8 s (signoff-16).
+- The router's extraction reads the member's register paths 9 to 14 ps slower
+  than sign-off's, and the top's long `scan_in` wires up to 12 ps faster, where
+  sign-off gives them over 90 ps of slack.
+- The ECO's frozen table lists the base cells that the changes remove by name,
+  from the stage's reports. A new base layout renames its repair buffers, and
+  the list must then be renewed.
+- The register regions are fixed boxes for the locked outline.
 
 ## RTL freeze
 
 The RTL was frozen at commit 19ca4a2. It changed since for the second review
 of the plan: the demux's pair order (0abc4e0, design review R9) and the
 readers' two frame flags (18acbfe, R10), each with its reason in the commit
-message. The ECOs come as patches in eco/. The outlines now, which can join
-the limits as a goal on `die_area_um2`, are:
+message. Since then the reader has gained an assertion on its repack queue
+(`a_queue_bound`), which leaves the netlist unchanged. The ECOs come as
+patches in eco/. The outlines, now locked as goals on `die_area_um2`, are:
 
 | Level | Die (um) | die_area_um2 | Start utilization |
 |---|---|---|---|
@@ -132,7 +185,10 @@ and the floorplan check with its planted fault. Other targets:
 | `make equiv-<level>` | equivalence of the placed netlist with the RTL |
 | `make pins-<level>` | a level's pin order table (`pins-eco` for the ECO revision) |
 | `make handoff` | the hand-off folders of both revisions in `build/handoff/`, from the built layouts |
-| `make signoff` | every level from a clean checkout to GDS and through its whole sign-off, then the own checks and the hand-off (`SIGNOFF_ARGS="--release --record"`) |
+| `make signoff` | every level of both revisions from a clean checkout to GDS and through its whole sign-off, then the own checks and the hand-off (`SIGNOFF_ARGS=--record` or `--release`) |
+| `make release` | `make signoff` twice: first recording the figures, then at the release bars, which compare with them |
+| `make checks`, `make checks-eco` | the project's own checks of the base and of the ECO revision |
+| `make eco-fxdm_top`, `make gds-eco` | the two ECO steps on the base's routed database, and the ECO revision's GDS |
 
 `build/` holds every result and may be a link to a scratch folder.
 
