@@ -136,3 +136,25 @@ Open
   12 ps no longer carries that hidden extra on inputs.
 * ``correl-2`` was timed only by sign-off's timing group, not by a whole
   sign-off run, and the top's GDS of that run holds the rebuilt partitions.
+
+Release build
+-------------
+
+The routing stage's hold margin was raised from 12 to 17 ps before run
+``record-1``, to take on openly the 5 ps that the earlier reference pin had
+given inputs. On that build (commit 93bafcc) the flow and sign-off read, in ps:
+
+==========  ============  ============  ===========  ===========
+Level       Flow setup    Sign-off      Flow hold    Sign-off
+                          setup                      hold
+==========  ============  ============  ===========  ===========
+top         +97.7         +99.2         +13.2        +13.5
+member      +32.2         +45.8         +13.8        +11.3
+demux       +30.4         +32.1         +12.9        +11.9
+==========  ============  ============  ===========  ===========
+
+The sign-off figures are those of ``signoff-16``, ``signoff-13`` and
+``signoff-15``. The member's setup still reads 13.6 ps low in the flow (the
+extraction), and hold reads up to 2.5 ps high at the partitions. The higher
+margin cost hold buffers: the demux has 24,796 cells and the member 19,288,
+against 21,985 and 18,440 in the base of signoff-8 and signoff-7.
