@@ -52,7 +52,8 @@ Bit  Event                                                               Kind
 4    a member's deskew buffer overflowed                                 pulse
 5    the four members' frame flags of an advance disagree                pulse
 6    unexpected change of C                                              pulse
-7    reserved for the calendar agreement alarm, 0                        level
+7    base revision: 0; ECO revision: the calendar agreement alarm,       level
+     ``ECO_ALARM.CAL_DISAGREE``, one cycle after it
 ===  ==================================================================  =====
 
 A pulse lasts one core cycle per event.
@@ -155,9 +156,16 @@ Address        Register            Type  Reset     Fields
 0xF6C          FRAME_COUNT         RW    0         [15:0] frame mismatch alarms
 0xF70          CAL_COUNT           RW    0         [15:0] unexpected changes of C
 0xF74          MF_LOSS_COUNT       RW    0         [15:0] times an instance left multiframe lock
-0xF80          HEADROOM_THRESHOLD  RO    0         reserved for the headroom flag, reads 0
-0xF84          ECO_ALARM           RO    0         reserved for the two ECO alarms, reads 0
+0xF80          HEADROOM_THRESHOLD  RO    0         base revision: reserved, reads 0
+                                   RW    0         ECO revision: [7:0] THRESHOLD, headroom in words
+0xF84          ECO_ALARM           RO    0         base revision: reserved, reads 0
+                                   W1C   0         ECO revision: [0] CAL_DISAGREE, [7:4] headroom flag of
+                                                   member 0 to 3
 =============  ==================  ====  ========  ==========================================================
+
+The two registers at 0xF80 and 0xF84 and ``mux_alarm[7]`` are the only
+differences between the revisions at the ports and in the register map; the
+ECO revision's behaviour is specified in :doc:`eco`.
 
 Instance *k* is instance A (k = 2m) or B (k = 2m + 1) of member *m*; the lowest
 instance in Lock is the reference for CR_RX and C_RX. Alarm counters count
