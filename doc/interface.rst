@@ -52,8 +52,8 @@ Bit  Event                                                               Kind
 4    a member's deskew buffer overflowed                                 pulse
 5    the four members' frame flags of an advance disagree                pulse
 6    unexpected change of C                                              pulse
-7    base revision: 0; ECO revision: the calendar agreement alarm,       level
-     ``ECO_ALARM.CAL_DISAGREE``, one cycle after it
+7    base revision: 0. ECO revision: ``ECO_ALARM.CAL_DISAGREE``,         level
+     one cycle later
 ===  ==================================================================  =====
 
 A pulse lasts one core cycle per event.
@@ -157,9 +157,9 @@ Address        Register            Type  Reset     Fields
 0xF70          CAL_COUNT           RW    0         [15:0] unexpected changes of C
 0xF74          MF_LOSS_COUNT       RW    0         [15:0] times an instance left multiframe lock
 0xF80          HEADROOM_THRESHOLD  RO    0         base revision: reserved, reads 0
-                                   RW    0         ECO revision: [7:0] THRESHOLD, headroom in words
+0xF80          HEADROOM_THRESHOLD  RW    0         ECO revision: [7:0] THRESHOLD, headroom in words
 0xF84          ECO_ALARM           RO    0         base revision: reserved, reads 0
-                                   W1C   0         ECO revision: [0] CAL_DISAGREE, [7:4] headroom flag of
+0xF84          ECO_ALARM           W1C   0         ECO revision: [0] CAL_DISAGREE, [7:4] headroom flag of
                                                    member 0 to 3
 =============  ==================  ====  ========  ==========================================================
 
