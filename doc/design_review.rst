@@ -207,7 +207,7 @@ Closure review
 --------------
 
 Reading the signed-off base revision against its layout and its tests found
-four more cases. The runs named in the last column are recorded in runs/.
+four more cases, and the rebuild of both revisions a fifth. The runs named in the last column are recorded in runs/.
 
 .. list-table::
    :header-rows: 1
@@ -271,3 +271,14 @@ four more cases. The runs named in the last column are recorded in runs/.
      - The clean rebuild (``signoff-11``, ``signoff-12``: every figure of
        signoff-7 and signoff-8 repeated) and the clean ``make signoff`` of
        the release.
+   * - R17
+     - Step 2 of the ECO hangs new flops on a scan enable net of the register
+       file. The stage repaired slews on estimated wires only, and sign-off
+       read 0.3247 ns on 30 pins of that net against the limit of 0.32 ns
+       (run ``signoff-17``).
+     - moderate
+     - The stage repairs slews with the base's margin of 20%, and once more
+       on the extracted wires before its setup and hold rounds.
+     - Run ``signoff-18``: the worst slew of the ECO revision is 0.3146 ns on
+       the same net, and every check passes.
+
