@@ -87,6 +87,10 @@ with a manifest of their checksums).
 What was not run
 ----------------
 
-The release bars (``--release``) were not run in this pass; see the README for
-the release runs. The member's run used the testbench before 8db8d90, which
-only moved the second demux's declaration.
+The release bars (``--release``) were not run in this pass. A second pass on
+the same build folder ran them afterwards (``signoff-19`` to ``signoff-22``):
+every level of both revisions passed, with every figure equal to the
+recorded one. The member's recording run used the testbench before 8db8d90,
+which only moved the second demux's declaration; its release run used the
+testbench after it. No single uninterrupted ``make signoff`` from an empty
+folder has run since the two fixes.

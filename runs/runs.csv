@@ -73,4 +73,7 @@ signoff-17,fxdm_top-eco,signoff,,,,,,,8db8d90,electrical fails: 30 scan enable p
 record-1-step1,fxdm_top-eco,eco-step1,100.5,0.0,14.0,,0,,8b8279d,calendar agreement on the base of record-1: 53 cells added (3 flops); 12 removed; 0 resized; 0 moved; 338 nets rerouted; no router violation
 record-1-step2,fxdm_top-eco,eco-step2,93.6,0.0,13.5,,0,,8b8279d,headroom flags on step 1: 166 cells added (12 flops); 73 removed; 0 resized; 0 moved; 729 nets rerouted; no router violation
 signoff-18,fxdm_top-eco,signoff,102.7,0.0,11.9,,0,1308,8b8279d,SIGNOFF PASS with --record (frozen: 214 cells added, 80 removed, none moved, 984 nets rerouted; mutants 29 of 30 and 19 of 20, IR 0.85%, 182.6 mW)
-signoff-19,fxdm_member,signoff,45.8,0.0,11.3,,0,2906,938932d,SIGNOFF PASS at the release bars on the build of record-1
+signoff-19,fxdm_member,signoff,45.8,0.0,11.3,,0,2906,8b8279d,SIGNOFF PASS at the release bars on the build of record-1
+signoff-20,fxdm_demux,signoff,32.1,0.0,11.9,,0,3961,8b8279d,SIGNOFF PASS at the release bars on the build of record-1
+signoff-21,fxdm_top,signoff,99.2,0.0,13.5,,0,1291,8b8279d,SIGNOFF PASS at the release bars on the build of record-1
+signoff-22,fxdm_top-eco,signoff,102.7,0.0,11.9,,0,1308,8b8279d,SIGNOFF PASS at the release bars on the build of record-1

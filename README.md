@@ -29,10 +29,11 @@ the project's own checks and the hand-off folders built on the result. Every
 level of both revisions gives SIGNOFF PASS. The pass stopped twice on the way
 (the demux's power check, the ECO's slews), and each fix (8db8d90, e33b384,
 8b8279d) left the layouts of the levels before it as built, so the pass went
-on from the failed level on the same folder. The second pass, at the release bars (`--release`,
-which compare every figure with the recorded ones), runs on the same build
-folder: the member passed it (`signoff-19`); the demux, the base top and the
-ECO revision had not finished it when this README was written.
+on from the failed level on the same folder. The second pass, at the release bars (`--release`, which also
+compare every figure with the recorded ones), ran on the same build folder
+with the sign-off inputs of commit 8b8279d: every level of both revisions gives
+SIGNOFF PASS there too (member `signoff-19`, demux `signoff-20`, base top
+`signoff-21`, ECO revision `signoff-22`).
 
 ## Targets and results
 
@@ -62,7 +63,7 @@ uncertainty. SRAM figures rest on typical-only models and are estimates.
 | ECO equivalence | each step proved | | both steps EQUIVALENT; sign-off's equivalence on the revision | record-1 | met |
 | Supply grid of the ECO | unchanged from the base | | VDD 51,775 and VSS 52,501 special shapes, all equal to the base | own check on record-1 | met |
 | Sign-off | SIGNOFF PASS at every level | member, demux, top PASS | top PASS (frozen: 214 cells added, 80 removed, none moved) | signoff-13, -15, -16, signoff-18 | met |
-| Release bars | `signoff run --release` at every level | member PASS; demux and top not finished | not finished | signoff-19 | open |
+| Release bars | `signoff run --release` at every level | member, demux, top PASS | top PASS | signoff-19 to -22 | met |
 
 ## What is closed and what is open
 
@@ -90,11 +91,15 @@ boundary, which caught the four collision mutants that had survived. Each
 ECO change stays within 300 cells, moves none, and is proved equivalent to
 the RTL with its patches, step by step.
 
-Open: the release bars for the demux, the base top and the ECO revision
-(the member passed them), whose runs take about 20 minutes a level after the
-recording pass. The release pass runs on the build of `record-1`, not on a
-second empty build folder. The ECO revision's testbench is close to the 40 s
-that sign-off plans for its runs (see below).
+Open: no target is open. Two things were done differently from the plan,
+and are stated here. The release pass ran on the build folder
+of the recording pass rather than on a second empty one, because a release
+run may not write the record it compares with. The recording pass itself
+stopped twice and went on from the failed level on the same folder, so no
+single uninterrupted `make signoff` from an empty folder has run since the
+fixes; `make release` does that in about three hours at 4 threads. The ECO
+revision's testbench is close to the 40 s that sign-off plans for its runs
+(see below).
 
 ## Known weaknesses
 
