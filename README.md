@@ -79,7 +79,7 @@ each mode, SPEF of each corner, timing at SS and FF in both modes, LEF and
 Liberty of the top and of each partition). The committed pin order tables and
 partition abstracts under views/ equal the ones built, which sign-off checks.
 
-The closure review (design review R13 to R16) is settled. The base floorplan
+The closure review (design review R13 to R17) is settled. The base floorplan
 keeps the register core in a region of its own, filled to 30% and clear of
 the top's M6 and M7 signals, and the ECO stage routes both changes there
 with no violation and moves no cell. The flow reads the top's timing within
