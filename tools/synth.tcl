@@ -33,6 +33,14 @@ if {[llength $gates]} {
   set_dont_touch $gates
 }
 
+# Tie cells of the RTL (the revision number) stay as cells and are never
+# propagated, so that a metal change can rewire them.
+set ties [get_cells -quiet -hierarchical *u_tie_*]
+puts "Tie cells kept: [llength $ties]"
+if {[llength $ties]} {
+  set_dont_touch $ties
+}
+
 if {$env(SDC_FILE) ne ""} {
   read_sdc -read_dir $env(SDC_READ_DIR) $env(SDC_FILE)
 }
