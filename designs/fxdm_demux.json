@@ -37,6 +37,7 @@
       "rtl/fxdm_member.sv",
       "rtl/fxdm_top_reset.sv",
       "rtl/fxdm_top_ahb_slave.sv",
+      "rtl/fxdm_top_revision.sv",
       "rtl/fxdm_top_register_file.sv",
       "rtl/fxdm_top_alarm_counters.sv",
       "rtl/fxdm_top_alignment.sv",

@@ -1,7 +1,7 @@
 diff -ruN a/rtl/fxdm_top.sv b/rtl/fxdm_top.sv
 --- a/rtl/fxdm_top.sv
 +++ b/rtl/fxdm_top.sv
-@@ -88,6 +88,8 @@
+@@ -89,6 +89,8 @@
    logic reference_c;
    logic reference_cr;
    logic unexpected_pulse;
@@ -10,7 +10,7 @@ diff -ruN a/rtl/fxdm_top.sv b/rtl/fxdm_top.sv
  
    // registers and table access
    logic             enable;
-@@ -307,6 +309,8 @@
+@@ -313,6 +315,8 @@
      .start_pulse(start_pulse),
      .arm_write(arm_write),
      .arm_value(arm_value),
@@ -19,7 +19,7 @@ diff -ruN a/rtl/fxdm_top.sv b/rtl/fxdm_top.sv
      .cal_next(cal_next),
      .armed(armed),
      .target(target),
-@@ -314,7 +318,8 @@
+@@ -320,7 +324,8 @@
      .reference_c(reference_c),
      .reference_cr(reference_cr),
      .mux_ca(mux_ca),
@@ -29,7 +29,7 @@ diff -ruN a/rtl/fxdm_top.sv b/rtl/fxdm_top.sv
    );
  
    fxdm_top_alarm_counters u_alarm_counters (
-@@ -328,6 +333,7 @@
+@@ -334,6 +339,7 @@
      .skew_pulse(skew_pulse),
      .mismatch_pulse(mismatch_pulse),
      .unexpected_pulse(unexpected_pulse),
@@ -37,7 +37,7 @@ diff -ruN a/rtl/fxdm_top.sv b/rtl/fxdm_top.sv
      .clear(counter_clear),
      .count(count),
      .mux_alarm(mux_alarm)
-@@ -364,6 +370,8 @@
+@@ -370,6 +376,8 @@
      .oh_ca(oh_ca),
      .fill(fill),
      .count(count),
@@ -181,7 +181,7 @@ diff -ruN a/rtl/fxdm_top_register_file.sv b/rtl/fxdm_top_register_file.sv
  
    localparam logic [31:0] ID_VALUE = 32'h4658_4D31;
    localparam logic [31:0] CONFIG_VALUE = {8'd0, 8'(RD_LAG), 16'(DESKEW_DEPTH)};
-@@ -103,6 +106,10 @@
+@@ -104,6 +107,10 @@
    logic [31:0]           done_rdata;
    logic                  answer_enable;
    logic                  answer_clk;
@@ -192,7 +192,7 @@ diff -ruN a/rtl/fxdm_top_register_file.sv b/rtl/fxdm_top_register_file.sv
  
    fxdm_sync u_request_sync (
      .clk(clk),
-@@ -257,6 +264,12 @@
+@@ -258,6 +265,12 @@
        counter_clear[i] = commit && write && select[COUNTERS + i];
    end
  
@@ -205,7 +205,7 @@ diff -ruN a/rtl/fxdm_top_register_file.sv b/rtl/fxdm_top_register_file.sv
    // datapath enable
    always_ff @(posedge clk) begin
      if (!rst_n)
-@@ -283,6 +296,16 @@
+@@ -284,6 +297,16 @@
      end
    end
  
@@ -219,10 +219,10 @@ diff -ruN a/rtl/fxdm_top_register_file.sv b/rtl/fxdm_top_register_file.sv
 +      agreement_alarm <= 1'b0;
 +  end
 +
-   // read values
-   always_comb begin
-     value = '0;
-@@ -300,11 +323,14 @@
+   // Revision number, from tie cells beside the read mux (design review R21)
+   fxdm_top_revision u_revision (
+     .revision(revision)
+@@ -306,11 +329,14 @@
        value[COUNTERS + i] = {16'd0, count[i]};
    end
  
@@ -237,3 +237,15 @@ diff -ruN a/rtl/fxdm_top_register_file.sv b/rtl/fxdm_top_register_file.sv
    end
  
  endmodule
+diff -ruN a/rtl/fxdm_top_revision.sv b/rtl/fxdm_top_revision.sv
+--- a/rtl/fxdm_top_revision.sv
++++ b/rtl/fxdm_top_revision.sv
+@@ -4,7 +4,7 @@
+   output logic [7:0] revision
+ );
+ 
+-  localparam logic [7:0] VALUE = 8'd0;
++  localparam logic [7:0] VALUE = 8'd1;
+ 
+   for (genvar b = 0; b < 8; b++) begin : g_bit
+     logic high;

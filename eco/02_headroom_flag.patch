@@ -9,7 +9,7 @@ diff -ruN a/rtl/fxdm_top_register_file.sv b/rtl/fxdm_top_register_file.sv
  
    localparam logic [31:0] ID_VALUE = 32'h4658_4D31;
    localparam logic [31:0] CONFIG_VALUE = {8'd0, 8'(RD_LAG), 16'(DESKEW_DEPTH)};
-@@ -110,6 +111,9 @@
+@@ -111,6 +112,9 @@
    logic                  eco_alarm_select;
    logic                  eco_alarm_write;
    logic [31:0]           eco_alarm_value;
@@ -19,7 +19,7 @@ diff -ruN a/rtl/fxdm_top_register_file.sv b/rtl/fxdm_top_register_file.sv
  
    fxdm_sync u_request_sync (
      .clk(clk),
-@@ -269,6 +273,7 @@
+@@ -270,6 +274,7 @@
    assign held_address = {sched_table, sched_entry, sched_word};
    assign eco_alarm_select = (held_address == ECO_ALARM_ADDRESS);
    assign eco_alarm_write = commit && write && eco_alarm_select;
@@ -27,7 +27,7 @@ diff -ruN a/rtl/fxdm_top_register_file.sv b/rtl/fxdm_top_register_file.sv
  
    // datapath enable
    always_ff @(posedge clk) begin
-@@ -306,6 +311,27 @@
+@@ -307,6 +312,27 @@
        agreement_alarm <= 1'b0;
    end
  
@@ -52,10 +52,10 @@ diff -ruN a/rtl/fxdm_top_register_file.sv b/rtl/fxdm_top_register_file.sv
 +    end
 +  end
 +
-   // read values
-   always_comb begin
-     value = '0;
-@@ -323,7 +349,7 @@
+   // Revision number, from tie cells beside the read mux (design review R21)
+   fxdm_top_revision u_revision (
+     .revision(revision)
+@@ -329,7 +355,7 @@
        value[COUNTERS + i] = {16'd0, count[i]};
    end
  
@@ -64,7 +64,7 @@ diff -ruN a/rtl/fxdm_top_register_file.sv b/rtl/fxdm_top_register_file.sv
  
    // read mux
    always_comb begin
-@@ -331,6 +357,7 @@
+@@ -337,6 +363,7 @@
      for (int i = 0; i < SELECTS; i++)
        read_data = read_data | (value[i] & {32{select[i]}});
      read_data = read_data | (eco_alarm_value & {32{eco_alarm_select}});

@@ -98,6 +98,7 @@ module fxdm_top_register_file
   logic [3:0]            high_water_clear;
   logic [SELECTS-1:0][31:0] value;
   logic [31:0]           read_data;
+  logic [7:0]            revision;
   logic                  done;
   logic                  done_error;
   logic [31:0]           done_rdata;
@@ -283,11 +284,16 @@ module fxdm_top_register_file
     end
   end
 
+  // Revision number, from tie cells beside the read mux (design review R21)
+  fxdm_top_revision u_revision (
+    .revision(revision)
+  );
+
   // read values
   always_comb begin
     value = '0;
     value[ID] = ID_VALUE;
-    value[CONFIG] = CONFIG_VALUE;
+    value[CONFIG] = {revision, CONFIG_VALUE[23:0]};
     value[CTRL] = {31'd0, enable};
     value[CAL_CTRL] = {21'd0, reference_c, reference_cr, ca_sent, 2'b00, cal_next, cal_active, 2'b00, target, armed};
     value[STATUS] = {oh_c, mf_lock, oh_lock, 7'd0, aligned};
