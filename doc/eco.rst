@@ -1,12 +1,15 @@
-ECO revision
-============
+ECO and metal revisions
+=======================
 
-The ECO revision of ``fxdm_top`` adds two changes to the top's own logic after
-netlist freeze: an agreement check on the calendar switch, and a headroom flag
-for each member's deskew buffer. Both revisions are delivered. The partitions,
-the top's ports, its clock tree and its power grid stay as in the base revision,
-and the changes are made on its routed database. The RTL of the ECO revision is
-``rtl/`` with the two patches in ``eco/`` applied in order, which
+The ECO revision of ``fxdm_top`` (``eco``) adds two changes to the top's own
+logic after netlist freeze: an agreement check on the calendar switch, and a
+headroom flag for each member's deskew buffer. The metal revision (``metal``)
+adds a third change to ``eco``, a CRC seen flag per member, in metal only. All
+three revisions are delivered. The partitions, the top's ports, its clock tree
+and its power grid stay as in the base revision, and the changes are made on
+routed databases: ``eco`` on the base's, ``metal`` on the ``eco`` revision's.
+The RTL of a revision is ``rtl/`` with the patches in ``eco/`` applied in
+order, the first two for ``eco`` and all three for ``metal``, which
 ``eco/apply.sh`` writes into a build folder. Ports and registers of the base
 revision are in :doc:`interface`.
 
@@ -98,18 +101,45 @@ threshold of 2 or less does not. The reset value 0 flags only a full buffer, one
 word before an overflow. A threshold of 16 sets a member's flag once its fill
 reaches 240 words.
 
+CRC seen flags (metal revision)
+-------------------------------
+
+The third change is made once the base layers are on masks, so it uses only
+the spare cells that the base carries and new metal. It leaves the ports
+alone. Each member *m* gets a sticky flag, ``ECO_ALARM.CRC_SEEN`` bit 8 + *m*,
+that sets on an OH CRC error of either of its instances (instance 2m or
+2m + 1, the events that ``CRC_COUNT`` counts and ``mux_alarm[2]`` pulses for).
+Software clears a flag by writing 1 to it. An error in the cycle of a clear
+wins, and a core reset clears all four. Software that sees the counters only
+every few seconds can so tell which member had errors since it last looked,
+without reading eight counters.
+
+The errors come from the top's capture registers, one cycle after the
+partitions report them, and the flag sets in the next cycle. ``mux_alarm``
+keeps its one-cycle pulses in every revision, so a mux sees the same pins in
+all three.
+
+Revision number
+---------------
+
+``CONFIG.REVISION`` (bits 31:24) tells the revisions apart: 0 in ``base``, 1
+in ``eco`` and 2 in ``metal``. Each bit comes from a tie-high or a tie-low
+cell of its own, both placed beside the register read logic, so any revision
+can change the number by moving one wire a bit.
+
 Registers
 ---------
 
 In the base revision both registers read 0 and ignore writes, and
-``mux_alarm[7]`` is 0. Reserved bits read 0 and ignore writes. In ``ECO_ALARM``
+``mux_alarm[7]`` is 0. ``CRC_SEEN`` reads 0 in ``base`` and ``eco``. Reserved bits read 0 and ignore writes. In ``ECO_ALARM``
 a 1 written to a bit clears it and a 0 leaves it.
 
 =======  ==================  ====  =====  ===================================
 Address  Register            Type  Reset  Fields
 =======  ==================  ====  =====  ===================================
 0xF80    HEADROOM_THRESHOLD  RW    0      [7:0] THRESHOLD
-0xF84    ECO_ALARM           W1C   0      [0] CAL_DISAGREE, [7:4] HEADROOM
+0xF84    ECO_ALARM           W1C   0      [0] CAL_DISAGREE, [7:4] HEADROOM,
+                                         [11:8] CRC_SEEN (metal)
 =======  ==================  ====  =====  ===================================
 
 ============  ==================================================================
@@ -119,6 +149,7 @@ THRESHOLD     headroom in words at which a member's flag sets
 CAL_DISAGREE  the eight C differed at the first group of an OH frame, shown on
               ``mux_alarm[7]``
 HEADROOM      bit 4 + *m* is the flag of member *m*
+CRC_SEEN      bit 8 + *m* is set by an OH CRC error on instance 2m or 2m + 1
 ============  ==================================================================
 
 Implementation

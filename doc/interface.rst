@@ -52,7 +52,7 @@ Bit  Event                                                               Kind
 4    a member's deskew buffer overflowed                                 pulse
 5    the four members' frame flags of an advance disagree                pulse
 6    unexpected change of C                                              pulse
-7    base revision: 0. ECO revision: ``ECO_ALARM.CAL_DISAGREE``,         level
+7    base revision: 0. eco and metal: ``ECO_ALARM.CAL_DISAGREE``,        level
      one cycle later
 ===  ==================================================================  =====
 
@@ -139,7 +139,9 @@ Address        Register            Type  Reset     Fields
 0x000 - 0x4FF  TABLE_A             RW    SRAM      entry *e* word *w* at 0x000 + 32e + 4w, *e* < 40
 0x800 - 0xCFF  TABLE_B             RW    SRAM      entry *e* word *w* at 0x800 + 32e + 4w, *e* < 40
 0xF00          ID                  RO    46584D31  "FXM1"
-0xF04          CONFIG              RO    000401F8  [15:0] DESKEW_DEPTH in cycles (504), [23:16] RD_LAG (4)
+0xF04          CONFIG              RO    000401F8  [15:0] DESKEW_DEPTH in cycles (504), [23:16] RD_LAG (4),
+                                                   [31:24] REVISION: 0 base, 1 eco, 2 metal (reset
+                                                   value 010401F8 in eco, 020401F8 in metal)
 0xF08          CTRL                RW    0         [0] ENABLE, datapath enable
 0xF0C          CAL_CTRL            RW    0         [0] ARM (RW), [1] TARGET, [4] ACTIVE, [5] NEXT,
                                                    [8] CA_SENT (``mux_ca``), [9] CR_RX, [10] C_RX (RO)
@@ -157,15 +159,21 @@ Address        Register            Type  Reset     Fields
 0xF70          CAL_COUNT           RW    0         [15:0] unexpected changes of C
 0xF74          MF_LOSS_COUNT       RW    0         [15:0] times an instance left multiframe lock
 0xF80          HEADROOM_THRESHOLD  RO    0         base revision: reserved, reads 0
-0xF80          HEADROOM_THRESHOLD  RW    0         ECO revision: [7:0] THRESHOLD, headroom in words
+0xF80          HEADROOM_THRESHOLD  RW    0         eco and metal revisions: [7:0] THRESHOLD, headroom in words
 0xF84          ECO_ALARM           RO    0         base revision: reserved, reads 0
-0xF84          ECO_ALARM           W1C   0         ECO revision: [0] CAL_DISAGREE, [7:4] headroom flag of
+0xF84          ECO_ALARM           W1C   0         eco revision: [0] CAL_DISAGREE, [7:4] headroom flag of
                                                    member 0 to 3
+0xF84          ECO_ALARM           W1C   0         metal revision: as eco, and [11:8] CRC_SEEN of member
+                                                   0 to 3
 =============  ==================  ====  ========  ==========================================================
 
-The two registers at 0xF80 and 0xF84 and ``mux_alarm[7]`` are the only
-differences between the revisions at the ports and in the register map; the
-ECO revision's behaviour is specified in :doc:`eco`.
+Three revisions of the top are delivered: ``base``, ``eco`` (two changes
+made with all layers) and ``metal`` (``eco`` and a third change made in metal
+only). They differ in ``CONFIG.REVISION``, in the two registers at 0xF80 and
+0xF84 and in ``mux_alarm[7]``, and nowhere else at the ports or in the
+register map. Software reads ``REVISION`` before it relies on a field that
+only a later revision has. The revisions' behaviour is specified in
+:doc:`eco`.
 
 Instance *k* is instance A (k = 2m) or B (k = 2m + 1) of member *m*; the lowest
 instance in Lock is the reference for CR_RX and C_RX. Alarm counters count
