@@ -139,12 +139,11 @@ except = [
   "u_register_file.headroom_threshold*",
   "u_register_file.headroom_flag*",
   "u_alarm_counters.mux_alarm[7]*",
-  # base cells removed by step 1, from its eco_step.txt
+  # removed base cells, written by flow/eco/frozen_except.py
+  # 12 from build/eco/step1/fxdm_top/reports/eco_step.txt
   "_03784_", "_03785_", "_03790_", "_04116_", "_04848_", "_04849_",
-  "_05484_", "_05491_", "_05492_", "_05545_", "_05554_",
-  "load_slew5639",
-  # base cells removed by step 2, from its eco_step.txt; the load_slew cells are
-  # repair buffers of the base inside the replaced cones
+  "_05484_", "_05491_", "_05492_", "_05545_", "_05554_", "load_slew5639",
+  # 68 from build/eco/fxdm_top/reports/eco_step.txt
   "_03781_", "_03782_", "_03783_", "_03786_", "_03787_", "_03788_",
   "_03789_", "_03792_", "_03794_", "_03796_", "_03799_", "_03800_",
   "_03801_", "_03802_", "_03803_", "_03805_", "_03806_", "_03809_",
@@ -153,11 +152,11 @@ except = [
   "_03832_", "_03835_", "_03836_", "_03839_", "_03840_", "_03841_",
   "_03842_", "_03845_", "_03846_", "_03847_", "_03850_", "_03851_",
   "_03852_", "_03855_", "_03856_", "_03857_", "_03860_", "_03861_",
-  "_03862_",
-  "load_slew5244", "load_slew5245", "load_slew5247", "load_slew5250", "load_slew5251", "load_slew5257",
-  "load_slew5258", "load_slew5283", "load_slew5284", "load_slew5304", "load_slew5313", "load_slew5319",
-  "load_slew5321", "load_slew5378", "load_slew5624", "load_slew5625", "load_slew5632", "load_slew5633",
-  "load_slew5634",
+  "_03862_", "load_slew5244", "load_slew5245", "load_slew5247", "load_slew5250", "load_slew5251",
+  "load_slew5257", "load_slew5258", "load_slew5283", "load_slew5284", "load_slew5304", "load_slew5313",
+  "load_slew5319", "load_slew5321", "load_slew5378", "load_slew5624", "load_slew5625", "load_slew5632",
+  "load_slew5633", "load_slew5634",
+  # end of removed base cells
 ]
 reason = "the fifteen registers that the two changes add join existing leaves of the clock tree, and mux_alarm[7] replaces a tie cell of the base revision. The cells removed are gates, tie cells and buffers of the replaced cones, which drive nothing in the ECO revision."
 
