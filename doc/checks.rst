@@ -27,10 +27,12 @@ Reset of the ECO revision       the ECO revision's RTL tree                     
 Flat timing of the ECO          the ECO revision's top with the partitions           ``check-flat-timing-eco``
 Layout targets of the ECO       the ECO revision's DEF and sign-off report           ``check-targets-eco``
 Supply grid of the ECO          final DEF of the base and of the ECO revision        ``check-grid-eco``
+Hand-off stands alone           a revision's hand-off folder and the kit's Liberty   ``check-handoff-<revision>``
 ==============================  ===================================================  ==========================
 
 ``make -k checks`` runs the first four and ``make check-faults`` the fault
-cases of all five kinds. ``make checks-eco`` runs the ECO revision's five once
+cases of all six kinds. ``make check-handoff`` checks the folder of every
+revision that ``make handoff`` has written. ``make checks-eco`` runs the ECO revision's five once
 the ECO stage (:doc:`eco`) has built its steps; they are the base revision's
 checks on the ECO revision's files, so the base's fault cases stand for them. The four sessions of the flat timing can run side by side with
 ``make -j 4 check-flat-timing``. The other checks use up to four threads each
@@ -192,6 +194,28 @@ full. The definitions of the vias that those statements name must match too.
 Any shape lost or added fails the check, and so does a supply net that is
 missing on one side, or a base with no supply net at all.
 
+Hand-off folders
+~~~~~~~~~~~~~~~~
+
+An integrator reads a hand-off folder (:doc:`integration`) with nothing of
+ours around it, so ``checks/handoff_timing.tcl`` reads it the same way. It
+runs in ``sta``, one session for each level, mode and corner at SS and FF,
+twelve side by side. Each session first reads every SDC of the folder as
+text, joins continued lines, and fails on a command that is not in its list
+of SDC commands, on an object query other than ``get_*``, ``all_*`` and
+``list``, on a variable outside braces, and on ``source``, ``read_sdc``,
+``exec``, ``env(``, an absolute path, ``~`` or ``..``, which would reach
+outside the folder. It then reads the kit Liberty that ``kit_libraries.txt``
+names, the partitions' Liberty, the level's netlist, the SDC of the mode and
+corner and the SPEF. Any warning or error of these steps fails, except the
+kit libraries' known warning 1212 about arcs from an output pin. The worst
+and total negative slack of setup and hold must equal the level's report
+under ``timing/`` to the report's last digit (1 fs), because the report came
+from the same timer on the same parasitics. Before the sessions start, the
+make target checks every file against ``manifest.sha256``, fails on a file
+that the manifest does not list, and checks the kit libraries against the
+hashes in ``kit_libraries.txt``.
+
 Fault cases
 ~~~~~~~~~~~
 
@@ -223,9 +247,16 @@ Fault cases
      - The base revision's final DEF with one M7 strap of ``VDD`` moved
        0.5 um sideways (``tests/cases/grid_fault``)
      - ``FAIL VDD (power): 51775 shapes, base 51775, 1 lost and 1 new``
+   * - ``check-handoff-fault``
+     - The base revision's hand-off folder with ``source
+       /opt/signoff/sdc.tcl`` added to ``fxdm_top_func_SS.sdc`` and its
+       manifest entry renewed (``tests/cases/handoff_fault``)
+     - ``FAIL fxdm_top_func_SS.sdc line 2 names a file outside the folder``
 
-The scan, targets and grid cases are written by the ``make_case.py`` beside
+The scan, targets, grid and hand-off cases are written by the ``make_case.py`` beside
 them, which also writes a good twin that the fault target checks first and
 that must pass. The grid case and its twin are written from the base
-revision's final DEF, so they follow the current grid. The reset case is written from the current calendar controller by
+revision's final DEF, so they follow the current grid. The hand-off case and
+its twin are hard-linked copies of ``build/handoff/base``, so ``make handoff``
+comes first. The reset case is written from the current calendar controller by
 its ``make_case.py``.

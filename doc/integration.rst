@@ -201,36 +201,68 @@ may not have taken effect, so software reads such a register back.
 Hand-off
 --------
 
-``make handoff`` writes one folder for each revision, ``build/handoff/base``
-and ``build/handoff/eco``, from the layouts that the flow has built. The
-partitions are the same in both. ``manifest.sha256`` lists every file of a
-folder with its SHA-256, and ``sha256sum -c manifest.sha256`` inside the
-folder checks a copy.
+``make handoff`` writes one folder for each revision of the top, such as
+``build/handoff/base`` and ``build/handoff/eco``, from the layouts that the
+flow has built. The partitions are the same in every revision.
+``manifest.sha256`` lists every file of a folder with its SHA-256, and
+``sha256sum -c manifest.sha256`` inside the folder checks a copy.
 
-=================================  ====================================================================
-File                               Contents
-=================================  ====================================================================
-``fxdm_top.gds``                   layout with both partitions merged in, SRAMs as black boxes
-``fxdm_top.v``                     routed netlist, without taps and fill
-``fxdm_top.lef``                   abstract for the chip
-``fxdm_top_<corner>.lib``          timing view at SS, FF and TT
-``fxdm_top_<corner>.spef``         extracted parasitics of the top's own wiring
-``fxdm_top_<mode>.sdc``            constraints of the ``func`` and ``shift`` modes
-``fxdm_top_pins.txt``              pin table
-``timing/``                        timing reports at SS and FF in both modes
-``fxdm_member/``, ``fxdm_demux/``  each partition's abstract, timing views, parasitics, routed netlist,
-                                   constraints and pin table
-``manifest.sha256``                every other file with its SHA-256
-=================================  ====================================================================
+======================================  ===============================================================
+File                                    Contents
+======================================  ===============================================================
+``fxdm_top.gds``                        layout with both partitions merged in, SRAMs as black boxes
+``fxdm_top.v``                          routed netlist, without taps and fill
+``fxdm_top.lef``                        abstract for the chip
+``fxdm_top_<corner>.lib``               timing view at SS, FF and TT
+``fxdm_top_<corner>.spef``              extracted parasitics of the top's own wiring
+``fxdm_top_<mode>_<corner>.sdc``        constraints of the ``func`` and ``shift`` modes at SS, FF and TT
+``fxdm_top_pins.txt``                   pin table
+``fxdm_top_spares.txt``                 spare cell table, where the revision has one
+``fxdm_member/``, ``fxdm_demux/``       each partition's abstract, timing views, parasitics, routed
+                                        netlist, constraints, pin table and spare cell table, named
+                                        as the top's
+``timing/``                             timing reports of every level at SS and FF in both modes
+``kit_libraries.txt``                   the ASAP7 Liberty files that the timing reads, with their SHA-256
+``manifest.sha256``                     every other file with its SHA-256
+======================================  ===============================================================
+
+The folder holds everything needed to time the block and its partitions
+except the ASAP7 standard cell and SRAM Liberty, which the integrator takes
+from the ``lib/NLDM`` folder of the platform. ``kit_libraries.txt`` names
+those files for each corner in the order in which they are read, each with
+its SHA-256, so a different release of the kit shows up before any timing
+runs. The LVT inverter and buffer library comes first, because it sets the
+units.
+
+The constraints stand alone. Each SDC is written from the level's routed
+layout after the project's constraints have been read as sign-off reads
+them, on that corner's extracted parasitics. The port budgets, which the
+project's constraints count from the mean clock arrival, therefore already
+count from a fixed register clock pin (``-reference_pin``), and the file holds
+only SDC commands with numbers and object names. It sources nothing, reads no
+environment variable and names no file. ``scan_en`` is held at 0 by
+``set_case_analysis`` in ``func`` and at 1 in ``shift``, in the partitions as
+in the top. There is one file per corner because the register nearest the
+mean arrival can differ between corners. In the release 1.0 layout, the base
+revision's ``ahb_clk`` ports count from ``u_ahb_slave.request_wdata[18]$_DFF_P_/CLK`` at
+SS and from ``u_ahb_slave.request_wdata[31]$_DFF_P_/CLK`` at FF. A timer reads
+the netlist and the Liberty of the corner, then its SDC, then its SPEF.
+
+Each timing report under ``timing/`` is written by the open timer that sign-off
+also uses, in the session that writes the SDC of its level, mode and corner.
+``make check-handoff-<revision>`` reads every level again from the folder's
+own files (netlist, partition and kit Liberty, SPEF and SDC) and requires the
+worst and total negative slack of setup and hold to equal the report's to its
+last digit, 1 fs. It also fails when a file differs from the manifest or is
+missing from it, when a kit library differs from ``kit_libraries.txt``, and
+on any SDC line that is not a plain SDC command or that names a file outside
+the folder. ``make check-handoff-folder HANDOFF_FOLDER=DIR`` runs the same
+check on a copy that has been received.
 
 Each timing view is written in a session that holds its corner alone, from
 the functional constraints without ``set_driving_cell``, because the port
-driver would otherwise count into every arc. Each timing report reads one
-corner's libraries and parasitics with the routed database. The constraints
-count the port budgets from the mean clock arrival with the procedure
-``at_mean_arrival``, which they source from the sign-off command's
-``sdc.tcl``. The platform has one set of extraction rules, so the three
-parasitics files of a level are equal.
+driver would otherwise count into every arc. The platform has one set of
+extraction rules, so the three parasitics files of a level are equal.
 
 Revisions
 ---------

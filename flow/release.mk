@@ -1,5 +1,6 @@
-# Pin order tables, the top's views and timing for the chip, the hand-off
-# folders of both revisions, and the sign-off of a clean checkout
+# Pin order tables, the top's views for the chip, the hand-off folders of
+# every revision with their constraints and timing, and the sign-off of a
+# clean checkout
 
 # This include comes ahead of partitions.mk and top.mk, so their variables
 # are read in recipes only. The pin tables, the top's views and timing and the
@@ -7,6 +8,12 @@
 # where that is missing.
 HANDOFF_DIR := $(BUILD)/handoff
 ECO_DIR := $(BUILD)/eco/fxdm_top
+
+# Revisions of the top. The base is laid out in build/fxdm_top, every other
+# revision in build/<revision>/fxdm_top, and each one is handed off.
+HANDOFF_REVISIONS := base eco
+revision_dir = $(if $(filter base,$(1)),$(BUILD)/fxdm_top,$(BUILD)/$(1)/fxdm_top)
+revision_name = $(if $(filter base,$(1)),fxdm_top,$(1))
 
 # Pin order
 
@@ -30,7 +37,8 @@ endef
 $(eval $(call pin_rules,fxdm_member,fxdm_member,$(BUILD)/fxdm_member,2_floorplan.odb))
 $(eval $(call pin_rules,fxdm_demux,fxdm_demux,$(BUILD)/fxdm_demux,2_floorplan.odb))
 $(eval $(call pin_rules,fxdm_top,fxdm_top,$(BUILD)/fxdm_top,2_floorplan.odb))
-$(eval $(call pin_rules,eco,fxdm_top,$(ECO_DIR),final.odb))
+$(foreach revision,$(filter-out base,$(HANDOFF_REVISIONS)),\
+  $(eval $(call pin_rules,$(revision),fxdm_top,$(call revision_dir,$(revision)),final.odb)))
 
 # Copies of the built tables and partition LEFs for a commit under views/
 committed-views:
@@ -38,16 +46,14 @@ committed-views:
 	cp $(foreach level,fxdm_member fxdm_demux,$(BUILD)/$(level)/views/$(level).lef) views/
 .PHONY: committed-views
 
-# The top's views and timing
+# The top's views
 
 # $(call top_rules,name,level folder,revision): abstract and timing views
 # of a routed top, each corner in a session of its own as for the
-# partitions, and its timing in both modes at SS and FF, again one corner a
-# session
+# partitions
 define top_rules
 views-$(1): $(2)/views/fxdm_top.lef $(foreach corner,SS FF TT,$(2)/views/fxdm_top_$(corner).lib)
-timing-$(1): $(foreach mode,func shift,$(foreach corner,SS FF,$(2)/reports/timing_$(mode)_$(corner).txt))
-.PHONY: views-$(1) timing-$(1)
+.PHONY: views-$(1)
 
 $(2)/stamps/views: FORCE
 	$$(call stamp,$(2)/final.odb $(foreach corner,SS FF TT,$(2)/views/fxdm_top_$(corner).spef) \
@@ -63,41 +69,68 @@ $(2)/views/fxdm_top_%.lib: $(2)/stamps/views
 	@echo "$$* timing view of the $(3) revision of fxdm_top"
 	@$$(call level_env,fxdm_top) LEVEL_DIR=$(2) SDC_FILE=$$(fxdm_top_SDC) VIEW=$$* \
 	  $$(PNR_RUN) flow/views.tcl > $(2)/views_$$*.log 2>&1 || { tail -20 $(2)/views_$$*.log; exit 1; }
-
-$(2)/stamps/timing_%: FORCE
-	$$(call stamp,$(2)/final.odb $(2)/views/fxdm_top_$$(lastword $$(subst _, ,$$*)).spef \
-	  constraints/fxdm_top_$$(firstword $$(subst _, ,$$*)).sdc flow/corner_timing.tcl $$(fxdm_top_SHARED_SCRIPTS) \
-	  $$(fxdm_top_LIBS_$$(lastword $$(subst _, ,$$*))),$$(LIBS_$$(lastword $$(subst _, ,$$*))))
-
-$(2)/reports/timing_%.txt: $(2)/stamps/timing_%
-	@mkdir -p $(2)/reports
-	@echo "timing of the $(3) revision of fxdm_top, $$*"
-	@$$(call level_env,fxdm_top) LEVEL_DIR=$(2) MODE=$$(firstword $$(subst _, ,$$*)) \
-	  CORNER=$$(lastword $$(subst _, ,$$*)) SDC_FILE=constraints/fxdm_top_$$(firstword $$(subst _, ,$$*)).sdc \
-	  REPORT_FILE=$$@ $$(PNR_RUN) flow/corner_timing.tcl > $(2)/timing_$$*.log 2>&1 \
-	  || { tail -20 $(2)/timing_$$*.log; exit 1; }
-	@grep -h "_ps " $$@ | paste -sd ' '
 endef
 
-$(eval $(call top_rules,fxdm_top,$(BUILD)/fxdm_top,base))
-$(eval $(call top_rules,eco,$(ECO_DIR),ECO))
+$(foreach revision,$(HANDOFF_REVISIONS),\
+  $(eval $(call top_rules,$(call revision_name,$(revision)),$(call revision_dir,$(revision)),$(revision))))
+
+# Hand-off constraints and timing
+
+# $(call constraint_rules,level,level folder,name): the constraints of a
+# routed level in each mode and corner, written out plainly as sign-off
+# applies them, and its timing at SS and FF from the same session. Timing
+# and constraints are read by the open timer, as in sign-off, because the
+# router's timer takes other clock arrivals at a reference pin.
+define constraint_rules
+constraints-$(3): $(foreach mode,func shift,$(foreach corner,SS FF TT,$(2)/handoff/$(1)_$(mode)_$(corner).sdc))
+.PHONY: constraints-$(3)
+
+$(2)/stamps/handoff_%: FORCE
+	$$(call stamp,$(2)/final.def $(2)/views/$(1)_$$(lastword $$(subst _, ,$$*)).spef \
+	  constraints/$(1)_$$(firstword $$(subst _, ,$$*)).sdc flow/handoff_sdc.tcl $$($(1)_LEFS) \
+	  $$($(1)_LIBS_$$(lastword $$(subst _, ,$$*))),$$(LEF_FILES) $$(LIBS_$$(lastword $$(subst _, ,$$*))))
+
+$(2)/handoff/$(1)_%.sdc: $(2)/stamps/handoff_%
+	@mkdir -p $(2)/handoff
+	@$$(call level_env,$(1)) LEVEL_DIR=$(2) MODE=$$(firstword $$(subst _, ,$$*)) CORNER=$$(lastword $$(subst _, ,$$*)) \
+	  SDC_FILE=constraints/$(1)_$$(firstword $$(subst _, ,$$*)).sdc HANDOFF_SDC=$$@ \
+	  REPORT_FILE=$$(if $$(filter TT,$$(lastword $$(subst _, ,$$*))),,$(2)/handoff/timing_$$*.txt) \
+	  $$(OPENROAD) -no_init -no_splash -threads $$(THREADS) -exit flow/handoff_sdc.tcl > $(2)/handoff_$$*.log 2>&1 \
+	  || { tail -20 $(2)/handoff_$$*.log; exit 1; }
+	@echo "$(3) $$*: $$$$(grep -h "^$(1)_$$*.sdc:\|^timing_$$*.txt:" $(2)/handoff_$$*.log | paste -sd ' ')"
+
+$(2)/handoff/timing_%.txt: $(2)/handoff/$(1)_%.sdc
+	@test -f $$@ || { echo "no timing report $$@ beside $$<"; exit 1; }
+endef
+
+$(eval $(call constraint_rules,fxdm_member,$(BUILD)/fxdm_member,fxdm_member))
+$(eval $(call constraint_rules,fxdm_demux,$(BUILD)/fxdm_demux,fxdm_demux))
+$(foreach revision,$(HANDOFF_REVISIONS),\
+  $(eval $(call constraint_rules,fxdm_top,$(call revision_dir,$(revision)),$(call revision_name,$(revision)))))
 
 # Hand-off folders
 
 # Files of a revision's folder as source:name pairs, the top's from the given
-# folder and the partitions' from their own, the same in both revisions
+# folder and the partitions' from their own, the same in every revision. A
+# level's spare cell table goes in where the level has one.
+HANDOFF_LEVELS := fxdm_top fxdm_member fxdm_demux
 handoff_files = $(1)/final.gds:fxdm_top.gds $(1)/final.v:fxdm_top.v $(1)/views/fxdm_top.lef:fxdm_top.lef \
-  $(1)/views/fxdm_top_pins.txt:fxdm_top_pins.txt \
-  $(foreach mode,func shift,constraints/fxdm_top_$(mode).sdc:fxdm_top_$(mode).sdc) \
+  $(1)/views/fxdm_top_pins.txt:fxdm_top_pins.txt $(call spare_file,$(1),fxdm_top,) \
   $(foreach corner,SS FF TT,$(1)/views/fxdm_top_$(corner).lib:fxdm_top_$(corner).lib \
-    $(1)/views/fxdm_top_$(corner).spef:fxdm_top_$(corner).spef) \
-  $(foreach mode,func shift,$(foreach corner,SS FF,$(1)/reports/timing_$(mode)_$(corner).txt:timing/fxdm_top_$(mode)_$(corner).txt)) \
+    $(1)/views/fxdm_top_$(corner).spef:fxdm_top_$(corner).spef \
+    $(foreach mode,func shift,$(1)/handoff/fxdm_top_$(mode)_$(corner).sdc:fxdm_top_$(mode)_$(corner).sdc)) \
+  $(foreach mode,func shift,$(foreach corner,SS FF,$(1)/handoff/timing_$(mode)_$(corner).txt:timing/fxdm_top_$(mode)_$(corner).txt)) \
   $(foreach level,fxdm_member fxdm_demux,$(call partition_files,$(level)))
 partition_files = $(BUILD)/$(1)/views/$(1).lef:$(1)/$(1).lef $(BUILD)/$(1)/views/$(1).v:$(1)/$(1).v \
-  $(BUILD)/$(1)/views/$(1)_pins.txt:$(1)/$(1)_pins.txt \
-  $(foreach mode,func shift,constraints/$(1)_$(mode).sdc:$(1)/$(1)_$(mode).sdc) \
+  $(BUILD)/$(1)/views/$(1)_pins.txt:$(1)/$(1)_pins.txt $(call spare_file,$(BUILD)/$(1),$(1),$(1)/) \
   $(foreach corner,SS FF TT,$(BUILD)/$(1)/views/$(1)_$(corner).lib:$(1)/$(1)_$(corner).lib \
-    $(BUILD)/$(1)/views/$(1)_$(corner).spef:$(1)/$(1)_$(corner).spef)
+    $(BUILD)/$(1)/views/$(1)_$(corner).spef:$(1)/$(1)_$(corner).spef \
+    $(foreach mode,func shift,$(BUILD)/$(1)/handoff/$(1)_$(mode)_$(corner).sdc:$(1)/$(1)_$(mode)_$(corner).sdc)) \
+  $(foreach mode,func shift,$(foreach corner,SS FF,$(BUILD)/$(1)/handoff/timing_$(mode)_$(corner).txt:timing/$(1)_$(mode)_$(corner).txt))
+spare_file = $(addsuffix :$(3)$(2)_spares.txt,$(wildcard $(1)/views/$(2)_spares.txt))
+
+# Kit libraries by corner, in the order that every timing of the folder reads them
+HANDOFF_KIT = $(foreach corner,SS FF TT,$(addprefix $(corner):,$(LIBS_$(corner))))
 
 # $(call handoff_folder,revision,level folder): the folder, filled in a
 # scratch copy and renamed once its manifest is written
@@ -109,17 +142,84 @@ define handoff_folder
 	  test -f $$source || { echo "hand-off of the $(1) revision: no $$source"; exit 1; }; \
 	  mkdir -p $$(dirname $$target) && cp $$source $$target || exit 1; \
 	done
+	@{ echo "# ASAP7 Liberty that the timing of this folder reads from the platform's lib/NLDM, by corner in reading order"; \
+	  for entry in $(HANDOFF_KIT); do corner=$${entry%%:*}; library=$${entry#*:}; \
+	    test "$$(dirname $$library)" = $(LIB_DIR) || { echo "hand-off: $$library is not in $(LIB_DIR)" >&2; exit 1; }; \
+	    echo "$$corner $$(sha256sum $$library | cut -c1-64) $$(basename $$library)"; \
+	  done; } > $(HANDOFF_DIR)/$(1).partial/kit_libraries.txt
 	@cd $(HANDOFF_DIR)/$(1).partial && find . -type f ! -name manifest.sha256 -printf '%P\n' | LC_ALL=C sort | xargs sha256sum > manifest.sha256
 	@rm -rf $(HANDOFF_DIR)/$(1) && mv $(HANDOFF_DIR)/$(1).partial $(HANDOFF_DIR)/$(1)
 	@echo "$$(wc -l < $(HANDOFF_DIR)/$(1)/manifest.sha256) files, $$(du -sh $(HANDOFF_DIR)/$(1) | cut -f1)"
 endef
 
-handoff: handoff-base handoff-eco
-handoff-base: pins-fxdm_member pins-fxdm_demux pins-fxdm_top views-fxdm_top timing-fxdm_top
-	$(call handoff_folder,base,$(BUILD)/fxdm_top)
-handoff-eco: pins-fxdm_member pins-fxdm_demux pins-eco views-eco timing-eco
-	$(call handoff_folder,eco,$(ECO_DIR))
-.PHONY: handoff handoff-base handoff-eco clean-handoff
+# Hand-off check
+
+# A folder must stand alone: its files equal the manifest, the kit's
+# libraries equal those it names, every SDC is plain SDC that names nothing
+# outside it, and the open timer reads every level from the folder's files
+# alone to the figures of its timing reports, in both modes at SS and FF.
+# $(call handoff_check,folder,work folder)
+define handoff_check
+	@test -f $(1)/manifest.sha256 || { echo "hand-off check cannot run: no $(1)/manifest.sha256"; exit 1; }
+	@rm -rf $(2) && mkdir -p $(2)
+	@cd $(1) && sha256sum --quiet --strict -c manifest.sha256 \
+	  || { echo "FAIL $(1): files differ from manifest.sha256"; exit 1; }
+	@test $$(find $(1) -type f ! -name manifest.sha256 | wc -l) -eq $$(wc -l < $(1)/manifest.sha256) \
+	  || { echo "FAIL $(1): files that manifest.sha256 does not list"; exit 1; }
+	@grep -v "^#" $(1)/kit_libraries.txt | awk '{ print $$2 "  " $$3 }' | sort -u | (cd $(LIB_DIR) && sha256sum --quiet --strict -c -) \
+	  || { echo "FAIL $(1): kit libraries differ from kit_libraries.txt"; exit 1; }
+	@start=$$(date +%s); \
+	for level in $(HANDOFF_LEVELS); do for mode in func shift; do for corner in SS FF; do \
+	  run=$(2)/$${level}_$${mode}_$${corner}; \
+	  { HANDOFF=$(1) LEVEL=$$level MODE=$$mode CORNER=$$corner KIT_LIB_DIR=$(LIB_DIR) \
+	    $(STA) -no_init -no_splash -threads 1 -exit checks/handoff_timing.tcl > $$run.log 2>&1; echo $$? > $$run.status; } & \
+	done; done; done; wait; \
+	status=0; for level in $(HANDOFF_LEVELS); do for mode in func shift; do for corner in SS FF; do \
+	  run=$(2)/$${level}_$${mode}_$${corner}; grep -h "^PASS\|^FAIL" $$run.log; \
+	  if [ "$$(cat $$run.status)" != 0 ] || grep -q "^FAIL" $$run.log || [ $$(grep -c "^PASS" $$run.log) -ne 4 ]; then \
+	    echo "FAIL $${level} $${mode} $${corner}, see $$run.log"; status=1; fi; \
+	done; done; done; \
+	echo "hand-off check of $(1): $$(( $$(date +%s) - start )) s"; exit $$status
+endef
+
+# The good twin is a copy of the base folder; the case sources a file
+# outside the folder from one SDC.
+HANDOFF_CASE := tests/cases/handoff_fault
+check-handoff-fault:
+	@mkdir -p $(CHECKS_DIR)/handoff_fault
+	@$(PYTHON) $(HANDOFF_CASE)/make_case.py --good $(HANDOFF_DIR)/base $(CHECKS_DIR)/handoff_fault/good
+	$(call handoff_check,$(CHECKS_DIR)/handoff_fault/good,$(CHECKS_DIR)/handoff_fault/good_check)
+	@$(PYTHON) $(HANDOFF_CASE)/make_case.py $(HANDOFF_DIR)/base $(CHECKS_DIR)/handoff_fault/outside_source
+	@if $(MAKE) --no-print-directory check-handoff-folder HANDOFF_FOLDER=$(CHECKS_DIR)/handoff_fault/outside_source \
+	  > $(CHECKS_DIR)/handoff_fault/fault.log 2>&1; then \
+	  cat $(CHECKS_DIR)/handoff_fault/fault.log; echo "the hand-off check accepted an SDC that sources a file outside the folder"; exit 1; fi
+	@grep "^FAIL fxdm_top_func_SS.sdc line 2 names a file outside the folder" $(CHECKS_DIR)/handoff_fault/fault.log | head -1
+	@echo "fault case rejected as it should be"
+
+# The check on any folder, such as a copy that an integrator received
+check-handoff-folder:
+	@test -n "$(HANDOFF_FOLDER)" || { echo "HANDOFF_FOLDER names no folder"; exit 1; }
+	$(call handoff_check,$(HANDOFF_FOLDER),$(CHECKS_DIR)/handoff_folder)
+.PHONY: check-handoff-fault check-handoff-folder
+
+# $(call handoff_rules,revision): the folder of a revision and its check
+define handoff_rules
+handoff-$(1): $(foreach level,fxdm_member fxdm_demux,pins-$(level) constraints-$(level)) \
+  $(foreach name,$(call revision_name,$(1)),pins-$(name) views-$(name) constraints-$(name)) \
+  $(wildcard $(call revision_dir,$(1))/views/fxdm_top_spares.txt \
+    $(foreach level,fxdm_member fxdm_demux,$(BUILD)/$(level)/views/$(level)_spares.txt))
+	$$(call handoff_folder,$(1),$(call revision_dir,$(1)))
+
+check-handoff-$(1):
+	$$(call handoff_check,$(HANDOFF_DIR)/$(1),$(CHECKS_DIR)/handoff_$(1))
+.PHONY: handoff-$(1) check-handoff-$(1)
+endef
+
+$(foreach revision,$(HANDOFF_REVISIONS),$(eval $(call handoff_rules,$(revision))))
+
+handoff: $(addprefix handoff-,$(HANDOFF_REVISIONS))
+check-handoff: $(addprefix check-handoff-,$(HANDOFF_REVISIONS))
+.PHONY: handoff check-handoff clean-handoff
 
 clean: clean-handoff
 clean-handoff:
@@ -154,6 +254,7 @@ signoff:
 	$(call signoff_level,gds-eco,eco,fxdm_top_eco)
 	@$(MAKE) --no-print-directory checks $(ECO_CHECKS)
 	@$(MAKE) --no-print-directory handoff
+	@$(MAKE) --no-print-directory check-handoff
 	@echo "every level signed off, checks passed, hand-off in $(HANDOFF_DIR)"
 .PHONY: signoff
 

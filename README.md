@@ -189,8 +189,9 @@ and the floorplan check with its planted fault. Other targets:
 | `make picture-<level>` | a layout picture |
 | `make equiv-<level>` | equivalence of the placed netlist with the RTL |
 | `make pins-<level>` | a level's pin order table (`pins-eco` for the ECO revision) |
-| `make handoff` | the hand-off folders of both revisions in `build/handoff/`, from the built layouts |
-| `make signoff` | every level of both revisions from a clean checkout to GDS and through its whole sign-off, then the own checks and the hand-off (`SIGNOFF_ARGS=--record` or `--release`) |
+| `make handoff` | the hand-off folder of every revision in `build/handoff/`, from the built layouts, with constraints that stand alone |
+| `make check-handoff` | each hand-off folder timed from its own files, which must give the figures of its timing reports (`check-handoff-<revision>` for one) |
+| `make signoff` | every level of both revisions from a clean checkout to GDS and through its whole sign-off, then the own checks, the hand-off and its check (`SIGNOFF_ARGS=--record` or `--release`) |
 | `make release` | `make signoff` twice: first recording the figures, then at the release bars, which compare with them |
 | `make checks`, `make checks-eco` | the project's own checks of the base and of the ECO revision |
 | `make eco-fxdm_top`, `make gds-eco` | the two ECO steps on the base's routed database, and the ECO revision's GDS |
@@ -202,10 +203,10 @@ and the floorplan check with its planted fault. Other targets:
 The project needs the sign-off command `signoff`, which judges every level
 (configurations in signoff/), and the synthesis, layout, simulation and
 equivalence tools listed with their versions in [tools/README.rst](tools/README.rst),
-which also says which tool runs each step. Pictures, the GDS merge and
-everything the sign-off command runs use OpenROAD, KLayout, Verilator and
-Yosys as installed on the machine, with the ASAP7 platform of
-OpenROAD-flow-scripts under `$FLOW_HOME`.
+which also says which tool runs each step. Pictures, the GDS merge, the
+hand-off constraints and timing, and everything the sign-off command runs use
+OpenROAD, KLayout, Verilator and Yosys as installed on the machine, with the
+ASAP7 platform of OpenROAD-flow-scripts under `$FLOW_HOME`.
 
 ## Repository
 
