@@ -61,7 +61,7 @@ level_env = LEVEL=$(1) LEVEL_DIR=$(BUILD)/$(1) THREADS=$(THREADS) PLATFORM_DIR=$
 # A level defines <level>_RTL, <level>_SDC and <level>_BLACKBOXES first.
 define level_rules
 $(1)_DIR := $(BUILD)/$(1)
-$(1)_STAGE_SCRIPTS := flow/common.tcl flow/checks.tcl flow/scan.tcl flow/pins.tcl flow/report.tcl \
+$(1)_STAGE_SCRIPTS := flow/common.tcl flow/checks.tcl flow/scan.tcl flow/pins.tcl flow/spares.tcl flow/report.tcl \
   $$(wildcard flow/$(1)/*.tcl)
 
 synth-$(1): $(BUILD)/$(1)/synth.v

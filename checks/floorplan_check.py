@@ -224,7 +224,11 @@ def macro_boxes(design, sizes, master):
     return [item[1:] for item in sorted(found)]
 
 
-def check_utilization(check, design, sizes, classes, settings, halo):
+def spare_cells(design):
+    return {name: component for name, component in design.components.items() if name.startswith("spare_")}
+
+
+def check_utilization(check, design, sizes, classes, settings, halo, spares):
     units = design.units
     core = [value / units for value in design.core(row_height(design, sizes))]
     core_area = (core[2] - core[0]) * (core[3] - core[1])
@@ -240,11 +244,14 @@ def check_utilization(check, design, sizes, classes, settings, halo):
         elif not master.startswith(("FILL", "DECAP")):
             width, height = sizes[master]
             cells += width * height
-    utilization = cells / (core_area - union_area(blocked))
+    # spares are added in placement, after the floorplan's netlist
+    spare_area = sum(sizes[component["master"]][0] * sizes[component["master"]][1] for component in spares.values())
+    free = core_area - union_area(blocked)
+    utilization = (cells + spare_area) / free
     target = float(settings["start_utilization"])
     check.expect(abs(utilization - target) <= 0.01, "start utilization",
-                 f"{100 * utilization:.1f}% against {100 * target:.0f}% (one point allowed)")
-    return utilization
+                 f"{100 * utilization:.2f}% with spares against {100 * target:.0f}% (one point allowed)")
+    return utilization, cells / free
 
 
 def check_macros(check, design, sizes, classes, rules, halo):
@@ -427,13 +434,16 @@ def main():
         raise SystemExit(f"floorplan check cannot run: no LEF for {missing[:5]}")
 
     check = Check()
-    utilization = check_utilization(check, start, sizes, classes, settings, halo)
+    spares = spare_cells(placed)
+    utilization, without_spares = check_utilization(check, start, sizes, classes, settings, halo, spares)
     check_macros(check, placed, sizes, classes, rules, halo)
     check_pins(check, placed, rules, top_layer)
     check_layers(check, placed, top_layer, supply_layer)
     lengths = check_scan(check, placed, rules, settings)
 
-    print(f"{args.level}: start utilization {100 * utilization:.1f}%, scan chains "
+    groups = len({name.split("_")[1] for name in spares})
+    print(f"{args.level}: start utilization {100 * utilization:.2f}% with {len(spares)} spare cells in {groups} groups, "
+          f"{100 * without_spares:.2f}% without, scan chains "
           + " ".join(str(lengths[index]) for index in sorted(lengths)))
     for failure in check.failures:
         print(f"FAIL {failure}")

@@ -144,7 +144,13 @@ def union_area(boxes):
     return area
 
 
-def start_utilization(result, design, sizes, macros, halo, target):
+def spare_area(design, sizes):
+    """Count and area of the spare cells, which placement adds."""
+    spares = [component[0] for name, component in design.components.items() if name.startswith("spare_")]
+    return len(spares), sum(sizes[master][0] * sizes[master][1] for master in spares)
+
+
+def start_utilization(result, design, sizes, macros, halo, target, spares):
     heights = {sizes[site][1] for site, *_ in design.rows if site in sizes}
     if not design.rows or len(heights) != 1:
         raise InputError(f"{design.path}: rows of unknown height")
@@ -168,10 +174,11 @@ def start_utilization(result, design, sizes, macros, halo, target):
         if not master.startswith(FILL):
             cells += sizes[master][0] * sizes[master][1]
     free = (core[2] - core[0]) * (core[3] - core[1]) - union_area(blocked)
-    utilization = cells / free
+    count, area = spares
+    utilization = (cells + area) / free
     result.line(abs(utilization - target) <= UTILIZATION_TOLERANCE + 1e-9,
-                f"start utilization {100 * utilization:.1f}% against {100 * target:.0f}% "
-                f"(one point either way), from {os.path.relpath(design.path)}")
+                f"start utilization {100 * utilization:.2f}% with {count} spare cells, {100 * cells / free:.2f}% "
+                f"without, against {100 * target:.0f}% (one point either way), from {os.path.relpath(design.path)}")
 
 
 def slvt_share(result, design, macros):
@@ -365,9 +372,12 @@ def main():
                 raise InputError("a partition needs --floorplan-def and --settings")
             settings = read_settings(args.settings)
             halo = (float(settings["macro_halo_x"]), float(settings["macro_halo_y"]))
-            start_utilization(result, Def(args.floorplan_def), sizes, macros, halo, PARTITIONS[args.level])
+            start_utilization(result, Def(args.floorplan_def), sizes, macros, halo, PARTITIONS[args.level],
+                              spare_area(layout, sizes))
         else:
             top_floorplan(result, layout, sizes, block_pins)
+            count, area = spare_area(layout, sizes)
+            result.line(True, f"{count} spare cells ({area:.1f} um2), from {os.path.relpath(layout.path)}")
         slvt_share(result, layout, macros)
         ir_drop(result, args.signoff_report, args.ir_estimate)
     except (InputError, KeyError, ValueError, ZeroDivisionError) as error:

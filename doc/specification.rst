@@ -655,6 +655,81 @@ is placed over a partition. The top crosses members on M6 and M7 and the demux
 on M7 only, and its repeaters for the member-to-demux buses stand in the
 channels.
 
+Spare cells
+~~~~~~~~~~~
+
+Every level carries groups of spare cells, so that a metal-only change finds
+gates beside the logic it touches. A group is fourteen cells side by side in
+one row, 6.59 um long and 1.78 um2, named ``spare_<GG>_<cell>`` with a
+two-digit group number per level (``spare_07_nand2_1``).
+
+==============================  ====================  ==========================================
+Cell                            Names                 Use
+==============================  ====================  ==========================================
+TIELOx1_ASAP7_75t_R             ``tielo``             drives every input of the group
+TIEHIx1_ASAP7_75t_R             ``tiehi``             a high level for a change, output open
+NAND2x1_ASAP7_75t_R             ``nand2_0 nand2_1``
+NOR2x1_ASAP7_75t_R              ``nor2_0 nor2_1``
+INVx1_ASAP7_75t_R               ``inv_0 inv_1``
+AOI22x1_ASAP7_75t_R             ``aoi22``
+OAI22x1_ASAP7_75t_R             ``oai22``
+AO22x1_ASAP7_75t_R              ``ao22``              with an inverter, the 2:1 mux the kit lacks
+BUFx4_ASAP7_75t_R               ``buf4``
+SDFHx1_ASAP7_75t_L              ``flop_0 flop_1``     the scan flop of the design's own registers
+==============================  ====================  ==========================================
+
+The mix follows the two changes of the ECO revision, which added 219 cells
+in runs ``record-1-step1`` and ``record-1-step2``: mostly RVT AND-OR gates
+(27 AO32x1, 25 OA332x1, 15 AND4x1, 9 OA22x2 and 8 AO221x1 among them),
+28 INVx1, 26 BUFx2 and 15 SDFHx1 flops in LVT. Closure used RVT for most
+logic and LVT for the flops, and the spares do the same. A wide AND-OR gate
+is rebuilt from the two-level gates of one or two groups.
+
+Every input is tied to the group's tie-low output, the flops' D included, and
+every output is left open. The flops are clocked from the ``core_clk`` root
+net before the tree is built, so the tree takes them as sinks, their SE is on
+the scan enable net of the design's own scan flops, and the stitching puts
+them on the chains like any other flop. The groups are inserted after global
+placement, at legal sites in each row's orientation, and fixed. The
+combinational spares are marked dont_touch. The flops are fixed only, because
+the tree builder stops on a dont_touch flop. The final stage checks that no
+spare was removed, resized or moved since placement.
+
+A few groups stand beside the control logic that a change is most likely to
+touch, found by instance name. The rest stand on a regular grid over the
+core, and grid points that fall on a macro or its halo are dropped. The
+count is about 0.8% of a partition's cells and 2% of the top's. In the
+partitions the start utilization with spares must stay within half a point
+of its target on the release 1.0 outlines, which limits the demux to 12
+groups (13 gave 46.501%).
+
+===========  ======  ==========================================  ======  ===========  =================
+Level        Groups  Beside control logic                        Grid    Cells        Start util.
+===========  ======  ==========================================  ======  ===========  =================
+fxdm_member  11      lock A, lock B, reader queue control        8       154 (0.80%)  53.91% to 54.34%
+fxdm_demux   12      schedule 2, table access 1                  9       168 (0.66%)  46.19% to 46.48%
+fxdm_top     18      read data 2, calendar 2, alarm counters,    8       252 (1.92%)  2.91% to 3.00%
+                     capture, AHB side, mux status registers 3
+===========  ======  ==========================================  ======  ===========  =================
+
+The cell shares are of the routed levels' cells, spares aside, in run
+``spares-1`` (commit eb82e13 with the spare groups). The top's utilization is
+that of its free regions, for which it has no target. The member's grid of
+6 x 4 points keeps the 8 that fall in its two logic columns, and the demux's
+grid of 5 x 3 the 9 between its tables. The top's grid of 6 x 4 keeps the
+8 points north of the members and beside the demux, and its spares keep out
+of the rows and the column of the port buffers. The top's other ten groups
+stand in and beside the register core and by the ``mux_*`` registers at the
+west pins.
+
+The revision number of ``CONFIG[31:24]`` comes from 16 tie cells,
+``u_register_file.u_revision.g_bit[0..7].u_tie_high`` and ``u_tie_low``. They
+stand fixed and held in one row from (123.7, 140.4) um, just above spare
+group 00, which is the group nearest the read data registers
+(``response_rdata``). A metal change of the revision then finds both levels
+within a few um of the read mux. Each level's table of spares, with the revision's tie cells at the top,
+is under ``views/``.
+
 Power
 -----
 

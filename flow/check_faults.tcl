@@ -85,6 +85,20 @@ expect_rejected "unconnected supply pin" {
   check_supplies {VDD VSS} place
 }
 
+# a spare moved by one site after placement
+set spare [lindex [spare_insts] 0]
+lassign [$spare getLocation] x y
+$spare setPlacementStatus PLACED
+$spare setLocation [expr {$x + [[[lindex [$block getRows] 0] getSite] getWidth]}] $y
+$spare setPlacementStatus FIRM
+expect_rejected "moved spare" {
+  check_spares_held $level_dir/reports/spares_placed.txt
+}
+$spare setPlacementStatus PLACED
+$spare setLocation $x $y
+$spare setPlacementStatus FIRM
+check_spares_held $level_dir/reports/spares_placed.txt
+
 if {[llength $missed]} {
   error "stage checks missed: [join $missed {, }]"
 }

@@ -162,7 +162,7 @@ proc union_area {boxes} {
 }
 
 # Cell area (taps included, fill excluded) over the core less macros and halos
-proc start_utilization {halo_x halo_y} {
+proc start_utilization {halo_x halo_y {spares 1}} {
   set block [ord::get_db_block]
   set dbu [expr {double([$block getDbUnitsPerMicron])}]
   set core [$block getCoreArea]
@@ -181,7 +181,8 @@ proc start_utilization {halo_x halo_y} {
         [expr {max([$box yMin] / $dbu - $halo_y, $core_y0)}] \
         [expr {min([$box xMax] / $dbu + $halo_x, $core_x1)}] \
         [expr {min([$box yMax] / $dbu + $halo_y, $core_y1)}]]
-    } elseif {![string match FILL* [$master getName]] && ![string match DECAP* [$master getName]]} {
+    } elseif {![string match FILL* [$master getName]] && ![string match DECAP* [$master getName]]
+              && ($spares || ![is_spare $inst])} {
       set cells [expr {$cells + [$master getWidth] * [$master getHeight] / $dbu / $dbu}]
     }
   }

@@ -8,6 +8,7 @@ set_thread_count $::env(THREADS)
 source flow/scan.tcl
 source flow/checks.tcl
 source flow/pins.tcl
+source flow/spares.tcl
 source flow/$level/settings.tcl
 
 proc read_libraries {corner} {

@@ -26,6 +26,7 @@ global_connect
 check_placement -verbose -report_file_name $level_dir/reports/final_legality.txt
 check_macros $macro_orientations
 check_supplies {VDD VSS} final
+check_spares_held $level_dir/reports/spares_placed.txt
 set antennas [check_antennas -report_file $level_dir/reports/final_antenna.txt]
 
 # Every site of every row must hold a cell: no gap is left unfilled.

@@ -13,6 +13,8 @@ source_hook place
 
 global_placement -timing_driven -routability_driven -density $place_density
 
+set spare_rows [insert_spares $spare_focus $spare_grid $spare_keepouts $macro_halo_x $macro_halo_y]
+
 set chains [stitch_scan_chains $scan_chains $scan_no_end $buffer_master]
 foreach chain $chains {
   puts "Scan chain: [join $chain { }]"
@@ -88,12 +90,15 @@ write_report $level_dir/reports/place_summary.txt {
     puts "cells_$kind $count"
   }
   puts [format "cell_utilization %.4f" [start_utilization $macro_halo_x $macro_halo_y]]
+  puts [format "cell_utilization_without_spares %.4f" [start_utilization $macro_halo_x $macro_halo_y 0]]
+  puts "spare_cells [llength [spare_insts]]"
   report_design_area
   foreach chain $chains {
     puts "scan_chain [join $chain { }]"
   }
 }
 
+write_spare_places $level_dir/reports/spares_placed.txt $spare_extra_cells
 write_db $level_dir/3_place.odb
 write_verilog -remove_cells [list $tap_master] $level_dir/3_place.v
 write_def $level_dir/3_place.def.partial

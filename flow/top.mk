@@ -16,7 +16,7 @@ fxdm_top_LIBS_FF = $(fxdm_member_VIEWS)/fxdm_member_FF.lib $(fxdm_demux_VIEWS)/f
 fxdm_top_LIBS_TT = $(fxdm_member_VIEWS)/fxdm_member_TT.lib $(fxdm_demux_VIEWS)/fxdm_demux_TT.lib
 
 fxdm_top_DIR := $(BUILD)/fxdm_top
-fxdm_top_SHARED_SCRIPTS := flow/common.tcl flow/checks.tcl flow/scan.tcl flow/pins.tcl \
+fxdm_top_SHARED_SCRIPTS := flow/common.tcl flow/checks.tcl flow/scan.tcl flow/pins.tcl flow/spares.tcl \
   flow/fxdm_top/settings.tcl flow/fxdm_top/partitions.tcl
 fxdm_top_FLOORPLAN_SCRIPTS := flow/floorplan.tcl $(fxdm_top_SHARED_SCRIPTS) \
   flow/fxdm_top/floorplan.tcl flow/fxdm_top/pins.tcl flow/fxdm_top/pdn.tcl

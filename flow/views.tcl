@@ -16,6 +16,7 @@ puts "Views from $stage.odb"
 
 if {$view eq "lef"} {
   read_db $level_dir/$stage.odb
+  write_spares_table $views_dir/${level}_spares.txt $spare_extra_cells $stage.odb
   write_abstract_lef -bloat_occupied_layers $views_dir/$level.lef.partial
 
   # The writer's version banner is dropped, so that the view changes only

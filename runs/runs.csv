@@ -77,3 +77,6 @@ signoff-19,fxdm_member,signoff,45.8,0.0,11.3,,0,2906,8b8279d,SIGNOFF PASS at the
 signoff-20,fxdm_demux,signoff,32.1,0.0,11.9,,0,3961,8b8279d,SIGNOFF PASS at the release bars on the build of record-1
 signoff-21,fxdm_top,signoff,99.2,0.0,13.5,,0,1291,8b8279d,SIGNOFF PASS at the release bars on the build of record-1
 signoff-22,fxdm_top-eco,signoff,102.7,0.0,11.9,,0,1308,8b8279d,SIGNOFF PASS at the release bars on the build of record-1
+spares-1,fxdm_member,final,21.2,0.0,9.3,35,0,,eb82e13,spare groups added: 11 groups (154 cells) fixed as placed; start utilization 54.34% with spares and 53.91% without; 19437 cells
+spares-1,fxdm_demux,final,7.8,0.0,12.7,9,0,,eb82e13,spare groups added: 12 groups (168 cells) fixed as placed; start utilization 46.48% with spares and 46.19% without; worst path an input with 112 ps of hold buffers; 25574 cells
+spares-1,fxdm_top,final,65.3,0.0,12.0,239,0,,eb82e13,spare groups added: 18 groups (252 cells) and the 16 revision tie cells fixed as placed; free-region utilization 3.00% with spares and 2.91% without; 13399 cells

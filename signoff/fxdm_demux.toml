@@ -67,3 +67,7 @@ built = "build/fxdm_demux/views/fxdm_demux.lef"
 [[rebuilt]]
 committed = "views/fxdm_demux_pins.txt"
 built = "build/fxdm_demux/views/fxdm_demux_pins.txt"
+
+[[rebuilt]]
+committed = "views/fxdm_demux_spares.txt"
+built = "build/fxdm_demux/views/fxdm_demux_spares.txt"

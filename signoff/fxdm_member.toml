@@ -67,3 +67,7 @@ built = "build/fxdm_member/views/fxdm_member.lef"
 [[rebuilt]]
 committed = "views/fxdm_member_pins.txt"
 built = "build/fxdm_member/views/fxdm_member_pins.txt"
+
+[[rebuilt]]
+committed = "views/fxdm_member_spares.txt"
+built = "build/fxdm_member/views/fxdm_member_spares.txt"

@@ -63,6 +63,10 @@ committed = "views/fxdm_top_pins.txt"
 built = "build/fxdm_top/views/fxdm_top_pins.txt"
 
 [[rebuilt]]
+committed = "views/fxdm_top_spares.txt"
+built = "build/fxdm_top/views/fxdm_top_spares.txt"
+
+[[rebuilt]]
 committed = "views/fxdm_member.lef"
 built = "build/fxdm_member/views/fxdm_member.lef"
 

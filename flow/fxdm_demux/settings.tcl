@@ -47,6 +47,18 @@ set clock_routing_layers M4-M6
 set buffer_master BUFx2_ASAP7_75t_L
 set max_slvt_share 0.35
 
+# Spare groups: two beside the schedule's calendar copy and entry counter,
+# one beside the table access, and the rest on a grid over the slices.
+# Twelve groups keep the start utilization within half a point of 46%, where
+# thirteen reached 46.501%.
+set spare_focus {
+  {next_entry* calendar_copy* read_q* second_read* second_half* position_select_q*} 2
+  {u_access.*} 1
+}
+set spare_grid {5 3}
+set spare_keepouts {}
+set spare_extra_cells {}
+
 # scan
 set scan_enable scan_en
 set scan_chains [dict create core_clk [list [bus_bits scan_in 0 3] [bus_bits scan_out 0 3]]]

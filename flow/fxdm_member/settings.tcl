@@ -43,6 +43,19 @@ set clock_routing_layers M4-M5
 set buffer_master BUFx2_ASAP7_75t_L
 set max_slvt_share 0.35
 
+# Spare groups: one beside each overhead lock and one beside the reader's
+# queue control, and the rest on a grid whose points fall in the two logic
+# columns between the SRAMs. The SRAM band takes the grid's other points.
+set spare_focus {
+  {u_overhead.u_lock_a.*} 1
+  {u_overhead.u_lock_b.*} 1
+  {u_reader.head* u_reader.tail* u_reader.count* u_reader.next_stored* u_reader.landed_plan*
+   u_reader.landed_drop* u_reader.frame_position* u_reader.present_meta* u_reader.output_meta*} 1
+}
+set spare_grid {6 4}
+set spare_keepouts {}
+set spare_extra_cells {}
+
 # scan
 set scan_enable scan_en
 set scan_chains [dict create core_clk [list [bus_bits scan_in 0 3] [bus_bits scan_out 0 3]]]

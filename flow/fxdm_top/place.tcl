@@ -29,6 +29,10 @@ dict for {name region} $placement_regions {
   lappend regions [create_placement_region $name {*}$region $mux_register_cells]
 }
 global_placement -timing_driven -density $place_density
+
+# Spares, while the mux status registers still hold their places
+set spare_rows [insert_spares $spare_focus $spare_grid $spare_keepouts $macro_halo_x $macro_halo_y]
+place_beside_spares spare_rows $revision_cells $revision_anchor
 foreach inst $mux_registers {
   $inst setPlacementStatus PLACED
 }
@@ -184,6 +188,8 @@ write_report $level_dir/reports/place_summary.txt {
     puts "cells_$kind $count"
   }
   puts [format "utilization %.4f" [start_utilization $macro_halo_x $macro_halo_y]]
+  puts [format "utilization_without_spares %.4f" [start_utilization $macro_halo_x $macro_halo_y 0]]
+  puts "spare_cells [llength [spare_insts]]"
   puts "port_buffers $port_buffers"
   report_design_area
   foreach chain $chains {
@@ -195,6 +201,7 @@ write_report $level_dir/reports/place_summary.txt {
 # sites.
 remove_placement_regions $regions
 
+write_spare_places $level_dir/reports/spares_placed.txt $spare_extra_cells
 write_db $level_dir/3_place.odb
 write_verilog -remove_cells [list $tap_master] $level_dir/3_place.v
 write_def $level_dir/3_place.def.partial

@@ -133,6 +133,35 @@ set placement_regions [dict create \
 # enters M6 or M7 over the region, so that the nets there stay on M2 to M5.
 set register_core_blocked_layers {M6 M7}
 
+# Spare groups. Half of them stand by the logic that a metal change is most
+# likely to touch: the register read data, the calendar, the alarm counters,
+# the capture registers, the AHB side and the mux status registers by the
+# west pins. The rest go on a grid, whose points in the free regions north
+# of the members and beside the demux remain. They keep out of the rows and
+# the column that the port buffers take.
+set spare_focus {
+  {u_register_file.response_rdata* u_register_file.done_rdata*} 2
+  {u_calendar.lock_q* u_calendar.reference* u_calendar.previous_c*} 2
+  {u_alarm_counters.count*} 1
+  {u_capture.*} 1
+  {u_calendar.mux_ca* u_alarm_counters.mux_alarm*} 3
+  {u_ahb_slave.*} 1
+}
+set spare_grid {6 4}
+set spare_keepouts {
+  {0.0 0.0 478.224 1.35}
+  {0.0 197.37 478.224 199.26}
+  {0.0 0.0 0.81 199.26}
+  {477.414 0.0 478.224 199.26}
+}
+
+# The revision number's tie cells stand beside the spare group nearest the
+# read data registers, so that a metal change of CONFIG[31:24] finds both
+# levels within a few um of the read mux.
+set revision_cells {u_register_file.u_revision.*}
+set revision_anchor {u_register_file.response_rdata*}
+set spare_extra_cells $revision_cells
+
 # Scan. Chains 0 to 3 run through the four chains of member 0 to 3 in
 # series, chain 4 through those of the demux, chains 5 and 6 through the
 # top's own core_clk flops and chain 7 through its ahb_clk flops.
