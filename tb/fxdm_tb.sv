@@ -16,6 +16,8 @@ module fxdm_tb;
   string test;
   string revision;
   bit eco;
+  bit metal;
+  logic [31:0] config_value;
   string deferred;
   int cal_baseline;
   bit parking;
@@ -385,7 +387,7 @@ module fxdm_tb;
   // reset values of every register
   task automatic expect_reset_values();
     reg_expect(ADDR_ID, ID_VALUE);
-    reg_expect(ADDR_CONFIG, CONFIG_VALUE);
+    reg_expect(ADDR_CONFIG, config_value);
     reg_expect(ADDR_CTRL, 32'h0);
     reg_expect(ADDR_CAL_CTRL, 32'h0);
     reg_expect(ADDR_STATUS, 32'h0);
@@ -414,21 +416,38 @@ module fxdm_tb;
     reg_expect(ADDR_MF_LOSS_COUNT, 32'(mf_loss));
   endtask
 
-  task automatic expect_no_alarms();
-    int zero [8];
+  // alarms and counters at 0, but for one CRC error on each instance if
+  // crc_errors is 8
+  task automatic expect_no_alarms(int crc_errors = 0);
+    int crc [8];
     for (int k = 0; k < 8; k++)
-      zero[k] = 0;
-    expect_counters(zero, 0, 0, 0, 0, 0, 0);
+      crc[k] = crc_errors / 8;
+    expect_counters(crc, 0, 0, 0, 0, 0, 0);
     for (int b = ALARM_CRC; b <= ALARM_CAL; b++)
-      if (scoreboard.alarm_count[b] != 0)
+      if (scoreboard.alarm_count[b] != (b == ALARM_CRC ? crc_errors : 0))
         fail($sformatf("mux_alarm bit %0d pulsed %0d times", b, scoreboard.alarm_count[b]));
   endtask
 
-  // ECO_ALARM with the headroom flags given and the agreement alarm as the
-  // bench expects it; both ECO registers read 0 in the base revision.
+  // CRC seen flags as the metal revision must hold them. The scenarios set
+  // them where they plant CRC errors, and writes of ECO_ALARM and core
+  // resets clear them.
+  logic [3:0] crc_seen_expected;
+  initial crc_seen_expected = 4'h0;
+
+  always @(negedge core_rst_n)
+    crc_seen_expected = 4'h0;
+
+  task automatic eco_alarm_write(logic [31:0] data);
+    reg_write(ADDR_ECO_ALARM, data);
+    crc_seen_expected &= ~data[11:8];
+  endtask
+
+  // ECO_ALARM with the headroom flags given, and the agreement alarm and
+  // CRC seen flags as the bench expects them. Both ECO registers read 0 in
+  // the base revision, and the CRC seen flags read 0 in the ECO revision.
   task automatic expect_eco_alarm(logic [3:0] flags);
     logic [31:0] expected;
-    expected = eco ? {24'h0, flags, 3'b000, scoreboard.agreement_expected} : 32'h0;
+    expected = eco ? {20'h0, metal ? crc_seen_expected : 4'h0, flags, 3'b000, scoreboard.agreement_expected} : 32'h0;
     reg_expect(ADDR_ECO_ALARM, expected);
     if (mux_alarm[ALARM_AGREEMENT] != expected[0])
       fail($sformatf("cycle %0d: mux_alarm[7] %0b while ECO_ALARM reads %08h", cycle, mux_alarm[ALARM_AGREEMENT],
@@ -438,12 +457,12 @@ module fxdm_tb;
   // Writing 0, and 1 to every other bit, leaves the agreement alarm set; a
   // 1 in bit 0 clears it and mux_alarm[7] falls before the write is answered.
   task automatic clear_agreement();
-    reg_write(ADDR_ECO_ALARM, 32'h0);
+    eco_alarm_write(32'h0);
     expect_eco_alarm(4'h0);
-    reg_write(ADDR_ECO_ALARM, 32'hFFFF_FFFE);
+    eco_alarm_write(32'hFFFF_FFFE);
     expect_eco_alarm(4'h0);
     scoreboard.agreement_clearing = 1'b1;
-    reg_write(ADDR_ECO_ALARM, 32'h1);
+    eco_alarm_write(32'h1);
     scoreboard.agreement_clearing = 1'b0;
     scoreboard.agreement_expected = 1'b0;
     if (mux_alarm[ALARM_AGREEMENT])
@@ -744,7 +763,10 @@ module fxdm_tb;
   // the latest, so the group also runs three frames at the full skew. A
   // lead of 32 blocks puts every frame start of alignment on block 0 of its
   // deskew word, so the three members ahead of the latest refill their
-  // repack queues from there, which they never do in the errors run.
+  // repack queues from there, which they never do in the errors run. In the
+  // two held frames every instance sends one bad CRC, the A instances in the
+  // first and the B instances in the second, which the metal revision's CRC
+  // seen flags must tell apart member by member.
   localparam logic [7:0] NEVER_INSTANCE = 8'h40;
 
   task automatic held_frame(int data_frame);
@@ -760,11 +782,73 @@ module fxdm_tb;
              ~NEVER_INSTANCE);
   endtask
 
+  // CRC errors pulse mux_alarm[2] in the cycle after the one in which the
+  // register file sees them.
+  int crc_pulses;
+  int crc_pulse_cycle;
+  initial begin
+    crc_pulses = 0;
+    crc_pulse_cycle = 0;
+  end
+
+  always @(posedge core_clk)
+    if (mux_alarm[ALARM_CRC]) begin
+      crc_pulses++;
+      crc_pulse_cycle = cycle;
+    end
+
+  task automatic wait_crc_pulses(int count, string what);
+    park_ahb();
+    while (crc_pulses < count)
+      @(posedge core_clk);
+    unpark_ahb();
+    if (crc_pulses != count)
+      fail($sformatf("bench: %0d CRC alarms by %s, expected %0d", crc_pulses, what, count));
+  endtask
+
+  // The CRC error of one member's instance sets that member's flag alone,
+  // and a write of 1 clears it.
+  task automatic crc_seen_alone(int member, int pulses, string instance_name);
+    wait_crc_pulses(pulses, instance_name);
+    crc_seen_expected[member] = 1'b1;
+    expect_eco_alarm(4'h0);
+    eco_alarm_write(32'h100 << member);
+    expect_eco_alarm(4'h0);
+  endtask
+
+  // A clear of a member's flag that commits in the cycle of its CRC error
+  // (delay 0) leaves it set; one a cycle later clears it. The error cycle
+  // is the member's frame start plus the latency that the members before
+  // it showed in the same frame.
+  task automatic crc_seen_race(int member, int data_frame, int latency, int delay, int pulses);
+    int error_cycle;
+    logic [31:0] rdata;
+    bit error;
+    bit dropped;
+    error_cycle = streams.frame_start_history[member][data_frame % 64] + latency;
+    align_address_phase(error_cycle + delay - COMMIT_LAG);
+    ahb.transfer(1'b1, ADDR_ECO_ALARM, 3'b010, 32'h100 << member, rdata, error, dropped, 1'b1);
+    if (error || dropped)
+      fail($sformatf("cycle %0d: clear of CRC_SEEN answered error %0b dropped %0b", cycle, error, dropped));
+    wait_crc_pulses(pulses, $sformatf("the clear of member %0d", member));
+    if (crc_pulse_cycle - 1 != error_cycle)
+      fail($sformatf("bench: the CRC error of member %0d came in cycle %0d, predicted %0d", member,
+                     crc_pulse_cycle - 1, error_cycle));
+    crc_seen_expected[member] = delay == 0;
+    expect_eco_alarm(4'h0);
+    if (delay == 0) begin
+      eco_alarm_write(32'h100 << member);
+      expect_eco_alarm(4'h0);
+    end
+  endtask
+
   task automatic test_agreement();
     int first;
     int marks [4];
+    int pulses;
+    int latency [2];
     if (!eco)
-      fail("bench: +test=agreement needs +revision=eco");
+      fail("bench: +test=agreement needs the ECO or the metal revision");
     run_limit = 5 * FRAME_CYCLES_MIN;
     set_start(32, 32, 32, 32, 0, 168, 336, DESKEW_DEPTH);
     open_window(16, 0, 16, 3, 4'b1000);
@@ -774,9 +858,12 @@ module fxdm_tb;
       fail($sformatf("bench: aligned with a skew of %0d", skew_of_frame(first)));
     expect_cal_ctrl(0, 0, 0, 0, 0, 0, 0);
 
-    // armed and acknowledged; 3A stays on calendar A for two frames
+    // armed and acknowledged; 3A stays on calendar A for two frames, in
+    // which the A and then the B instances send a bad CRC
     prepare_switch(first + 1, 1'b1, NEVER_INSTANCE);
     streams.plan_c[(first + 2) % 64] = ~NEVER_INSTANCE;
+    streams.plan_crc_bad[(first + 1) % 64] = 8'h55;
+    streams.plan_crc_bad[(first + 2) % 64] = 8'hAA;
     held_frame(first + 1);
     full_skew_window(3, "calendar switch run");
     read_high_water(marks);
@@ -785,7 +872,23 @@ module fxdm_tb;
     for (int m = 0; m < 4; m++)
       if (marks[m] > 256)
         fail($sformatf("member %0d high-water mark %0d words at a skew of %0d", m, marks[m], DESKEW_DEPTH));
+
+    // CRC seen flags, 168 cycles apart from member to member
+    pulses = crc_pulses;
+    for (int m = 0; m < 4; m++)
+      crc_seen_alone(m, pulses + m + 1, $sformatf("instance %0dA", m));
     held_frame(first + 2);
+    for (int m = 0; m < 2; m++) begin
+      wait_crc_pulses(pulses + m + 5, $sformatf("instance %0dB", m));
+      latency[m] = crc_pulse_cycle - 1 - streams.frame_start_history[m][(first + 2) % 64];
+      crc_seen_alone(m, pulses + m + 5, $sformatf("instance %0dB", m));
+    end
+    if (latency[0] != latency[1])
+      fail($sformatf("bench: CRC errors %0d and %0d cycles after the frame start", latency[0], latency[1]));
+    crc_seen_race(2, first + 2, latency[0], 1, pulses + 7);
+    crc_seen_race(3, first + 2, latency[0], 0, pulses + 8);
+    $display("CRC seen: each member's flag from instance A and from B alone, a clear in the cycle after an error and one in its cycle, %0d cycles after the frame start",
+             latency[0]);
 
     // disarmed while they disagree; the table not in use takes accesses again
     reg_write(ADDR_CAL_CTRL, 32'h0);
@@ -801,7 +904,7 @@ module fxdm_tb;
     expect_cal_ctrl(1'b0, 1'b1, 1'b0, 1'b0, 1'b1, 1'b1, 1'b1);
     expect_eco_alarm(4'h0);
     expect_status(1'b1, 8'hFF, 8'hFF, 8'hFF);
-    expect_no_alarms();
+    expect_no_alarms(8);
     $display("frame %0d: the eight instances agree on calendar B after the disarm, calendar A stays", first + 3);
   endtask
 
@@ -1126,7 +1229,7 @@ module fxdm_tb;
           fail($sformatf("bench: member %0d with a fill of %0d words", m, fill[m]));
         reg_write(ADDR_HEADROOM, 32'hFFFF_FF00 | 32'(threshold));
         reg_expect(ADDR_HEADROOM, eco ? 32'(threshold) : 32'h0);
-        reg_write(ADDR_ECO_ALARM, 32'hF0);
+        eco_alarm_write(32'hF0);
         for (int n = 0; n < 4; n++)
           flags[n] = fill[n] + threshold >= 256;
         expect_eco_alarm(flags);
@@ -1138,11 +1241,11 @@ module fxdm_tb;
     reg_write(ADDR_HEADROOM, 32'h0);
     core_cycles(1000);
     expect_eco_alarm(4'hF);
-    reg_write(ADDR_ECO_ALARM, 32'hFFFF_FF0F);
+    eco_alarm_write(32'hFFFF_FF0F);
     expect_eco_alarm(4'hF);
     flags = 4'hF;
     for (int m = 0; m < 4; m++) begin
-      reg_write(ADDR_ECO_ALARM, 32'h10 << m);
+      eco_alarm_write(32'h10 << m);
       flags[m] = 1'b0;
       expect_eco_alarm(flags);
     end
@@ -1314,6 +1417,7 @@ module fxdm_tb;
     scoreboard.expect_quiet();
     crc[0] = 1;
     crc[5] = 1;
+    crc_seen_expected = 4'b0101;
     expect_counters(crc, 1, skew_frames, 0, 0, 1, 5);
     reg_expect(ADDR_RX_CAL, 32'h0000_1010);
     if (scoreboard.alarm_count[ALARM_CRC] != 2 || scoreboard.alarm_count[ALARM_CAL] != 1)
@@ -1341,6 +1445,7 @@ module fxdm_tb;
     reg_write(ADDR_HWM01, 32'h0);
     reg_write(ADDR_HWM23, 32'h0);
     open_window(first + 3, 0, first + 3, 3, 4'b0100);
+    streams.plan_crc_bad[(first + 3) % 64] = 8'h20;
 
     // back in Lock, alignment restarts
     scoreboard.expect_run();
@@ -1353,6 +1458,8 @@ module fxdm_tb;
     while (!scoreboard.measured)
       @(posedge core_clk);
     full_skew_window(2, "second write phase");
+    crc_seen_expected = 4'b0100;
+    reg_expect(ADDR_CRC_COUNT0 + 12'h14, 32'h2);
     read_high_water(marks);
     $display("skew %0d, second write phase: high-water marks %0d %0d %0d %0d words", DESKEW_DEPTH, marks[0],
              marks[1], marks[2], marks[3]);
@@ -1373,8 +1480,11 @@ module fxdm_tb;
     for (int k = 0; k < 8; k++)
       crc[k] = 0;
     expect_counters(crc, 0, 0, 0, 0, 0, 0);
+    expect_eco_alarm(4'h0);
 
     // The core alone is reset in traffic on calendar B, and enabled again.
+    // The CRC seen flag of member 2, set by a CRC error on 2B in the
+    // realigned frame, must not survive it.
     // The streams restart on an instance A block, here just before the next
     // frame and again with a skew of DESKEW_DEPTH (member 0 a cycle late), so
     // the instances lock anew one frame later. The first aligned frame must
@@ -1627,7 +1737,7 @@ module fxdm_tb;
       if (!cut_dropped)
         fail($sformatf("bench: the access was not cut %0d cycles into its data phase", 1 + k / 2));
       ahb.transfer(1'b0, cut_mapped ? unmapped : ADDR_CONFIG, 3'b010, 32'h0, rdata, error, dropped, 1'b1);
-      if (dropped || error != cut_mapped || (!cut_mapped && rdata != CONFIG_VALUE))
+      if (dropped || error != cut_mapped || (!cut_mapped && rdata != config_value))
         fail($sformatf("access right after an AHB reset that cut a read of %03h %0d cycles in: error %0b, data %08h",
                        cut_mapped ? ADDR_ID : unmapped, 1 + k / 2, error, rdata));
     end
@@ -1792,7 +1902,7 @@ module fxdm_tb;
     foreach (values[i]) begin
       reg_write(ADDR_HEADROOM, values[i]);
       reg_expect(ADDR_HEADROOM, eco ? {24'h0, values[i][7:0]} : 32'h0);
-      reg_write(ADDR_ECO_ALARM, 32'hFFFF_FFFF);
+      eco_alarm_write(32'hFFFF_FFFF);
       expect_eco_alarm(4'h0);
     end
   endtask
@@ -1864,9 +1974,14 @@ module fxdm_tb;
       test = "workload";
     if (!$value$plusargs("revision=%s", revision))
       revision = "base";
-    if (revision != "base" && revision != "eco")
-      fail($sformatf("unknown revision %s", revision));
-    eco = revision == "eco";
+    case (revision)
+      "base": config_value = CONFIG_VALUE;
+      "eco": config_value = CONFIG_VALUE | 32'h0100_0000;
+      "metal": config_value = CONFIG_VALUE | 32'h0200_0000;
+      default: fail($sformatf("unknown revision %s", revision));
+    endcase
+    eco = revision != "base";
+    metal = revision == "metal";
     streams.agreement_rule = eco;
     scoreboard.agreement_rule = eco;
     power_on();

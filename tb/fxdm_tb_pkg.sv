@@ -46,6 +46,9 @@ package fxdm_tb_pkg;
   localparam logic [11:0] ADDR_ECO_ALARM = 12'hF84;
   localparam logic [31:0] ID_VALUE = 32'h4658_4D31;
   localparam logic [31:0] CONFIG_VALUE = 32'h0004_01F8;
+  // A register write whose address phase align_address_phase places in a
+  // core cycle commits in the core this many cycles later.
+  localparam int COMMIT_LAG = 5;
 
   // mux_alarm bits
   localparam int ALARM_LOCK = 0;
