@@ -43,7 +43,11 @@ SIM4 = $(SIM) sim -f $(1) --top $(2) --seed 1
 # folder. The partitions are boxes; their scan inputs, which the RTL ties low
 # and the chains feed, are tied low again in the netlist copy. The top has two
 # clocks, so the guard against pulses on clocks and resets is off; sign-off's
-# crossings check judges the synchronizers instead.
+# crossings check judges the synchronizers instead. A third argument leaves
+# the synthesis hints out: the metal revision's new registers are spare flops
+# that its synthesis does not name, and with those hints eqcheck ran out of
+# budget on the read data bits they feed (exit 2, "data only"); without them
+# it proved a trial database of the metal step in about 30 s.
 ECO_EQUIV_TIES := $(foreach inst,u_member0 u_member1 u_member2 u_member3 u_demux,--tie-input $(inst)/scan_in)
 
 define eco_equiv_rules
@@ -59,7 +63,7 @@ $(2)/fxdm_top/equiv/verdict.txt: $(2)/fxdm_top/final.def tools/equiv/prepare.py
 	@$(PYTHON) tools/equiv/prepare.py --work $(2)/fxdm_top/equiv --netlist $(2)/fxdm_top/final.v \
 	  --top fxdm_top --remove-port scan_out $(ECO_EQUIV_TIES) $$(addprefix --lib ,$(LIBS_SS)) \
 	  --clock core_clk --clock ahb_clk --constant scan_en=0 --set control_rule=off \
-	  --hints $(2)/fxdm_top/synth_stages --findings $(2)/fxdm_top/equiv/findings.txt --threads $(THREADS)
+	  $(if $(3),,--hints $(2)/fxdm_top/synth_stages) --findings $(2)/fxdm_top/equiv/findings.txt --threads $(THREADS)
 	@cd $$$$(realpath $(2)/fxdm_top/equiv) && $(EQUIV) --config job.yaml > run.log 2>&1; \
 	  status=$$$$?; grep -h "Verdict" run.log | cut -c1-240; \
 	  if [ $$$$status -ne 0 ]; then echo "equivalence of ECO $(1) failed (exit $$$$status)"; exit 1; fi
