@@ -28,13 +28,18 @@ Flat timing of the ECO          the ECO revision's top with the partitions      
 Layout targets of the ECO       the ECO revision's DEF and sign-off report           ``check-targets-eco``
 Supply grid of the ECO          final DEF of the base and of the ECO revision        ``check-grid-eco``
 Hand-off stands alone           a revision's hand-off folder and the kit's Liberty   ``check-handoff-<revision>``
+Metal revision, all five        the metal revision's netlist, RTL tree and DEF       ``checks-metal``
 ==============================  ===================================================  ==========================
 
 ``make -k checks`` runs the first four and ``make check-faults`` the fault
 cases of all six kinds. ``make check-handoff`` checks the folder of every
 revision that ``make handoff`` has written. ``make checks-eco`` runs the ECO revision's five once
 the ECO stage (:doc:`eco`) has built its steps; they are the base revision's
-checks on the ECO revision's files, so the base's fault cases stand for them. The four sessions of the flat timing can run side by side with
+checks on the ECO revision's files, so the base's fault cases stand for them.
+``make checks-metal`` runs the same five on the metal revision
+(``check-scan-metal``, ``check-reset-metal``, ``check-flat-timing-metal``,
+``check-targets-metal``, ``check-grid-metal``), and ``make check-metal-fault``
+the fault cases of the metal step's own checks once the step has run. The four sessions of the flat timing can run side by side with
 ``make -j 4 check-flat-timing``. The other checks use up to four threads each
 and run one at a time. The latest netlist or DEF of a level is ``final.v`` or
 ``final.def`` once routing has written it, and the placed one (``3_place.v``,

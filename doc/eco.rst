@@ -296,3 +296,97 @@ check:
 
 Note that in the ECO revision the error run's wrong C on instance 0A, for one
 frame with nothing armed, also sets the agreement alarm.
+
+Metal step
+----------
+
+The metal revision is made on the ECO revision's routed database by rewiring
+spare cells. No cell is added, removed, moved or resized, so only the metal
+masks change.
+
+Spare cells
+~~~~~~~~~~~
+
+The base places groups of spare cells through the top, about half of them in
+the register core region and beside the mux status registers. Every input of a
+spare sits on its group's tie-low net and every output is open, except that
+the spare flops are scan flops on the chains and on leaves of the core clock
+tree like any other. A spare flop has ``QN`` alone, so a flag is held as its
+stored value and read inverted at ``QN``.
+
+The mapping is written in ``flow/eco/metal_map.txt``. For member *m*, with
+``seen_n`` the flop's ``QN``:
+
+=========  ==========  ==================================================================
+Spare      Output      Function
+=========  ==========  ==================================================================
+NAND2      ``error``   ``crc_error[2m] | crc_error[2m+1]``, from the capture registers' ``QN``
+AOI22      ``keep``    ``seen & !(eco_alarm_write & wdata[8+m])``
+AO22       ``next``    ``reset & (error | keep)``, into the flop's ``D``
+INV        ``read_n``  the inverse of ``response_rdata[8+m]``'s old input
+OAI22      ``read``    ``old input | (seen & respond & eco_select)``, the register's new input
+=========  ==========  ==================================================================
+
+One NAND2 more gives ``!(respond & eco_select)`` to all four members, so the
+change takes 21 gates and 4 flops. The read path enters ahead of
+``response_rdata[8+m]``, where the old input net is broken. Bits 0 and 1 of
+the revision number change as well: the read mux input of bit 0 moves from
+its tie-high net to its tie-low net, and that of bit 1 the other way.
+
+The nets that the table names (``reset``, ``respond``, ``eco_select``,
+``eco_alarm_write``, the write data and the capture registers' outputs) are
+found in the database by their function over the registers, each proved equal
+by the SMT solver, and the nearest driver to the member's registers is taken.
+If a net exists only in the inverse sense, a spare inverter gives it. Each
+gate takes the nearest free spare of its kind to the mean place of the
+member's registers. The script states the spare it chose for each gate, and
+its distance from that place, in ``reports/metal_step.txt``.
+
+The metal step
+~~~~~~~~~~~~~~
+
+``make metal-fxdm_top`` makes the change on ``build/eco/fxdm_top/final.odb``
+and writes ``build/metal/fxdm_top``, in the same layout as the ECO
+revision's folder. The pin changes are made inside one incremental session of
+the global router, and every touched net loses its wires before the session
+ends. The detailed router then routes the touched nets while every other net
+is held as special wiring of its own shapes, as in the ECO stage. Where it
+leaves violations, the ECO stage's retries route the touched nets again, and
+the nets beside the markers with them. The
+rows keep their fill, since no cell moves.
+
+The step stops if any cell is added, removed, resized or moved, if any net
+that the router did not get has other wires at the end, if the router leaves
+violations, or if a path through a spare in use misses setup at SS or hold at
+FF. Timing may be repaired only on spare buffers and inverters, or by routing
+again, and the step does neither by itself. If the spares in reach cannot carry
+the change, the base's spare plan has to grow, and the change is never made
+with all layers.
+
+``make equiv-eco-metal`` proves the final netlist against the RTL of all three
+patches. The reference netlist from synthesis (``synth-metal``) is the
+revision's ``files.synth`` for sign-off. ``make checks-metal``
+runs our own checks on the revision (:doc:`checks`), and ``make gds-metal``
+gives its GDS. Its pin table, views, hand-off constraints and timing come from
+the same rules as for the other revisions.
+
+The revision is signed off as ``fxdm_top-metal``. Its frozen table starts
+from the ECO revision's final DEF and keeps ports, placement, base layers,
+clock tree, pins, pin order and outline, and its goals allow no cell to be
+added, removed, resized or moved.
+
+The revision number in the ECO steps
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The revision number comes from a tie-high and a tie-low cell per bit, and
+synthesis keeps both. ECO patch 1 takes the number from 0 to 1. The cone
+comparison first looks for tie pairs whose load sits on the other cell in the
+new netlist, and moves those loads across. The read data register of bit 0
+then compares equal and no gate is added for it, and the pair's nets serve no
+other cone as constants. Spares are left as they are. A register whose data
+input is tied, as a spare flop's is, needs no counterpart in the new netlist,
+and the sweep of cells that drive nothing leaves tie cells alone, and also
+every gate that drove nothing at the start. Without these rules the
+comparison stopped at the spare flops of the base, and on a base without them
+step 1 copied the read mux gates of bit 0 as new cells and removed the eight
+tie cells that drove nothing.

@@ -77,7 +77,9 @@ check-scan-fault: $(CELL_MODELS)
 # Four-state reset
 
 RESET_RTL = $(call design_files,design.json,rtl/fxdm_pkg.sv $(filter-out rtl/fxdm_pkg.sv,$(sort $(wildcard rtl/*.sv))))
-RESET_FILES = $(RESET_RTL) sim/fakeram_256x128.sv sim/fakeram7_64x256.sv sim/ICGx1_ASAP7_75t_L.sv checks/reset_tb.sv
+RESET_MODELS := sim/fakeram_256x128.sv sim/fakeram7_64x256.sv sim/ICGx1_ASAP7_75t_L.sv sim/TIEHIx1_ASAP7_75t_R.sv \
+  sim/TIELOx1_ASAP7_75t_R.sv
+RESET_FILES = $(RESET_RTL) $(RESET_MODELS) checks/reset_tb.sv
 
 # $(call reset_run,name,files): the bench on a file list, its log and verdict
 define reset_run
@@ -97,8 +99,7 @@ check-reset:
 # The ECO revision's RTL from its design description, patched files included
 ECO_RESET_RTL = $(call design_files,designs/fxdm_top_eco.json,) $(filter build/eco/%,$(shell $(PYTHON) -c \
   'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/fxdm_top_eco.json))
-ECO_RESET_FILES = $(ECO_RESET_RTL:build/%=$(BUILD)/%) sim/fakeram_256x128.sv sim/fakeram7_64x256.sv \
-  sim/ICGx1_ASAP7_75t_L.sv checks/reset_tb.sv
+ECO_RESET_FILES = $(ECO_RESET_RTL:build/%=$(BUILD)/%) $(RESET_MODELS) checks/reset_tb.sv
 
 check-reset-eco: eco-rtl
 	$(call reset_run,eco,$(ECO_RESET_FILES))

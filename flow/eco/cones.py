@@ -571,6 +571,7 @@ class Change:
         self.buffer_depth = {}
         self.new_registers = {}
         self.clock_candidates = {}
+        self.reserved = set()
 
     def fresh(self, name):
         stem = f"{self.prefix}{re.sub(r'[^A-Za-z0-9_]', '_', name).strip('_')}"
@@ -624,7 +625,7 @@ class Change:
         """Base nets by signature, with the buffers between each net and its first logic."""
         for net in set(self.base.driver) | set(self.base.loads):
             flags = self.base.net_flags.get(net, "")
-            if "clock" in flags or "dont_touch" in flags or "frozen" in flags:
+            if "clock" in flags or "dont_touch" in flags or "frozen" in flags or net in self.reserved:
                 continue
             self.by_signature[self.base_model.value(net)].append(net)
         for net in self.base.driver:
@@ -711,15 +712,62 @@ class Change:
         return outputs[pin]
 
 
+def tie_moves(base, eco, cells):
+    """Inputs that the new netlist takes from the other cell of a tie pair, one high and one low
+    tie cell of one scope in both netlists, as the revision number's bits are. The base's loads
+    move across, so that a bit's new value is a change of metal and no cone differs. The pairs'
+    nets are returned too: they serve no other cone as constants, so each keeps its one load."""
+    ties = defaultdict(dict)
+    for inst, master in base.masters.items():
+        cell = cells.get(master)
+        if cell is None or eco.masters.get(inst) != master or len(cell.functions) != 1:
+            continue
+        if any(direction == "INPUT" for direction in cell.directions.values()):
+            continue
+        pin, tree = next(iter(cell.functions.items()))
+        if tree[0] == "const":
+            ties[inst.rsplit(".", 1)[0]][tree[1]] = (inst, pin)
+    moves = []
+    pair_nets = set()
+    for scope, pair in sorted(ties.items()):
+        if len(pair) != 2:
+            continue
+        nets = {value: (base.pins[inst].get(pin), eco.pins[inst].get(pin)) for value, (inst, pin) in pair.items()}
+        pair_nets.update(base_net for base_net, _ in nets.values() if base_net is not None)
+        for value in (0, 1):
+            base_from, _ = nets[value]
+            base_to, eco_to = nets[1 - value]
+            _, eco_from = nets[value]
+            if base_from is None or base_to is None:
+                continue
+            loads = [load for load in base.loads.get(base_from, []) if load[0]]
+            if loads and not base.loads.get(base_to) and eco.loads.get(eco_to) and not eco.loads.get(eco_from):
+                for inst, pin in loads:
+                    base.pins[inst][pin] = base_to
+                    base.loads[base_to].append((inst, pin))
+                    moves.append((inst, pin, base_to))
+                base.loads[base_from] = [load for load in base.loads[base_from] if load not in loads]
+    return moves, pair_nets
+
+
 def dead_cells(change):
     """Base gates that drive nothing once the patch is in, swept to a fixed point. A gate on a
-    net with frozen wires stays, since its removal would change them."""
+    net with frozen wires stays, since its removal would change them. Tie cells stay, and so do
+    gates that drove nothing at the start, such as spare cells."""
     base = change.base
     loads = {net: set(items) for net, items in base.loads.items()}
     outputs = defaultdict(set)
     for net, (inst, pin) in base.driver.items():
         if inst:
             outputs[inst].add(net)
+    idle = set()
+    for inst in base.masters:
+        cell = change.cells.get(base.masters[inst])
+        if change.kind(base, inst) != "gate":
+            continue
+        if not any(direction == "INPUT" for direction in cell.directions.values()) or \
+                all(not loads.get(net) for net in outputs.get(inst, set())):
+            idle.add(inst)
     for inst, pin in change.disconnections:
         net = base.pins.get(inst, {}).get(pin)
         if net is None:
@@ -736,7 +784,7 @@ def dead_cells(change):
     while changed:
         changed = False
         for inst in base.masters:
-            if inst in removed or change.kind(base, inst) != "gate":
+            if inst in removed or inst in idle or change.kind(base, inst) != "gate":
                 continue
             nets = outputs.get(inst, set())
             if any("clock" in base.net_flags.get(net, "") for net in nets):
@@ -750,8 +798,9 @@ def dead_cells(change):
                 for pin, net in base.pins[inst].items():
                     if net in loads:
                         loads[net].discard((inst, pin))
-    kept = [inst for inst in base.masters if inst not in removed and change.kind(base, inst) == "gate" and
-            outputs.get(inst) and all(not loads.get(net) for net in outputs[inst])]
+    kept = [inst for inst in base.masters if inst not in removed and inst not in idle and
+            change.kind(base, inst) == "gate" and outputs.get(inst) and
+            all(not loads.get(net) for net in outputs[inst])]
     return sorted(removed), sorted(kept)
 
 
@@ -831,6 +880,7 @@ def main():
             sys.exit(f"cones.py: no Liberty or database view of {master}")
     base.index(cells, macro_directions)
     eco.index(cells, macro_directions)
+    moves, pair_nets = tie_moves(base, eco, cells)
     held = {pair.split("=")[0]: int(pair.split("=")[1]) for pair in arguments.hold}
 
     variables = {}
@@ -839,11 +889,21 @@ def main():
     prover = Prover([base_model, eco_model], arguments.timeout_ms)
     change = Change(base, eco, cells, macro_directions, (base_model, eco_model), prover, arguments.keep,
                     arguments.prefix)
+    for inst, pin, net in moves:
+        change.disconnections.append((inst, pin))
+        change.connections.append((inst, pin, net))
+    change.reserved = pair_nets
 
     # registers by name
     base_registers = {inst for inst in base.masters if change.kind(base, inst) == "register"}
     eco_registers = {inst for inst in eco.masters if change.kind(eco, inst) == "register"}
-    gone = sorted(base_registers - eco_registers)
+    # Registers whose data input is tied, such as spare flops, have no counterpart and stay.
+    def tied(inst):
+        driver = base.driver.get(base.pins[inst].get("D"), ("", ""))[0]
+        cell = cells.get(base.masters.get(driver))
+        return cell is not None and not any(direction == "INPUT" for direction in cell.directions.values())
+
+    gone = sorted(inst for inst in base_registers - eco_registers if not tied(inst))
     if gone:
         sys.exit(f"cones.py: {len(gone)} registers of the database are missing from the new netlist, such as {gone[0]}")
     for inst in sorted(eco_registers - base_registers):
@@ -948,6 +1008,9 @@ def main():
           f"({registers} registers, {len(change.new_registers)} of them new)")
     for key in changed:
         print("  changed " + " ".join(key))
+    print(f"Tie moves: {len(moves)} inputs take the other tie cell of their pair")
+    for inst, pin, net in moves:
+        print(f"  tie move {inst}/{pin} to {net}")
     print(f"Cells: {len(change.new_cells)} new, {len(removed)} removed; nets: {len(change.new_nets)} new; "
           f"{sum(1 for net in set(change.realized.values()) if net not in change.new_nets)} existing nets reused")
     if kept:

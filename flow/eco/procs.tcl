@@ -871,3 +871,38 @@ proc cell_changes {before after} {
   }
   return $changes
 }
+
+# Nets whose wires differ between two records, as those that were given to
+# the router and those that were held
+proc wire_changes {before after routed} {
+  set rerouted {}
+  set disturbed {}
+  dict for {name items} $after {
+    if {![dict exists $before $name] || [dict get $before $name] ne $items} {
+      if {[dict exists $routed $name]} {
+        lappend rerouted $name
+      } else {
+        lappend disturbed $name
+      }
+    }
+  }
+  foreach name [dict keys $before] {
+    if {![dict exists $after $name] && ![dict exists $routed $name]} {
+      lappend disturbed $name
+    }
+  }
+  list $rerouted $disturbed
+}
+
+# A metal-only change adds, removes, resizes and moves no cell, and leaves
+# every net that the router did not get as it was.
+proc check_metal_only {changes disturbed} {
+  foreach kind {added removed resized moved} {
+    if {[llength [dict get $changes $kind]]} {
+      fail_check "[llength [dict get $changes $kind]] cells $kind, such as [lindex [dict get $changes $kind] 0]"
+    }
+  }
+  if {[llength $disturbed]} {
+    fail_check "[llength $disturbed] held nets have other wires, such as [lindex $disturbed 0]"
+  }
+}

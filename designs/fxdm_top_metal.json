@@ -1,0 +1,103 @@
+{
+  "top": "fxdm_top",
+  "files": [
+    "rtl/fxdm_pkg.sv",
+    "rtl/fxdm_sync.sv",
+    "rtl/fxdm_reset_sync.sv",
+    "rtl/fxdm_clock_gate.sv",
+    "rtl/fxdm_sram_256x128.sv",
+    "rtl/fxdm_member_overhead_crc.sv",
+    "rtl/fxdm_member_overhead_lock.sv",
+    "rtl/fxdm_member_overhead.sv",
+    "rtl/fxdm_member_packer.sv",
+    "rtl/fxdm_member_pointers.sv",
+    "rtl/fxdm_member_reader.sv",
+    "rtl/fxdm_member.sv",
+    "rtl/fxdm_sram_64x256.sv",
+    "rtl/fxdm_demux_slice.sv",
+    "rtl/fxdm_demux_group.sv",
+    "rtl/fxdm_demux_access.sv",
+    "rtl/fxdm_demux.sv",
+    "rtl/fxdm_top_reset.sv",
+    "rtl/fxdm_top_ahb_slave.sv",
+    "build/metal/rtl/fxdm_top_revision.sv",
+    "build/metal/rtl/fxdm_top_register_file.sv",
+    "build/metal/rtl/fxdm_top_alarm_counters.sv",
+    "rtl/fxdm_top_alignment.sv",
+    "build/metal/rtl/fxdm_top_calendar.sv",
+    "rtl/fxdm_top_capture.sv",
+    "rtl/fxdm_top_group.sv",
+    "build/metal/rtl/fxdm_top.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 0.96,
+      "target_ns": 0.96
+    },
+    {
+      "port": "ahb_clk",
+      "period_ns": 2.5,
+      "target_ns": 2.5
+    }
+  ],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "ahb_resetn",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "fxdm_tb",
+    "files": [
+      "tb/fxdm_tb_pkg.sv",
+      "tb/fxdm_tb_streams.sv",
+      "tb/fxdm_tb_ahb.sv",
+      "tb/fxdm_tb_scoreboard.sv",
+      "tb/fxdm_tb_demux_unit.sv",
+      "tb/fxdm_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload +revision=metal",
+      "+test=errors +revision=metal",
+      "+test=regs +revision=metal",
+      "+test=agreement +revision=metal"
+    ],
+    "timescale": "1ns/1ps"
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/fxdm_model.py",
+  "macros": [
+    "fakeram_256x128",
+    "fakeram7_64x256",
+    "fxdm_member",
+    "fxdm_demux"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/fxdm_top/settings.tcl",
+    "sdc": [
+      "constraints/fxdm_top_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_client_gblocks_per_s",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
