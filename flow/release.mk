@@ -11,7 +11,7 @@ ECO_DIR := $(BUILD)/eco/fxdm_top
 
 # Revisions of the top. The base is laid out in build/fxdm_top, every other
 # revision in build/<revision>/fxdm_top, and each one is handed off.
-HANDOFF_REVISIONS := base eco
+HANDOFF_REVISIONS := base eco metal
 revision_dir = $(if $(filter base,$(1)),$(BUILD)/fxdm_top,$(BUILD)/$(1)/fxdm_top)
 revision_name = $(if $(filter base,$(1)),fxdm_top,$(1))
 
@@ -235,6 +235,13 @@ signoff-eco: $(ECO_DIR)/final.gds pins-eco
 	  > $(BUILD)/signoff/fxdm_top_eco.log 2>&1; status=$$?; tail -1 $(BUILD)/signoff/fxdm_top_eco.log; exit $$status
 .PHONY: signoff-eco
 
+signoff-metal: $(metal_top_DIR)/final.gds pins-metal
+	@mkdir -p $(BUILD)/signoff
+	@echo "sign-off of the metal revision of fxdm_top"
+	@$(SIGNOFF) run signoff/fxdm_top_metal.toml --out $(BUILD)/signoff/fxdm_top_metal $(SIGNOFF_ARGS) \
+	  > $(BUILD)/signoff/fxdm_top_metal.log 2>&1; status=$$?; tail -1 $(BUILD)/signoff/fxdm_top_metal.log; exit $$status
+.PHONY: signoff-metal
+
 # $(call signoff_level,build targets,level,run name): build a level, then
 # sign it off, or show what failed and stop
 define signoff_level
@@ -243,16 +250,18 @@ define signoff_level
 	  tail -5 $(BUILD)/signoff/$(3).log; exit 1; }
 endef
 
-# From a clean checkout: every level to GDS and through its whole sign-off,
-# partitions first, then the own checks and the hand-off, stopping at the
-# first failure. SIGNOFF_ARGS goes to every run (--release or --record).
+# From a clean checkout: every level and revision to GDS and through its
+# whole sign-off, partitions first, then the own checks and the hand-off,
+# stopping at the first failure. SIGNOFF_ARGS goes to every run (--release or --record).
 ECO_CHECKS ?= checks-eco check-eco-fault
+METAL_CHECKS ?= checks-metal check-metal-fault
 signoff:
 	$(call signoff_level,handoff-fxdm_member,fxdm_member,fxdm_member)
 	$(call signoff_level,handoff-fxdm_demux,fxdm_demux,fxdm_demux)
 	$(call signoff_level,gds-fxdm_top,fxdm_top,fxdm_top)
 	$(call signoff_level,gds-eco,eco,fxdm_top_eco)
-	@$(MAKE) --no-print-directory checks $(ECO_CHECKS)
+	$(call signoff_level,gds-metal,metal,fxdm_top_metal)
+	@$(MAKE) --no-print-directory checks $(ECO_CHECKS) $(METAL_CHECKS)
 	@$(MAKE) --no-print-directory handoff
 	@$(MAKE) --no-print-directory check-handoff
 	@echo "every level signed off, checks passed, hand-off in $(HANDOFF_DIR)"

@@ -140,22 +140,21 @@ except = [
   "u_register_file.headroom_flag*",
   "u_alarm_counters.mux_alarm[7]*",
   # removed base cells, written by flow/eco/frozen_except.py
-  # 12 from build/eco/step1/fxdm_top/reports/eco_step.txt
-  "_03784_", "_03785_", "_03790_", "_04116_", "_04848_", "_04849_",
-  "_05484_", "_05491_", "_05492_", "_05545_", "_05554_", "load_slew5639",
-  # 68 from build/eco/fxdm_top/reports/eco_step.txt
-  "_03781_", "_03782_", "_03783_", "_03786_", "_03787_", "_03788_",
-  "_03789_", "_03792_", "_03794_", "_03796_", "_03799_", "_03800_",
-  "_03801_", "_03802_", "_03803_", "_03805_", "_03806_", "_03809_",
-  "_03810_", "_03811_", "_03813_", "_03814_", "_03815_", "_03820_",
-  "_03821_", "_03824_", "_03826_", "_03829_", "_03830_", "_03831_",
-  "_03832_", "_03835_", "_03836_", "_03839_", "_03840_", "_03841_",
-  "_03842_", "_03845_", "_03846_", "_03847_", "_03850_", "_03851_",
-  "_03852_", "_03855_", "_03856_", "_03857_", "_03860_", "_03861_",
-  "_03862_", "load_slew5244", "load_slew5245", "load_slew5247", "load_slew5250", "load_slew5251",
-  "load_slew5257", "load_slew5258", "load_slew5283", "load_slew5284", "load_slew5304", "load_slew5313",
-  "load_slew5319", "load_slew5321", "load_slew5378", "load_slew5624", "load_slew5625", "load_slew5632",
-  "load_slew5633", "load_slew5634",
+  # 10 from build/eco/step1/fxdm_top/reports/eco_step.txt
+  "_03832_", "_03833_", "_03838_", "_03845_", "_03846_", "_04008_",
+  "_04009_", "_05548_", "_05549_", "remap2548",
+  # 63 from build/eco/fxdm_top/reports/eco_step.txt
+  "_03829_", "_03830_", "_03831_", "_03834_", "_03835_", "_03836_",
+  "_03837_", "_03847_", "_03849_", "_03851_", "_03854_", "_03855_",
+  "_03856_", "_03857_", "_03858_", "_03860_", "_03861_", "_03864_",
+  "_03865_", "_03866_", "_03867_", "_03868_", "_03870_", "_03871_",
+  "_03876_", "_03877_", "_03880_", "_03882_", "_03883_", "_03886_",
+  "_03887_", "_03888_", "_03891_", "_03892_", "_03893_", "_03896_",
+  "_03897_", "_03905_", "_03908_", "_03909_", "_03910_", "_03912_",
+  "_03914_", "_03920_", "_03921_", "_03924_", "_03925_", "_03926_",
+  "_03928_", "_03930_", "_03931_", "_03932_", "load_slew5263", "load_slew5274",
+  "load_slew5284", "load_slew5320", "load_slew5333", "load_slew5334", "load_slew5337", "load_slew5511",
+  "load_slew5512", "load_slew5513", "load_slew5618",
   # end of removed base cells
 ]
 reason = "the fifteen registers that the two changes add join existing leaves of the clock tree, and mux_alarm[7] replaces a tie cell of the base revision. The cells removed are gates, tie cells and buffers of the replaced cones, which drive nothing in the ECO revision."
