@@ -282,3 +282,64 @@ four more cases, and the rebuild of both revisions a fifth. The runs named in th
      - Run ``signoff-18``: the worst slew of the ECO revision is 0.3146 ns on
        the same net, and every check passes.
 
+
+Spare cells and the metal revision
+----------------------------------
+
+The plan for spare cells and a metal-only third change was reviewed before it
+was built. Each finding changed the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R18
+     - The first plan for change 3 held each pulse alarm on ``mux_alarm[6:2]``
+       for two cycles, so that a mux sampling at half rate sees every event.
+       For one event a mux that counts cycles read high counts 1 in ``eco``
+       and 2 in ``metal``, and a half-rate mux misses about half the pulses
+       of ``base`` and ``eco``. No reading of the port suits every delivered
+       revision, and the ports are frozen.
+     - serious
+     - Change 3 leaves the ports alone. It adds ``ECO_ALARM[11:8]``
+       ``CRC_SEEN``, a sticky flag per member, set by an OH CRC error on
+       either instance and cleared by writing 1, specified at the registers
+       (:doc:`eco`, CRC seen flags).
+     - ``+test=errors`` and ``+test=agreement`` with ``+revision=metal``:
+       each member's flag by instance A and by instance B alone, a clear, an
+       error in the cycle of the clear, a core reset in traffic, and the bits
+       at 0 in ``base`` and ``eco``. The ``mux_alarm`` traces of ``metal`` and
+       ``eco``.
+   * - R19
+     - With the stretch of R18, events 2 or 3 cycles apart merged for a
+       rising-edge counter, not only consecutive ones.
+     - moderate
+     - Removed with R18. The mux-side pulses keep their one-cycle rule in
+       every revision.
+     - The ``mux_alarm`` comparison of R18.
+   * - R20
+     - About 1.5% of the cells as spares raised the partitions' start
+       utilization by 0.7 to 0.8 of a point on their fixed outlines (member
+       about 54.7%, demux about 46.8%), because a spare is about as large as
+       an average cell of the design.
+     - moderate
+     - The partitions take about 0.8% of their cells as spares, so that start
+       utilization with spares stays within half a point of 54% and 46%, and
+       the top about 2%. Utilization is reported with and without spares.
+     - The floorplan and layout-target checks of every level of the new base,
+       spares counted (:doc:`specification`, Spare cells).
+   * - R21
+     - Every register outside the new bits reads alike in ``eco`` and
+       ``metal``, so software cannot tell which revision it runs on before it
+       relies on ``CRC_SEEN``.
+     - moderate
+     - ``CONFIG[31:24]`` ``REVISION``, 0 in ``base``, 1 in ``eco`` and 2 in
+       ``metal``, from a tie-high and a tie-low cell per bit beside the
+       register read logic, so that each revision changes it in metal.
+     - ``+test=regs`` and every core reset in each revision read ``CONFIG``;
+       the metal step's equivalence proof covers the field.
