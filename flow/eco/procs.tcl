@@ -599,7 +599,7 @@ proc cell_boxes {cells} {
 
 # Nearest of the candidate nets to a point, by the place of their driver.
 # Nets with wires on the frozen layers come last.
-proc nearest_net {nets x y frozen} {
+proc nearest_net {nets x y frozen {frozen_cost 1e9}} {
   set best ""
   set best_cost ""
   foreach net $nets {
@@ -615,7 +615,7 @@ proc nearest_net {nets x y frozen} {
     lassign [box_center [[$driver getInst] getBBox]] driver_x driver_y
     set cost [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
     if {[dict exists $frozen [$net getName]]} {
-      set cost [expr {$cost + 1e9}]
+      set cost [expr {$cost + $frozen_cost}]
     }
     if {$best_cost eq "" || $cost < $best_cost} {
       set best $net
@@ -625,7 +625,12 @@ proc nearest_net {nets x y frozen} {
   return $best
 }
 
-# Each new flop joins the nearest leaf of the clock that its twins share.
+# Each new flop joins the nearest leaf of the clock that its twins share. A
+# leaf with wires on the held layers is rerouted when it takes a flop, so it
+# counts as 100 um further away, and not as out of reach: on the base with
+# spares the leaf beside the mux_* registers is such a net, and the flop of
+# mux_alarm[7] took a free leaf 135 um away, whose wire gave it 81 ps of clock
+# slew against the limit of 60 ps.
 proc join_clock_leaves {candidates flops frozen} {
   set block [ord::get_db_block]
   foreach inst $flops {
@@ -633,7 +638,7 @@ proc join_clock_leaves {candidates flops frozen} {
     foreach name [dict get $candidates [$inst getName]] {
       lappend nets [$block findNet $name]
     }
-    set net [nearest_net $nets {*}[box_center [$inst getBBox]] $frozen]
+    set net [nearest_net $nets {*}[box_center [$inst getBBox]] $frozen [expr {100 * [$block getDbUnitsPerMicron]}]]
     [$inst findITerm CLK] connect $net
     dict set ::eco_nets [$net getName] 1
     puts "Clock: [$inst getName] on [$net getName]"
