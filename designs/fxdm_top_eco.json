@@ -72,8 +72,7 @@
     "plusargs": [
       "+test=workload +revision=eco",
       "+test=errors +revision=eco",
-      "+test=regs +revision=eco",
-      "+test=agreement +revision=eco"
+      "+test=regs +revision=eco"
     ],
     "timescale": "1ns/1ps"
   },

@@ -72,8 +72,7 @@
     "plusargs": [
       "+test=workload +revision=metal",
       "+test=errors +revision=metal",
-      "+test=regs +revision=metal",
-      "+test=agreement +revision=metal"
+      "+test=regs +revision=metal"
     ],
     "timescale": "1ns/1ps"
   },

@@ -310,11 +310,12 @@ was built. Each finding changed the plan.
        ``CRC_SEEN``, a sticky flag per member, set by an OH CRC error on
        either instance and cleared by writing 1, specified at the registers
        (:doc:`eco`, CRC seen flags).
-     - ``+test=errors`` and ``+test=agreement`` with ``+revision=metal``:
-       each member's flag by instance A and by instance B alone, a clear, an
-       error in the cycle of the clear, a core reset in traffic, and the bits
-       at 0 in ``base`` and ``eco``. The ``mux_alarm`` traces of ``metal`` and
-       ``eco``.
+     - ``+test=errors`` with ``+revision=metal``: each member's flag by
+       instance A and by instance B alone, a clear, an error in the cycle of
+       the clear, a core reset in traffic, and the bits at 0 in ``base`` and
+       ``eco``. The scoreboard holds ``mux_alarm[6:0]`` in every cycle to a
+       recorded trace, the same one for ``eco`` and ``metal``
+       (``tb/alarm_trace.py``).
    * - R19
      - With the stretch of R18, events 2 or 3 cycles apart merged for a
        rising-edge counter, not only consecutive ones.

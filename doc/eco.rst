@@ -294,6 +294,20 @@ check:
 * ``HEADROOM_THRESHOLD`` read and write, reserved bits included,
 * each member's flag below, at and above the threshold, held and cleared.
 
+On the metal revision it must also check, in the errors run:
+
+* each member's ``CRC_SEEN`` set by an error on instance A alone and on
+  instance B alone, with only that member's bit set,
+* a clear by writing 1, a write of 0 that leaves the bits, an error in the
+  cycle of a clear (the flag stays set) and a clear one cycle after it,
+* a core reset in traffic that clears a set flag,
+* ``CONFIG`` reading ``020401F8``.
+
+In every revision the scoreboard holds ``mux_alarm[6:0]`` in every cycle to a
+trace recorded from passing runs (``tb/alarm_trace.py``), one for ``base`` and
+one that ``eco`` and ``metal`` share, so the third change cannot alter the mux
+interface. A change to the bench's timing must record the traces again.
+
 Note that in the ECO revision the error run's wrong C on instance 0A, for one
 frame with nothing armed, also sets the agreement alarm.
 

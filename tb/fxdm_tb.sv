@@ -732,6 +732,7 @@ module fxdm_tb;
     reg_write(ADDR_CAL_CTRL, 32'h0);
     streams.armed = 1'b0;
     reg_expect(ADDR_CAL_CTRL, {21'h0, new_cal, new_cal, new_cal, 2'b00, old_cal, old_cal, 4'b0000}, 32'hFFFF_FFFD);
+    expect_table_word(new_cal, 5, 2, scoreboard.content[new_cal]);
     arm_switch(new_cal);
     expect_cal_ctrl(1'b1, new_cal, old_cal, old_cal, new_cal, new_cal, new_cal);
     reg_expect(ADDR_CAL_COUNT, 32'(cal_baseline));
@@ -753,33 +754,49 @@ module fxdm_tb;
     $display("frame %0d: the late instance follows, calendar %0b is next", next_frame, new_cal);
   endtask
 
-  // ECO revision, an armed switch that one instance never follows. The
-  // switch to calendar B is acknowledged in the frame after alignment and
-  // the other seven change in the next one. For two frames the calendar
-  // holds, the switch stays armed and the agreement alarm sets at each
-  // frame's first group, also after its clear. Software then disarms, and
-  // the instance that follows at last must leave cal_next on calendar A.
-  // The members span DESKEW_DEPTH, with member 3 and the late instance 3A
-  // the latest, so the group also runs three frames at the full skew. A
-  // lead of 32 blocks puts every frame start of alignment on block 0 of its
-  // deskew word, so the three members ahead of the latest refill their
-  // repack queues from there, which they never do in the errors run. In the
-  // two held frames every instance sends one bad CRC, the A instances in the
-  // first and the B instances in the second, which the metal revision's CRC
-  // seen flags must tell apart member by member.
-  localparam logic [7:0] NEVER_INSTANCE = 8'h40;
+  // ECO revision, the workload's second switch, held by instance 0B.
+  // Software disarms again while 0B still lags, so 0B follows with no
+  // switch armed, and cal_next stays although the eight now agree. Software
+  // arms again before the frame start of members 1 to 3, 400 cycles later,
+  // where instance 1B goes back to the old calendar for one frame.
+  localparam logic [7:0] RELAPSE_INSTANCE = 8'h08;
 
-  task automatic held_frame(int data_frame);
+  task automatic follow_disarmed(int data_frame, bit new_cal);
+    reg_write(ADDR_CAL_CTRL, 32'h0);
+    streams.armed = 1'b0;
+    expect_cal_ctrl(1'b0, new_cal, ~new_cal, ~new_cal, new_cal, new_cal, new_cal);
+    wait_frame_start(0, data_frame);
+    core_cycles(60);
+    if (streams.held_c != {8{new_cal}} || streams.cal_next == new_cal)
+      fail($sformatf("bench: frame %0d with C %02h and calendar %0b next", data_frame, streams.held_c,
+                     streams.cal_next));
+    expect_cal_ctrl(1'b0, new_cal, ~new_cal, ~new_cal, new_cal, new_cal, new_cal);
+    expect_eco_alarm(4'h0);
+    expect_status(1'b1, 8'hFF, 8'hFF, {8{new_cal}});
+    reg_expect(ADDR_CAL_COUNT, 32'(cal_baseline));
+    $display("frame %0d: the eight instances agree on calendar %0b after the disarm, calendar %0b stays", data_frame,
+             new_cal, ~new_cal);
+    arm_switch(new_cal);
+    if (streams.frame_start_frame[1] >= data_frame)
+      fail($sformatf("bench: armed again after the frame start of member 1 in frame %0d", data_frame));
+  endtask
+
+  // The relapse of 1B holds the switch again: it stays armed, the
+  // agreement alarm sets again at the first group after its clear in the
+  // frame before, and neither table takes an access.
+  task automatic held_frame(int data_frame, bit new_cal);
+    logic [7:0] held;
+    held = {8{new_cal}} ^ RELAPSE_INSTANCE;
     wait_half(data_frame, 1);
-    if (streams.held_at_frame[data_frame % 64] != ~NEVER_INSTANCE || streams.cal_of_frame[data_frame % 64] != 1'b0)
+    if (streams.held_at_frame[data_frame % 64] != held || streams.cal_of_frame[data_frame % 64] == new_cal)
       fail($sformatf("bench: frame %0d starts with C %02h on calendar %0b", data_frame,
                      streams.held_at_frame[data_frame % 64], streams.cal_of_frame[data_frame % 64]));
-    expect_cal_ctrl(1'b1, 1'b1, 1'b0, 1'b0, 1'b1, 1'b1, 1'b1);
-    agreement_alarm_seen($sformatf("instance 3A still on calendar A at frame %0d", data_frame));
-    expect_error(1'b0, table_address(1, 5, 2)[11:0]);
-    expect_error(1'b0, table_address(0, 5, 2)[11:0]);
-    $display("frame %0d: instances %02h on calendar B, the switch holds and the agreement alarm is set", data_frame,
-             ~NEVER_INSTANCE);
+    expect_cal_ctrl(1'b1, new_cal, ~new_cal, ~new_cal, new_cal, new_cal, new_cal);
+    agreement_alarm_seen($sformatf("instance 1B back on calendar %0b at frame %0d", ~new_cal, data_frame));
+    expect_error(1'b0, table_address(new_cal, 5, 2)[11:0]);
+    expect_error(1'b0, table_address(~new_cal, 5, 2)[11:0]);
+    $display("frame %0d: C %02h on the eight instances, the switch to calendar %0b holds and the agreement alarm is set",
+             data_frame, held, new_cal);
   endtask
 
   // CRC errors pulse mux_alarm[2] in the cycle after the one in which the
@@ -836,76 +853,66 @@ module fxdm_tb;
                      crc_pulse_cycle - 1, error_cycle));
     crc_seen_expected[member] = delay == 0;
     expect_eco_alarm(4'h0);
-    if (delay == 0) begin
-      eco_alarm_write(32'h100 << member);
-      expect_eco_alarm(4'h0);
-    end
   endtask
 
-  task automatic test_agreement();
-    int first;
-    int marks [4];
+  // members by their frame start in a frame, earliest first
+  task automatic order_members(int data_frame, output int order [4]);
+    for (int m = 0; m < 4; m++)
+      order[m] = m;
+    for (int i = 1; i < 4; i++)
+      for (int j = i; j > 0; j--)
+        if (streams.frame_start_history[order[j]][data_frame % 64] <
+            streams.frame_start_history[order[j - 1]][data_frame % 64]) begin
+          int earlier;
+          earlier = order[j];
+          order[j] = order[j - 1];
+          order[j - 1] = earlier;
+        end
+  endtask
+
+  // CRC seen flags in a frame in which every A or every B instance sends a
+  // bad CRC, the members' frame starts at least 100 cycles apart. The
+  // first two members' flags are set and cleared alone, and give the
+  // latency from frame start to error, which must be equal. The third
+  // member, with the same frame start phase in the cycle, gets a clear
+  // that commits in the cycle of its error for the A instances and in the
+  // cycle after it for the B instances. The last member's flag is set and
+  // cleared alone for the A instances, and is left set for the B ones.
+  task automatic crc_seen_frame(int data_frame, bit instance_b);
+    int order [4];
     int pulses;
     int latency [2];
-    if (!eco)
-      fail("bench: +test=agreement needs the ECO or the metal revision");
-    run_limit = 5 * FRAME_CYCLES_MIN;
-    set_start(32, 32, 32, 32, 0, 168, 336, DESKEW_DEPTH);
-    open_window(16, 0, 16, 3, 4'b1000);
-    bring_up(1'b0, TABLE_FULL_A, TABLE_FULL_B);
-    first = scoreboard.start_frame;
-    if (skew_of_frame(first) != DESKEW_DEPTH)
-      fail($sformatf("bench: aligned with a skew of %0d", skew_of_frame(first)));
-    expect_cal_ctrl(0, 0, 0, 0, 0, 0, 0);
-
-    // armed and acknowledged; 3A stays on calendar A for two frames, in
-    // which the A and then the B instances send a bad CRC
-    prepare_switch(first + 1, 1'b1, NEVER_INSTANCE);
-    streams.plan_c[(first + 2) % 64] = ~NEVER_INSTANCE;
-    streams.plan_crc_bad[(first + 1) % 64] = 8'h55;
-    streams.plan_crc_bad[(first + 2) % 64] = 8'hAA;
-    held_frame(first + 1);
-    full_skew_window(3, "calendar switch run");
-    read_high_water(marks);
-    $display("skew %0d: high-water marks %0d %0d %0d %0d words", DESKEW_DEPTH, marks[0], marks[1], marks[2],
-             marks[3]);
-    for (int m = 0; m < 4; m++)
-      if (marks[m] > 256)
-        fail($sformatf("member %0d high-water mark %0d words at a skew of %0d", m, marks[m], DESKEW_DEPTH));
-
-    // CRC seen flags, 168 cycles apart from member to member
+    string name;
+    order_members(data_frame, order);
+    for (int i = 1; i < 4; i++)
+      if (streams.frame_start_history[order[i]][data_frame % 64] -
+          streams.frame_start_history[order[i - 1]][data_frame % 64] < 100)
+        fail($sformatf("bench: frame starts of members %0d and %0d too close for the CRC seen flags", order[i - 1],
+                       order[i]));
+    if ((streams.lead[order[2]] - streams.lead[order[0]]) % 3 != 0 ||
+        (streams.lead[order[1]] - streams.lead[order[0]]) % 3 != 0)
+      fail("bench: the first three members of the CRC seen flags differ in frame start phase");
     pulses = crc_pulses;
-    for (int m = 0; m < 4; m++)
-      crc_seen_alone(m, pulses + m + 1, $sformatf("instance %0dA", m));
-    held_frame(first + 2);
-    for (int m = 0; m < 2; m++) begin
-      wait_crc_pulses(pulses + m + 5, $sformatf("instance %0dB", m));
-      latency[m] = crc_pulse_cycle - 1 - streams.frame_start_history[m][(first + 2) % 64];
-      crc_seen_alone(m, pulses + m + 5, $sformatf("instance %0dB", m));
+    for (int i = 0; i < 2; i++) begin
+      name = $sformatf("instance %0d%s", order[i], instance_b ? "B" : "A");
+      wait_crc_pulses(pulses + i + 1, name);
+      latency[i] = crc_pulse_cycle - 1 - streams.frame_start_history[order[i]][data_frame % 64];
+      crc_seen_alone(order[i], pulses + i + 1, name);
     end
     if (latency[0] != latency[1])
       fail($sformatf("bench: CRC errors %0d and %0d cycles after the frame start", latency[0], latency[1]));
-    crc_seen_race(2, first + 2, latency[0], 1, pulses + 7);
-    crc_seen_race(3, first + 2, latency[0], 0, pulses + 8);
-    $display("CRC seen: each member's flag from instance A and from B alone, a clear in the cycle after an error and one in its cycle, %0d cycles after the frame start",
-             latency[0]);
-
-    // disarmed while they disagree; the table not in use takes accesses again
-    reg_write(ADDR_CAL_CTRL, 32'h0);
-    streams.armed = 1'b0;
-    expect_cal_ctrl(1'b0, 1'b1, 1'b0, 1'b0, 1'b1, 1'b1, 1'b1);
-    expect_table_word(1, 5, 2, scoreboard.content[1]);
-
-    // 3A follows; the eight agree on B, and the group stays on A
-    wait_half(first + 3, 1);
-    if (streams.held_at_frame[(first + 3) % 64] != 8'hFF || streams.cal_of_frame[(first + 3) % 64] != 1'b0)
-      fail($sformatf("bench: frame %0d starts with C %02h on calendar %0b", first + 3,
-                     streams.held_at_frame[(first + 3) % 64], streams.cal_of_frame[(first + 3) % 64]));
-    expect_cal_ctrl(1'b0, 1'b1, 1'b0, 1'b0, 1'b1, 1'b1, 1'b1);
-    expect_eco_alarm(4'h0);
-    expect_status(1'b1, 8'hFF, 8'hFF, 8'hFF);
-    expect_no_alarms(8);
-    $display("frame %0d: the eight instances agree on calendar B after the disarm, calendar A stays", first + 3);
+    crc_seen_race(order[2], data_frame, latency[0], instance_b ? 1 : 0, pulses + 3);
+    if (!instance_b) begin
+      eco_alarm_write(32'h100 << order[2]);
+      expect_eco_alarm(4'h0);
+      crc_seen_alone(order[3], pulses + 4, $sformatf("instance %0dA", order[3]));
+    end else begin
+      wait_crc_pulses(pulses + 4, $sformatf("instance %0dB", order[3]));
+      crc_seen_expected[order[3]] = 1'b1;
+      expect_eco_alarm(4'h0);
+    end
+    $display("frame %0d: CRC seen flags from the %s instances, %0d cycles from frame start to error, a clear in the cycle %s an error",
+             data_frame, instance_b ? "B" : "A", latency[0], instance_b ? string'("after") : string'("of"));
   endtask
 
   // window from an OH period to another, latency from some members' arrivals
@@ -955,11 +962,10 @@ module fxdm_tb;
                      what, member, lowest, highest, min_low, min_high, max_low, max_high));
   endtask
 
-  // Instance 2B follows the last switch a frame late. The base revision
+  // Instance 0B follows the last switch a frame late. The base revision
   // switches with the reference instance and never notices; the ECO
-  // revision holds the calendar, raises the agreement alarm and switches
-  // at the next frame.
-  localparam logic [7:0] LATE_INSTANCE = 8'h20;
+  // revision holds the calendar and raises the agreement alarm.
+  localparam logic [7:0] LATE_INSTANCE = 8'h02;
 
   // The sustained workload: four members at full rate, all 160 slots in
   // use. Throughput is taken over three whole OH periods, after which the
@@ -983,7 +989,11 @@ module fxdm_tb;
   // following frames, each at the next offset from the boundary. All
   // eight instances change C at the first switch, within the 300 cycles of
   // skew. The run ends with ENABLE = 0 while aligned, a held switch
-  // completing with the group stopped, and a core reset in traffic.
+  // completing with the group stopped, and a core reset in traffic. With
+  // the two switches of a plain run, the ECO revision's group first runs
+  // into the next frame, in which 0B follows with the switch disarmed and
+  // 1B holds the switch again once it is armed, and the switch completes
+  // a frame later.
   task automatic test_workload();
     int first;
     int duration;
@@ -1046,6 +1056,8 @@ module fxdm_tb;
     open_window(first, 7, first + 1, 1, 4'b0001);
     switch_into(first + 1, duration);
     prepare_switch(first + 2, 1'b0, switches == 2 ? LATE_INSTANCE : 8'h00);
+    if (switches == 2)
+      streams.plan_c[(first + 3) % 64] = RELAPSE_INSTANCE;
     if (!scoreboard.measured)
       fail("bench: the window across the frame start is still open");
     check_window_blocks();
@@ -1086,6 +1098,10 @@ module fxdm_tb;
     expect_status(1'b1, 8'hFF, 8'hFF, streams.held_c);
     check_shared_client();
     check_boundaries();
+    if (eco && switches == 2) begin
+      follow_disarmed(first + 3, 1'b0);
+      held_frame(first + 3, 1'b0);
+    end
 
     // ENABLE = 0 while aligned stops the readers for good
     scoreboard.allow_restart();
@@ -1097,7 +1113,7 @@ module fxdm_tb;
     reg_expect(ADDR_FILL01, 32'h0);
     reg_expect(ADDR_FILL23, 32'h0);
     if (streams.armed)
-      finish_held_switch(first + switches + 1);
+      finish_held_switch(eco && switches == 2 ? first + 4 : first + switches + 1);
 
     core_reset_in_streams();
   endtask
@@ -1260,8 +1276,10 @@ module fxdm_tb;
   // The register map, the AHB reset sweeps and the table accesses run
   // while the streams lock, with a skew of DESKEW_DEPTH + 1, ENABLE = 1 and
   // no table written: the skew alarm comes at each OH frame (one by default,
-  // +skew_frames=N for more) and nothing reaches the client bus. With one
-  // cycle less skew and both tables written, the group aligns on calendar B
+  // +skew_frames=N for more) and nothing reaches the client bus. In the
+  // last of these frames every A instance sends a bad CRC for the CRC seen
+  // flags of the metal revision. With one cycle less skew and both tables
+  // written, the group aligns on calendar B
   // at the next frame with the earliest buffer nearly full, while OMF is
   // wrong on every instance and instance 1A still shows C = 0, which sets
   // the agreement alarm of the ECO revision. The headroom flags are tried
@@ -1271,11 +1289,12 @@ module fxdm_tb;
   // is bad, OMF is wrong again on 3A and the B instances, and 3A loses
   // Lock. In the next frame OMF is wrong once more on the other A instances
   // and 0B to 2B send a bad OH block 1. Alignment restarts once 3A is back
-  // in Lock, in the other write phase. The core alone is then reset in
-  // traffic, with C = 1 on every instance, and the group realigns on
-  // calendar B once the restarted streams lock. A long gap on member 3 then
-  // overflows the others, which sets the headroom flag of member 0 at the
-  // reset threshold.
+  // in Lock, in the other write phase, where every B instance sends a bad
+  // CRC for the CRC seen flags and the races of their clears. The core
+  // alone is then reset in traffic, with C = 1 on every instance, and the
+  // group realigns on calendar B once the restarted streams lock, now with
+  // member 3 the latest. A long gap on member 3 then overflows the others,
+  // which sets the headroom flag of member 0 at the reset threshold.
   localparam int STRAGGLER = 2;
 
   // The first three OH periods after an alignment at DESKEW_DEPTH meet every
@@ -1318,6 +1337,7 @@ module fxdm_tb;
     streams.set_all_c_from(14, 1'b1);
     for (int f = 14; f <= 16 + skew_frames; f++)
       streams.plan_c[f % 64][STRAGGLER] = 1'b0;
+    streams.plan_crc_bad[(15 + skew_frames) % 64] = 8'h55;
     streams.start(15);
 
     // register port checks while the streams lock
@@ -1348,10 +1368,11 @@ module fxdm_tb;
 
     // skew of DESKEW_DEPTH, tables, enable
     reg_write(ADDR_CTRL, 32'h0);
-    streams.gap(0, streams.next_frame_start_cycle(2) - streams.next_frame_start_cycle(0) - DESKEW_DEPTH);
     write_table(0, TABLE_FULL_A);
     write_table(1, TABLE_SPARSE);
     reg_write(ADDR_CTRL, 32'h1);
+    crc_seen_frame(15 + skew_frames, 1'b0);
+    streams.gap(0, streams.next_frame_start_cycle(2) - streams.next_frame_start_cycle(0) - DESKEW_DEPTH);
     open_window(16 + skew_frames, 0, 16 + skew_frames, 3, 4'b0100);
     scoreboard.expect_run();
     wait_aligned(FRAME_CYCLES_MIN + 2000, "at a skew of DESKEW_DEPTH");
@@ -1415,13 +1436,15 @@ module fxdm_tb;
       @(posedge core_clk);
     unpark_ahb();
     scoreboard.expect_quiet();
-    crc[0] = 1;
+    for (int k = 0; k < 8; k += 2)
+      crc[k] = 1;
+    crc[0] = 2;
     crc[5] = 1;
     crc_seen_expected = 4'b0101;
     expect_counters(crc, 1, skew_frames, 0, 0, 1, 5);
     reg_expect(ADDR_RX_CAL, 32'h0000_1010);
-    if (scoreboard.alarm_count[ALARM_CRC] != 2 || scoreboard.alarm_count[ALARM_CAL] != 1)
-      fail($sformatf("%0d CRC alarms and %0d calendar alarms, expected 2 and 1",
+    if (scoreboard.alarm_count[ALARM_CRC] != 6 || scoreboard.alarm_count[ALARM_CAL] != 1)
+      fail($sformatf("%0d CRC alarms and %0d calendar alarms, expected 6 and 1",
                      scoreboard.alarm_count[ALARM_CRC], scoreboard.alarm_count[ALARM_CAL]));
     expect_status(1'b0, 8'hBF, 8'h15, 8'hFE);
     if (!mux_alarm[ALARM_LOCK] || !mux_alarm[ALARM_MF_LOCK])
@@ -1445,7 +1468,7 @@ module fxdm_tb;
     reg_write(ADDR_HWM01, 32'h0);
     reg_write(ADDR_HWM23, 32'h0);
     open_window(first + 3, 0, first + 3, 3, 4'b0100);
-    streams.plan_crc_bad[(first + 3) % 64] = 8'h20;
+    streams.plan_crc_bad[(first + 3) % 64] = 8'hAA;
 
     // back in Lock, alignment restarts
     scoreboard.expect_run();
@@ -1455,10 +1478,12 @@ module fxdm_tb;
     if (skew_of_frame(first + 3) != DESKEW_DEPTH)
       fail($sformatf("bench: realigned with a skew of %0d", skew_of_frame(first + 3)));
     expect_status(1'b1, 8'hFF, 8'hBF, 8'hFF);
+    crc_seen_frame(first + 3, 1'b1);
+    park_ahb();
     while (!scoreboard.measured)
       @(posedge core_clk);
+    unpark_ahb();
     full_skew_window(2, "second write phase");
-    crc_seen_expected = 4'b0100;
     reg_expect(ADDR_CRC_COUNT0 + 12'h14, 32'h2);
     read_high_water(marks);
     $display("skew %0d, second write phase: high-water marks %0d %0d %0d %0d words", DESKEW_DEPTH, marks[0],
@@ -1477,8 +1502,7 @@ module fxdm_tb;
     reg_write(ADDR_LOCK_LOSS_COUNT, 32'h0);
     reg_write(ADDR_MF_LOSS_COUNT, 32'h0);
     reg_write(ADDR_SKEW_COUNT, 32'h0);
-    for (int k = 0; k < 8; k++)
-      crc[k] = 0;
+    crc = '{0, 1, 1, 1, 1, 0, 1, 1};
     expect_counters(crc, 0, 0, 0, 0, 0, 0);
     expect_eco_alarm(4'h0);
 
@@ -1486,21 +1510,39 @@ module fxdm_tb;
     // The CRC seen flag of member 2, set by a CRC error on 2B in the
     // realigned frame, must not survive it.
     // The streams restart on an instance A block, here just before the next
-    // frame and again with a skew of DESKEW_DEPTH (member 0 a cycle late), so
-    // the instances lock anew one frame later. The first aligned frame must
-    // take table B, and no change of C may be seen.
+    // frame and again with a skew of DESKEW_DEPTH, so the instances lock
+    // anew one frame later. The first aligned frame must take table B, and
+    // no change of C may be seen. In the base revision member 0 restarts a
+    // cycle late. In the ECO and metal revisions table B is made full, and
+    // the members restart with member 3 the latest and a lead of 32 blocks,
+    // which puts every frame start of the alignment on block 0 of its deskew
+    // word, so the three members ahead of the latest refill their repack
+    // queues from there, which the alignments above never do. Their first
+    // three OH periods are then measured. The base revision keeps the
+    // shorter restart, so that its bench stays within its time.
 
     core_reset_in_streams();
     for (int b = 0; b < 8; b++)
       scoreboard.alarm_count[b] = 0;
-    streams.delay[0] = 1;
-    streams.start(first + 4);
+    for (int k = 0; k < 8; k++)
+      crc[k] = 0;
+    if (eco) begin
+      set_start(32, 32, 32, 32, 0, 168, 336, DESKEW_DEPTH);
+      streams.start(first + 4);
+      write_table(1, TABLE_FULL_B);
+      open_window(first + 5, 0, first + 5, 3, 4'b1000);
+    end else begin
+      streams.delay[0] = 1;
+      streams.start(first + 4);
+    end
     reg_write(ADDR_CTRL, 32'h1);
     scoreboard.expect_run();
     wait_aligned(FRAME_CYCLES_MIN + 2000, "after a core reset in traffic");
     if (scoreboard.start_frame != first + 5 || scoreboard.cal_now != 1'b1)
       fail($sformatf("after a core reset: aligned at frame %0d on calendar %0b, expected frame %0d on calendar 1",
                      scoreboard.start_frame, scoreboard.cal_now, first + 5));
+    if (skew_of_frame(first + 5) != DESKEW_DEPTH)
+      fail($sformatf("bench: aligned after a core reset with a skew of %0d", skew_of_frame(first + 5)));
     wait_half(first + 5, 3 * CAL_ENTRIES);
     reg_expect(ADDR_CAL_CTRL, 32'h0000_0430, 32'hFFFF_FFFD);
     expect_status(1'b1, 8'hFF, 8'h00, 8'hFF);
@@ -1508,6 +1550,19 @@ module fxdm_tb;
     if (scoreboard.alarm_count[ALARM_CAL] != 0)
       fail($sformatf("%0d unexpected-calendar alarms after a core reset", scoreboard.alarm_count[ALARM_CAL]));
     $display("core reset in traffic: realigned at frame %0d on calendar B", scoreboard.start_frame);
+    if (eco) begin
+      park_ahb();
+      while (!scoreboard.measured)
+        @(posedge core_clk);
+      unpark_ahb();
+      full_skew_window(3, "after a core reset");
+      read_high_water(marks);
+      $display("skew %0d, member 3 the latest: high-water marks %0d %0d %0d %0d words", DESKEW_DEPTH, marks[0],
+               marks[1], marks[2], marks[3]);
+      for (int m = 0; m < 4; m++)
+        if (marks[m] > 256)
+          fail($sformatf("member %0d high-water mark %0d words at a skew of %0d", m, marks[m], DESKEW_DEPTH));
+    end
 
     // overflow: member 3 stops for 800 cycles while the others write on
     scoreboard.allow_restart();
@@ -1984,6 +2039,10 @@ module fxdm_tb;
     metal = revision == "metal";
     streams.agreement_rule = eco;
     scoreboard.agreement_rule = eco;
+    if ($test$plusargs("switches=") || $test$plusargs("skew_frames="))
+      $display("mux_alarm[6:0] not held to a recorded trace: the run differs from the recorded one");
+    else
+      scoreboard.load_alarm_trace(eco ? {test, "_eco"} : test);
     power_on();
     case (test)
       "workload": test_workload();
@@ -1992,11 +2051,13 @@ module fxdm_tb;
         test_regs();
         demux_unit.run();
       join
-      "agreement": test_agreement();
       default: fail($sformatf("unknown test %s", test));
     endcase
     if (deferred != "")
       fail(deferred);
+    if (scoreboard.trace_checked && scoreboard.alarm_trace[scoreboard.trace_next] != '1)
+      fail($sformatf("mux_alarm trace: the run ended before the recorded cycle %0d",
+                     scoreboard.alarm_trace[scoreboard.trace_next][39:8]));
     if (failures == 0) begin
       $display("test %s, %s revision: %0d cycles, %0d output halves, %0d register transfers, %0d agreement alarms",
                test, revision, cycle, scoreboard.halves, ahb.transfers, scoreboard.agreement_alarms);

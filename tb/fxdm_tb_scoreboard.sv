@@ -76,6 +76,17 @@ module fxdm_tb_scoreboard
   int agreement_rise;
   int agreement_alarms;
 
+  // mux_alarm[6:0] must repeat the recorded trace of the run in every
+  // revision, cycle by cycle. The trace lists each cycle in which bits 6:2
+  // are not all 0 or bits 1:0 change, after a first entry that counts them.
+  // tb/alarm_trace.py writes it from the log of a passing run, one for the
+  // base revision and one that the ECO and metal revisions share.
+  localparam int TRACE_ENTRIES = 256;
+  logic [39:0] alarm_trace [TRACE_ENTRIES];
+  bit trace_checked;
+  int trace_next;
+  logic [1:0] trace_levels;
+
   // lanes of the bus, taken apart once for every check below
   logic [65:0] lane_data [12];
   logic [15:0] lane_id [12];
@@ -156,6 +167,9 @@ module fxdm_tb_scoreboard
     agreement_clearing = 1'b0;
     agreement_rise = -1;
     agreement_alarms = 0;
+    trace_checked = 1'b0;
+    trace_next = 1;
+    trace_levels = 2'b00;
     last_data = '0;
     last_id = '0;
     last_alarm = '0;
@@ -167,6 +181,23 @@ module fxdm_tb_scoreboard
       client_last[client] = -1;
     check_against_model();
   end
+
+  task automatic load_alarm_trace(string name);
+    string file;
+    int count;
+    file = {"tb/alarm_trace_", name, ".hex"};
+    for (int i = 0; i < TRACE_ENTRIES; i++)
+      alarm_trace[i] = '1;
+    $readmemh(file, alarm_trace);
+    count = 0;
+    while (count + 1 < TRACE_ENTRIES && alarm_trace[count + 1] != '1)
+      count++;
+    if (alarm_trace[0] == '1 || alarm_trace[0][39:8] != 32'(count))
+      stop_run($sformatf("bench: %s holds no valid trace of %0d entries", file, count));
+    trace_next = 1;
+    trace_levels = 2'b00;
+    trace_checked = 1'b1;
+  endtask
 
   // first lane field of the entry that a half reads
   function automatic int unsigned entry_base(int table_index, int half);
@@ -493,6 +524,18 @@ module fxdm_tb_scoreboard
       end
       if (mux_alarm[6:2] != '0 || mux_alarm[1:0] != last_alarm[1:0] || mux_alarm[7] != last_alarm[7])
         $display("cycle %0d: mux_alarm %08b", cycle, mux_alarm);
+      if (trace_checked) begin
+        logic [6:0] expected;
+        expected = {5'b00000, trace_levels};
+        if (alarm_trace[trace_next][39:8] == 32'(cycle)) begin
+          expected = alarm_trace[trace_next][6:0];
+          trace_levels = expected[1:0];
+          trace_next++;
+        end
+        if (mux_alarm[6:0] !== expected)
+          stop_run($sformatf("cycle %0d: mux_alarm[6:0] %07b, the recorded trace gives %07b", cycle, mux_alarm[6:0],
+                             expected));
+      end
       if (client_valid == '0) begin
         if (cycle >= hold_from && (client_data != last_data || client_id != last_id))
           stop_run($sformatf("cycle %0d: client data or id changed in a cycle with no output", cycle));
