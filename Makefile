@@ -111,6 +111,10 @@ $(BUILD)/$(1)/views/$(1).lef: $(BUILD)/$(1)/stamps/views
 	@$$(call level_env,$(1)) VIEW=lef $(PNR_RUN) flow/views.tcl > $(BUILD)/$(1)/views_lef.log 2>&1 \
 	  || { tail -20 $(BUILD)/$(1)/views_lef.log; exit 1; }
 
+# The abstract's session also writes the spare table.
+$(BUILD)/$(1)/views/$(1)_spares.txt: $(BUILD)/$(1)/views/$(1).lef
+	@test -f $$@ || { echo "no spare table $$@ beside $$<"; exit 1; }
+
 $(BUILD)/$(1)/views/$(1)_%.lib: $(BUILD)/$(1)/stamps/views
 	@echo "$$* timing view of $(1)"
 	@$$(call level_env,$(1)) VIEW=$$* $(PNR_RUN) flow/views.tcl > $(BUILD)/$(1)/views_$$*.log 2>&1 \

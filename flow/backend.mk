@@ -80,7 +80,7 @@ $(BUILD)/$(1)/reports/6_final.png: $(BUILD)/$(1)/final.def
 
 # One whole sign-off at a time: it takes most of the machine's memory.
 # SIGNOFF_ARGS=--record renews the level's row in runs/signoff.csv.
-signoff-$(1): $(BUILD)/$(1)/final.gds pins-$(1)
+signoff-$(1): $(BUILD)/$(1)/final.gds pins-$(1) $(BUILD)/$(1)/views/$(1)_spares.txt
 	@mkdir -p $(BUILD)/signoff
 	@echo "sign-off of $(1)"
 	@$(SIGNOFF) run signoff/$(1).toml --out $(BUILD)/signoff/$(1) $(SIGNOFF_ARGS) > $(BUILD)/signoff/$(1).log 2>&1; \

@@ -65,6 +65,10 @@ $(2)/views/fxdm_top.lef: $(2)/stamps/views
 	@$$(call level_env,fxdm_top) LEVEL_DIR=$(2) SDC_FILE=$$(fxdm_top_SDC) VIEW=lef \
 	  $$(PNR_RUN) flow/views.tcl > $(2)/views_lef.log 2>&1 || { tail -20 $(2)/views_lef.log; exit 1; }
 
+# The abstract's session also writes the spare table.
+$(2)/views/fxdm_top_spares.txt: $(2)/views/fxdm_top.lef
+	@test -f $$@ || { echo "no spare table $$@ beside $$<"; exit 1; }
+
 $(2)/views/fxdm_top_%.lib: $(2)/stamps/views
 	@echo "$$* timing view of the $(3) revision of fxdm_top"
 	@$$(call level_env,fxdm_top) LEVEL_DIR=$(2) SDC_FILE=$$(fxdm_top_SDC) VIEW=$$* \
@@ -115,19 +119,18 @@ $(foreach revision,$(HANDOFF_REVISIONS),\
 # level's spare cell table goes in where the level has one.
 HANDOFF_LEVELS := fxdm_top fxdm_member fxdm_demux
 handoff_files = $(1)/final.gds:fxdm_top.gds $(1)/final.v:fxdm_top.v $(1)/views/fxdm_top.lef:fxdm_top.lef \
-  $(1)/views/fxdm_top_pins.txt:fxdm_top_pins.txt $(call spare_file,$(1),fxdm_top,) \
+  $(1)/views/fxdm_top_pins.txt:fxdm_top_pins.txt $(1)/views/fxdm_top_spares.txt:fxdm_top_spares.txt \
   $(foreach corner,SS FF TT,$(1)/views/fxdm_top_$(corner).lib:fxdm_top_$(corner).lib \
     $(1)/views/fxdm_top_$(corner).spef:fxdm_top_$(corner).spef \
     $(foreach mode,func shift,$(1)/handoff/fxdm_top_$(mode)_$(corner).sdc:fxdm_top_$(mode)_$(corner).sdc)) \
   $(foreach mode,func shift,$(foreach corner,SS FF,$(1)/handoff/timing_$(mode)_$(corner).txt:timing/fxdm_top_$(mode)_$(corner).txt)) \
   $(foreach level,fxdm_member fxdm_demux,$(call partition_files,$(level)))
 partition_files = $(BUILD)/$(1)/views/$(1).lef:$(1)/$(1).lef $(BUILD)/$(1)/views/$(1).v:$(1)/$(1).v \
-  $(BUILD)/$(1)/views/$(1)_pins.txt:$(1)/$(1)_pins.txt $(call spare_file,$(BUILD)/$(1),$(1),$(1)/) \
+  $(BUILD)/$(1)/views/$(1)_pins.txt:$(1)/$(1)_pins.txt $(BUILD)/$(1)/views/$(1)_spares.txt:$(1)/$(1)_spares.txt \
   $(foreach corner,SS FF TT,$(BUILD)/$(1)/views/$(1)_$(corner).lib:$(1)/$(1)_$(corner).lib \
     $(BUILD)/$(1)/views/$(1)_$(corner).spef:$(1)/$(1)_$(corner).spef \
     $(foreach mode,func shift,$(BUILD)/$(1)/handoff/$(1)_$(mode)_$(corner).sdc:$(1)/$(1)_$(mode)_$(corner).sdc)) \
   $(foreach mode,func shift,$(foreach corner,SS FF,$(BUILD)/$(1)/handoff/timing_$(mode)_$(corner).txt:timing/$(1)_$(mode)_$(corner).txt))
-spare_file = $(addsuffix :$(3)$(2)_spares.txt,$(wildcard $(1)/views/$(2)_spares.txt))
 
 # Kit libraries by corner, in the order that every timing of the folder reads them
 HANDOFF_KIT = $(foreach corner,SS FF TT,$(addprefix $(corner):,$(LIBS_$(corner))))
@@ -206,8 +209,8 @@ check-handoff-folder:
 define handoff_rules
 handoff-$(1): $(foreach level,fxdm_member fxdm_demux,pins-$(level) constraints-$(level)) \
   $(foreach name,$(call revision_name,$(1)),pins-$(name) views-$(name) constraints-$(name)) \
-  $(wildcard $(call revision_dir,$(1))/views/fxdm_top_spares.txt \
-    $(foreach level,fxdm_member fxdm_demux,$(BUILD)/$(level)/views/$(level)_spares.txt))
+  $(call revision_dir,$(1))/views/fxdm_top_spares.txt \
+  $(foreach level,fxdm_member fxdm_demux,$(BUILD)/$(level)/views/$(level)_spares.txt)
 	$$(call handoff_folder,$(1),$(call revision_dir,$(1)))
 
 check-handoff-$(1):
@@ -228,14 +231,14 @@ clean-handoff:
 # Sign-off
 
 # One whole sign-off at a time: it takes most of the machine's memory.
-signoff-eco: $(ECO_DIR)/final.gds pins-eco
+signoff-eco: $(ECO_DIR)/final.gds pins-eco $(ECO_DIR)/views/fxdm_top_spares.txt
 	@mkdir -p $(BUILD)/signoff
 	@echo "sign-off of the ECO revision of fxdm_top"
 	@$(SIGNOFF) run signoff/fxdm_top_eco.toml --out $(BUILD)/signoff/fxdm_top_eco $(SIGNOFF_ARGS) \
 	  > $(BUILD)/signoff/fxdm_top_eco.log 2>&1; status=$$?; tail -1 $(BUILD)/signoff/fxdm_top_eco.log; exit $$status
 .PHONY: signoff-eco
 
-signoff-metal: $(metal_top_DIR)/final.gds pins-metal
+signoff-metal: $(metal_top_DIR)/final.gds pins-metal $(metal_top_DIR)/views/fxdm_top_spares.txt
 	@mkdir -p $(BUILD)/signoff
 	@echo "sign-off of the metal revision of fxdm_top"
 	@$(SIGNOFF) run signoff/fxdm_top_metal.toml --out $(BUILD)/signoff/fxdm_top_metal $(SIGNOFF_ARGS) \

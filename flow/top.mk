@@ -154,7 +154,7 @@ $(fxdm_top_DIR)/reports/6_final.png: $(fxdm_top_DIR)/final.def flow/fxdm_top/pic
 	  || { tail -20 $(fxdm_top_DIR)/picture_final.log; exit 1; }
 
 # One whole sign-off at a time: it takes most of the machine's memory.
-signoff-fxdm_top: $(fxdm_top_DIR)/final.gds pins-fxdm_top
+signoff-fxdm_top: $(fxdm_top_DIR)/final.gds pins-fxdm_top $(fxdm_top_DIR)/views/fxdm_top_spares.txt
 	@mkdir -p $(BUILD)/signoff
 	@echo "sign-off of fxdm_top"
 	@$(SIGNOFF) run signoff/fxdm_top.toml --out $(BUILD)/signoff/fxdm_top $(SIGNOFF_ARGS) > $(BUILD)/signoff/fxdm_top.log 2>&1; \

@@ -80,3 +80,13 @@ signoff-22,fxdm_top-eco,signoff,102.7,0.0,11.9,,0,1308,8b8279d,SIGNOFF PASS at t
 spares-1,fxdm_member,final,21.2,0.0,9.3,35,0,,eb82e13,spare groups added: 11 groups (154 cells) fixed as placed; start utilization 54.34% with spares and 53.91% without; 19437 cells
 spares-1,fxdm_demux,final,7.8,0.0,12.7,9,0,,eb82e13,spare groups added: 12 groups (168 cells) fixed as placed; start utilization 46.48% with spares and 46.19% without; worst path an input with 112 ps of hold buffers; 25574 cells
 spares-1,fxdm_top,final,65.3,0.0,12.0,239,0,,eb82e13,spare groups added: 18 groups (252 cells) and the 16 revision tie cells fixed as placed; free-region utilization 3.00% with spares and 2.91% without; 13399 cells
+handoff-1,handoff,handoff,,,,,,,eb82e13,hand-off SDC per mode and corner written from the routed layouts of release 1.0 and timed from the folder alone: every level of base and eco equal to its reports to 1 fs; the router's timer had read base func SS +45.7 ps where the open timer and sign-off read +97.6 and +99.2
+metal-1,fxdm_top-metal,metal,69.8,0.0,7.0,,0,,e195e57,change 3 on spare cells of the ECO revision on the spares base: 25 spares used (21 gates and 4 flops); 53 nets touched; 0 cells added, removed, resized or moved; EQUIVALENT with the RTL of all three patches
+signoff-23,fxdm_top-metal,signoff,,,,,,,6f579a3,pre-check on the build of metal-1: clocks fail on one pin: mux_alarm[7] CLK at 81.2 ps against 60 ps at TT; its ECO flop had joined a clock leaf 135 um away because the leaf beside it has held wires
+eco-fix-1,fxdm_top-eco,eco-step1,66.7,0.0,11.8,,0,,c86759b,a held clock leaf costs 100 um and is no longer out of reach: mux_alarm[7] joins the leaf 6 um away; 55 added; 10 removed; step 2: 168 added; 68 removed; hold at FF +11.8 ps (was +6.7)
+signoff-24,fxdm_demux,signoff,10.1,0.0,12.2,,0,,6f579a3,pre-check on the spares base: every check passes but record; setup +10.1 ps against +32.1 ps of release 1.0 (the spare groups' cost)
+signoff-25,fxdm_top-eco,signoff,71.2,0.0,11.9,,0,,c86759b,pre-check after eco-fix-1: clocks pass 16 of 16; levels and record fail as expected with no partition runs in that build folder; bench 41 s at a load of about 30
+bench-1,fxdm_top-eco,bench,,,,,,,1acc4b8,agreement run folded into workload and errors: 1.60 to 1.31 M cycles; 36.8 to 27.3 s side by side at a load of 30 to 37; base bench unchanged at 1.06 M cycles
+signoff-26,fxdm_member,signoff,28.8,0.0,12.5,,0,2911,1acc4b8,record-2 from an empty build folder: SIGNOFF PASS with --record (mutants 27 of 30 and 20 of 20; IR 0.46%; 38.1 mW; bench 20.9 s)
+signoff-27,fxdm_demux,signoff,10.1,0.0,12.2,,0,4025,1acc4b8,record-2: SIGNOFF PASS with --record (mutants 30 of 30 and 20 of 20; IR 0.33%; 27.1 mW; bench 26.8 s)
+signoff-28,fxdm_top,signoff,,,,,,,1acc4b8,record-2 stops: rebuilt cannot run because make signoff built no spare table of the base top (the views stage writes it and sign-off of the top did not ask for views); every other check passes
