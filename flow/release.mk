@@ -238,7 +238,10 @@ signoff-eco: $(ECO_DIR)/final.gds pins-eco $(ECO_DIR)/views/fxdm_top_spares.txt
 	  > $(BUILD)/signoff/fxdm_top_eco.log 2>&1; status=$$?; tail -1 $(BUILD)/signoff/fxdm_top_eco.log; exit $$status
 .PHONY: signoff-eco
 
-signoff-metal: $(metal_top_DIR)/final.gds pins-metal $(metal_top_DIR)/views/fxdm_top_spares.txt
+# The step itself reads the mapping table, not the RTL tree or the reference
+# netlist, so sign-off asks for both here.
+signoff-metal: $(metal_top_DIR)/final.gds pins-metal $(metal_top_DIR)/views/fxdm_top_spares.txt \
+  $(metal_DIR)/rtl/fxdm_top.sv $(metal_top_DIR)/synth.v
 	@mkdir -p $(BUILD)/signoff
 	@echo "sign-off of the metal revision of fxdm_top"
 	@$(SIGNOFF) run signoff/fxdm_top_metal.toml --out $(BUILD)/signoff/fxdm_top_metal $(SIGNOFF_ARGS) \
