@@ -90,3 +90,14 @@ bench-1,fxdm_top-eco,bench,,,,,,,1acc4b8,agreement run folded into workload and 
 signoff-26,fxdm_member,signoff,28.8,0.0,12.5,,0,2911,1acc4b8,record-2 from an empty build folder: SIGNOFF PASS with --record (mutants 27 of 30 and 20 of 20; IR 0.46%; 38.1 mW; bench 20.9 s)
 signoff-27,fxdm_demux,signoff,10.1,0.0,12.2,,0,4025,1acc4b8,record-2: SIGNOFF PASS with --record (mutants 30 of 30 and 20 of 20; IR 0.33%; 27.1 mW; bench 26.8 s)
 signoff-28,fxdm_top,signoff,,,,,,,1acc4b8,record-2 stops: rebuilt cannot run because make signoff built no spare table of the base top (the views stage writes it and sign-off of the top did not ask for views); every other check passes
+record-3-step1,fxdm_top-eco,eco-step1,66.7,0.0,11.8,,0,,0f6315b,calendar agreement on the base of record-3: 55 cells added; 10 removed; 0 resized; 0 moved; 406 nets rerouted; no router violation; revision bit 0 moved to its tie-high net
+record-3-step2,fxdm_top-eco,eco-step2,68.6,0.0,11.8,,0,,0f6315b,headroom flags on step 1: 168 cells added; 68 removed; 0 resized; 0 moved; 740 nets rerouted; no router violation
+record-3-metal,fxdm_top-metal,metal,68.8,0.0,11.8,,0,,0f6315b,CRC seen flags on spares of the eco revision: 25 spares used (21 gates and 4 flops); 53 nets touched; 51 rerouted; 0 cells added; removed; resized or moved; no router violation; paths through spares +196.9 ps SS and +17.8 ps FF
+signoff-29,fxdm_member,signoff,28.8,0.0,12.5,,0,2911,0f6315b,record-3 from an empty build folder: SIGNOFF PASS with --record (mutants 27 of 30 and 20 of 20; IR 0.46%; 38.1 mW; bench 27.0 s)
+signoff-30,fxdm_demux,signoff,10.1,0.0,12.2,,0,4025,0f6315b,record-3: SIGNOFF PASS with --record (mutants 30 of 30 and 20 of 20; IR 0.33%; 27.1 mW; bench 29.7 s)
+signoff-31,fxdm_top,signoff,67.1,0.0,12.0,,0,1340,0f6315b,record-3: SIGNOFF PASS with --record (mutants 29 of 30 and 19 of 20; IR 0.85%; 183.1 mW; bench 29.9 s)
+signoff-32,fxdm_top-eco,signoff,71.2,0.0,11.9,,0,1358,0f6315b,record-3: SIGNOFF PASS with --record (frozen: 218 cells added; 74 removed; none moved or resized; 1043 nets rerouted; mutants 29 of 30 and 19 of 20; IR 0.85%; 182.9 mW; bench 31.0 s)
+signoff-33,fxdm_top-metal,signoff,72.0,0.0,11.9,,,,0f6315b,record-3 stops: no RTL tree and no reference netlist of the metal revision (the metal step reads its mapping table and the sign-off target asked only for the layout); 18 checks pass; frozen and slack among them
+signoff-34,fxdm_top-metal,signoff,72.0,0.0,11.9,,0,1358,6076f65,record-3 continued on the same build folder after the metal sign-off target asked for the RTL tree and reference netlist: SIGNOFF PASS with --record (frozen against eco: 0 cells added; removed; resized or moved; base layers unchanged; 53 nets rerouted; mutants 29 of 30 and 19 of 20; IR 0.85%; 182.9 mW; bench 31.1 s)
+handoff-2,handoff,handoff,,,,,,,6076f65,hand-off folders of base; eco and metal built on the record-3 build (62 files each with SDC per mode and corner and spare tables) and each timed from its own files by check-handoff: every figure equal to its reports (144 items)
+record-3-checks,checks,checks,,,,,,,6076f65,own checks on the record-3 build: base (scan flush; reset; flat timing; targets) and eco and metal (the same and the supply grid; with fault cases) all pass

@@ -7,33 +7,36 @@ through one deskew buffer per member, and steers the twelve data blocks of each
 cycle through a scheduled crossbar onto a client bus of twelve tagged lanes. It
 is built in ASAP7 at 1,041.67 MHz (960 ps) as a top with two hardened
 partitions: the member partition, placed four times, and the demux partition.
-Two revisions are delivered. The ECO revision adds a calendar switch agreement
-check and deskew headroom flags to the base revision, as two ECOs on the base's
-routed database (doc/eco.rst).
+Three revisions of the top are delivered on one base. The `eco` revision adds
+a calendar switch agreement check and deskew headroom flags as two ECOs on the
+base's routed database, and the `metal` revision adds a CRC seen flag per
+member to `eco` in metal alone, on the spare cells that every level carries
+(doc/eco.rst). `CONFIG.REVISION` reads 0, 1 and 2 in the three.
 
 ![Top level after routing](doc/images/fxdm_top.png)
 
-The picture is the routed base top of run `record-1` (commit 93bafcc, made by
+The picture is the routed base top of run `record-3` (commit 0f6315b, made by
 `make gds-fxdm_top readme-picture`): the four members along the south edge, the
 demux at the north centre, the register core west of the demux's south-west
-corner, the top's own logic and repeaters in the channels, and the rows of port
-buffers along the south and north edges.
+corner, the top's own logic, spare groups and repeaters in the channels, and
+the rows of port buffers along the south and north edges.
 
-## Release 1.0
+## Release 1.1, in progress
 
-Release 1.0 is the commit that carries this README. Its figures come from run
-`record-1` (runs/record_1.rst): a build folder that started empty, every level
-of both revisions rebuilt to GDS by `make signoff SIGNOFF_ARGS=--record` with
-the flow of commit 93bafcc, each level signed off and its figures recorded, and
-the project's own checks and the hand-off folders built on the result. Every
-level of both revisions gives SIGNOFF PASS. The pass stopped twice on the way
-(the demux's power check, the ECO's slews), and each fix (8db8d90, e33b384,
-8b8279d) left the layouts of the levels before it as built, so the pass went
-on from the failed level on the same folder. The second pass, at the release bars (`--release`, which also
-compare every figure with the recorded ones), ran on the same build folder
-with the sign-off inputs of commit 8b8279d: every level of both revisions gives
-SIGNOFF PASS there too (member `signoff-19`, demux `signoff-20`, base top
-`signoff-21`, ECO revision `signoff-22`).
+This README gives the state of release 1.1. Its figures come from run
+`record-3` (runs/record_3.rst): `make signoff SIGNOFF_ARGS=--record` of commit
+0f6315b from an empty build folder at the pinned 4 threads. It rebuilt every
+level and the three revisions of the top to GDS and gave SIGNOFF PASS with
+recorded figures for the member (`signoff-29`), the demux (`signoff-30`), the
+base top (`signoff-31`) and the `eco` revision (`signoff-32`) in one run. It
+stopped at the `metal` revision (`signoff-33`), whose sign-off found neither
+its RTL tree nor its reference netlist: the metal step reads its mapping
+table, so building its layout had built neither, and the sign-off target did
+not ask for them. With that prerequisite added (6076f65), the `metal`
+revision was signed off on the same build folder (`signoff-34`, SIGNOFF PASS with recorded figures). On the same build folder the hand-off folders of the three revisions were built and each timed from its own files, every figure equal to its reports (`handoff-2`), and the project's own checks passed on the base revision; on `eco` and `metal` they passed too, with their fault cases (scan flush of every chain, four-state reset, flat timing, layout targets, supply grid against the base).
+The release pass at the release bars (`--release`) has not run; release 1.1
+needs it, and a recording pass that runs through without a stop, from an
+empty build folder (see below).
 
 ## Targets and results
 
@@ -41,65 +44,84 @@ Figures come from the runs named in the table; the runs are listed in
 [runs/runs.csv](runs/runs.csv) and recorded in runs/, and short excerpts of
 the sign-off reports are in runs/excerpts/. Timing is at SS (0.63 V, 100 C)
 for setup and FF for hold, with 5% derates, extracted parasitics and 29/8 ps
-uncertainty. SRAM figures rest on typical-only models and are estimates.
+uncertainty. SRAM figures rest on typical-only models and are estimates. The
+partitions are the same in all three revisions.
 
-| Target | Specification | Base revision | ECO revision | Runs | Status |
-|---|---|---|---|---|---|
-| Core clock, member | 960 ps | setup +45.8 ps, hold +11.3 ps | same partition | signoff-13 | met |
-| Core clock, demux | 960 ps | setup +32.1 ps, hold +11.9 ps | same partition | signoff-15 | met |
-| Core clock, top | 960 ps | setup +99.2 ps, hold +13.5 ps | setup +102.7 ps, hold +11.9 ps | signoff-16, signoff-18 | met |
-| Cross-level paths, flat | no negative slack | none at SS and FF, func and shift | none at SS and FF, func and shift | own check on record-1 | met |
-| Client throughput | >= 12.499 G blocks/s | 12.49939 | 12.49939 | bench workload | met |
-| Latency, latest member to client bus | <= 18 cycles | 17 in the workload, 18 in the errors run's worst-case queue alignment | same | bench | met |
-| Deskew depth | 384 to 1,024 cycles | 504 cycles (483.8 ns) | same | bench errors run | met |
-| Static IR drop | 1% per partition, 2% top | member 0.50%, demux 0.33%, top 0.85% | top 0.85% | signoff-13, -15, -16, signoff-18 | met |
-| SLVT share | <= 35% | member 5.1%, demux 0%, top 6.9% | top 6.8% | own check on record-1 | met |
-| Outlines (locked goals) | 11,200, 11,258 and 95,291 um2 | 11,200, 11,258 and 95,291 um2 | same | signoff-13, -15, -16 | met |
-| Member and demux start utilization | 54% and 46% | 53.9% and 46.2% | same | own check on record-1 | met |
-| Top outline, channels | 2.4:1, <= 12 um | 478.22 x 199.26 um, 10.152 to 10.260 um | same | own check on record-1 | met |
-| Mutants | 85% of 30, 70% of 20 | member 27/30, 19/20; demux 30/30, 20/20; top 29/30, 19/20 | top 29/30, 19/20 | signoff-13, -15, -16, signoff-18 | met |
-| Coverage | 90% lines and branches | 100% in the partitions, top 99.5% and 99.1% | top 99.5% and 99.1% | same runs | met |
-| Each ECO change | <= 300 cells added, <= 1% moved | | step 1: 53 added, 12 removed; step 2: 166 added, 73 removed; none moved or resized | record-1-step1, -step2 | met |
-| ECO equivalence | each step proved | | both steps EQUIVALENT; sign-off's equivalence on the revision | record-1 | met |
-| Supply grid of the ECO | unchanged from the base | | VDD 51,775 and VSS 52,501 special shapes, all equal to the base | own check on record-1 | met |
-| Sign-off | SIGNOFF PASS at every level | member, demux, top PASS | top PASS (frozen: 214 cells added, 80 removed, none moved) | signoff-13, -15, -16, signoff-18 | met |
-| Release bars | `signoff run --release` at every level | member, demux, top PASS | top PASS | signoff-19 to -22 | met |
+| Target | Specification | Base | `eco` | `metal` | Runs | Status |
+|---|---|---|---|---|---|---|
+| Core clock, member | 960 ps | setup +28.8 ps, hold +12.5 ps | same partition | same partition | signoff-29 | met |
+| Core clock, demux | 960 ps | setup +10.1 ps, hold +12.2 ps | same partition | same partition | signoff-30 | met |
+| Core clock, top | 960 ps | setup +67.1 ps, hold +12.0 ps | setup +71.2 ps, hold +11.9 ps | setup +72.0 ps, hold +11.9 ps | signoff-31, -32, -34 | met |
+| Cross-level paths, flat | no negative slack | none at SS and FF, func and shift | none at SS and FF, func and shift | none at SS and FF, func and shift | own checks in record-3 | met |
+| Client throughput | >= 12.499 G blocks/s | 12.49939 | 12.49939 | 12.49939 | bench workload | met |
+| Latency, latest member to client bus | <= 18 cycles | 17 in the workload, 18 in the errors run's worst-case queue alignment | same | same | bench | met |
+| Deskew depth | 384 to 1,024 cycles | 504 cycles (483.8 ns) | same | same | bench errors run | met |
+| Static IR drop | 1% per partition, 2% top | member 0.46%, demux 0.33%, top 0.85% | top 0.85% | top 0.85% | signoff-29 to -34 | met |
+| SLVT share | <= 35% | member 2.3%, demux 0.0%, top 6.3% | top 6.3% | top 6.3% | own checks in record-3 | met |
+| Outlines (locked goals) | 11,200, 11,258 and 95,291 um2 | 11,200, 11,258 and 95,291 um2 | same | same | signoff-29 to -31 | met |
+| Start utilization with spares | 54% and 46%, spares within half a point | member 54.34% (53.91% without spares), demux 46.48% (46.19% without spares) | same | same | own checks in record-3 | met |
+| Spare cells | about 0.8% of a partition's cells, about 2% of the top's | member 154 (11 groups), demux 168 (12 groups), top 252 (18 groups) and 16 revision ties | all free | 25 used (21 gates, 4 flops) | spare tables under views/ and in the hand-off | met, demux below plan (see below) |
+| Top outline, channels | 2.4:1, <= 12 um | 478.22 x 199.26 um, 10.152 to 10.260 um | same | same | own checks in record-3 | met |
+| Mutants | 85% of 30, 70% of 20 | member 27/30, 20/20; demux 30/30, 20/20; top 29/30, 19/20 | 29/30, 19/20 | 29/30, 19/20 | signoff-29 to -34 | met |
+| Coverage | 90% lines and branches | partitions 100%, top 99.5% and 99.1% | 99.5% and 99.1% | 99.5% and 99.1% | same runs | met |
+| Bench, all runs of a level in a whole sign-off run | under 40 s | member 27.0 s, demux 29.7 s, top 29.9 s | 31.0 s | 31.1 s | signoff-29 to -34 | met |
+| Each ECO change (all layers) | <= 300 cells added, <= 1% moved | | step 1: 55 added, 10 removed; step 2: 168 added, 68 removed; none moved or resized | | record-3 steps | met |
+| Change 3 (metal only) | no cell added, removed, moved or resized | | | 25 spares used (21 gates, 4 flops), 53 nets touched, 51 rerouted, no router violation; 0 cells added, removed, resized or moved | record-3 metal step, signoff-34 | met |
+| Equivalence | each step proved | | both steps EQUIVALENT (own proof), sign-off's equiv passes | EQUIVALENT with all three patches (own proof), sign-off's equiv passes | own proofs on the working build (c86759b, eco-fix-1), signoff-32, -34 | met |
+| Supply grid | unchanged from the base | | VDD and VSS equal to the base | VDD and VSS equal to the base | own checks in record-3 | met |
+| Hand-off | SDC that stands alone, timed from the folder | base | `eco` | `metal` | check-handoff on the record-3 build | met |
+| Sign-off | SIGNOFF PASS at every level | member, demux, top PASS | PASS (frozen: 218 cells added, 74 removed, none moved or resized, 1,043 nets rerouted) | PASS (frozen against `eco`: no cell added, removed, resized or moved, base layers unchanged, 53 nets rerouted) | signoff-29 to -34 | met |
+| Release bars | `signoff run --release` at every level | not yet run | not yet run | not yet run | | open |
 
 ## What is closed and what is open
 
-Closed for both revisions: the specification, interface, integration notes
-and design review (doc/), the reference and rate models (model/), the RTL of
-every unit at full size, the self-checking testbench with its figures, the
-constraints of every level and mode, every level laid out to GDS, the
-sign-off of every level (SIGNOFF PASS in run `record-1`), the project's own
-checks (scan flush of every chain, four-state reset, flat timing of the
-hierarchy, layout targets, and for the ECO revision the supply grid against
-the base), and the hand-off folders (`make handoff`: GDS, netlists, SDC of
-each mode, SPEF of each corner, timing at SS and FF in both modes, LEF and
-Liberty of the top and of each partition). The committed pin order tables and
-partition abstracts under views/ equal the ones built, which sign-off checks.
+Closed for all three revisions: the specification, interface, integration
+notes and design review (doc/), the reference and rate models (model/), the
+RTL of every unit at full size with the revision field and the three ECO
+patches, the self-checking testbench with its figures, the constraints of
+every level and mode, every level laid out to GDS with its spare groups, the
+sign-off of every level and revision (SIGNOFF PASS in run `record-3`, the `metal` revision in a continued run), the
+project's own checks on every revision (scan flush of every chain, four-state
+reset, flat timing of the hierarchy, layout targets, and for `eco` and
+`metal` the supply grid against the base), and the hand-off folders (`make
+handoff`: GDS, netlists, an SDC per mode and corner written from the routed
+layout that stands alone, SPEF of each corner, timing at SS and FF in both
+modes, LEF and Liberty of the top and of each partition, pin order and spare
+tables). `make check-handoff` times every level of each folder from the
+folder's own files and gets the figures of its timing reports. The committed
+pin order tables, spare tables and partition abstracts under views/ equal the
+ones built, which sign-off checks.
 
-The closure review (design review R13 to R17) is settled. The base floorplan
-keeps the register core in a region of its own, filled to 30% and clear of
-the top's M6 and M7 signals, and the ECO stage routes both changes there
-with no violation and moves no cell. The flow reads the top's timing within
-1.5 ps of sign-off (runs/timing_correlation.rst). The repack queue's worst
-case, 21 blocks of 21, is derived in the specification, swept in the rate
-model, asserted in the reader and run in the bench. A standalone demux in the
-testbench meets a table access at every offset from -8 to +8 of a schedule
-boundary, which caught the four collision mutants that had survived. Each
-ECO change stays within 300 cells, moves none, and is proved equivalent to
-the RTL with its patches, step by step.
+Release 1.1 answers a reading of release 1.0 and the plan for spares and a
+metal-only change (design review R18 to R21). Every level carries spare
+groups, placed after global placement beside the control logic and on a
+grid, and fixed (doc/specification.rst, Spare cells). `REVISION` comes from a
+tie-high and a tie-low cell per bit beside the read mux. The `eco` revision is
+remade on the new base, and `metal` is made from it by reconnecting 25 spare
+cells and rerouting, with no cell added, moved or resized. Sign-off's frozen
+check holds `metal` to `eco` on ports, placement, base layers, clock tree,
+pins, pin order and outline, and its equivalence check pairs the RTL's
+`crc_seen` registers with the spare flops without a setting. The testbench
+moved the `agreement` run's cases into the workload and errors runs, so the
+bench of `eco` and `metal` took 31.0 s and 31.1 s in their whole sign-off
+runs, against 59 s that a whole run of release 1.0 printed.
 
-Open: no target is open. Two things were done differently from the plan,
-and are stated here. The release pass ran on the build folder
-of the recording pass rather than on a second empty one, because a release
-run may not write the record it compares with. The recording pass itself
-stopped twice and went on from the failed level on the same folder, so no
-single uninterrupted `make signoff` from an empty folder has run since the
-fixes; `make release` does that in about three hours at 4 threads. The ECO
-revision's testbench is close to the 40 s that sign-off plans for its runs
-(see below).
+Open:
+
+- Release 1.1's record is not yet from one pass. `record-2` stopped at the
+  base top, which had no spare table (fixed in 0f6315b), and `record-3` at the
+  `metal` revision, whose RTL tree and reference netlist no target built
+  (6076f65). Each fix was found only by the clean pass, and each left the
+  layouts of the levels before it as built. The next step is one
+  `make signoff SIGNOFF_ARGS=--record` that runs through from an empty build
+  folder (about 1 h 50 min to the `metal` revision, plus its sign-off, the
+  checks and the hand-off), and then the release pass (`--release`) from an
+  empty folder. The release bars row of the table stays open until then.
+- The demux carries 12 spare groups (0.66% of its cells) rather than the
+  plan's 14, because a thirteenth put start utilization at 46.501%, past half
+  a point over 46%. Its setup slack fell from +32.1 ps (release 1.0) to
+  +10.1 ps, the member's from +45.8 ps to +28.8 ps and the top's from
+  +99.2 ps to +67.1 ps; every level still meets timing.
 
 ## Known weaknesses
 
@@ -110,8 +132,9 @@ revision's testbench is close to the 40 s that sign-off plans for its runs
   free.
 - The member's clock pin lies on its south edge, so the top's clock branches
   run partly in the strip under the members.
-- Mutants that survive, each analysed with what was tried:
-  - member 6, an inverted clock on repack slot 6's clock gate: the slot loads
+- Mutants that survive in record-3, each analysed with what was tried
+  (numbers are the draw's):
+  - member 5, an inverted clock on repack slot 6's clock gate: the slot loads
     half a cycle early, and a slot being loaded is never in the queue, so no
     output changes;
   - member 13, a stuck bit of the first word's rank: it matters only for a
@@ -120,11 +143,6 @@ revision's testbench is close to the 40 s that sign-off plans for its runs
     start needs all eight instances in Lock;
   - member 27, a lost reset term of instance B's lock select: it shows only
     after a member reset of one cycle, and the top holds it for at least 9;
-  - member 99, a lost reset term of the packer's half flag: a check that the
-    group starts after a core reset exactly as after power-on caught it in a
-    trial bench, but it needs the restart to repeat the power-on stream
-    placement, and the errors run's worst-case queue alignment leaves the
-    restart one cycle of skew apart, so the check is not in the bench;
   - top 6, a reader's offer that ignores a stopped delivery: the offer
     differs from `rd_ready` only while the reader is stopped, and at a start
     the latest member's offer is already 0, so the group's timing never
@@ -133,6 +151,9 @@ revision's testbench is close to the 40 s that sign-off plans for its runs
     during a reset only loads registers without reset, which a later landing
     overwrites before any read; output traces at both reset parities were
     identical.
+  The member's control mutant 99 (a lost reset term of the packer's half
+  flag), which release 1.0 listed as a miss, is caught by the errors run in
+  record-3.
 - With resets of the allowed width (three edges) the bench cannot show the
   core's wait for a low request after a core reset.
 - The repack queue has no margin: its worst case fills all 21 blocks, and the
@@ -145,16 +166,41 @@ revision's testbench is close to the 40 s that sign-off plans for its runs
 - The workload run holds `ahb_clk` low during its long waits to save
   simulation time, so the workload power leaves out most of the 91 AHB-side
   flops' clock activity.
-- The bench of the ECO revision, with its `agreement` run, took 31.6 s in
-  signoff-18 and up to 37 s on a loaded machine, close to the 40 s plan; the
-  base's took 25.8 s (signoff-16).
 - The router's extraction reads the member's register paths 9 to 14 ps slower
   than sign-off's, and the top's long `scan_in` wires up to 12 ps faster, where
   sign-off gives them over 90 ps of slack.
-- The ECO's frozen table lists the base cells that the changes remove by name,
-  from the stage's reports. A new base layout renames its repair buffers, and
-  the list must then be renewed.
+- The ECO's frozen table lists the base cells that the changes remove by name.
+  A new base layout renames its repair buffers, so the list is written again
+  from the steps' reports by `flow/eco/frozen_except.py`.
 - The register regions are fixed boxes for the locked outline.
+- The bench holds `mux_alarm[6:0]` to traces recorded from passing runs
+  (`tb/alarm_trace_*.hex`, written by `tb/alarm_trace.py`), one for the base
+  and one that `eco` and `metal` share. A change to the bench's timing must
+  record them again, and a trace recorded from a faulty design would hold the
+  fault. The base's errors run differs from the ECO revisions' after its core
+  reset, so the base and ECO traces differ there.
+- The base bench (member, demux, base top) was not shortened: it took
+  27.0 s, 29.7 s and 29.9 s in record-3, where the machine ran
+  nothing else. A whole sign-off on a loaded machine has read up to 42 s for
+  the member in release 1.0.
+- The hand-off check times each folder with the open timer that also wrote
+  its timing reports, on the same parasitics, so it proves that the folder
+  stands alone and that its netlist matches the layout, not the timing
+  itself. Each port budget counts from the register nearest the mean clock
+  arrival, which differs between corners, so the folder has an SDC per mode
+  and corner. The kit's Liberty is named in the folder with its checksums and
+  read from the platform, not copied.
+- A level's spare table enters its hand-off folder where the views stage
+  wrote it, found when make reads the rules; a missing table drops out of
+  the folder rather than stopping the hand-off.
+- The metal step repairs no timing: it stops if a path through a spare
+  misses. In record-3 no repair was needed (paths through the spares +196.9 ps at SS and +17.8 ps at FF).
+- The spare flops count as "used" by their D, SI and output pins only, not by
+  their clock or scan enable.
+- The top's spare keep-out boxes for the port buffer rows are numbers for the
+  locked outline.
+- The member's grid groups all land in its two logic columns, and its lock A
+  and lock B groups stand side by side because both locks sit together.
 
 ## RTL freeze
 
@@ -162,13 +208,15 @@ The RTL was frozen at commit 19ca4a2. It changed since for the second review
 of the plan: the demux's pair order (0abc4e0, design review R9) and the
 readers' two frame flags (18acbfe, R10), each with its reason in the commit
 message. Since then the reader has gained an assertion on its repack queue
-(`a_queue_bound`), which leaves the netlist unchanged. The ECOs come as
-patches in eco/. The outlines, now locked as goals on `die_area_um2`, are:
+(`a_queue_bound`), which leaves the netlist unchanged, and the register file
+the revision field `CONFIG[31:24]` from tie cells (b9401d3, design review
+R21). The ECOs come as patches in eco/: 01 and 02 make the `eco` revision,
+and 03 the `metal` revision. The outlines, now locked as goals on `die_area_um2`, are:
 
 | Level | Die (um) | die_area_um2 | Start utilization |
 |---|---|---|---|
-| fxdm_member | 102.168 x 109.620 | 11,200 | 53.9% |
-| fxdm_demux | 152.172 x 73.980 | 11,258 | 46.2% |
+| fxdm_member | 102.168 x 109.620 | 11,200 | 54.3% with spares, 53.9% without |
+| fxdm_demux | 152.172 x 73.980 | 11,258 | 46.5% with spares, 46.2% without |
 | fxdm_top | 478.224 x 199.260 (2.40:1) | 95,291 | |
 
 ## Building
@@ -188,13 +236,14 @@ and the floorplan check with its planted fault. Other targets:
 | `make views-<level>` | a level's LEF and Liberty for the level above (`views-fxdm_top` and `views-eco` for the chip) |
 | `make picture-<level>` | a layout picture |
 | `make equiv-<level>` | equivalence of the placed netlist with the RTL |
-| `make pins-<level>` | a level's pin order table (`pins-eco` for the ECO revision) |
+| `make pins-<level>` | a level's pin order table (`pins-eco`, `pins-metal` for the ECO revisions) |
 | `make handoff` | the hand-off folder of every revision in `build/handoff/`, from the built layouts, with constraints that stand alone |
 | `make check-handoff` | each hand-off folder timed from its own files, which must give the figures of its timing reports (`check-handoff-<revision>` for one) |
-| `make signoff` | every level of both revisions from a clean checkout to GDS and through its whole sign-off, then the own checks, the hand-off and its check (`SIGNOFF_ARGS=--record` or `--release`) |
+| `make signoff` | every level and the three revisions of the top from a clean checkout to GDS and through its whole sign-off, then the own checks, the hand-off and its check (`SIGNOFF_ARGS=--record` or `--release`) |
 | `make release` | `make signoff` twice: first recording the figures, then at the release bars, which compare with them |
-| `make checks`, `make checks-eco` | the project's own checks of the base and of the ECO revision |
-| `make eco-fxdm_top`, `make gds-eco` | the two ECO steps on the base's routed database, and the ECO revision's GDS |
+| `make checks`, `make checks-eco`, `make checks-metal` | the project's own checks of each revision (`check-faults`, `check-eco-fault` and `check-metal-fault` for their fault cases) |
+| `make eco-fxdm_top`, `make gds-eco` | the two ECO steps on the base's routed database, and the `eco` revision's GDS |
+| `make metal-fxdm_top`, `make gds-metal`, `make equiv-metal` | the metal step on the `eco` revision's routed database, its GDS and its equivalence proof |
 
 `build/` holds every result and may be a link to a scratch folder.
 
@@ -214,7 +263,8 @@ ASAP7 platform of OpenROAD-flow-scripts under `$FLOW_HOME`.
 |---|---|
 | doc/ | specification, interface, timing budgets, integration notes, design review |
 | rtl/ | SystemVerilog, one module per file |
-| sim/ | behavioural models of the SRAMs and the clock gate cell |
+| eco/ | the ECO patches of the `eco` and `metal` revisions, and the script that applies them |
+| sim/ | behavioural models of the SRAMs, the clock gate cell and the tie cells |
 | model/ | Python reference model and rate model |
 | tb/ | self-checking testbench |
 | tests/cases/ | inputs that the project writes, with their generators |
@@ -224,4 +274,4 @@ ASAP7 platform of OpenROAD-flow-scripts under `$FLOW_HOME`.
 | signoff/ | sign-off configurations and the specification's limits |
 | checks/ | the project's own checks |
 | runs/ | run table and run records |
-| views/ | committed pin order tables and partition abstracts, checked against the build by sign-off |
+| views/ | committed pin order tables, spare tables and partition abstracts, checked against the build by sign-off |
