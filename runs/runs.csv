@@ -101,3 +101,14 @@ signoff-33,fxdm_top-metal,signoff,72.0,0.0,11.9,,,,0f6315b,record-3 stops: no RT
 signoff-34,fxdm_top-metal,signoff,72.0,0.0,11.9,,0,1358,6076f65,record-3 continued on the same build folder after the metal sign-off target asked for the RTL tree and reference netlist: SIGNOFF PASS with --record (frozen against eco: 0 cells added; removed; resized or moved; base layers unchanged; 53 nets rerouted; mutants 29 of 30 and 19 of 20; IR 0.85%; 182.9 mW; bench 31.1 s)
 handoff-2,handoff,handoff,,,,,,,6076f65,hand-off folders of base; eco and metal built on the record-3 build (62 files each with SDC per mode and corner and spare tables) and each timed from its own files by check-handoff: every figure equal to its reports (144 items)
 record-3-checks,checks,checks,,,,,,,6076f65,own checks on the record-3 build: base (scan flush; reset; flat timing; targets) and eco and metal (the same and the supply grid; with fault cases) all pass
+ci-1,ci,ci,,,,,,,37de8f1,.ci/run on a clean clone with an empty HOME (at the lowest priority beside record-4's member and demux): PASS in 1012 s
+record-4-step1,fxdm_top-eco,eco-step1,66.7,0.0,11.8,,0,,37de8f1,calendar agreement on the base of record-4: 55 cells added; 10 removed; 0 resized; 0 moved; 406 nets rerouted; no router violation (equal to record-3)
+record-4-step2,fxdm_top-eco,eco-step2,68.6,0.0,11.8,,0,,37de8f1,headroom flags on step 1: 168 cells added; 68 removed; 0 resized; 0 moved; 740 nets rerouted; no router violation (equal to record-3)
+record-4-metal,fxdm_top-metal,metal,68.8,0.0,11.8,,0,,37de8f1,CRC seen flags on spares of the eco revision: 25 spares used (21 gates and 4 flops); 53 nets touched; 51 rerouted; 0 cells added; removed; resized or moved; no router violation; paths through spares +196.9 ps SS and +17.8 ps FF (equal to record-3)
+signoff-35,fxdm_member,signoff,28.8,0.0,12.5,,0,2911,37de8f1,record-4 from an empty build folder without a stop: SIGNOFF PASS with --record (mutants 27 of 30 and 20 of 20; IR 0.46%; 38.1 mW; bench 27.5 s)
+signoff-36,fxdm_demux,signoff,10.1,0.0,12.2,,0,4025,37de8f1,record-4: SIGNOFF PASS with --record (mutants 30 of 30 and 20 of 20; IR 0.33%; 27.1 mW; bench 22.7 s)
+signoff-37,fxdm_top,signoff,67.1,0.0,12.0,,0,1340,37de8f1,record-4: SIGNOFF PASS with --record (mutants 29 of 30 and 19 of 20; IR 0.85%; 183.1 mW; bench 25.4 s)
+signoff-38,fxdm_top-eco,signoff,71.2,0.0,11.9,,0,1358,37de8f1,record-4: SIGNOFF PASS with --record (frozen: 218 cells added; 74 removed; none moved or resized; 1043 nets rerouted; mutants 29 of 30 and 19 of 20; IR 0.85%; 182.9 mW; bench 32.7 s)
+signoff-39,fxdm_top-metal,signoff,72.0,0.0,11.9,,0,1358,37de8f1,record-4: SIGNOFF PASS with --record (frozen against eco: 0 cells added; removed; resized or moved; base layers unchanged; 53 nets rerouted; mutants 29 of 30 and 19 of 20; IR 0.85%; 182.9 mW; bench 36.7 s)
+record-4-checks,checks,checks,,,,,,,37de8f1,own checks in record-4: base (scan flush; reset; flat timing; targets) and eco and metal (the same and the supply grid; with fault cases) all pass
+handoff-3,handoff,handoff,,,,,,,37de8f1,hand-off folders of base; eco and metal built in record-4 (62 files and a manifest each) and each timed from its own files by check-handoff: every figure equal to its reports (144 items; 31 s to 33 s a folder)

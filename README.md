@@ -11,32 +11,31 @@ Three revisions of the top are delivered on one base. The `eco` revision adds
 a calendar switch agreement check and deskew headroom flags as two ECOs on the
 base's routed database, and the `metal` revision adds a CRC seen flag per
 member to `eco` in metal alone, on the spare cells that every level carries
-(doc/eco.rst). `CONFIG.REVISION` reads 0, 1 and 2 in the three.
+(ECO and metal revisions, in doc/). `CONFIG.REVISION` reads 0, 1 and 2 in the three.
 
 ![Top level after routing](doc/images/fxdm_top.png)
 
-The picture is the routed base top of run `record-3` (commit 0f6315b, made by
+The picture is the routed base top of run `record-4` (commit 37de8f1, made by
 `make gds-fxdm_top readme-picture`): the four members along the south edge, the
 demux at the north centre, the register core west of the demux's south-west
 corner, the top's own logic, spare groups and repeaters in the channels, and
 the rows of port buffers along the south and north edges.
 
-## Release 1.1, in progress
+## Release 1.1
 
-This README gives the state of release 1.1. Its figures come from run
-`record-3` (runs/record_3.rst): `make signoff SIGNOFF_ARGS=--record` of commit
-0f6315b from an empty build folder at the pinned 4 threads. It rebuilt every
-level and the three revisions of the top to GDS and gave SIGNOFF PASS with
-recorded figures for the member (`signoff-29`), the demux (`signoff-30`), the
-base top (`signoff-31`) and the `eco` revision (`signoff-32`) in one run. It
-stopped at the `metal` revision (`signoff-33`), whose sign-off found neither
-its RTL tree nor its reference netlist: the metal step reads its mapping
-table, so building its layout had built neither, and the sign-off target did
-not ask for them. With that prerequisite added (6076f65), the `metal`
-revision was signed off on the same build folder (`signoff-34`, SIGNOFF PASS with recorded figures). On the same build folder the hand-off folders of the three revisions were built and each timed from its own files, every figure equal to its reports (`handoff-2`), and the project's own checks passed on the base revision; on `eco` and `metal` they passed too, with their fault cases (scan flush of every chain, four-state reset, flat timing, layout targets, supply grid against the base).
-The release pass at the release bars (`--release`) has not run; release 1.1
-needs it, and a recording pass that runs through without a stop, from an
-empty build folder (see below).
+This README gives release 1.1. Its figures come from run `record-4`
+(its record, "Runs record-4 and release-2", is in runs/): `make signoff SIGNOFF_ARGS=--record` of commit 37de8f1,
+started on an empty build folder at the pinned 4 threads, which ran through
+without a stop in 2 h 48 min. In that one run it rebuilt every level and the
+three revisions of the top to GDS, gave SIGNOFF PASS with recorded figures for
+the member (`signoff-35`), the demux (`signoff-36`), the base top
+(`signoff-37`), the `eco` revision (`signoff-38`) and the `metal` revision
+(`signoff-39`), ran the project's own checks on all three revisions with their
+fault cases, and built and checked the hand-off folders of the three
+revisions (`handoff-3`).
+The release pass at the release bars (`--release`) of the same commit, from
+an empty build folder, had not finished when these figures were committed; the
+release bars row stays open until it has.
 
 ## Targets and results
 
@@ -49,29 +48,29 @@ partitions are the same in all three revisions.
 
 | Target | Specification | Base | `eco` | `metal` | Runs | Status |
 |---|---|---|---|---|---|---|
-| Core clock, member | 960 ps | setup +28.8 ps, hold +12.5 ps | same partition | same partition | signoff-29 | met |
-| Core clock, demux | 960 ps | setup +10.1 ps, hold +12.2 ps | same partition | same partition | signoff-30 | met |
-| Core clock, top | 960 ps | setup +67.1 ps, hold +12.0 ps | setup +71.2 ps, hold +11.9 ps | setup +72.0 ps, hold +11.9 ps | signoff-31, -32, -34 | met |
-| Cross-level paths, flat | no negative slack | none at SS and FF, func and shift | none at SS and FF, func and shift | none at SS and FF, func and shift | own checks in record-3 | met |
+| Core clock, member | 960 ps | setup +28.8 ps, hold +12.5 ps | same partition | same partition | signoff-35 | met |
+| Core clock, demux | 960 ps | setup +10.1 ps, hold +12.2 ps | same partition | same partition | signoff-36 | met |
+| Core clock, top | 960 ps | setup +67.1 ps, hold +12.0 ps | setup +71.2 ps, hold +11.9 ps | setup +72.0 ps, hold +11.9 ps | signoff-37, -38, -39 | met |
+| Cross-level paths, flat | no negative slack | none at SS and FF, func and shift | none at SS and FF, func and shift | none at SS and FF, func and shift | own checks in record-4 | met |
 | Client throughput | >= 12.499 G blocks/s | 12.49939 | 12.49939 | 12.49939 | bench workload | met |
 | Latency, latest member to client bus | <= 18 cycles | 17 in the workload, 18 in the errors run's worst-case queue alignment | same | same | bench | met |
 | Deskew depth | 384 to 1,024 cycles | 504 cycles (483.8 ns) | same | same | bench errors run | met |
-| Static IR drop | 1% per partition, 2% top | member 0.46%, demux 0.33%, top 0.85% | top 0.85% | top 0.85% | signoff-29 to -34 | met |
-| SLVT share | <= 35% | member 2.3%, demux 0.0%, top 6.3% | top 6.3% | top 6.3% | own checks in record-3 | met |
-| Outlines (locked goals) | 11,200, 11,258 and 95,291 um2 | 11,200, 11,258 and 95,291 um2 | same | same | signoff-29 to -31 | met |
-| Start utilization with spares | 54% and 46%, spares within half a point | member 54.34% (53.91% without spares), demux 46.48% (46.19% without spares) | same | same | own checks in record-3 | met |
+| Static IR drop | 1% per partition, 2% top | member 0.46%, demux 0.33%, top 0.85% | top 0.85% | top 0.85% | signoff-35 to -39 | met |
+| SLVT share | <= 35% | member 2.3%, demux 0.0%, top 6.3% | top 6.3% | top 6.3% | own checks in record-4 | met |
+| Outlines (locked goals) | 11,200, 11,258 and 95,291 um2 | 11,200, 11,258 and 95,291 um2 | same | same | signoff-35 to -37 | met |
+| Start utilization with spares | 54% and 46%, spares within half a point | member 54.34% (53.91% without spares), demux 46.48% (46.19% without spares) | same | same | own checks in record-4 | met |
 | Spare cells | about 0.8% of a partition's cells, about 2% of the top's | member 154 (11 groups), demux 168 (12 groups), top 252 (18 groups) and 16 revision ties | all free | 25 used (21 gates, 4 flops) | spare tables under views/ and in the hand-off | met, demux below plan (see below) |
-| Top outline, channels | 2.4:1, <= 12 um | 478.22 x 199.26 um, 10.152 to 10.260 um | same | same | own checks in record-3 | met |
-| Mutants | 85% of 30, 70% of 20 | member 27/30, 20/20; demux 30/30, 20/20; top 29/30, 19/20 | 29/30, 19/20 | 29/30, 19/20 | signoff-29 to -34 | met |
+| Top outline, channels | 2.4:1, <= 12 um | 478.22 x 199.26 um, 10.152 to 10.260 um | same | same | own checks in record-4 | met |
+| Mutants | 85% of 30, 70% of 20 | member 27/30, 20/20; demux 30/30, 20/20; top 29/30, 19/20 | 29/30, 19/20 | 29/30, 19/20 | signoff-35 to -39 | met |
 | Coverage | 90% lines and branches | partitions 100%, top 99.5% and 99.1% | 99.5% and 99.1% | 99.5% and 99.1% | same runs | met |
-| Bench, all runs of a level in a whole sign-off run | under 40 s | member 27.0 s, demux 29.7 s, top 29.9 s | 31.0 s | 31.1 s | signoff-29 to -34 | met |
-| Each ECO change (all layers) | <= 300 cells added, <= 1% moved | | step 1: 55 added, 10 removed; step 2: 168 added, 68 removed; none moved or resized | | record-3 steps | met |
-| Change 3 (metal only) | no cell added, removed, moved or resized | | | 25 spares used (21 gates, 4 flops), 53 nets touched, 51 rerouted, no router violation; 0 cells added, removed, resized or moved | record-3 metal step, signoff-34 | met |
-| Equivalence | each step proved | | both steps EQUIVALENT (own proof), sign-off's equiv passes | EQUIVALENT with all three patches (own proof), sign-off's equiv passes | own proofs on the working build (c86759b, eco-fix-1), signoff-32, -34 | met |
-| Supply grid | unchanged from the base | | VDD and VSS equal to the base | VDD and VSS equal to the base | own checks in record-3 | met |
-| Hand-off | SDC that stands alone, timed from the folder | base | `eco` | `metal` | check-handoff on the record-3 build | met |
-| Sign-off | SIGNOFF PASS at every level | member, demux, top PASS | PASS (frozen: 218 cells added, 74 removed, none moved or resized, 1,043 nets rerouted) | PASS (frozen against `eco`: no cell added, removed, resized or moved, base layers unchanged, 53 nets rerouted) | signoff-29 to -34 | met |
-| Release bars | `signoff run --release` at every level | not yet run | not yet run | not yet run | | open |
+| Bench, all runs of a level in a whole sign-off run | under 40 s | member 27.5 s, demux 22.7 s, top 25.4 s | 32.7 s | 36.7 s | signoff-35 to -39 | met |
+| Each ECO change (all layers) | <= 300 cells added, <= 1% moved | | step 1: 55 added, 10 removed; step 2: 168 added, 68 removed; none moved or resized | | record-4 steps | met |
+| Change 3 (metal only) | no cell added, removed, moved or resized | | | 25 spares used (21 gates, 4 flops), 53 nets touched, 51 rerouted, no router violation; 0 cells added, removed, resized or moved | record-4 metal step, signoff-39 | met |
+| Equivalence | each step proved | | both steps EQUIVALENT (own proof), sign-off's equiv passes | EQUIVALENT with all three patches (own proof), sign-off's equiv passes | own proofs on the record-4 build, signoff-38, -39 | met |
+| Supply grid | unchanged from the base | | VDD and VSS equal to the base | VDD and VSS equal to the base | own checks in record-4 | met |
+| Hand-off | SDC that stands alone, timed from the folder | base | `eco` | `metal` | check-handoff in record-4 (handoff-3) | met |
+| Sign-off | SIGNOFF PASS at every level | member, demux, top PASS | PASS (frozen: 218 cells added, 74 removed, none moved or resized, 1,043 nets rerouted) | PASS (frozen against `eco`: no cell added, removed, resized or moved, base layers unchanged, 53 nets rerouted) | signoff-35 to -39 | met |
+| Release bars | `signoff run --release` at every level | member, demux and base top PASS so far | running | running | release-2 | open |
 
 ## What is closed and what is open
 
@@ -80,7 +79,7 @@ notes and design review (doc/), the reference and rate models (model/), the
 RTL of every unit at full size with the revision field and the three ECO
 patches, the self-checking testbench with its figures, the constraints of
 every level and mode, every level laid out to GDS with its spare groups, the
-sign-off of every level and revision (SIGNOFF PASS in run `record-3`, the `metal` revision in a continued run), the
+sign-off of every level and revision (SIGNOFF PASS in run `record-4`), the
 project's own checks on every revision (scan flush of every chain, four-state
 reset, flat timing of the hierarchy, layout targets, and for `eco` and
 `metal` the supply grid against the base), and the hand-off folders (`make
@@ -95,7 +94,7 @@ ones built, which sign-off checks.
 Release 1.1 answers a reading of release 1.0 and the plan for spares and a
 metal-only change (design review R18 to R21). Every level carries spare
 groups, placed after global placement beside the control logic and on a
-grid, and fixed (doc/specification.rst, Spare cells). `REVISION` comes from a
+grid, and fixed (CATTAIL-FXDM specification, section Spare cells). `REVISION` comes from a
 tie-high and a tie-low cell per bit beside the read mux. The `eco` revision is
 remade on the new base, and `metal` is made from it by reconnecting 25 spare
 cells and rerouting, with no cell added, moved or resized. Sign-off's frozen
@@ -103,20 +102,12 @@ check holds `metal` to `eco` on ports, placement, base layers, clock tree,
 pins, pin order and outline, and its equivalence check pairs the RTL's
 `crc_seen` registers with the spare flops without a setting. The testbench
 moved the `agreement` run's cases into the workload and errors runs, so the
-bench of `eco` and `metal` took 31.0 s and 31.1 s in their whole sign-off
-runs, against 59 s that a whole run of release 1.0 printed.
+bench of `eco` and `metal` took 32.7 s and 36.7 s in their whole sign-off
+runs of record-4 (31.0 s and 31.1 s in record-3), against 59 s that a whole
+run of release 1.0 printed.
 
 Open:
 
-- Release 1.1's record is not yet from one pass. `record-2` stopped at the
-  base top, which had no spare table (fixed in 0f6315b), and `record-3` at the
-  `metal` revision, whose RTL tree and reference netlist no target built
-  (6076f65). Each fix was found only by the clean pass, and each left the
-  layouts of the levels before it as built. The next step is one
-  `make signoff SIGNOFF_ARGS=--record` that runs through from an empty build
-  folder (about 1 h 50 min to the `metal` revision, plus its sign-off, the
-  checks and the hand-off), and then the release pass (`--release`) from an
-  empty folder. The release bars row of the table stays open until then.
 - The demux carries 12 spare groups (0.66% of its cells) rather than the
   plan's 14, because a thirteenth put start utilization at 46.501%, past half
   a point over 46%. Its setup slack fell from +32.1 ps (release 1.0) to
@@ -132,7 +123,7 @@ Open:
   free.
 - The member's clock pin lies on its south edge, so the top's clock branches
   run partly in the strip under the members.
-- Mutants that survive in record-3, each analysed with what was tried
+- Mutants that survive in record-4 (the same as in record-3), each analysed with what was tried
   (numbers are the draw's):
   - member 5, an inverted clock on repack slot 6's clock gate: the slot loads
     half a cycle early, and a slot being loaded is never in the queue, so no
@@ -153,7 +144,7 @@ Open:
     identical.
   The member's control mutant 99 (a lost reset term of the packer's half
   flag), which release 1.0 listed as a miss, is caught by the errors run in
-  record-3.
+  record-3 and record-4.
 - With resets of the allowed width (three edges) the bench cannot show the
   core's wait for a low request after a core reset.
 - The repack queue has no margin: its worst case fills all 21 blocks, and the
@@ -179,10 +170,13 @@ Open:
   record them again, and a trace recorded from a faulty design would hold the
   fault. The base's errors run differs from the ECO revisions' after its core
   reset, so the base and ECO traces differ there.
-- The base bench (member, demux, base top) was not shortened: it took
-  27.0 s, 29.7 s and 29.9 s in record-3, where the machine ran
-  nothing else. A whole sign-off on a loaded machine has read up to 42 s for
-  the member in release 1.0.
+- The base bench (member, demux, base top) was not shortened. Sign-off's
+  simulation time in whole runs moved by up to 7 s between two runs of the
+  same design and bench: record-3 read 27.0, 29.7, 29.9, 31.0 and 31.1 s for
+  the member, demux, base top, `eco` and `metal`, and record-4 read 27.5,
+  22.7, 25.4, 32.7 and 36.7 s. The `metal` revision's bench is 3.3 s under the
+  40 s bar, which a loaded machine can use up; a whole sign-off of release 1.0
+  read up to 59 s.
 - The hand-off check times each folder with the open timer that also wrote
   its timing reports, on the same parasitics, so it proves that the folder
   stands alone and that its netlist matches the layout, not the timing
@@ -194,7 +188,7 @@ Open:
   wrote it, found when make reads the rules; a missing table drops out of
   the folder rather than stopping the hand-off.
 - The metal step repairs no timing: it stops if a path through a spare
-  misses. In record-3 no repair was needed (paths through the spares +196.9 ps at SS and +17.8 ps at FF).
+  misses. In record-3 and record-4 no repair was needed (paths through the spares +196.9 ps at SS and +17.8 ps at FF).
 - The spare flops count as "used" by their D, SI and output pins only, not by
   their clock or scan enable.
 - The top's spare keep-out boxes for the port buffer rows are numbers for the
