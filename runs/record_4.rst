@@ -94,5 +94,33 @@ The release pass
 ----------------
 
 Run ``release-2`` is ``make signoff SIGNOFF_ARGS=--release`` of the same
-commit, started at 02:47 in a second checkout on an empty build folder at the
-pinned 4 threads. It had not finished when this record was first committed.
+commit 37de8f1, started at 02:47 in a second checkout on an empty build
+folder at the pinned 4 threads (the hand-off of ``record-4`` was still running
+on the first folder). It ran through without a stop and ended with exit
+status 0 after 2 h 30 min. Every sign-off ran at the release bars and
+compared its main figures with runs/signoff.csv (the record check), and
+passed:
+
+==========================  ==============  ==============  ==============  ==============  ==============
+Figure                      fxdm_member     fxdm_demux      fxdm_top        ``eco``         ``metal``
+==========================  ==============  ==============  ==============  ==============  ==============
+Run                         signoff-40      signoff-41      signoff-42      signoff-43      signoff-44
+Verdict (--release)         SIGNOFF PASS    SIGNOFF PASS    SIGNOFF PASS    SIGNOFF PASS    SIGNOFF PASS
+Checks passed               30              30              31              32              32
+Record items equal          16 of 16        16 of 16        17 of 17        18 of 18        17 of 17
+Setup at SS                 +28.8 ps        +10.1 ps        +67.1 ps        +71.2 ps        +72.0 ps
+Hold at FF                  +12.5 ps        +12.2 ps        +12.0 ps        +11.9 ps        +11.9 ps
+Bench, all runs             17.9 s          24.8 s          26.9 s          31.7 s          38.7 s
+==========================  ==============  ==============  ==============  ==============  ==============
+
+The routed DEFs and netlists of every level and revision are byte for byte
+those of ``record-4``; the GDS files differ in some bytes, among them the
+library header where GDSII keeps its dates, and were not compared further. The
+own checks on all three revisions passed again, with their fault cases
+(``release-2-checks``), and ``check-handoff`` found every figure of the three
+hand-off folders equal to its reports (``handoff-4``: 144 items, 23 s to 26 s a folder); every file of the
+folders but the GDS has the checksum of its ``handoff-3`` copy.
+
+The bench time of the ``metal`` revision, 38.7 s here and 36.7 s in
+``record-4`` with the machine running that sign-off alone both times, is under
+the 40 s bar with little margin; the README lists it as open.

@@ -112,3 +112,10 @@ signoff-38,fxdm_top-eco,signoff,71.2,0.0,11.9,,0,1358,37de8f1,record-4: SIGNOFF 
 signoff-39,fxdm_top-metal,signoff,72.0,0.0,11.9,,0,1358,37de8f1,record-4: SIGNOFF PASS with --record (frozen against eco: 0 cells added; removed; resized or moved; base layers unchanged; 53 nets rerouted; mutants 29 of 30 and 19 of 20; IR 0.85%; 182.9 mW; bench 36.7 s)
 record-4-checks,checks,checks,,,,,,,37de8f1,own checks in record-4: base (scan flush; reset; flat timing; targets) and eco and metal (the same and the supply grid; with fault cases) all pass
 handoff-3,handoff,handoff,,,,,,,37de8f1,hand-off folders of base; eco and metal built in record-4 (62 files and a manifest each) and each timed from its own files by check-handoff: every figure equal to its reports (144 items; 31 s to 33 s a folder)
+signoff-40,fxdm_member,signoff,28.8,0.0,12.5,,0,2911,37de8f1,release-2 from an empty build folder without a stop: SIGNOFF PASS at the release bars; record 16 of 16 equal (bench 17.9 s)
+signoff-41,fxdm_demux,signoff,10.1,0.0,12.2,,0,4025,37de8f1,release-2: SIGNOFF PASS at the release bars; record 16 of 16 equal (bench 24.8 s)
+signoff-42,fxdm_top,signoff,67.1,0.0,12.0,,0,1340,37de8f1,release-2: SIGNOFF PASS at the release bars; record 17 of 17 equal (bench 26.9 s)
+signoff-43,fxdm_top-eco,signoff,71.2,0.0,11.9,,0,1358,37de8f1,release-2: SIGNOFF PASS at the release bars; record 18 of 18 equal (bench 31.7 s)
+signoff-44,fxdm_top-metal,signoff,72.0,0.0,11.9,,0,1358,37de8f1,release-2: SIGNOFF PASS at the release bars; record 17 of 17 equal (bench 38.7 s)
+release-2-checks,checks,checks,,,,,,,37de8f1,own checks in release-2: base; eco and metal all pass with fault cases; routed DEFs and netlists byte for byte those of record-4
+handoff-4,handoff,handoff,,,,,,,37de8f1,hand-off folders built in release-2 and each timed from its own files by check-handoff: every figure equal to its reports (144 items; 23 s to 26 s a folder); every file but the GDS equal to handoff-3 by checksum

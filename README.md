@@ -23,9 +23,9 @@ the rows of port buffers along the south and north edges.
 
 ## Release 1.1
 
-This README gives release 1.1. Its figures come from run `record-4`
-(its record, "Runs record-4 and release-2", is in runs/): `make signoff SIGNOFF_ARGS=--record` of commit 37de8f1,
-started on an empty build folder at the pinned 4 threads, which ran through
+This README gives release 1.1. Its figures come from run `record-4` (its
+record, "Runs record-4 and release-2", is in runs/): `make signoff
+SIGNOFF_ARGS=--record` of commit 37de8f1, started on an empty build folder at the pinned 4 threads, which ran through
 without a stop in 2 h 48 min. In that one run it rebuilt every level and the
 three revisions of the top to GDS, gave SIGNOFF PASS with recorded figures for
 the member (`signoff-35`), the demux (`signoff-36`), the base top
@@ -33,15 +33,19 @@ the member (`signoff-35`), the demux (`signoff-36`), the base top
 (`signoff-39`), ran the project's own checks on all three revisions with their
 fault cases, and built and checked the hand-off folders of the three
 revisions (`handoff-3`).
-The release pass at the release bars (`--release`) of the same commit, from
-an empty build folder, had not finished when these figures were committed; the
-release bars row stays open until it has.
+
+The release pass `release-2`, `make signoff SIGNOFF_ARGS=--release` of the
+same commit from a second empty build folder, then ran through without a stop
+in 2 h 30 min: SIGNOFF PASS at the release bars for every level and revision
+(`signoff-40` to `-44`), each with every recorded figure equal, the own checks
+passing again and the hand-off checked (`handoff-4`). Its routed DEFs and
+netlists are byte for byte those of `record-4`.
 
 ## Targets and results
 
 Figures come from the runs named in the table; the runs are listed in
 [runs/runs.csv](runs/runs.csv) and recorded in runs/, and short excerpts of
-the sign-off reports are in runs/excerpts/. Timing is at SS (0.63 V, 100 C)
+the sign-off reports are in runs/excerpts/ (`*_release.txt` for release-2). Timing is at SS (0.63 V, 100 C)
 for setup and FF for hold, with 5% derates, extracted parasitics and 29/8 ps
 uncertainty. SRAM figures rest on typical-only models and are estimates. The
 partitions are the same in all three revisions.
@@ -70,7 +74,7 @@ partitions are the same in all three revisions.
 | Supply grid | unchanged from the base | | VDD and VSS equal to the base | VDD and VSS equal to the base | own checks in record-4 | met |
 | Hand-off | SDC that stands alone, timed from the folder | base | `eco` | `metal` | check-handoff in record-4 (handoff-3) | met |
 | Sign-off | SIGNOFF PASS at every level | member, demux, top PASS | PASS (frozen: 218 cells added, 74 removed, none moved or resized, 1,043 nets rerouted) | PASS (frozen against `eco`: no cell added, removed, resized or moved, base layers unchanged, 53 nets rerouted) | signoff-35 to -39 | met |
-| Release bars | `signoff run --release` at every level | member, demux and base top PASS so far | running | running | release-2 | open |
+| Release bars | `signoff run --release` at every level | member, demux, top PASS, record equal | PASS, record equal | PASS, record equal | signoff-40 to -44 (release-2) | met |
 
 ## What is closed and what is open
 
@@ -79,7 +83,7 @@ notes and design review (doc/), the reference and rate models (model/), the
 RTL of every unit at full size with the revision field and the three ECO
 patches, the self-checking testbench with its figures, the constraints of
 every level and mode, every level laid out to GDS with its spare groups, the
-sign-off of every level and revision (SIGNOFF PASS in run `record-4`), the
+sign-off of every level and revision (SIGNOFF PASS in runs `record-4` and `release-2`), the
 project's own checks on every revision (scan flush of every chain, four-state
 reset, flat timing of the hierarchy, layout targets, and for `eco` and
 `metal` the supply grid against the base), and the hand-off folders (`make
@@ -113,6 +117,14 @@ Open:
   a point over 46%. Its setup slack fell from +32.1 ps (release 1.0) to
   +10.1 ps, the member's from +45.8 ps to +28.8 ps and the top's from
   +99.2 ps to +67.1 ps; every level still meets timing.
+- The bench is under 40 s in every whole sign-off run, but not with the
+  margin that the reading of release 1.0 asked for on the ECO revisions:
+  `metal` took 36.7 s and `eco` 32.7 s in record-4, and 38.7 s and 31.7 s
+  in release-2 (31.1 s and 31.0 s in record-3). Their workload run simulates 526 us against the base's 325 us,
+  since it carries the calendar agreement cases, and took 17.4 s of it. The
+  base bench was not shortened either. Shortening the bench changes the
+  recorded traces of `mux_alarm` and needs a new recording pass, which did not
+  fit beside this release's two passes.
 
 ## Known weaknesses
 
@@ -174,8 +186,9 @@ Open:
   simulation time in whole runs moved by up to 7 s between two runs of the
   same design and bench: record-3 read 27.0, 29.7, 29.9, 31.0 and 31.1 s for
   the member, demux, base top, `eco` and `metal`, and record-4 read 27.5,
-  22.7, 25.4, 32.7 and 36.7 s. The `metal` revision's bench is 3.3 s under the
-  40 s bar, which a loaded machine can use up; a whole sign-off of release 1.0
+  22.7, 25.4, 32.7 and 36.7 s, and release-2 17.9, 24.8, 26.9, 31.7 and
+  38.7 s. The `metal` revision's bench is 1.3 to 3.3 s under the 40 s bar,
+  which a loaded machine can use up; a whole sign-off of release 1.0
   read up to 59 s.
 - The hand-off check times each folder with the open timer that also wrote
   its timing reports, on the same parasitics, so it proves that the folder
