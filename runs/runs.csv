@@ -119,3 +119,4 @@ signoff-43,fxdm_top-eco,signoff,71.2,0.0,11.9,,0,1358,37de8f1,release-2: SIGNOFF
 signoff-44,fxdm_top-metal,signoff,72.0,0.0,11.9,,0,1358,37de8f1,release-2: SIGNOFF PASS at the release bars; record 17 of 17 equal (bench 38.7 s)
 release-2-checks,checks,checks,,,,,,,37de8f1,own checks in release-2: base; eco and metal all pass with fault cases; routed DEFs and netlists byte for byte those of record-4
 handoff-4,handoff,handoff,,,,,,,37de8f1,hand-off folders built in release-2 and each timed from its own files by check-handoff: every figure equal to its reports (144 items; 23 s to 26 s a folder); every file but the GDS equal to handoff-3 by checksum
+ci-2,ci,ci,,,,,,,2743c34,.ci/run on a clean clone with an empty HOME on an idle machine: PASS in 564 s

@@ -98,8 +98,8 @@ ones built, which sign-off checks.
 Release 1.1 answers a reading of release 1.0 and the plan for spares and a
 metal-only change (design review R18 to R21). Every level carries spare
 groups, placed after global placement beside the control logic and on a
-grid, and fixed (CATTAIL-FXDM specification, section Spare cells). `REVISION` comes from a
-tie-high and a tie-low cell per bit beside the read mux. The `eco` revision is
+grid, and fixed (CATTAIL-FXDM specification, section Spare cells).
+`REVISION` comes from a tie-high and a tie-low cell per bit beside the read mux. The `eco` revision is
 remade on the new base, and `metal` is made from it by reconnecting 25 spare
 cells and rerouting, with no cell added, moved or resized. Sign-off's frozen
 check holds `metal` to `eco` on ports, placement, base layers, clock tree,
@@ -120,11 +120,12 @@ Open:
 - The bench is under 40 s in every whole sign-off run, but not with the
   margin that the reading of release 1.0 asked for on the ECO revisions:
   `metal` took 36.7 s and `eco` 32.7 s in record-4, and 38.7 s and 31.7 s
-  in release-2 (31.1 s and 31.0 s in record-3). Their workload run simulates 526 us against the base's 325 us,
-  since it carries the calendar agreement cases, and took 17.4 s of it. The
-  base bench was not shortened either. Shortening the bench changes the
-  recorded traces of `mux_alarm` and needs a new recording pass, which did not
-  fit beside this release's two passes.
+  in release-2 (31.1 s and 31.0 s in record-3). Their workload run
+  simulates 526 us against the base's 325 us, since it carries the calendar
+  agreement cases, and took 17.4 s of the 36.7 s of `metal` in record-4. The
+  base bench was not shortened either. A shorter bench would change the
+  recorded traces of `mux_alarm` and the sign-off inputs, and so needs new
+  recording and release passes, which did not fit beside this release's two.
 
 ## Known weaknesses
 
@@ -228,7 +229,8 @@ and 03 the `metal` revision. The outlines, now locked as goals on `die_area_um2`
 
 ## Building
 
-The test command, which CI runs through `.ci/run`, is
+The test command, which CI runs through `.ci/run` (it passed in 564 s on a
+clean clone of 2743c34 with an empty HOME, run `ci-2`), is
 
     make ci
 
