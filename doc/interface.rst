@@ -231,3 +231,41 @@ Where requests meet
      - the overflow wins: readers stop, alignment restarts at a later frame start
    * - Write of CTRL.ENABLE = 0 while aligned
      - readers stop, ``client_valid`` is 0 from then on
+
+Deep derivative
+---------------
+
+The deep derivative ``fxdm_top_deep`` has the ports of the ``metal``
+revision, and its member partition ``fxdm_member_deep`` has the member ports
+above except for one:
+
+===============  ====  ====  =====================================================
+Port             Dir   Bits  Description
+===============  ====  ====  =====================================================
+fill             out   10    words written and not yet read, 0 to 512
+===============  ====  ====  =====================================================
+
+Its register map is that of the ``metal`` revision, with these registers in
+place of the ones of the same address:
+
+=======  ==================  ====  ========  ==========================================================
+Address  Register            Type  Reset     Fields
+=======  ==================  ====  ========  ==========================================================
+0xF00    ID                  RO    46584431  "FXD1"
+0xF04    CONFIG              RO    000403F8  [15:0] DESKEW_DEPTH in cycles (1,016), [23:16] RD_LAG (4),
+                                             [31:24] REVISION, 0 in the first revision
+0xF18    FILL01              RO    0         [9:0] fill of member 0, [25:16] member 1
+0xF1C    FILL23              RO    0         [9:0] fill of member 2, [25:16] member 3
+0xF20    HWM01               RW    0         [9:0] high-water mark of member 0, [25:16] member 1; a
+                                             write clears both
+0xF24    HWM23               RW    0         [9:0] high-water mark of member 2, [25:16] member 3; a
+                                             write clears both
+0xF80    HEADROOM_THRESHOLD  RW    0         [8:0] THRESHOLD, headroom in words; the flag of member *m*
+                                             sets when fill + THRESHOLD >= 512
+=======  ==================  ====  ========  ==========================================================
+
+``ECO_ALARM`` and ``mux_alarm[7]`` are those of the ``metal`` revision. A
+release 1.1 driver would read a high-water mark of 512 through ``[8:0]`` as
+0, so software reads ``ID`` first and uses the widened fields only when it
+reads "FXD1". The derivative's ``REVISION`` counts its own revisions and is
+not comparable with that of release 1.1.

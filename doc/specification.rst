@@ -770,6 +770,110 @@ Timing budgets
 The port delays of each level follow from the cross-level budget table and are
 derived in :doc:`timing`.
 
+Deep derivative
+---------------
+
+The deep derivative carries the same group over longer routes, where the
+members' paths differ by up to about 960 ns. It doubles each member's deskew
+buffer to 512 words and has the function of the ``metal`` revision as RTL.
+Clocks, modes, ports, the demux partition, the repack queue, throughput and
+latency are those of the design above. Its levels are ``fxdm_member_deep``
+and ``fxdm_top_deep``, and the top's instance names are those of
+``fxdm_top``. Its constants are in the package ``fxdm_deep_pkg``.
+
+=================  ==========================  ==========================
+Figure             Release 1.1                 Deep derivative
+=================  ==========================  ==========================
+Buffer             256 words, 4 SRAMs          512 words, 8 SRAMs
+Buffer address     8 bits                      9 bits
+``fill``           9 bits, 0 to 256            10 bits, 0 to 512
+``DESKEW_DEPTH``   504 cycles (483.8 ns)       1,016 cycles (975.4 ns)
+Latency            18 cycles                   18 cycles
+=================  ==========================  ==========================
+
+Buffer banks
+~~~~~~~~~~~~
+
+The buffer has two banks of four 256x128 SRAMs. Bank 0 holds words 0 to 255
+and bank 1 words 256 to 511, so bit 8 of a word address names its bank.
+Within a bank the word is stored by bit as in release 1.1, and SRAM *s* of
+each bank holds slice *s* (``g_bank[b].g_sram[s].u_sram``). A write takes the
+even cycle in the bank of its address, and a read takes the odd cycle in the
+bank of its address. The other bank stays disabled in that cycle.
+
+Both banks' outputs reach the reader. The read's bank bit travels with the
+read through the reader's pipeline, beside its counts, and in the cycle the
+word arrives it steers a 2:1 mux on every bit in front of the landing
+register, the stage that captured the SRAM output in release 1.1. No cycle
+is added. The select is loaded at the same edge that starts the SRAM read,
+and its buffer tree settles while the SRAMs access, so the word's path gains
+only the mux and its wires.
+
+Bank switch and wrap
+~~~~~~~~~~~~~~~~~~~~
+
+The write and read positions are 9-bit word addresses that count through
+both banks. A read moves from bank 0 to bank 1 after word 255 and wraps
+from word 511 to word 0 in the next read slot, with no pause, and the
+writer does the same. Word numbers (the write count and the recorded frame
+start) are 10 bits, one more than the address, so that a recorded word still
+waiting for its slot (distance -1) stays apart from a full buffer, as the 9-bit
+numbers of release 1.1 do for 256 words.
+
+Fill and overflow
+~~~~~~~~~~~~~~~~~
+
+``fill`` is 10 bits and counts 0 to 512. The rules of release 1.1 hold with
+512 in place of 256. When a word is due to be written while ``fill`` is 512,
+the word is dropped, ``overflow`` pulses and the reader stops until the top
+starts it again. Before a start the writer never waits, so a 513th unread
+word overwrites the one at the read position. The read lag, the reload at a
+record and the stop rules are unchanged.
+
+The top registers the four 10-bit fills on arrival and shows them, and the
+10-bit high-water marks, in ``FILL01`` to ``HWM23``. The headroom threshold
+is 9 bits, and the flag of member *m* sets when fill + THRESHOLD >= 512.
+
+Deskew depth of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The depth is derived as for release 1.1 (Deskew depth). Eight 256-word SRAMs
+at two cycles a word hold 1,024 cycles, and the earliest buffer must take the
+skew *s*, the read lag, up to one word of phase and one word being read:
+
+    *s* + 4 + 2 + 2 <= 1,024, so *s* <= 1,016 cycles.
+
+``DESKEW_DEPTH`` of the derivative is therefore 1,016 cycles (975.4 ns at
+0.96 ns a cycle), inside the accepted range of 384 to 1,024 cycles. The
+alignment compares the members' ages with 1,016, so a skew of 1,017 cycles or
+more raises the skew alarm and never starts the readers.
+
+The rate model's sweep of the derivative (``model/rates.py --deep
+--repack-sweep``, 18,306 cases over every skew from 0 to 1,016, and 648 with
+two late members) gives every queue figure of the release 1.1 table
+unchanged: a high-water mark of 21 blocks, a stopped queue of at most 20, a
+far reader's low-water mark of 9 and at most 4 read slots given up. The
+earliest member's fill at a skew of 1,016 peaks at 509 words, three below
+the buffer, as 253 is at 504 cycles in release 1.1. ``model/rates.py --deep
+--check`` checks the worst case (frame ranks 4 and 0) against both figures.
+
+Latency of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The path from input to client bus keeps every cycle of the Latency table,
+since the bank mux sits inside the existing landing stage. The limit of 18
+cycles holds unchanged, with the repack queue's worst alignment giving 18.
+
+Identification
+~~~~~~~~~~~~~~
+
+A release 1.1 driver would read a full buffer's fill of 512 through
+``[8:0]`` as 0, so software must know the derivative before it reads a
+widened field. ``ID`` reads "FXD1" (0x46584431), ``CONFIG.REVISION`` counts
+the derivative's own revisions from 0, driven from tie cells as in release
+1.1, and ``CONFIG.DESKEW_DEPTH`` reads 1,016. The register map is given in
+:doc:`interface`.
+
 Verification
 ------------
 

@@ -23,6 +23,12 @@ SPEC_SLOTS_LOST = 4
 SPEC_FILL_PEAK = 253
 SPEC_LOW_WATER = 9
 
+# figures stated for the deep derivative, whose buffer has 512 words
+DEEP_BUFFER_WORDS = 512
+DEEP_DESKEW_DEPTH = 1016
+DEEP_PLANNED_DEPTH = 1024
+DEEP_FILL_PEAK = 509
+
 # stream and buffer sizes
 BLOCKS_PER_CYCLE = 3
 WORD_BLOCKS = 6
@@ -34,7 +40,9 @@ CAL_ENTRIES = 40
 MEMBER_PERIOD_BLOCKS = 2 * OH_PERIOD_BLOCKS
 MEMBER_FRAME_BLOCKS = OH_PER_FRAME * MEMBER_PERIOD_BLOCKS
 
-PACKAGE = Path(__file__).resolve().parent.parent / "rtl" / "fxdm_pkg.sv"
+ROOT = Path(__file__).resolve().parent.parent
+PACKAGE = ROOT / "rtl" / "fxdm_pkg.sv"
+DEEP_PACKAGE = ROOT / "build" / "deep" / "rtl" / "fxdm_deep_pkg.sv"
 
 
 def deskew_depth(buffer_words, rd_lag):
@@ -157,10 +165,11 @@ class QueueMember:
     blocks from a frame start, words from the first valid cycle, and a
     word's counts are (known, kept blocks, frame flag, frame rank)."""
 
-    def __init__(self, first_block, first_cycle, slots):
+    def __init__(self, first_block, first_cycle, slots, buffer_words=BUFFER_WORDS):
         self.first_block = first_block
         self.first_cycle = first_cycle
         self.slots = slots
+        self.buffer_words = buffer_words
         self.metas = {}
 
         # packer
@@ -271,7 +280,7 @@ class QueueMember:
         word_present = write_slot and (self.pending or complete)
 
         # pointers
-        full = self.delivering and self.unread == BUFFER_WORDS
+        full = self.delivering and self.unread == self.buffer_words
         commit = word_present and not full
         start = self.start_request and not self.start_seen
         start_valid = self.reading and not self.reload_wait
@@ -280,10 +289,11 @@ class QueueMember:
         record_valid_next = self.record_valid or self.record_new
         reload_request = (self.record_new and not deliver_next) or stop
         reload = (reload_request or self.reload_wait) and not write_slot
-        distance = (self.write_number - self.record_number) & 511
-        reload_unread = 0 if distance == 511 else distance
+        # Word numbers have one bit more than the addresses, so -1 stays apart.
+        distance = (self.write_number - self.record_number) % (2 * self.buffer_words)
+        reload_unread = 0 if distance == 2 * self.buffer_words - 1 else distance
         lag_met = self.unread >= LAG_WORDS - 1 if commit else self.unread >= LAG_WORDS
-        words_kept = self.unread < BUFFER_WORDS if commit else self.unread <= BUFFER_WORDS
+        words_kept = self.unread < self.buffer_words if commit else self.unread <= self.buffer_words
         slot_open = (write_slot and self.reading and not reload_request and not self.reload_wait
                      and lag_met and words_kept)
 
@@ -317,7 +327,7 @@ class QueueMember:
             self.slots_lost += 1
         if reload:
             unread_next = reload_unread
-            reading_next = record_valid_next and reload_unread <= BUFFER_WORDS
+            reading_next = record_valid_next and reload_unread <= self.buffer_words
         else:
             unread_next = self.unread + (1 if commit else 0) - (1 if read_issue else 0)
             reading_next = self.reading and words_kept
@@ -393,18 +403,20 @@ class QueueMember:
 
 
 def repack_case(skew, rank, latest_rank, phase, others=(), slots=SPEC_REPACK_GROUPS * BLOCKS_PER_CYCLE,
-                periods=3, lead_words=5, depth=SPEC_DESKEW_DEPTH):
+                periods=3, lead_words=5, depth=SPEC_DESKEW_DEPTH, buffer_words=BUFFER_WORDS):
     """A member that leads the latest member by skew cycles, and other
     members given as (rank, lead). A rank is the place of a member's frame
     start in its word (block 0, 2 or 4), and phase moves every member by a
     cycle against the write slots. The group starts at the latest frame
     start and runs for the given OH periods."""
     members = []
-    latest_start = 600 + phase
+    # Every member's stream must begin before its frame start, so a larger
+    # buffer moves the start later, by a whole number of write slots.
+    latest_start = 600 + 2 * (buffer_words - BUFFER_WORDS) + phase
     for member_rank, lead in ((rank, skew), (latest_rank, 0)) + tuple(others):
         lead_blocks = WORD_BLOCKS * lead_words + member_rank
         first_cycle = latest_start - lead - lead_blocks // BLOCKS_PER_CYCLE
-        members.append(QueueMember(-lead_blocks, first_cycle, slots))
+        members.append(QueueMember(-lead_blocks, first_cycle, slots, buffer_words))
     studied = members[0]
 
     # top: frame start capture, ages, rd_start and the group advance
@@ -477,26 +489,28 @@ def repack_case(skew, rank, latest_rank, phase, others=(), slots=SPEC_REPACK_GRO
     return {"peak": peak, "peak_cycle": peak_cycle, "stopped_peak": stopped_peak,
             "first_advance": first_advance, "slots_lost": studied.slots_lost,
             "lost_running": studied.slots_lost - lost_before, "withheld": withheld, "pauses": pauses, "low": low,
-            "fill_peak": studied.fill_peak, "overflow": studied.fill_peak >= BUFFER_WORDS}
+            "fill_peak": studied.fill_peak, "overflow": studied.fill_peak >= buffer_words}
 
 
 def repack_sweep_case(arguments):
-    case, others, slots, periods = arguments
-    return case, repack_case(*case, others=others, slots=slots, periods=periods)
+    case, others, slots, periods, depth, buffer_words = arguments
+    return case, repack_case(*case, others=others, slots=slots, periods=periods, depth=depth,
+                             buffer_words=buffer_words)
 
 
-def repack_sweep(slots, depth=SPEC_DESKEW_DEPTH, periods=3, jobs=4):
+def repack_sweep(slots, depth=SPEC_DESKEW_DEPTH, periods=3, jobs=4, buffer_words=BUFFER_WORDS):
     """Every skew from 0 to the deskew depth, every pair of frame ranks and
     both write phases."""
-    cases = [(case, (), slots, periods) for case in
+    cases = [(case, (), slots, periods, depth, buffer_words) for case in
              itertools.product(range(depth + 1), FRAME_RANKS, FRAME_RANKS, (0, 1))]
     with multiprocessing.Pool(jobs) as pool:
         return pool.map(repack_sweep_case, cases, chunksize=64)
 
 
-def repack_sweep_pairs(slots, depth=SPEC_DESKEW_DEPTH, periods=3, jobs=4):
+def repack_sweep_pairs(slots, depth=SPEC_DESKEW_DEPTH, periods=3, jobs=4, buffer_words=BUFFER_WORDS):
     """A far member against two late members, 0 to 2 cycles apart."""
-    cases = [((skew, rank, latest_rank, phase), ((second_rank, second_lead),), slots, periods)
+    cases = [((skew, rank, latest_rank, phase), ((second_rank, second_lead),), slots, periods, depth,
+              buffer_words)
              for skew, rank, latest_rank, second_rank, second_lead, phase in
              itertools.product((FAR_SKEW, 300, depth - 1, depth), FRAME_RANKS, FRAME_RANKS, FRAME_RANKS,
                                (0, 1, 2), (0, 1))]
@@ -504,10 +518,10 @@ def repack_sweep_pairs(slots, depth=SPEC_DESKEW_DEPTH, periods=3, jobs=4):
         return pool.map(repack_sweep_case, cases, chunksize=8)
 
 
-def package_constants():
-    if not PACKAGE.exists():
+def package_constants(package=PACKAGE):
+    if not package.exists():
         return {}
-    text = PACKAGE.read_text()
+    text = package.read_text()
     return {name: int(value) for name, value in
             re.findall(r"localparam\s+int\s+(\w+)\s*=\s*(\d+)\s*;", text)}
 
@@ -521,7 +535,10 @@ def describe(case, result=None):
 
 
 def report_sweep(arguments):
-    results = repack_sweep(arguments.slots, periods=arguments.periods, jobs=arguments.jobs)
+    depth, buffer_words, fill_stated = ((DEEP_DESKEW_DEPTH, DEEP_BUFFER_WORDS, DEEP_FILL_PEAK) if arguments.deep
+                                        else (SPEC_DESKEW_DEPTH, BUFFER_WORDS, SPEC_FILL_PEAK))
+    results = repack_sweep(arguments.slots, depth=depth, periods=arguments.periods, jobs=arguments.jobs,
+                           buffer_words=buffer_words)
     deepest = max(case[0] for case, _ in results)
     peak = max(result["peak"] for _, result in results)
     at_peak = [(case, result) for case, result in results if result["peak"] == peak]
@@ -546,7 +563,8 @@ def report_sweep(arguments):
           + (f", first at {describe(withheld[0])}" if withheld else ""))
     print(f"deskew fill at {deepest}    {fill} words at most ({describe(fill_case)})")
 
-    pairs = repack_sweep_pairs(arguments.slots, periods=arguments.periods, jobs=arguments.jobs)
+    pairs = repack_sweep_pairs(arguments.slots, depth=depth, periods=arguments.periods, jobs=arguments.jobs,
+                               buffer_words=buffer_words)
     pair_peak = max(result["peak"] for _, result in pairs)
     pair_lost = max(result["slots_lost"] for _, result in pairs)
     pair_fill = max(result["fill_peak"] for case, result in pairs if case[0] == deepest)
@@ -562,14 +580,14 @@ def report_sweep(arguments):
                                     ("stopped queue", stopped, SPEC_STOPPED_PEAK),
                                     ("read slots lost", lost, SPEC_SLOTS_LOST),
                                     ("far queue low-water", low, SPEC_LOW_WATER),
-                                    ("deskew fill", fill, SPEC_FILL_PEAK)):
+                                    ("deskew fill", fill, fill_stated)):
             if value != stated:
                 problems.append(f"{name} {value}, specification {stated}")
     if peak > arguments.slots:
         problems.append(f"the queue holds {peak} blocks in {arguments.slots} slots")
     if withheld or pair_withheld:
         problems.append("a member away from the latest withholds rd_ready, so the group pauses for it")
-    if fill >= BUFFER_WORDS:
+    if fill >= buffer_words:
         problems.append(f"the deskew buffer runs full at a skew of {deepest}")
     for text in problems:
         print(f"disagrees: {text}")
@@ -590,9 +608,18 @@ def errors_run(member, slots=SPEC_REPACK_GROUPS * BLOCKS_PER_CYCLE):
     return repack_case(skew, rank, 2, 0, others=others, slots=slots, periods=8)
 
 
-def repack_checks():
-    """The cycle model against what the bench has shown."""
+def repack_checks(deep=False):
+    """The cycle model against what the bench has shown, or for the deep
+    derivative against its stated figures at its own depth."""
     failures = []
+    if deep:
+        worst = repack_case(DEEP_DESKEW_DEPTH, 4, 0, 0, depth=DEEP_DESKEW_DEPTH, buffer_words=DEEP_BUFFER_WORDS)
+        if worst["peak"] != SPEC_QUEUE_PEAK:
+            failures.append(f"deep worst case: the queue peaks at {worst['peak']} blocks")
+        if worst["fill_peak"] != DEEP_FILL_PEAK or worst["overflow"]:
+            failures.append(f"deep worst case: the buffer fills to {worst['fill_peak']} words, "
+                            f"specification {DEEP_FILL_PEAK}")
+        return failures
     for member, fill in enumerate(ERRORS_RUN_FILLS):
         result = errors_run(member)
         if result["fill_peak"] != fill or result["overflow"]:
@@ -607,7 +634,9 @@ def repack_checks():
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--buffer-words", type=int, default=256)
+    parser.add_argument("--deep", action="store_true",
+                        help="the deep derivative: 512 words, its depth and its package from build/deep/rtl")
+    parser.add_argument("--buffer-words", type=int, default=None)
     parser.add_argument("--rd-lag", type=int, default=4)
     parser.add_argument("--period-ns", type=float, default=0.96)
     parser.add_argument("--repack-sweep", action="store_true",
@@ -619,14 +648,18 @@ def main():
     parser.add_argument("--periods", type=int, default=3)
     parser.add_argument("--jobs", type=int, default=4)
     arguments = parser.parse_args()
+    if arguments.buffer_words is None:
+        arguments.buffer_words = DEEP_BUFFER_WORDS if arguments.deep else BUFFER_WORDS
     if arguments.case:
-        result = repack_case(*arguments.case, slots=arguments.slots, periods=arguments.periods)
+        depth = DEEP_DESKEW_DEPTH if arguments.deep else SPEC_DESKEW_DEPTH
+        result = repack_case(*arguments.case, slots=arguments.slots, periods=arguments.periods, depth=depth,
+                             buffer_words=arguments.buffer_words)
         print(" ".join(f"{name} {value}" for name, value in result.items()))
         return 0
     if arguments.repack_sweep:
         return report_sweep(arguments)
     if arguments.check:
-        failures = repack_checks()
+        failures = repack_checks(arguments.deep)
         for text in failures:
             print(f"model check failed: {text}")
         print("model checks passed" if not failures else f"{len(failures)} model checks failed")
@@ -634,13 +667,14 @@ def main():
     problems = []
 
     # deskew buffer
+    stated, planned = (DEEP_DESKEW_DEPTH, DEEP_PLANNED_DEPTH) if arguments.deep else (SPEC_DESKEW_DEPTH, 512)
     depth = deskew_depth(arguments.buffer_words, arguments.rd_lag)
     print(f"deskew depth          {depth} cycles ({depth * arguments.period_ns:.1f} ns)")
-    if depth != SPEC_DESKEW_DEPTH:
-        problems.append(f"deskew depth {depth}, specification {SPEC_DESKEW_DEPTH}")
+    if depth != stated:
+        problems.append(f"deskew depth {depth}, specification {stated}")
     if not SPEC_DEPTH_RANGE[0] <= depth <= SPEC_DEPTH_RANGE[1]:
         problems.append(f"deskew depth {depth} outside {SPEC_DEPTH_RANGE}")
-    for skew in (depth, depth + 1, 512):
+    for skew in (depth, depth + 1, planned):
         words = fill_at_start(skew, arguments.rd_lag)
         verdict = "fits" if words <= arguments.buffer_words else "overflows"
         print(f"fill at skew {skew:4d}     {words} words, {verdict}")
@@ -680,8 +714,12 @@ def main():
     if capacity is None or capacity > BLOCKS_PER_CYCLE * groups_held:
         problems.append("the repack queue does not keep pace with the input")
 
-    # shared package
+    # shared package, and the derivative's own, which must be built
     constants = package_constants()
+    if arguments.deep:
+        if not DEEP_PACKAGE.exists():
+            problems.append(f"no {DEEP_PACKAGE.relative_to(ROOT)}, made by make deep-rtl")
+        constants.update(package_constants(DEEP_PACKAGE))
     for name, value in (("DESKEW_DEPTH", depth), ("RD_LAG", arguments.rd_lag),
                         ("BUFFER_WORDS", arguments.buffer_words),
                         ("HALF_FRAME_CYCLES", half)):
