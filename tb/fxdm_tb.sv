@@ -1,4 +1,4 @@
-// Self-checking testbench of fxdm_top
+// Self-checking testbench of fxdm_top and of its deep derivative (FXDM_DEEP)
 module fxdm_tb;
   import fxdm_tb_pkg::*;
 
@@ -17,6 +17,7 @@ module fxdm_tb;
   string revision;
   bit eco;
   bit metal;
+  bit deep;
   logic [31:0] config_value;
   string deferred;
   int cal_baseline;
@@ -48,7 +49,11 @@ module fxdm_tb;
     .core_clk(core_clk)
   );
 
+`ifdef FXDM_DEEP
+  fxdm_top_deep dut (
+`else
   fxdm_top dut (
+`endif
     .core_clk(core_clk),
     .core_rst_n(core_rst_n),
     .rx0_data(rx_data[0]),
@@ -478,15 +483,24 @@ module fxdm_tb;
     clear_agreement();
   endtask
 
+  // Two members' fills or high-water marks in one register, each in
+  // FILL_BITS from bit 0 and bit 16, the bits above them reserved.
+  localparam logic [31:0] PAIR_RESERVED = ~{{(16 - FILL_BITS){1'b0}}, {FILL_BITS{1'b1}}, {(16 - FILL_BITS){1'b0}},
+                                            {FILL_BITS{1'b1}}};
+
+  task automatic read_pair(logic [11:0] address, output int low, output int high);
+    logic [31:0] data;
+    reg_read(address, data);
+    if ((data & PAIR_RESERVED) != 0)
+      fail($sformatf("cycle %0d: register %03h reads %08h, reserved bits set", cycle, address, data));
+    low = int'(data[FILL_BITS - 1:0]);
+    high = int'(data[16 +: FILL_BITS]);
+  endtask
+
   // high-water marks of the four deskew buffers
   task automatic read_high_water(output int marks [4]);
-    logic [31:0] data;
-    reg_read(ADDR_HWM01, data);
-    marks[0] = int'(data[8:0]);
-    marks[1] = int'(data[24:16]);
-    reg_read(ADDR_HWM23, data);
-    marks[2] = int'(data[8:0]);
-    marks[3] = int'(data[24:16]);
+    read_pair(ADDR_HWM01, marks[0], marks[1]);
+    read_pair(ADDR_HWM23, marks[2], marks[3]);
   endtask
 
   // bring-up
@@ -1027,9 +1041,10 @@ module fxdm_tb;
       @(posedge core_clk);
     unpark_ahb();
     check_window_blocks();
+    check_banks("first window");
     read_high_water(marks);
     for (int m = 0; m < 4; m++)
-      if (marks[m] > 256)
+      if (marks[m] > BUFFER_WORDS)
         fail($sformatf("member %0d high-water mark %0d words", m, marks[m]));
     window = scoreboard.measure_end_cycle - scoreboard.measure_start_cycle;
     throughput = real'(scoreboard.measure_blocks) / (real'(window) * period_ns);
@@ -1219,13 +1234,8 @@ module fxdm_tb;
   endtask
 
   task automatic read_fill(output int fill [4]);
-    logic [31:0] data;
-    reg_read(ADDR_FILL01, data);
-    fill[0] = int'(data[8:0]);
-    fill[1] = int'(data[24:16]);
-    reg_read(ADDR_FILL23, data);
-    fill[2] = int'(data[8:0]);
-    fill[3] = int'(data[24:16]);
+    read_pair(ADDR_FILL01, fill[0], fill[1]);
+    read_pair(ADDR_FILL23, fill[2], fill[3]);
   endtask
 
   // Headroom flags at the steady fill of an aligned group. For each member
@@ -1240,19 +1250,19 @@ module fxdm_tb;
     for (int m = 0; m < 4; m++)
       for (int step = -1; step <= 1; step++) begin
         int threshold;
-        threshold = 256 - fill[m] + step;
-        if (threshold < 0 || threshold > 255 || fill[m] == 0)
+        threshold = BUFFER_WORDS - fill[m] + step;
+        if (threshold < 0 || threshold > THRESHOLD_MAX || fill[m] == 0)
           fail($sformatf("bench: member %0d with a fill of %0d words", m, fill[m]));
-        reg_write(ADDR_HEADROOM, 32'hFFFF_FF00 | 32'(threshold));
+        reg_write(ADDR_HEADROOM, ~THRESHOLD_MASK | 32'(threshold));
         reg_expect(ADDR_HEADROOM, eco ? 32'(threshold) : 32'h0);
         eco_alarm_write(32'hF0);
         for (int n = 0; n < 4; n++)
-          flags[n] = fill[n] + threshold >= 256;
+          flags[n] = fill[n] + threshold >= BUFFER_WORDS;
         expect_eco_alarm(flags);
       end
 
     // held and cleared
-    reg_write(ADDR_HEADROOM, 32'd255);
+    reg_write(ADDR_HEADROOM, 32'(THRESHOLD_MAX));
     expect_eco_alarm(4'hF);
     reg_write(ADDR_HEADROOM, 32'h0);
     core_cycles(1000);
@@ -1293,16 +1303,47 @@ module fxdm_tb;
   // CRC for the CRC seen flags and the races of their clears. The core
   // alone is then reset in traffic, with C = 1 on every instance, and the
   // group realigns on calendar B once the restarted streams lock, now with
-  // member 3 the latest. A long gap on member 3 then overflows the others,
-  // which sets the headroom flag of member 0 at the reset threshold.
+  // member 3 the latest. In the ECO revisions members 0 to 2 then pause
+  // while the group reads on from their buffers. A long gap on member 3
+  // then overflows the others, which sets the headroom flag of member 0 at
+  // the reset threshold.
   localparam int STRAGGLER = 2;
+
+  // Words written in a window, counted from the streams, two valid cycles
+  // to a word from the start that followed a core reset. In the deep
+  // derivative each member's write address must cross from bank 0 to bank 1
+  // (word 255 to 256) and wrap (511 to 0) within the window.
+  task automatic check_banks(string what);
+    for (int m = 0; m < 4; m++) begin
+      int from;
+      int to;
+      int crossings;
+      int wraps;
+      from = scoreboard.measure_valid_from[m] / 2;
+      to = scoreboard.measure_valid_to[m] / 2;
+      crossings = (to + BUFFER_WORDS / 2) / BUFFER_WORDS - (from + BUFFER_WORDS / 2) / BUFFER_WORDS;
+      wraps = to / BUFFER_WORDS - from / BUFFER_WORDS;
+      if (deep) begin
+        $display("%s: member %0d wrote words %0d to %0d, %0d bank crossings and %0d wraps", what, m, from, to,
+                 crossings, wraps);
+        if (crossings == 0 || wraps == 0)
+          fail($sformatf("bench: %s: the write address of member %0d missed the bank boundary or the wrap", what,
+                         m));
+      end
+    end
+  endtask
 
   // The first three OH periods after an alignment at DESKEW_DEPTH meet every
   // place of an OH pair in a deskew word. Every block must reach the client
-  // bus, and the latest member's within the latency limit.
+  // bus, and the latest member's within the latency limit. The largest skew
+  // of such a window, from the streams' frame starts, is the deskew figure.
+  int deskew_delivered;
+  initial deskew_delivered = 0;
+
   task automatic full_skew_window(int latest, string what);
     longint expected;
     int per_schedule;
+    int skew;
     per_schedule = 0;
     for (int entry = 0; entry < CAL_ENTRIES; entry++)
       for (int lane = 0; lane < 12; lane++)
@@ -1315,6 +1356,37 @@ module fxdm_tb;
                      scoreboard.measure_blocks, scoreboard.measure_to - scoreboard.measure_from, expected));
     check_latency(latest, LATENCY_FLOOR, LATENCY_LIMIT, LATENCY_FLOOR, LATENCY_LIMIT,
                   $sformatf("skew %0d, %s", DESKEW_DEPTH, what));
+    check_banks($sformatf("skew %0d, %s", DESKEW_DEPTH, what));
+    skew = skew_of_frame(scoreboard.measure_from / HALVES_PER_FRAME);
+    if (skew > deskew_delivered)
+      deskew_delivered = skew;
+  endtask
+
+  // Members 0 to 2 pause together while member 3, the latest, runs on, so
+  // the group keeps reading the three from their buffers with nothing
+  // written. Each of their fills must fall by the words not written, and
+  // member 3's must stay. At the deep derivative's skew the fills pass
+  // from bank 1 to bank 0 on the way down.
+  task automatic far_readers_drain();
+    int fill_before [4];
+    int fill_after [4];
+    int length;
+    length = 2 * (DESKEW_DEPTH / 10);
+    read_fill(fill_before);
+    for (int m = 0; m < 3; m++)
+      streams.gap(m, length);
+    core_cycles(length + 20);
+    read_fill(fill_after);
+    $display("members 0 to 2 paused for %0d cycles: fills %0d %0d %0d %0d words before, %0d %0d %0d %0d after",
+             length, fill_before[0], fill_before[1], fill_before[2], fill_before[3], fill_after[0], fill_after[1],
+             fill_after[2], fill_after[3]);
+    for (int m = 0; m < 4; m++) begin
+      int expected;
+      expected = m < 3 ? fill_before[m] - length / 2 : fill_before[m];
+      if (fill_after[m] < expected - 2 || fill_after[m] > expected + 2)
+        fail($sformatf("member %0d: fill %0d words after a pause of %0d cycles, expected %0d", m, fill_after[m], length,
+                       expected));
+    end
   endtask
 
   task automatic test_errors();
@@ -1389,7 +1461,7 @@ module fxdm_tb;
     $display("skew %0d: high-water marks %0d %0d %0d %0d words", DESKEW_DEPTH, marks[0], marks[1], marks[2],
              marks[3]);
     for (int m = 0; m < 4; m++)
-      if (marks[m] > 256)
+      if (marks[m] > BUFFER_WORDS)
         fail($sformatf("member %0d high-water mark %0d words at a skew of %0d", m, marks[m], DESKEW_DEPTH));
     if (scoreboard.alarm_count[ALARM_OVERFLOW] != 0)
       fail("overflow at a skew of DESKEW_DEPTH");
@@ -1429,10 +1501,13 @@ module fxdm_tb;
     expect_status(1'b1, 8'hFF, 8'h15, 8'hFE);
     reg_expect(ADDR_MF_LOSS_COUNT, 32'h5);
 
-    // 3A loses Lock at OH blocks 2 and 3, the single bad block of 3B does not count
+    // 3A loses Lock at OH blocks 2 and 3, the single bad block of 3B does
+    // not count. The straggler's OH block 3, with the bad CRC of 2B, must
+    // have passed too, which at the deep derivative's skew comes later.
     scoreboard.allow_restart();
     park_ahb();
-    while (!(streams.frame[3] == first + 1 && streams.period[3] == 2 && streams.offset[3] > 600))
+    while (!(streams.frame[3] == first + 1 && streams.period[3] == 2 && streams.offset[3] > 600 &&
+             streams.period[STRAGGLER] == 2 && streams.offset[STRAGGLER] > 60))
       @(posedge core_clk);
     unpark_ahb();
     scoreboard.expect_quiet();
@@ -1489,7 +1564,7 @@ module fxdm_tb;
     $display("skew %0d, second write phase: high-water marks %0d %0d %0d %0d words", DESKEW_DEPTH, marks[0],
              marks[1], marks[2], marks[3]);
     for (int m = 0; m < 4; m++)
-      if (marks[m] > 256)
+      if (marks[m] > BUFFER_WORDS)
         fail($sformatf("member %0d high-water mark %0d words at a skew of %0d", m, marks[m], DESKEW_DEPTH));
     if (scoreboard.alarm_count[ALARM_OVERFLOW] != 0)
       fail("overflow at a skew of DESKEW_DEPTH in the second write phase");
@@ -1560,8 +1635,9 @@ module fxdm_tb;
       $display("skew %0d, member 3 the latest: high-water marks %0d %0d %0d %0d words", DESKEW_DEPTH, marks[0],
                marks[1], marks[2], marks[3]);
       for (int m = 0; m < 4; m++)
-        if (marks[m] > 256)
+        if (marks[m] > BUFFER_WORDS)
           fail($sformatf("member %0d high-water mark %0d words at a skew of %0d", m, marks[m], DESKEW_DEPTH));
+      far_readers_drain();
     end
 
     // overflow: member 3 stops for 800 cycles while the others write on
@@ -1577,12 +1653,15 @@ module fxdm_tb;
     read_high_water(marks);
     $display("overflow: %0d alarms, high-water marks %0d %0d %0d %0d words", scoreboard.alarm_count[ALARM_OVERFLOW],
              marks[0], marks[1], marks[2], marks[3]);
-    if (marks[0] != 256)
+    if (marks[0] != BUFFER_WORDS)
       fail($sformatf("member 0 high-water mark %0d words after an overflow", marks[0]));
-    expect_eco_alarm({marks[3] == 256, marks[2] == 256, marks[1] == 256, marks[0] == 256});
+    expect_eco_alarm({marks[3] == BUFFER_WORDS, marks[2] == BUFFER_WORDS, marks[1] == BUFFER_WORDS,
+                      marks[0] == BUFFER_WORDS});
     reg_write(ADDR_HWM01, 32'h0);
     reg_expect(ADDR_HWM01, 32'h0);
     check_boundaries();
+    if (deep)
+      $display("FIGURE deskew_cycles %0d", deskew_delivered);
   endtask
 
   // register port
@@ -1948,15 +2027,16 @@ module fxdm_tb;
   endtask
 
   // The ECO registers read 0 and ignore writes in the base revision. In the
-  // ECO revision the threshold keeps bits 7:0, and with the readers stopped
-  // no threshold sets a flag, 255 included. The last threshold stays for
-  // the core reset sweep, which must return it to 0.
+  // ECO revision the threshold keeps bits 7:0 (8:0 in the deep derivative),
+  // and with the readers stopped no threshold sets a flag, the largest
+  // included. The last threshold stays for the core reset sweep, which must
+  // return it to 0.
   task automatic eco_registers();
     logic [31:0] values [5];
     values = '{32'hFFFF_FFFF, 32'h1234_5600, 32'hFFFF_FFA5, 32'h0000_005A, 32'h8000_00FF};
     foreach (values[i]) begin
       reg_write(ADDR_HEADROOM, values[i]);
-      reg_expect(ADDR_HEADROOM, eco ? {24'h0, values[i][7:0]} : 32'h0);
+      reg_expect(ADDR_HEADROOM, eco ? values[i] & THRESHOLD_MASK : 32'h0);
       eco_alarm_write(32'hFFFF_FFFF);
       expect_eco_alarm(4'h0);
     end
@@ -2033,14 +2113,27 @@ module fxdm_tb;
       "base": config_value = CONFIG_VALUE;
       "eco": config_value = CONFIG_VALUE | 32'h0100_0000;
       "metal": config_value = CONFIG_VALUE | 32'h0200_0000;
+      "deep": config_value = CONFIG_VALUE;
       default: fail($sformatf("unknown revision %s", revision));
     endcase
+`ifdef FXDM_DEEP
+    deep = 1'b1;
+`else
+    deep = 1'b0;
+`endif
+    if (deep != (revision == "deep"))
+      fail($sformatf("revision %s on the %s design", revision, deep ? string'("deep") : string'("release 1.1")));
     eco = revision != "base";
-    metal = revision == "metal";
+    metal = revision == "metal" || deep;
     streams.agreement_rule = eco;
     scoreboard.agreement_rule = eco;
+
+    // The deep derivative shares the ECO revisions' traces where its
+    // depth does not move an alarm, and has its own for the errors run.
     if ($test$plusargs("switches=") || $test$plusargs("skew_frames="))
       $display("mux_alarm[6:0] not held to a recorded trace: the run differs from the recorded one");
+    else if (deep && test == "errors")
+      scoreboard.load_alarm_trace("errors_deep");
     else
       scoreboard.load_alarm_trace(eco ? {test, "_eco"} : test);
     power_on();

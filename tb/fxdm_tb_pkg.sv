@@ -13,8 +13,20 @@ package fxdm_tb_pkg;
   localparam int FRAME_CYCLES_MIN = 109125;
   localparam int CAL_ENTRIES = 40;
   localparam int TABLE_COUNT = 4;
+`ifdef FXDM_DEEP
+  localparam int DESKEW_DEPTH = 1016;
+  localparam int BUFFER_WORDS = 512;
+  localparam int FILL_BITS = 10;
+  localparam int THRESHOLD_BITS = 9;
+`else
   localparam int DESKEW_DEPTH = 504;
+  localparam int BUFFER_WORDS = 256;
+  localparam int FILL_BITS = 9;
+  localparam int THRESHOLD_BITS = 8;
+`endif
   localparam int LATENCY_LIMIT = 18;
+  localparam int THRESHOLD_MAX = (1 << THRESHOLD_BITS) - 1;
+  localparam logic [31:0] THRESHOLD_MASK = 32'(THRESHOLD_MAX);
 
   // vector tables in tests/cases/tables.hex
   localparam int TABLE_FULL_A = 0;
@@ -44,8 +56,13 @@ package fxdm_tb_pkg;
   localparam logic [11:0] ADDR_MF_LOSS_COUNT = 12'hF74;
   localparam logic [11:0] ADDR_HEADROOM = 12'hF80;
   localparam logic [11:0] ADDR_ECO_ALARM = 12'hF84;
+  // identification; the deep derivative has an ID of its own
+`ifdef FXDM_DEEP
+  localparam logic [31:0] ID_VALUE = 32'h4658_4431;
+`else
   localparam logic [31:0] ID_VALUE = 32'h4658_4D31;
-  localparam logic [31:0] CONFIG_VALUE = 32'h0004_01F8;
+`endif
+  localparam logic [31:0] CONFIG_VALUE = {8'h00, 8'h04, 16'(DESKEW_DEPTH)};
   // A register write whose address phase align_address_phase places in a
   // core cycle commits in the core this many cycles later.
   localparam int COMMIT_LAG = 5;

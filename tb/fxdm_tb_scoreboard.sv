@@ -59,6 +59,8 @@ module fxdm_tb_scoreboard
   int measure_to;
   int measure_start_cycle;
   int measure_end_cycle;
+  int measure_valid_from [4];
+  int measure_valid_to [4];
   longint measure_blocks;
   bit measuring;
   bit measured;
@@ -80,7 +82,9 @@ module fxdm_tb_scoreboard
   // revision, cycle by cycle. The trace lists each cycle in which bits 6:2
   // are not all 0 or bits 1:0 change, after a first entry that counts them.
   // tb/alarm_trace.py writes it from the log of a passing run, one for the
-  // base revision and one that the ECO and metal revisions share.
+  // base revision and one that the ECO and metal revisions and the deep
+  // derivative share, but for the derivative's errors run, whose longer
+  // skew moves the alarms of the latest member.
   localparam int TRACE_ENTRIES = 256;
   logic [39:0] alarm_trace [TRACE_ENTRIES];
   bit trace_checked;
@@ -474,11 +478,13 @@ module fxdm_tb_scoreboard
     if (position == measure_from) begin
       measuring = 1'b1;
       measure_start_cycle = cycle;
+      measure_valid_from = fxdm_tb.streams.valid_cycles;
     end
     if (position == measure_to && measuring) begin
       measuring = 1'b0;
       measured = 1'b1;
       measure_end_cycle = cycle;
+      measure_valid_to = fxdm_tb.streams.valid_cycles;
     end
     if (!measuring)
       return;

@@ -34,6 +34,8 @@ module fxdm_tb_streams
   int hold [4];
   bit running [4];
   int sent [4];
+  // valid cycles since the start, two to a deskew word
+  int valid_cycles [4];
 
   // what was sent
   int frame_start_cycle [4];
@@ -90,6 +92,7 @@ module fxdm_tb_streams
       hold[m] = 0;
       running[m] = 1'b0;
       sent[m] = 0;
+      valid_cycles[m] = 0;
       frame_start_cycle[m] = 0;
       frame_start_frame[m] = -1;
       lead[m] = 30;
@@ -149,6 +152,7 @@ module fxdm_tb_streams
       running[m] = 1'b1;
       linear[m] = 1'b0;
       sent[m] = 0;
+      valid_cycles[m] = 0;
     end
   endtask
 
@@ -338,6 +342,7 @@ module fxdm_tb_streams
             instance_oh(m, offset[m], frame[m]);
           step(m);
         end
+        valid_cycles[m]++;
         rx_valid[m] <= 1'b1;
         rx_data[m] <= word;
       end
