@@ -29,11 +29,14 @@ Layout targets of the ECO       the ECO revision's DEF and sign-off report      
 Supply grid of the ECO          final DEF of the base and of the ECO revision        ``check-grid-eco``
 Hand-off stands alone           a revision's hand-off folder and the kit's Liberty   ``check-handoff-<revision>``
 Metal revision, all five        the metal revision's netlist, RTL tree and DEF       ``checks-metal``
+Release 1.1 unchanged           netlists and routed DEFs of every level and          ``check-release-hashes``
+                                revision, ``views/release_1_1_hashes.txt``
 ==============================  ===================================================  ==========================
 
 ``make -k checks`` runs the first four and ``make check-faults`` the fault
-cases of all six kinds. ``make check-handoff`` checks the folder of every
-revision that ``make handoff`` has written. ``make checks-eco`` runs the ECO revision's five once
+cases of all seven kinds, with the hand-off's spare table case.
+``make check-handoff`` checks the folder of every revision that ``make
+handoff`` has written. ``make checks-eco`` runs the ECO revision's five once
 the ECO stage (:doc:`eco`) has built its steps; they are the base revision's
 checks on the ECO revision's files, so the base's fault cases stand for them.
 ``make checks-metal`` runs the same five on the metal revision
@@ -221,6 +224,20 @@ make target checks every file against ``manifest.sha256``, fails on a file
 that the manifest does not list, and checks the kit libraries against the
 hashes in ``kit_libraries.txt``.
 
+Release 1.1 unchanged
+~~~~~~~~~~~~~~~~~~~~~
+
+Work after release 1.1 must leave its layouts as they are, so the synthesized
+netlist (``synth.v``) and routed DEF (``final.def``) of the member, the demux
+and the base, ``eco`` and ``metal`` tops must rebuild byte for byte.
+``checks/release_hashes.py`` compares the sha256 of those ten files under a
+build folder with ``views/release_1_1_hashes.txt``. The table was written by
+the same script (``make release-hashes``) from the build folder of run
+``record-4`` of commit 37de8f1, and the build folder of ``release-2`` gives
+the same ten checksums. A file that differs or is missing fails, and so does
+a table that is missing, has a line that is not an entry, or does not list
+exactly the ten files.
+
 Fault cases
 ~~~~~~~~~~~
 
@@ -257,6 +274,15 @@ Fault cases
        /opt/signoff/sdc.tcl`` added to ``fxdm_top_func_SS.sdc`` and its
        manifest entry renewed (``tests/cases/handoff_fault``)
      - ``FAIL fxdm_top_func_SS.sdc line 2 names a file outside the folder``
+   * - ``check-handoff-spares-fault``
+     - ``make handoff-base`` in a mirror of the built levels without the
+       member's spare table (``tests/cases/handoff_spares_fault``)
+     - ``no spare table build/fxdm_member/views/fxdm_member_spares.txt``,
+       and no folder made
+   * - ``check-release-hashes-fault``
+     - The release files of a build folder with one digit of the member's
+       routed DEF changed (``tests/cases/release_hashes_fault``)
+     - ``FAIL fxdm_member/final.def: sha256 ...``, 9 of 10 files equal
 
 The scan, targets, grid and hand-off cases are written by the ``make_case.py`` beside
 them, which also writes a good twin that the fault target checks first and
@@ -265,3 +291,10 @@ revision's final DEF, so they follow the current grid. The hand-off case and
 its twin are hard-linked copies of ``build/handoff/base``, so ``make handoff``
 comes first. The reset case is written from the current calendar controller by
 its ``make_case.py``.
+
+The spare table case mirrors the repository and the base hand-off's three
+level folders in a work folder, with every built file a link. The hand-off is
+made there with every other file of the folder taken as built (``make -o``),
+so no layout stage runs and nothing is written through a link. The release
+hash case links the ten release files of ``RELEASE_HASH_BUILD`` (``build`` by
+default) and copies only the changed DEF.

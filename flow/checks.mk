@@ -19,7 +19,7 @@ latest_def = $(firstword $(wildcard $(BUILD)/$(1)/final.def) $(BUILD)/$(1)/3_pla
 checks: check-scan check-reset check-flat-timing check-targets
 checks-eco: check-scan-eco check-reset-eco check-flat-timing-eco check-targets-eco check-grid-eco
 check-faults: check-scan-fault check-reset-fault check-flat-timing-fault check-targets-fault check-grid-eco-fault \
-  check-handoff-fault
+  check-handoff-fault check-handoff-spares-fault check-release-hashes-fault
 
 # Scan flush
 

@@ -199,6 +199,33 @@ check-handoff-fault:
 	@grep "^FAIL fxdm_top_func_SS.sdc line 2 names a file outside the folder" $(CHECKS_DIR)/handoff_fault/fault.log | head -1
 	@echo "fault case rejected as it should be"
 
+# The case makes the base hand-off in a mirror of the built levels that lacks
+# the member's spare table, and make must stop at the table. The mirror's
+# files are links to the built ones, and every other file of the folder is
+# taken as built (make -o), so that no stage runs there and nothing is written
+# through a link. Its good twin keeps the table and must make the folder.
+HANDOFF_SPARES_CASE = $(CHECKS_DIR)/handoff_spares_fault
+handoff_built = $(patsubst $(BUILD)/%,build/%,$(filter-out %_spares.txt,\
+  $(foreach pair,$(call handoff_files,$(BUILD)/fxdm_top),$(firstword $(subst :, ,$(pair))))))
+handoff_mirror = $(MAKE) --no-print-directory -C $(1) BUILD=build $(addprefix -o ,$(handoff_built)) handoff-base
+check-handoff-spares-fault:
+	@mkdir -p $(HANDOFF_SPARES_CASE)
+	@$(PYTHON) tests/cases/handoff_spares_fault/make_case.py --good . $(BUILD) $(HANDOFF_SPARES_CASE)/good
+	@$(call handoff_mirror,$(HANDOFF_SPARES_CASE)/good) > $(HANDOFF_SPARES_CASE)/good.log 2>&1 \
+	  || { cat $(HANDOFF_SPARES_CASE)/good.log; echo "the good twin made no hand-off folder"; exit 1; }
+	@grep -q "  fxdm_member/fxdm_member_spares.txt$$" $(HANDOFF_SPARES_CASE)/good/build/handoff/base/manifest.sha256 \
+	  || { echo "the good twin's folder has no spare table of the member"; exit 1; }
+	@echo "good twin: $$(tail -1 $(HANDOFF_SPARES_CASE)/good.log)"
+	@rm -rf $(HANDOFF_SPARES_CASE)/good/build/handoff
+	@$(PYTHON) tests/cases/handoff_spares_fault/make_case.py . $(BUILD) $(HANDOFF_SPARES_CASE)/missing_table
+	@if $(call handoff_mirror,$(HANDOFF_SPARES_CASE)/missing_table) > $(HANDOFF_SPARES_CASE)/fault.log 2>&1; then \
+	  cat $(HANDOFF_SPARES_CASE)/fault.log; echo "the hand-off went on without the member's spare table"; exit 1; fi
+	@test ! -e $(HANDOFF_SPARES_CASE)/missing_table/build/handoff/base \
+	  || { echo "a hand-off folder was made without the member's spare table"; exit 1; }
+	@grep "^no spare table build/fxdm_member/views/fxdm_member_spares.txt" $(HANDOFF_SPARES_CASE)/fault.log
+	@echo "fault case rejected as it should be"
+.PHONY: check-handoff-spares-fault
+
 # The check on any folder, such as a copy that an integrator received
 check-handoff-folder:
 	@test -n "$(HANDOFF_FOLDER)" || { echo "HANDOFF_FOLDER names no folder"; exit 1; }

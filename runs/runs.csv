@@ -120,3 +120,6 @@ signoff-44,fxdm_top-metal,signoff,72.0,0.0,11.9,,0,1358,37de8f1,release-2: SIGNO
 release-2-checks,checks,checks,,,,,,,37de8f1,own checks in release-2: base; eco and metal all pass with fault cases; routed DEFs and netlists byte for byte those of record-4
 handoff-4,handoff,handoff,,,,,,,37de8f1,hand-off folders built in release-2 and each timed from its own files by check-handoff: every figure equal to its reports (144 items; 23 s to 26 s a folder); every file but the GDS equal to handoff-3 by checksum
 ci-2,ci,ci,,,,,,,2743c34,.ci/run on a clean clone with an empty HOME on an idle machine: PASS in 564 s
+spare-timing,fxdm_member,final,21.8,0.0,,,,,37de8f1,open timer on the flow's SS parasitics: record-1 rebuild +38.0; worst path CRC remainder[11] to [12] +79.8 before; no spare or displaced cell on the worst paths; density 0.577 to 0.584 with spares mean +15.5 (-5.9 to +37.2) and without +22.6 (-2.7 to +38.0); paired cost 7.1 ps (standard error 4.9)
+spare-timing,fxdm_demux,final,6.7,0.0,,,,,37de8f1,open timer as for the member: record-1 rebuild +26.9; worst path member_data[708] input with hold buffers +53.4 before; density 0.497 to 0.504 with spares mean +12.8 (+5.6 to +25.8) and without +10.5 (-1.5 to +26.9)
+spare-timing,fxdm_top,final,65.7,0.0,,,,,37de8f1,open timer as for the member: record-1 rebuild +97.6; client outputs reach their ports as before and the output budgets' reference moved 32.1 ps earlier; record-4 partitions at density 0.498 to 0.502 with the top's spares mean +52.4 (+11.0 to +73.7) and without +69.8 (+55.4 to +82.9)

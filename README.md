@@ -116,7 +116,12 @@ Open:
   plan's 14, because a thirteenth put start utilization at 46.501%, past half
   a point over 46%. Its setup slack fell from +32.1 ps (release 1.0) to
   +10.1 ps, the member's from +45.8 ps to +28.8 ps and the top's from
-  +99.2 ps to +67.1 ps; every level still meets timing.
+  +99.2 ps to +67.1 ps; every level still meets timing. Run `spare-timing`,
+  whose record is in runs/, found no spare cell and no cell moved by one on
+  the worst paths. In the partitions the loss lies within the spread of slack
+  that a change of the placement density by 0.001 gives with or without
+  spares. The top lost 12 to 64 ps to its own spares in three of five paired
+  runs, which is open.
 - The bench is under 40 s in every whole sign-off run, but not with the
   margin that the reading of release 1.0 asked for on the ECO revisions:
   `metal` took 36.7 s and `eco` 32.7 s in record-4, and 38.7 s and 31.7 s
@@ -198,9 +203,11 @@ Open:
   arrival, which differs between corners, so the folder has an SDC per mode
   and corner. The kit's Liberty is named in the folder with its checksums and
   read from the platform, not copied.
-- A level's spare table enters its hand-off folder where the views stage
-  wrote it, found when make reads the rules; a missing table drops out of
-  the folder rather than stopping the hand-off.
+- The layout's final slack moves by up to 43 ps in a partition and 55 ps in
+  the top when the placement density changes by 0.001, with or without
+  spares. In run `spare-timing` four of 32 partition runs missed setup by up
+  to 5.9 ps and one missed hold at FF by 13.6 ps, so the released margins
+  rest partly on the draw of the released density.
 - The metal step repairs no timing: it stops if a path through a spare
   misses. In record-3 and record-4 no repair was needed (paths through the spares +196.9 ps at SS and +17.8 ps at FF).
 - The spare flops count as "used" by their D, SI and output pins only, not by
@@ -246,10 +253,11 @@ and the floorplan check with its planted fault. Other targets:
 | `make picture-<level>` | a layout picture |
 | `make equiv-<level>` | equivalence of the placed netlist with the RTL |
 | `make pins-<level>` | a level's pin order table (`pins-eco`, `pins-metal` for the ECO revisions) |
-| `make handoff` | the hand-off folder of every revision in `build/handoff/`, from the built layouts, with constraints that stand alone |
+| `make handoff` | the hand-off folder of every revision in `build/handoff/`, from the built layouts, with constraints that stand alone; a missing spare table stops it (`check-handoff-spares-fault`) |
 | `make check-handoff` | each hand-off folder timed from its own files, which must give the figures of its timing reports (`check-handoff-<revision>` for one) |
 | `make signoff` | every level and the three revisions of the top from a clean checkout to GDS and through its whole sign-off, then the own checks, the hand-off and its check (`SIGNOFF_ARGS=--record` or `--release`) |
 | `make release` | `make signoff` twice: first recording the figures, then at the release bars, which compare with them |
+| `make check-release-hashes` | the synthesized netlists and routed DEFs of every level and revision against release 1.1's table, `views/release_1_1_hashes.txt` (`check-release-hashes-fault` for its fault case, `RELEASE_HASH_BUILD` for another build folder) |
 | `make checks`, `make checks-eco`, `make checks-metal` | the project's own checks of each revision (`check-faults`, `check-eco-fault` and `check-metal-fault` for their fault cases) |
 | `make eco-fxdm_top`, `make gds-eco` | the two ECO steps on the base's routed database, and the `eco` revision's GDS |
 | `make metal-fxdm_top`, `make gds-metal`, `make equiv-metal` | the metal step on the `eco` revision's routed database, its GDS and its equivalence proof |
