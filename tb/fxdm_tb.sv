@@ -768,11 +768,12 @@ module fxdm_tb;
     $display("frame %0d: the late instance follows, calendar %0b is next", next_frame, new_cal);
   endtask
 
-  // ECO revision, the workload's second switch, held by instance 0B.
-  // Software disarms again while 0B still lags, so 0B follows with no
-  // switch armed, and cal_next stays although the eight now agree. Software
-  // arms again before the frame start of members 1 to 3, 400 cycles later,
-  // where instance 1B goes back to the old calendar for one frame.
+  // ECO revision, the workload's second switch, held by instance 0B. The
+  // readers are stopped by then. Software disarms again while 0B still
+  // lags, so 0B follows with no switch armed, and cal_next stays although
+  // the eight now agree. Software arms again before the frame start of
+  // members 1 to 3, 400 cycles later, where instance 1B goes back to the
+  // old calendar for one frame.
   localparam logic [7:0] RELAPSE_INSTANCE = 8'h08;
 
   task automatic follow_disarmed(int data_frame, bit new_cal);
@@ -786,7 +787,7 @@ module fxdm_tb;
                      streams.cal_next));
     expect_cal_ctrl(1'b0, new_cal, ~new_cal, ~new_cal, new_cal, new_cal, new_cal);
     expect_eco_alarm(4'h0);
-    expect_status(1'b1, 8'hFF, 8'hFF, {8{new_cal}});
+    expect_status(1'b0, 8'hFF, 8'hFF, {8{new_cal}});
     reg_expect(ADDR_CAL_COUNT, 32'(cal_baseline));
     $display("frame %0d: the eight instances agree on calendar %0b after the disarm, calendar %0b stays", data_frame,
              new_cal, ~new_cal);
@@ -795,22 +796,28 @@ module fxdm_tb;
       fail($sformatf("bench: armed again after the frame start of member 1 in frame %0d", data_frame));
   endtask
 
-  // The relapse of 1B holds the switch again: it stays armed, the
-  // agreement alarm sets again at the first group after its clear in the
-  // frame before, and neither table takes an access.
+  // The relapse of 1B holds the switch again: it stays armed, and with
+  // ENABLE = 1 again neither table takes an access. With no group there is
+  // no first group to raise the agreement alarm; the errors run shows it
+  // set again in the frame after its clear. The readers could align again
+  // at the next frame start, but the core reset comes first.
   task automatic held_frame(int data_frame, bit new_cal);
     logic [7:0] held;
     held = {8{new_cal}} ^ RELAPSE_INSTANCE;
-    wait_half(data_frame, 1);
+    for (int m = 1; m < 4; m++)
+      wait_frame_start(m, data_frame);
+    core_cycles(60);
     if (streams.held_at_frame[data_frame % 64] != held || streams.cal_of_frame[data_frame % 64] == new_cal)
       fail($sformatf("bench: frame %0d starts with C %02h on calendar %0b", data_frame,
                      streams.held_at_frame[data_frame % 64], streams.cal_of_frame[data_frame % 64]));
     expect_cal_ctrl(1'b1, new_cal, ~new_cal, ~new_cal, new_cal, new_cal, new_cal);
-    agreement_alarm_seen($sformatf("instance 1B back on calendar %0b at frame %0d", ~new_cal, data_frame));
+    expect_eco_alarm(4'h0);
+    reg_write(ADDR_CTRL, 32'h1);
     expect_error(1'b0, table_address(new_cal, 5, 2)[11:0]);
     expect_error(1'b0, table_address(~new_cal, 5, 2)[11:0]);
-    $display("frame %0d: C %02h on the eight instances, the switch to calendar %0b holds and the agreement alarm is set",
-             data_frame, held, new_cal);
+    reg_expect(ADDR_CAL_COUNT, 32'(cal_baseline));
+    $display("frame %0d: C %02h on the eight instances, the switch to calendar %0b holds", data_frame, held,
+             new_cal);
   endtask
 
   // CRC errors pulse mux_alarm[2] in the cycle after the one in which the
@@ -1004,10 +1011,11 @@ module fxdm_tb;
   // eight instances change C at the first switch, within the 300 cycles of
   // skew. The run ends with ENABLE = 0 while aligned, a held switch
   // completing with the group stopped, and a core reset in traffic. With
-  // the two switches of a plain run, the ECO revision's group first runs
-  // into the next frame, in which 0B follows with the switch disarmed and
-  // 1B holds the switch again once it is armed, and the switch completes
-  // a frame later.
+  // the two switches of a plain run, the ECO revision's readers stay
+  // stopped into the next frame, in which 0B follows with the switch
+  // disarmed and 1B holds the switch again once it is armed. The core
+  // reset then meets that switch still armed, and the errors run completes
+  // one with the readers stopped.
   task automatic test_workload();
     int first;
     int duration;
@@ -1113,12 +1121,22 @@ module fxdm_tb;
     expect_status(1'b1, 8'hFF, 8'hFF, streams.held_c);
     check_shared_client();
     check_boundaries();
+    stop_readers();
+
+    // The ECO revision's errors run completes a switch with the readers
+    // stopped, so the switch that 1B holds here is left to the core reset.
     if (eco && switches == 2) begin
       follow_disarmed(first + 3, 1'b0);
       held_frame(first + 3, 1'b0);
+    end else if (streams.armed) begin
+      finish_held_switch(first + switches + 1);
     end
 
-    // ENABLE = 0 while aligned stops the readers for good
+    core_reset_in_streams();
+  endtask
+
+  // ENABLE = 0 while aligned stops the readers for good
+  task automatic stop_readers();
     scoreboard.allow_restart();
     reg_write(ADDR_CTRL, 32'h0);
     core_cycles(20);
@@ -1127,10 +1145,6 @@ module fxdm_tb;
     expect_status(1'b0, 8'hFF, 8'hFF, streams.held_c);
     reg_expect(ADDR_FILL01, 32'h0);
     reg_expect(ADDR_FILL23, 32'h0);
-    if (streams.armed)
-      finish_held_switch(eco && switches == 2 ? first + 4 : first + switches + 1);
-
-    core_reset_in_streams();
   endtask
 
   task automatic check_shared_client();
@@ -1286,14 +1300,17 @@ module fxdm_tb;
   // The register map, the AHB reset sweeps and the table accesses run
   // while the streams lock, with a skew of DESKEW_DEPTH + 1, ENABLE = 1 and
   // no table written: the skew alarm comes at each OH frame (one by default,
-  // +skew_frames=N for more) and nothing reaches the client bus. In the
-  // last of these frames every A instance sends a bad CRC for the CRC seen
-  // flags of the metal revision. With one cycle less skew and both tables
-  // written, the group aligns on calendar B
-  // at the next frame with the earliest buffer nearly full, while OMF is
-  // wrong on every instance and instance 1A still shows C = 0, which sets
-  // the agreement alarm of the ECO revision. The headroom flags are tried
-  // at that steady fill. Then an AHB reset in traffic, and in one frame
+  // +skew_frames=N for more) and nothing reaches the client bus. Instance
+  // 1A shows C = 0 up to the last of these frames, in which the ECO
+  // revisions arm a switch to calendar B, and 1A follows at the next frame
+  // start, which completes the switch before the group aligns. With one
+  // cycle less skew and both tables written, the group aligns on calendar
+  // B at that frame with the earliest buffer nearly full, while OMF is
+  // wrong on every instance and instance 3B shows C = 0 for that frame
+  // alone, which sets the agreement alarm of the ECO revisions. Every A
+  // instance sends a bad CRC there for the CRC seen flags of the metal
+  // revision, and the headroom flags are tried at that steady fill. Then
+  // an AHB reset in traffic, and in one frame
   // C flips on instance 0A with nothing armed, a CRC fails on instance 2B
   // (whose CR is dropped), instance 2A sends CR and CA, one OH block of 3B
   // is bad, OMF is wrong again on 3A and the B instances, and 3A loses
@@ -1308,6 +1325,40 @@ module fxdm_tb;
   // then overflows the others, which sets the headroom flag of member 0 at
   // the reset threshold.
   localparam int STRAGGLER = 2;
+  localparam int LAGGARD = 7;
+
+  // ECO revision: a switch to calendar B is armed in the last frame of
+  // skew, where instance 1A still shows C = 0, and the far end requests B
+  // from instance 0A in that frame. It must be armed before the OH block 3
+  // of 0A, which carries the request.
+  task automatic arm_before_alignment(int aligning);
+    if (streams.frame[0] != aligning - 1 || streams.period[0] >= 2)
+      fail($sformatf("bench: arming before the alignment at frame %0d too late", aligning));
+    arm_switch(1'b1);
+    park_ahb();
+    while (mux_ca != 1'b1)
+      @(posedge core_clk);
+    unpark_ahb();
+    expect_cal_ctrl(1'b1, 1'b1, 1'b0, 1'b0, 1'b1, 1'b1, 1'b1);
+  endtask
+
+  // The switch completes when 1A follows, at the frame start of member 1,
+  // with the readers still stopped. The group aligns at the frame start of
+  // member 2, the latest, over 300 cycles later, so the switch is not yet
+  // active. 3B changes to C = 0 in between, which no armed switch awaits.
+  task automatic switch_before_alignment(int aligning);
+    wait_frame_start(1, aligning);
+    core_cycles(60);
+    if (streams.armed || streams.cal_next != 1'b1)
+      fail($sformatf("bench: the switch to calendar B is still pending at frame %0d", aligning));
+    expect_cal_ctrl(1'b0, 1'b1, 1'b0, 1'b1, 1'b1, 1'b1, 1'b1);
+    expect_eco_alarm(4'h0);
+    reg_expect(ADDR_CAL_COUNT, 32'(cal_baseline));
+    if (scoreboard.starts != 0 || streams.frame_start_frame[2] >= aligning)
+      fail($sformatf("bench: the switch before the alignment at frame %0d was checked too late", aligning));
+    $display("frame %0d: instance 1A follows, the switch to calendar B completes with the readers stopped",
+             aligning);
+  endtask
 
   // Words written in a window, counted from the streams, two valid cycles
   // to a word from the start that followed a core reset. In the deep
@@ -1390,6 +1441,7 @@ module fxdm_tb;
   endtask
 
   task automatic test_errors();
+    int aligning;
     int first;
     int crc [8];
     int marks [4];
@@ -1405,11 +1457,14 @@ module fxdm_tb;
     skew_frames = 1;
     void'($value$plusargs("skew_frames=%d", skew_frames));
     run_limit = (7 + skew_frames) * FRAME_CYCLES_MIN;
+    aligning = 16 + skew_frames;
     set_start(32, 38, 34, 32, 0, 198, DESKEW_DEPTH + 1, 349);
     streams.set_all_c_from(14, 1'b1);
-    for (int f = 14; f <= 16 + skew_frames; f++)
+    for (int f = 14; f < aligning; f++)
       streams.plan_c[f % 64][STRAGGLER] = 1'b0;
-    streams.plan_crc_bad[(15 + skew_frames) % 64] = 8'h55;
+    streams.plan_c[aligning % 64][LAGGARD] = 1'b0;
+    streams.plan_cr[(aligning - 1) % 64] = 8'h01;
+    streams.plan_crc_bad[aligning % 64] = 8'h55;
     streams.start(15);
 
     // register port checks while the streams lock
@@ -1443,19 +1498,22 @@ module fxdm_tb;
     write_table(0, TABLE_FULL_A);
     write_table(1, TABLE_SPARSE);
     reg_write(ADDR_CTRL, 32'h1);
-    crc_seen_frame(15 + skew_frames, 1'b0);
+    if (eco)
+      arm_before_alignment(aligning);
     streams.gap(0, streams.next_frame_start_cycle(2) - streams.next_frame_start_cycle(0) - DESKEW_DEPTH);
-    open_window(16 + skew_frames, 0, 16 + skew_frames, 3, 4'b0100);
+    open_window(aligning, 0, aligning, 3, 4'b0100);
     scoreboard.expect_run();
+    if (eco)
+      switch_before_alignment(aligning);
     wait_aligned(FRAME_CYCLES_MIN + 2000, "at a skew of DESKEW_DEPTH");
     first = scoreboard.start_frame;
-    if (first != 16 + skew_frames || skew_of_frame(first) != DESKEW_DEPTH)
+    if (first != aligning || skew_of_frame(first) != DESKEW_DEPTH)
       fail($sformatf("bench: aligned at frame %0d with a skew of %0d", first, skew_of_frame(first)));
     if (scoreboard.cal_now != 1'b1)
       fail("bring-up with C = 1 started on calendar A");
     expect_status(1'b1, 8'hFF, 8'hFF, streams.held_c);
-    reg_expect(ADDR_CAL_CTRL, 32'h0000_0430, 32'hFFFF_FFFD);
-    agreement_alarm_seen("instance 1A on calendar A at the alignment");
+    reg_expect(ADDR_CAL_CTRL, eco ? 32'h0000_0730 : 32'h0000_0630, 32'hFFFF_FFFD);
+    agreement_alarm_seen("instance 3B on calendar A at the alignment");
     wait_half(first, HALVES_PER_PERIOD + 100);
     read_high_water(marks);
     $display("skew %0d: high-water marks %0d %0d %0d %0d words", DESKEW_DEPTH, marks[0], marks[1], marks[2],
@@ -1465,6 +1523,7 @@ module fxdm_tb;
         fail($sformatf("member %0d high-water mark %0d words at a skew of %0d", m, marks[m], DESKEW_DEPTH));
     if (scoreboard.alarm_count[ALARM_OVERFLOW] != 0)
       fail("overflow at a skew of DESKEW_DEPTH");
+    crc_seen_frame(first, 1'b0);
     headroom_flags();
     ahb_reset_in_traffic();
 
@@ -1517,7 +1576,8 @@ module fxdm_tb;
     crc[5] = 1;
     crc_seen_expected = 4'b0101;
     expect_counters(crc, 1, skew_frames, 0, 0, 1, 5);
-    reg_expect(ADDR_RX_CAL, 32'h0000_1010);
+    // CR of 0A from the last frame of skew stays, as its CRC has failed since
+    reg_expect(ADDR_RX_CAL, 32'h0000_1011);
     if (scoreboard.alarm_count[ALARM_CRC] != 6 || scoreboard.alarm_count[ALARM_CAL] != 1)
       fail($sformatf("%0d CRC alarms and %0d calendar alarms, expected 6 and 1",
                      scoreboard.alarm_count[ALARM_CRC], scoreboard.alarm_count[ALARM_CAL]));
