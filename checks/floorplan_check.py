@@ -42,6 +42,28 @@ LEVELS = {
         "west_of": [],
         "chains": 4,
     },
+    # Two rows that divide the word by bit slice, south row first, either
+    # abutting or parted by a strip of at least 4 um; each row is ordered as
+    # the release member's single row.
+    "fxdm_member_deep": {
+        "macro": "fakeram_256x128",
+        "orientations": ["MY", "R0", "MY", "R0"],
+        "rows": [["g_bank[0].g_sram[0].", "g_bank[1].g_sram[0].", "g_bank[0].g_sram[1].", "g_bank[1].g_sram[1]."],
+                 ["g_bank[0].g_sram[2].", "g_bank[1].g_sram[2].", "g_bank[0].g_sram[3].", "g_bank[1].g_sram[3]."]],
+        "middle_strip": 4.0,
+        "abutted": [(1, 2)],
+        "at_core_edge": {0: "west", 3: "east"},
+        "pins": {
+            "south": [bit_major("rx_data", 66, 3), ["rx_valid", "core_clk"]],
+            "north": [bit_major("rd_data", 66, 3),
+                      ["rd_ready", "rd_frame", "rd_frame_taken", "rd_advance", "rd_start", "frame_start", "overflow"]
+                      + bits("oh_lock", 0, 1) + bits("mf_lock", 0, 1) + bits("crc_error", 0, 1)
+                      + bits("oh_c", 0, 1) + bits("oh_cr", 0, 1) + bits("oh_ca", 0, 1) + bits("fill", 0, 9)],
+        },
+        "centred": "core_clk",
+        "west_of": [],
+        "chains": 4,
+    },
     "fxdm_demux": {
         "macro": "fakeram7_64x256",
         "orientations": ["MY", "R0"],
@@ -254,14 +276,9 @@ def check_utilization(check, design, sizes, classes, settings, halo, spares):
     return utilization, cells / free
 
 
-def check_macros(check, design, sizes, classes, rules, halo):
+def check_macro_row(check, design, macros, core, rules, halo):
+    """One row of macros, west to east, against the plan's orientations and edges."""
     units = design.units
-    core = [value / units for value in design.core(row_height(design, sizes))]
-    macros = macro_boxes(design, sizes, rules["macro"])
-    check.expect(len(macros) == len(rules["orientations"]), "macro count",
-                 f"{len(macros)} {rules['macro']} against {len(rules['orientations'])}")
-    if len(macros) != len(rules["orientations"]):
-        return
     for index, ((name, component, box), orient) in enumerate(zip(macros, rules["orientations"])):
         check.expect(component["status"] == "FIXED", f"macro {name} fixed", component["status"])
         check.expect(component["orient"] == orient, f"macro {name} orientation",
@@ -283,12 +300,45 @@ def check_macros(check, design, sizes, classes, rules, halo):
         gap = macros[second][2][0] - macros[first][2][2]
         check.expect(abs(gap) < 0.01, f"macros {macros[first][0]} and {macros[second][0]} back to back",
                      f"{gap:.3f} um apart")
+
+
+def check_macros(check, design, sizes, classes, rules, halo):
+    units = design.units
+    core = [value / units for value in design.core(row_height(design, sizes))]
+    macros = macro_boxes(design, sizes, rules["macro"])
+    plan = rules.get("rows")
+    expected = len(rules["orientations"]) * (len(plan) if plan else 1)
+    check.expect(len(macros) == expected, "macro count",
+                 f"{len(macros)} {rules['macro']} against {expected}")
+    if len(macros) != expected:
+        return
+    ys = sorted({round(box[1], 3) for _, _, box in macros})
+    if plan:
+        if not check.expect(len(ys) == len(plan), f"macros in {len(plan)} rows", f"rows at {ys}"):
+            return
+        rows = [[macro for macro in macros if round(macro[2][1], 3) == y] for y in ys]
+        for number, (row, names) in enumerate(zip(rows, plan)):
+            if not check.expect(len(row) == len(names), f"macro row {number} count", f"{len(row)} against {len(names)}"):
+                return
+            for (name, _, _), expected_name in zip(row, names):
+                check.expect(name.startswith(expected_name), f"macro {name} in row {number}",
+                             f"where the plan has {expected_name}*")
+        # rows either abut or leave room for both halos and a strip between them
+        for number in range(1, len(rows)):
+            gap = min(box[1] for _, _, box in rows[number]) - max(box[3] for _, _, box in rows[number - 1])
+            check.expect(abs(gap) < 0.01 or gap >= 2 * halo[1] + rules["middle_strip"],
+                         f"macro rows {number - 1} and {number} stacked",
+                         f"{gap:.3f} um apart, under {2 * halo[1] + rules['middle_strip']:.2f} um")
+    else:
+        rows = [macros]
+    for row in rows:
+        check_macro_row(check, design, row, core, rules, halo)
     for index, (name, _, box) in enumerate(macros):
         for other, _, other_box in macros[index + 1:]:
             overlap = box[0] < other_box[2] and other_box[0] < box[2] and box[1] < other_box[3] and other_box[1] < box[3]
             check.expect(not overlap, f"macros {name} and {other} apart", "they overlap")
-    ys = {round(box[1], 3) for _, _, box in macros}
-    check.expect(len(ys) == 1, "macros in one row", f"rows at {sorted(ys)}")
+    if not plan:
+        check.expect(len(ys) == 1, "macros in one row", f"rows at {sorted(ys)}")
 
     # keep-out: no standard cell within the halo
     intruders = []

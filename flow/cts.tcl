@@ -47,6 +47,59 @@ foreach bterm [$block getBTerms] {
   }
 }
 
+# Clock gates whose registers lie in more than one quarter of the core, where
+# the level's settings name them, get a copy in each further quarter, on the
+# same clock, enable and test enable, which clocks the registers there. Each
+# gate then drives a short local tree, so it is reached about as late as its
+# registers and keeps more of the cycle for its enable.
+if {[info exists clock_gate_copies]} {
+  set core [$block getCoreArea]
+  set middle_x [expr {([$core xMin] + [$core xMax]) / 2}]
+  set middle_y [expr {([$core yMin] + [$core yMax]) / 2}]
+  set copies 0
+  foreach gate [matching_insts $clock_gate_copies] {
+    set gated [[$gate findITerm GCLK] getNet]
+    set quarters [dict create]
+    foreach iterm [$gated getITerms] {
+      if {[$iterm getIoType] ne "INPUT"} {
+        continue
+      }
+      lassign [inst_center [$iterm getInst]] x y
+      dict lappend quarters [expr {$x >= $middle_x}][expr {$y >= $middle_y}] $iterm
+    }
+    lassign [inst_center $gate] gate_x gate_y
+    set home [expr {$gate_x >= $middle_x}][expr {$gate_y >= $middle_y}]
+    if {![dict exists $quarters $home]} {
+      set home [lindex [dict keys $quarters] 0]
+    }
+    foreach quarter [dict keys $quarters] {
+      if {$quarter eq $home} {
+        continue
+      }
+      set sinks [dict get $quarters $quarter]
+      set name "[$gate getName]_$quarter"
+      set copy [odb::dbInst_create $block [$gate getMaster] $name]
+      foreach pin {CLK ENA SE} {
+        [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+      }
+      set net [odb::dbNet_create $block ${name}_gclk]
+      $net setSigType CLOCK
+      [$copy findITerm GCLK] connect $net
+      foreach iterm $sinks {
+        $iterm disconnect
+        $iterm connect $net
+      }
+      lassign [mean_point [lmap iterm $sinks {$iterm getInst}]] x y
+      $copy setLocation $x $y
+      $copy setPlacementStatus PLACED
+      incr copies
+    }
+  }
+  global_connect
+  detailed_placement
+  puts "Clock gate copies: $copies"
+}
+
 # The platform prices clock wires at 51 ohm/um, a mix of the lower layers.
 # The tree is routed on the upper ones, so it is priced as M5 (19 ohm/um).
 set_wire_rc -clock -layer M5

@@ -11,6 +11,75 @@ set_dont_use $::env(PNR_DONT_USE)
 set_routing_layers -signal $routing_layers -clock $clock_routing_layers
 source_hook place
 
+# Placement regions that the level's floorplan drew, where its settings name
+# them. Each holds the registers that match its patterns, less the excluded
+# ones, with the logic of their input cones, until the placement is legal.
+set region_groups {}
+if {[info exists placement_regions]} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  dict for {name cells} $placement_regions {
+    lassign $cells patterns excluded
+    set region [$block findRegion $name]
+    if {$region eq "NULL"} {
+      fail_check "the floorplan drew no placement region $name"
+    }
+    set group [odb::dbGroup_create $region $name]
+    set registers {}
+    foreach inst [$block getInsts] {
+      set inst_name [$inst getName]
+      if {[$inst isFixed] || [$inst getGroup] ne "NULL" || ![[$inst getMaster] isSequential]} {
+        continue
+      }
+      set hit 0
+      foreach pattern $patterns {
+        if {[string match $pattern $inst_name]} {
+          set hit 1
+        }
+      }
+      foreach pattern $excluded {
+        if {[string match $pattern $inst_name]} {
+          set hit 0
+        }
+      }
+      if {$hit} {
+        $group addInst $inst
+        lappend registers $inst_name
+      }
+    }
+    if {![llength $registers]} {
+      fail_check "no register matches the patterns of placement region $name"
+    }
+    set inputs [get_pins -quiet [concat [lmap inst_name $registers {string cat $inst_name /D}] \
+      [lmap inst_name $registers {string cat $inst_name /ENA}]]]
+    set cone 0
+    foreach cell [get_fanin -to $inputs -flat -only_cells] {
+      set inst [$block findInst [get_full_name $cell]]
+      if {$inst eq "NULL" || [$inst getGroup] ne "NULL" || [$inst isFixed]} {
+        continue
+      }
+      set master [$inst getMaster]
+      if {[$master isBlock] || [$master isSequential]} {
+        continue
+      }
+      $group addInst $inst
+      incr cone
+    }
+    set area 0.0
+    foreach inst [$group getInsts] {
+      set master [$inst getMaster]
+      set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    }
+    set room 0.0
+    foreach box [$region getBoundaries] {
+      set room [expr {$room + double([$box getDX]) * [$box getDY] / $dbu / $dbu}]
+    }
+    puts [format "Placement region %s: %d registers and %d cells of their input cones, %.1f um2 in %.1f um2 (%.1f%%)" \
+      $name [llength $registers] $cone $area $room [expr {100 * $area / $room}]]
+    lappend region_groups $group
+  }
+}
+
 global_placement -timing_driven -routability_driven -density $place_density
 
 set spare_rows [insert_spares $spare_focus $spare_grid $spare_keepouts $macro_halo_x $macro_halo_y]
@@ -25,6 +94,11 @@ repair_design
 global_connect
 
 detailed_placement
+foreach group $region_groups {
+  set region [$group getRegion]
+  odb::dbGroup_destroy $group
+  odb::dbRegion_destroy $region
+}
 check_placement -verbose -report_file_name $level_dir/reports/place_legality.txt
 estimate_parasitics -placement
 

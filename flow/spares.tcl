@@ -188,6 +188,78 @@ proc spare_spot {rows width x y} {
   return $best
 }
 
+# Cell area of the movable cells that global placement left in each square
+# micron, keyed by the square's column and row
+proc spare_occupancy {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set bins [dict create]
+  foreach inst [$block getInsts] {
+    if {[$inst isFixed] || ![$inst isPlaced] || [[$inst getMaster] isBlock]} {
+      continue
+    }
+    set box [$inst getBBox]
+    for {set column [expr {[$box xMin] / $dbu}]} {$column * $dbu < [$box xMax]} {incr column} {
+      set width [expr {min([$box xMax], ($column + 1) * $dbu) - max([$box xMin], $column * $dbu)}]
+      for {set row [expr {[$box yMin] / $dbu}]} {$row * $dbu < [$box yMax]} {incr row} {
+        set height [expr {min([$box yMax], ($row + 1) * $dbu) - max([$box yMin], $row * $dbu)}]
+        dict incr bins [list $column $row] [expr {$width * $height}]
+      }
+    }
+  }
+  return $bins
+}
+
+# Centre of the spot for a group of a width near a point that global
+# placement left most empty: of the free row stretches within reach (um),
+# the one whose surroundings hold the least cell area, a nearer one winning
+# where the areas are close. A group placed there moves few cells when the
+# rows are legalized.
+proc spare_free_point {rows occupancy width x y reach} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set reach [expr {round($reach * $dbu)}]
+  set stride [expr {$dbu / 2}]
+  set best {}
+  foreach item $rows {
+    lassign $item row row_y free
+    set rise [expr {abs($row_y - $y)}]
+    if {$rise > $reach} {
+      continue
+    }
+    set height [[$row getSite] getHeight]
+    set row_low [expr {($row_y - $dbu) / $dbu}]
+    set row_high [expr {($row_y + $height + $dbu) / $dbu}]
+    foreach span $free {
+      lassign $span x0 x1
+      for {set left $x0} {$left + $width <= $x1} {incr left $stride} {
+        set distance [expr {abs($left + $width / 2 - $x) + $rise}]
+        if {$distance > $reach} {
+          continue
+        }
+        set area 0
+        set squares 0
+        for {set column [expr {($left - $dbu) / $dbu}]} {$column <= ($left + $width + $dbu) / $dbu} {incr column} {
+          for {set square $row_low} {$square <= $row_high} {incr square} {
+            incr squares
+            if {[dict exists $occupancy [list $column $square]]} {
+              incr area [dict get $occupancy [list $column $square]]
+            }
+          }
+        }
+        set cost [expr {double($area) / ($squares * $dbu * $dbu) + 0.25 * double($distance) / $reach}]
+        if {![llength $best] || $cost < [lindex $best 0]} {
+          set best [list $cost [expr {$left + $width / 2}] $row_y]
+        }
+      }
+    }
+  }
+  if {![llength $best]} {
+    fail_check "no free row space within [expr {double($reach) / $dbu}] um of a spare point"
+  }
+  lrange $best 1 2
+}
+
 # Places cells side by side at a spot in the row's orientation, fixed, and
 # takes their stretch out of the row's free list.
 proc spare_put {rows_name insts x y} {
@@ -297,8 +369,23 @@ proc insert_spares {focus grid keepouts halo_x halo_y} {
   lappend points {*}[spare_grid_points {*}$grid $blocked]
 
   set rows [spare_free_rows $halo_x $halo_y $keepouts]
+
+  # Where the level's settings ask for it, each group moves from its point
+  # to the emptiest stretch within reach, as global placement left the rows.
+  # By default it stands as near its point as the fixed cells allow.
+  set near_free [expr {[info exists ::spare_placement] && $::spare_placement eq "free"}]
+  if {$near_free} {
+    set occupancy [spare_occupancy]
+    set group_width 0
+    foreach {role master_name} $::spare_group_cells {
+      incr group_width [[[ord::get_db] findMaster $master_name] getWidth]
+    }
+  }
   set index 0
   foreach point $points {
+    if {$near_free} {
+      set point [spare_free_point $rows $occupancy $group_width {*}$point $::spare_reach]
+    }
     spare_put rows [spare_group $index $clock_net $enable_net] {*}$point
     incr index
   }

@@ -123,3 +123,9 @@ ci-2,ci,ci,,,,,,,2743c34,.ci/run on a clean clone with an empty HOME on an idle 
 spare-timing,fxdm_member,final,21.8,0.0,,,,,37de8f1,open timer on the flow's SS parasitics: record-1 rebuild +38.0; worst path CRC remainder[11] to [12] +79.8 before; no spare or displaced cell on the worst paths; density 0.577 to 0.584 with spares mean +15.5 (-5.9 to +37.2) and without +22.6 (-2.7 to +38.0); paired cost 7.1 ps (standard error 4.9)
 spare-timing,fxdm_demux,final,6.7,0.0,,,,,37de8f1,open timer as for the member: record-1 rebuild +26.9; worst path member_data[708] input with hold buffers +53.4 before; density 0.497 to 0.504 with spares mean +12.8 (+5.6 to +25.8) and without +10.5 (-1.5 to +26.9)
 spare-timing,fxdm_top,final,65.7,0.0,,,,,37de8f1,open timer as for the member: record-1 rebuild +97.6; client outputs reach their ports as before and the output budgets' reference moved 32.1 ps earlier; record-4 partitions at density 0.498 to 0.502 with the top's spares mean +52.4 (+11.0 to +73.7) and without +69.8 (+55.4 to +82.9)
+member-deep-1,fxdm_member_deep,4_cts,4.7,0.0,25.3,31948,,14407,,floorplan trial as planned (rows abutting; 9.06 um columns; 1 um halos; core 88.99 x 189.00 um at 54.0%): 4 edges over in the placement's trial route but 31948 over on the routing stage's global route (993 nets out of column A's north half on 797 tracks); -408 ps on global-route wires at placement; 1198 clock buffers
+member-deep-15,fxdm_member_deep,5_route,-53.4,-163.1,37.9,137,,,,trial: middle strip; 7 um columns; halos 3 um beside and 2.16 um above and below; queue control fenced in the middle strip; slot clock gates copied by quarter; 0 gcell edges short of tracks; setup on global-route wires after repair
+member-deep-16,fxdm_member_deep,final,29.1,0.0,14.4,251,0,14393,,as member-deep-15 by make with 11 spare groups; sign-off's timing check passed at +40.8 ps setup (SS) and +12.4 ps hold (FF); spares at the mean point gave +42.7 ps and none +35.3 ps on the same floorplan
+member-deep-17,fxdm_member_deep,final,29.3,0.0,14.3,309,0,14426,,12 spare groups (168 cells); die 95.04 x 203.58 um; start utilization 54.34% with spares and 53.89% without; 512 clock buffers and 352 ps insertion at SS; hold is FF
+signoff-timing-deep-1,fxdm_member_deep,signoff,36.4,0.0,11.3,,,,,signoff run --only timing on member-deep-17: 8 of 8 checks PASS (slack; clocks with 8.5 ps port skew; electrical; sdc; constrained; exceptions; corners; parasitics); partial runs on the same layout: equiv; placement; grid; macros; routing; lvs; rebuilt and drc (42 of 210 windows) PASS
+spares-deep-1,fxdm_member_deep,3_place,-131.3,-283.3,,,,,,spare groups alone on one global placement and legalized before repair: none -283.3 ps TNS; at the mean point -283.0; moved to the emptiest stretch -284.2; 237 to 239 cells moved over 1 um; release member +40.5 / +40.6 / +40.5 ps WNS; WNS is the scan enable's before the tree
