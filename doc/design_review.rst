@@ -344,3 +344,84 @@ was built. Each finding changed the plan.
        register read logic, so that each revision changes it in metal.
      - ``+test=regs`` and every core reset in each revision read ``CONFIG``;
        the metal step's equivalence proof covers the field.
+
+Deep derivative
+---------------
+
+The plan for the deep derivative (:doc:`specification`, Deep derivative) was
+read against the requirements and release 1.1 before its RTL was written.
+Each finding changed the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R22
+     - At 54% start utilization the eight SRAMs and their halos leave logic
+       columns of about 9 um. With bank 0 in the south row and bank 1 in the
+       north row, each column carries about 204 write bits past bank 0 and
+       204 read bits past bank 1, about 91% of its vertical tracks before any
+       SRAM pin or logic.
+     - serious
+     - The rows divide the word by bit slice: the south row holds both banks
+       of slices 0 and 1 and the north row both banks of slices 2 and 3, so
+       about 51 data wires a column pass a row. The outline follows from the
+       synthesized cell area, and a floorplan and global-route trial came
+       before the rest of the member's layout.
+     - Run ``member-deep-1`` and its congestion map (runs/, "Deep member
+       floorplan and global-route trial"), which also showed the queue's slot
+       selects and clock trees crossing the columns; the routed layout with no
+       router violation and ``make check-floorplan-fxdm_member_deep`` at 54%
+       start utilization.
+   * - R23
+     - The plan let the taller members be clocked late by their insertion
+       delay. Release 1.0's first top trial did that and missed hold on all
+       796 ``rx`` inputs by about 270 ps at SS, because ``rx`` has a minimum
+       input delay of 0.
+     - serious
+     - The release's clock scheme stays: the top's tree leads each partition
+       pin by that partition's own insertion delay, with root stages for the
+       deep member's longer insertion. The ``rd_data`` and client shares are
+       unchanged.
+     - Flat timing of the deep top at SS and FF in both modes
+       (``make check-flat-timing-deep``), which reports ``rx`` hold and each
+       member's clock lead.
+   * - R24
+     - Widening ``fill`` in ``rtl/`` stops ``eco/apply.sh``, because patches
+       01 and 03 carry the 9-bit port as context, and a register core box
+       found by query for both outlines moves the release's placement by any
+       rounding.
+     - moderate
+     - The derivative's RTL is a copy, ``rtl/`` with patches 01 to 03 and its
+       own patches applied by make, and its levels have settings files of
+       their own. Shared flow scripts gain only branches that a setting of the
+       derivative turns on.
+     - ``make check-release-hashes``: the synthesized netlists and routed DEFs
+       of the member, the demux and the three revisions of the top against a
+       table from release 1.1's build, with its fault case.
+   * - R25
+     - Release 1.1's member draws 38.1 mW, 18.1 mW of it logic, so the deep
+       member draws about 59 mW rather than 48 mW, and the partitions about
+       263 mW. A member supply pin of the top then carries about 4.7 mA, which
+       puts the top's drop near 1.3% of its 2% share.
+     - minor
+     - The plan restates the figures, and the deep top's grid is sized for
+       them.
+     - The IR drop checks of ``fxdm_member_deep`` and ``fxdm_top_deep`` at
+       sign-off.
+   * - R26
+     - With ``ID`` "FXM1" and ``REVISION`` 2 the derivative reads like the
+       ``metal`` revision, and a release 1.1 driver reads a high-water mark of
+       512 through ``[8:0]`` as 0.
+     - moderate
+     - ``ID`` reads "FXD1", ``REVISION`` counts the derivative's revisions from
+       0, ``CONFIG.DESKEW_DEPTH`` reads 1,016, and :doc:`interface` gives the
+       derivative's map with the widened fields.
+     - ``+test=regs +revision=deep`` and the core resets of the other deep runs
+       read ``ID`` and ``CONFIG``; the errors run reads a high-water mark of
+       512 after the overflow.
