@@ -196,6 +196,18 @@ Open:
   38.7 s. The `metal` revision's bench is 1.3 to 3.3 s under the 40 s bar,
   which a loaded machine can use up; a whole sign-off of release 1.0
   read up to 59 s.
+- The errors run is as short as its cases allow. Its 699,909 (base) to
+  741,745 (deep) cycles are six OH frames of 109,125 cycles and two windows
+  of three OH periods after a realignment (one in the base). Each frame
+  holds a case that needs a frame start of its own: the lock after power-on,
+  the skew one cycle beyond the depth, the first alignment, the error frame,
+  the frame in which 3A verifies again, and the lock after the core reset.
+  The skew alarm is judged only at the last frame start of a frame in which
+  all eight instances are in Lock, and the readers trail the latest member,
+  so it cannot share a frame with an alignment or with a frame in traffic.
+  With the machine loaded by other jobs, the workload run alone took 14.8 s
+  (base) to 18.4 s (deep) of the simulation time. Run `bench-time` gives
+  the errors run's phases.
 - The hand-off check times each folder with the open timer that also wrote
   its timing reports, on the same parasitics, so it proves that the folder
   stands alone and that its netlist matches the layout, not the timing
