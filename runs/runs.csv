@@ -129,3 +129,7 @@ member-deep-16,fxdm_member_deep,final,29.1,0.0,14.4,251,0,14393,,as member-deep-
 member-deep-17,fxdm_member_deep,final,29.3,0.0,14.3,309,0,14426,,12 spare groups (168 cells); die 95.04 x 203.58 um; start utilization 54.34% with spares and 53.89% without; 512 clock buffers and 352 ps insertion at SS; hold is FF
 signoff-timing-deep-1,fxdm_member_deep,signoff,36.4,0.0,11.3,,,,,signoff run --only timing on member-deep-17: 8 of 8 checks PASS (slack; clocks with 8.5 ps port skew; electrical; sdc; constrained; exceptions; corners; parasitics); partial runs on the same layout: equiv; placement; grid; macros; routing; lvs; rebuilt and drc (42 of 210 windows) PASS
 spares-deep-1,fxdm_member_deep,3_place,-131.3,-283.3,,,,,,spare groups alone on one global placement and legalized before repair: none -283.3 ps TNS; at the mean point -283.0; moved to the emptiest stretch -284.2; 237 to 239 cells moved over 1 um; release member +40.5 / +40.6 / +40.5 ps WNS; WNS is the scan enable's before the tree
+signoff-45,fxdm_member_deep,signoff,36.4,0.0,11.3,,0,3105,f40dcb5,whole sign-off of member-deep-17 without --record: every check passes but record (no row yet); mutants 27 of 30 and 19 of 20; coverage 100 and 100; IR 0.51%; 70.6 mW against the plan's 59; bench 18.5 s; deskew 1016 cycles; latency 17
+signoff-46,fxdm_member_deep,signoff,,,,,,,f40dcb5,the same with --record; lost unfinished with its machine; no figure kept
+hashes-2,release,synth,,,,,,,20a1d47,build10 from an empty build folder on a new machine: check-release-hashes 10 of 10 files equal to release 1.1's table (the metal netlist built by synth-metal after a first run failed on its absence)
+bench-load-1,bench,bench,,,,,,,20a1d47,signoff --only bench beside three partition builds and two other bench runs: rtl_simulation_s 42.5 (metal); 50.5 (eco); 41.9 (base); 52.6 (deep) against 18.5 s for deep in signoff-45; the figure follows the machine's load
