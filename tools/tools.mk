@@ -36,8 +36,8 @@ $(BUILD)/$(1)/equiv/verdict.txt: $(BUILD)/$(1)/3_place.def tools/equiv/prepare.p
 	@grep -h "Verdict" $(BUILD)/$(1)/equiv/run.log > $$@
 endef
 
-# four-state simulation of a bench: $(call SIM4,file list,top module)
-SIM4 = $(SIM) sim -f $(1) --top $(2) --seed 1
+# four-state simulation of a bench: $(call SIM4,file list,top module,defines)
+SIM4 = $(SIM) sim -f $(1) --top $(2) --seed 1 $(addprefix +define+,$(3))
 
 # Equivalence of an ECO step's final netlist with its RTL tree, from the step's
 # folder. The partitions are boxes; their scan inputs, which the RTL ties low
