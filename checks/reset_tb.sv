@@ -15,6 +15,13 @@ module reset_tb;
   localparam logic [11:0] CTRL = 12'hF08;
   localparam logic [11:0] STATUS = 12'hF10;
 
+  // the deep derivative answers with an ID of its own
+`ifdef FXDM_DEEP
+  localparam logic [31:0] ID_VALUE = 32'h4658_4431;
+`else
+  localparam logic [31:0] ID_VALUE = 32'h4658_4D31;
+`endif
+
   logic core_clk = 1'b0;
   logic ahb_clk = 1'b0;
   logic core_rst_n = 1'b0;
@@ -43,7 +50,11 @@ module reset_tb;
   always #0.48 core_clk = ~core_clk;
   always #1.25 ahb_clk = ~ahb_clk;
 
+`ifdef FXDM_DEEP
+  fxdm_top_deep dut (
+`else
   fxdm_top dut (
+`endif
     .core_clk(core_clk),
     .core_rst_n(core_rst_n),
     .rx0_data(rx_data[0]),
@@ -221,7 +232,7 @@ module reset_tb;
 
     repeat (IDLE_CYCLES) @(posedge core_clk);
     ahb_read(ID, data, error);
-    if (error !== 1'b0 || data !== 32'h4658_4D31) begin
+    if (error !== 1'b0 || data !== ID_VALUE) begin
       $display("FAIL ID read %h, response %b", data, error);
       $fatal(1, "reset check cannot run: the register port does not answer");
     end

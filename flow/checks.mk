@@ -81,12 +81,12 @@ RESET_MODELS := sim/fakeram_256x128.sv sim/fakeram7_64x256.sv sim/ICGx1_ASAP7_75
   sim/TIELOx1_ASAP7_75t_R.sv
 RESET_FILES = $(RESET_RTL) $(RESET_MODELS) checks/reset_tb.sv
 
-# $(call reset_run,name,files): the bench on a file list, its log and verdict
+# $(call reset_run,name,files,defines): the bench on a file list, its log and verdict
 define reset_run
 	@test -n "$(if $(value SIM4),set)" || { echo "no four-state simulator: SIM4 is not set"; exit 1; }
 	@mkdir -p $(CHECKS_DIR)/reset
 	@printf '%s\n' $(2) > $(CHECKS_DIR)/reset/$(1).f
-	@$(call SIM4,$(CHECKS_DIR)/reset/$(1).f,reset_tb) > $(CHECKS_DIR)/reset/$(1).log 2>&1; \
+	@$(call SIM4,$(CHECKS_DIR)/reset/$(1).f,reset_tb,$(3)) > $(CHECKS_DIR)/reset/$(1).log 2>&1; \
 	  echo $$? > $(CHECKS_DIR)/reset/$(1).status
 	@grep -E "^(FAIL|resets|idle|streams|all eight|one OH|reset check)" $(CHECKS_DIR)/reset/$(1).log || true
 endef
