@@ -7,15 +7,29 @@ import os
 import re
 import sys
 
-PARTITIONS = {"fxdm_member": 0.54, "fxdm_demux": 0.46}
-UTILIZATION_TOLERANCE = 0.01
+PARTITIONS = {"fxdm_member": 0.54, "fxdm_demux": 0.46, "fxdm_member_deep": 0.54}
+TOPS = {"fxdm_top": "fxdm_member", "fxdm_top_deep": "fxdm_member_deep"}
+
+# The derivative's member is held to half a point with its spares, as the
+# specification asks. The release levels keep the one point that they were
+# released with, although they meet half a point too.
+UTILIZATION_TOLERANCE = {"fxdm_member": 0.01, "fxdm_demux": 0.01, "fxdm_member_deep": 0.005}
 CHANNEL_LIMIT = 12.0
 ASPECT = 2.4
 ASPECT_TOLERANCE = 0.01
 SLVT_LIMIT = 0.35
-IR_LIMIT = {"fxdm_member": 1.0, "fxdm_demux": 1.0, "fxdm_top": 2.0}
+IR_LIMIT = {"fxdm_member": 1.0, "fxdm_demux": 1.0, "fxdm_top": 2.0, "fxdm_member_deep": 1.0, "fxdm_top_deep": 2.0}
 PIN_TOLERANCE = 0.1
 MEMBERS = 4
+
+# Targets that only the derivative's levels are held to here: the highest
+# routing layer, the deep member's SRAM rows by bit slice (south row first)
+# and the member row on the top's south edge
+TOP_LAYER = {"fxdm_member_deep": 5, "fxdm_top_deep": 7}
+SRAM_ROWS = [(0, 1), (2, 3)]
+SRAM_ORIENTATIONS = ["MY", "R0", "MY", "R0"]
+SRAM_NAME = re.compile(r"g_bank\[(\d)\]\.g_sram\[(\d)\]\.")
+ROUTE_LAYER = re.compile(r"(?:ROUTED|NEW|FIXED|COVER) M(\d+) ")
 
 FILL = ("FILLER", "DECAP", "FILLCELL")
 PHYSICAL_ONLY = ("TAPCELL",) + FILL
@@ -56,12 +70,18 @@ class Def:
                 (int(place.group(2)) / self.units, int(place.group(3)) / self.units) if place else None,
                 ORIENTATION.get(place.group(4)) if place else None)
         self.pins = {}
+        self.pin_layers = set()
         for statement in section(text, "PINS"):
+            self.pin_layers.update(int(layer) for layer in re.findall(r"\+ LAYER M(\d+) ", statement))
             if "USE POWER" in statement or "USE GROUND" in statement:
                 continue
             place = re.search(r"\+ (PLACED|FIXED|COVER) \( (-?\d+) (-?\d+) \)", statement)
             self.pins[statement.split()[1].replace("\\", "")] = (
                 (int(place.group(2)) / self.units, int(place.group(3)) / self.units) if place else None)
+        self.wire_layers = {int(layer) for statement in section(text, "NETS")
+                            for layer in ROUTE_LAYER.findall(statement)}
+        self.supply_layers = {int(layer) for statement in section(text, "SPECIALNETS")
+                              for layer in ROUTE_LAYER.findall(statement)}
 
 
 def section(text, name):
@@ -176,9 +196,71 @@ def start_utilization(result, design, sizes, macros, halo, target, spares):
     free = (core[2] - core[0]) * (core[3] - core[1]) - union_area(blocked)
     count, area = spares
     utilization = (cells + area) / free
-    result.line(abs(utilization - target) <= UTILIZATION_TOLERANCE + 1e-9,
+    tolerance = UTILIZATION_TOLERANCE[result.level]
+    allowed = "one point" if tolerance == 0.01 else "half a point"
+    result.line(abs(utilization - target) <= tolerance + 1e-9,
                 f"start utilization {100 * utilization:.2f}% with {count} spare cells, {100 * cells / free:.2f}% "
-                f"without, against {100 * target:.0f}% (one point either way), from {os.path.relpath(design.path)}")
+                f"without, against {100 * target:.0f}% ({allowed} either way), from {os.path.relpath(design.path)}")
+    if result.level in TOP_LAYER:
+        x0, y0, x1, y1 = design.die
+        result.line(True, f"outline {x1 - x0:.3f} x {y1 - y0:.3f} um, core {core[2] - core[0]:.3f} x "
+                    f"{core[3] - core[1]:.3f} um")
+
+
+def sram_rows(result, design, sizes, macro):
+    """The deep member's SRAMs in two rows by bit slice, each ordered as the release member's row."""
+    srams = [(name, box_of(component, sizes), component[2]) for name, component in design.components.items()
+             if component[0] == macro]
+    expected = len(SRAM_ROWS) * len(SRAM_ORIENTATIONS)
+    if len(srams) != expected:
+        result.line(False, f"{len(srams)} {macro} where the plan has {expected}")
+        return
+    rows = sorted({round(box[1], 3) for _, box, _ in srams})
+    if len(rows) != len(SRAM_ROWS):
+        result.line(False, f"SRAMs in {len(rows)} rows at y = {', '.join(f'{y:.3f}' for y in rows)} um, "
+                    f"where the plan has {len(SRAM_ROWS)}")
+        return
+    for number, (y, slices) in enumerate(zip(rows, SRAM_ROWS)):
+        row = sorted((box[0], name, orient) for name, box, orient in srams if round(box[1], 3) == y)
+        found = []
+        for _, name, _ in row:
+            match = SRAM_NAME.match(name)
+            if not match:
+                raise InputError(f"SRAM {name} has no bank and slice in its name")
+            found.append((int(match.group(1)), int(match.group(2))))
+        planned = [(bank, piece) for piece in slices for bank in (0, 1)]
+        orientations = [orient for _, _, orient in row]
+        where = "south" if number == 0 else "north"
+        result.line(found == planned and orientations == SRAM_ORIENTATIONS,
+                    f"{where} SRAM row at y = {y:.3f} um, west to east "
+                    + ", ".join(f"bank {bank} slice {piece} {orient}" for (bank, piece), orient in zip(found, orientations))
+                    + ("" if found == planned and orientations == SRAM_ORIENTATIONS else
+                       ", where the plan has " + ", ".join(f"bank {bank} slice {piece} {orient}" for (bank, piece), orient
+                                                        in zip(planned, SRAM_ORIENTATIONS))))
+
+
+def routing_layers(result, design):
+    top = TOP_LAYER[result.level]
+    if not design.wire_layers:
+        result.line(False, f"routing layers cannot be judged: no routed wires in {os.path.relpath(design.path)}")
+        return
+    groups = (("signal wires", design.wire_layers), ("supply wires", design.supply_layers), ("pins", design.pin_layers))
+    high = [name for name, layers in groups if layers and max(layers) > top]
+    result.line(not high, ", ".join(f"{name} on M{min(layers)} to M{max(layers)}" for name, layers in groups if layers)
+                + f" (at most M{top}), from {os.path.relpath(design.path)}")
+
+
+def member_row(result, design, members):
+    """The members in one row along the south edge, no farther from it than a channel."""
+    x0, y0, x1, y1 = design.die
+    bottoms = sorted({round(box[1], 3) for box in members})
+    edge = min(box[1] for box in members) - y0
+    west = min(box[0] for box in members) - x0
+    east = x1 - max(box[2] for box in members)
+    result.line(len(bottoms) == 1 and 0 <= edge <= CHANNEL_LIMIT,
+                f"member row {edge:.3f} um above the south edge (at most {CHANNEL_LIMIT:.0f} um), "
+                + ("in one row" if len(bottoms) == 1 else f"not in one row (y = {bottoms})")
+                + f", {west:.3f} um from the west edge and {east:.3f} um from the east edge")
 
 
 def slvt_share(result, design, macros):
@@ -253,7 +335,7 @@ def misaligned(pins, pairs):
     return [name for name, target in pairs if abs(pins[name][0] - target[0]) > PIN_TOLERANCE]
 
 
-def top_floorplan(result, design, sizes, block_pins):
+def top_floorplan(result, design, sizes, block_pins, member_master):
     x0, y0, x1, y1 = design.die
     aspect = (x1 - x0) / (y1 - y0)
     result.line(abs(aspect / ASPECT - 1) <= ASPECT_TOLERANCE,
@@ -264,6 +346,8 @@ def top_floorplan(result, design, sizes, block_pins):
         component = design.components.get(f"u_member{index}")
         if component is None:
             raise InputError(f"{design.path} has no u_member{index}")
+        if component[0] != member_master:
+            raise InputError(f"u_member{index} is a {component[0]}, not a {member_master}")
         members.append(box_of(component, sizes))
     if "u_demux" not in design.components:
         raise InputError(f"{design.path} has no u_demux")
@@ -276,6 +360,8 @@ def top_floorplan(result, design, sizes, block_pins):
     result.line(0 <= min(gaps) and max(gaps) <= CHANNEL_LIMIT,
                 "channels between members " + ", ".join(f"{gap:.3f}" for gap in gaps)
                 + f" um (at most {CHANNEL_LIMIT:.0f} um)")
+    if result.level in TOP_LAYER:
+        member_row(result, design, members)
     below = [box for box in members if box[0] < demux[2] and demux[0] < box[2]]
     if not below:
         result.line(False, "no member lies under the demux")
@@ -374,10 +460,14 @@ def main():
             halo = (float(settings["macro_halo_x"]), float(settings["macro_halo_y"]))
             start_utilization(result, Def(args.floorplan_def), sizes, macros, halo, PARTITIONS[args.level],
                               spare_area(layout, sizes))
+            if args.level == "fxdm_member_deep":
+                sram_rows(result, layout, sizes, "fakeram_256x128")
         else:
-            top_floorplan(result, layout, sizes, block_pins)
+            top_floorplan(result, layout, sizes, block_pins, TOPS[args.level])
             count, area = spare_area(layout, sizes)
             result.line(True, f"{count} spare cells ({area:.1f} um2), from {os.path.relpath(layout.path)}")
+        if args.level in TOP_LAYER:
+            routing_layers(result, layout)
         slvt_share(result, layout, macros)
         ir_drop(result, args.signoff_report, args.ir_estimate)
     except (InputError, KeyError, ValueError, ZeroDivisionError) as error:
