@@ -106,7 +106,7 @@ if {![llength $kit_libraries]} {
   stop "kit_libraries.txt names no library at $corner"
 }
 
-if {$level eq "fxdm_top"} {
+if {$level in {fxdm_top fxdm_top_deep}} {
   set level_folder ""
   set partitions {}
   foreach path [lsort [glob -nocomplain -type d -directory $folder *]] {

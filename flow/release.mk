@@ -135,12 +135,13 @@ partition_files = $(BUILD)/$(1)/views/$(1).lef:$(1)/$(1).lef $(BUILD)/$(1)/views
 # Kit libraries by corner, in the order that every timing of the folder reads them
 HANDOFF_KIT = $(foreach corner,SS FF TT,$(addprefix $(corner):,$(LIBS_$(corner))))
 
-# $(call handoff_folder,revision,level folder): the folder, filled in a
-# scratch copy and renamed once its manifest is written
+# $(call handoff_folder,revision,level folder,files): the folder, filled in a
+# scratch copy and renamed once its manifest is written. The files are the
+# revision's by default.
 define handoff_folder
 	@echo "hand-off of the $(1) revision in $(HANDOFF_DIR)/$(1)"
 	@rm -rf $(HANDOFF_DIR)/$(1).partial
-	@for pair in $(call handoff_files,$(2)); do \
+	@for pair in $(or $(3),$(call handoff_files,$(2))); do \
 	  source=$${pair%%:*}; target=$(HANDOFF_DIR)/$(1).partial/$${pair#*:}; \
 	  test -f $$source || { echo "hand-off of the $(1) revision: no $$source"; exit 1; }; \
 	  mkdir -p $$(dirname $$target) && cp $$source $$target || exit 1; \
@@ -161,7 +162,8 @@ endef
 # libraries equal those it names, every SDC is plain SDC that names nothing
 # outside it, and the open timer reads every level from the folder's files
 # alone to the figures of its timing reports, in both modes at SS and FF.
-# $(call handoff_check,folder,work folder)
+# $(call handoff_check,folder,work folder,levels), the release's levels by
+# default
 define handoff_check
 	@test -f $(1)/manifest.sha256 || { echo "hand-off check cannot run: no $(1)/manifest.sha256"; exit 1; }
 	@rm -rf $(2) && mkdir -p $(2)
@@ -172,12 +174,12 @@ define handoff_check
 	@grep -v "^#" $(1)/kit_libraries.txt | awk '{ print $$2 "  " $$3 }' | sort -u | (cd $(LIB_DIR) && sha256sum --quiet --strict -c -) \
 	  || { echo "FAIL $(1): kit libraries differ from kit_libraries.txt"; exit 1; }
 	@start=$$(date +%s); \
-	for level in $(HANDOFF_LEVELS); do for mode in func shift; do for corner in SS FF; do \
+	for level in $(or $(3),$(HANDOFF_LEVELS)); do for mode in func shift; do for corner in SS FF; do \
 	  run=$(2)/$${level}_$${mode}_$${corner}; \
 	  { HANDOFF=$(1) LEVEL=$$level MODE=$$mode CORNER=$$corner KIT_LIB_DIR=$(LIB_DIR) \
 	    $(STA) -no_init -no_splash -threads 1 -exit checks/handoff_timing.tcl > $$run.log 2>&1; echo $$? > $$run.status; } & \
 	done; done; done; wait; \
-	status=0; for level in $(HANDOFF_LEVELS); do for mode in func shift; do for corner in SS FF; do \
+	status=0; for level in $(or $(3),$(HANDOFF_LEVELS)); do for mode in func shift; do for corner in SS FF; do \
 	  run=$(2)/$${level}_$${mode}_$${corner}; grep -h "^PASS\|^FAIL" $$run.log; \
 	  if [ "$$(cat $$run.status)" != 0 ] || grep -q "^FAIL" $$run.log || [ $$(grep -c "^PASS" $$run.log) -ne 4 ]; then \
 	    echo "FAIL $${level} $${mode} $${corner}, see $$run.log"; status=1; fi; \
@@ -226,10 +228,11 @@ check-handoff-spares-fault:
 	@echo "fault case rejected as it should be"
 .PHONY: check-handoff-spares-fault
 
-# The check on any folder, such as a copy that an integrator received
+# The check on any folder, such as a copy that an integrator received.
+# HANDOFF_FOLDER_LEVELS lists the levels of a folder that is not the release's.
 check-handoff-folder:
 	@test -n "$(HANDOFF_FOLDER)" || { echo "HANDOFF_FOLDER names no folder"; exit 1; }
-	$(call handoff_check,$(HANDOFF_FOLDER),$(CHECKS_DIR)/handoff_folder)
+	$(call handoff_check,$(HANDOFF_FOLDER),$(CHECKS_DIR)/handoff_folder,$(HANDOFF_FOLDER_LEVELS))
 .PHONY: check-handoff-fault check-handoff-folder
 
 # $(call handoff_rules,revision): the folder of a revision and its check

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Mirrors the repository and the built levels of the base hand-off in a new folder, as they are or without the member's spare table."""
+"""Mirrors the repository and the built levels of a hand-off in a new folder, as they are or without one spare table."""
 
 import argparse
 import os
@@ -13,6 +13,8 @@ MISSING = "fxdm_member/views/fxdm_member_spares.txt"
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--good", action="store_true", help="keep every file of the levels")
+    parser.add_argument("--level", action="append", help="a level folder to mirror; the base hand-off's by default")
+    parser.add_argument("--missing", default=MISSING, help="the table to leave out, under the build folder")
     parser.add_argument("repository")
     parser.add_argument("build")
     parser.add_argument("output")
@@ -20,8 +22,10 @@ def main():
 
     repository = os.path.realpath(args.repository)
     build = os.path.realpath(args.build)
-    if not os.path.isfile(os.path.join(build, MISSING)):
-        sys.exit(f"{args.build} has no {MISSING} to leave out")
+    levels = args.level or LEVELS
+    missing = args.missing
+    if not os.path.isfile(os.path.join(build, missing)):
+        sys.exit(f"{args.build} has no {missing} to leave out")
     shutil.rmtree(args.output, ignore_errors=True)
     os.makedirs(args.output)
 
@@ -32,15 +36,15 @@ def main():
 
     # Folders are made anew and files are links, so that removing a file
     # leaves the built one in place.
-    for level in LEVELS:
+    for level in levels:
         for folder, _, files in os.walk(os.path.join(build, level)):
             target = os.path.join(args.output, "build", os.path.relpath(folder, build))
             os.makedirs(target, exist_ok=True)
             for name in files:
                 os.symlink(os.path.join(folder, name), os.path.join(target, name))
     if not args.good:
-        os.unlink(os.path.join(args.output, "build", MISSING))
-        print(f"build/{MISSING} left out")
+        os.unlink(os.path.join(args.output, "build", missing))
+        print(f"build/{missing} left out")
 
 
 if __name__ == "__main__":
