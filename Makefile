@@ -139,22 +139,30 @@ endef
 
 include $(sort $(wildcard flow/*.mk))
 
-# CI: the bench and design checks, both partitions through placement with
-# their equivalence and floorplan checks, and the early sign-off of every
-# level; then the same for the deep derivative, whose demux is the release's
+# CI: the release levels and the deep derivative side by side, each with
+# the bench and design checks, its partitions through placement with their
+# equivalence and floorplan checks, and the early sign-off of its levels.
+# The derivative's demux is the release's.
 ci:
 	@mkdir -p $(BUILD)
+	$(MAKE) -j 2 --output-sync=recurse ci-release ci-deep
+
+ci-release:
 	$(SIGNOFF) run signoff/fxdm_top.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_ci
 	$(MAKE) place-fxdm_member place-fxdm_demux synth-fxdm_top
 	$(MAKE) equiv-fxdm_member equiv-fxdm_demux
 	$(MAKE) check-floorplan-fxdm_member check-floorplan-fxdm_demux check-floorplan-fault check-flow-faults-fxdm_member
 	$(MAKE) early-fxdm_member early-fxdm_demux early-fxdm_top
+
+ci-deep:
 	$(MAKE) deep-rtl
 	$(SIGNOFF) run signoff/fxdm_member_deep.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_ci_deep
 	$(MAKE) place-fxdm_member_deep synth-fxdm_top_deep
 	$(MAKE) equiv-fxdm_member_deep
 	$(MAKE) check-floorplan-fxdm_member_deep check-floorplan-fault-fxdm_member_deep
 	$(MAKE) early-fxdm_member_deep
+
+.PHONY: ci-release ci-deep
 
 clean:
 	rm -rf $(addprefix $(BUILD)/,fxdm_member fxdm_demux signoff_ci signoff_ci_deep floorplan_fault) \
