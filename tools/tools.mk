@@ -11,6 +11,7 @@ SYNTH_RUN = $(SYNTH) tools/synth.tcl
 # layout stages: Tcl of the place-and-route tool, one session each
 PNR_RUN = $(PNR) -no_init -no_splash -threads $(THREADS) -exit
 PNR_HOOKS := tools/hooks.tcl
+PNR_HOOKS_TOP_DEEP := tools/hooks_top_deep.tcl
 
 
 # Equivalence of a level's placed netlist with its RTL, scan held off. The
