@@ -139,6 +139,10 @@ endef
 
 include $(sort $(wildcard flow/*.mk))
 
+# The deep top's early run takes its synthesized netlist, as the release
+# top's does, because CI does not place it.
+$(eval $(call early_rules,fxdm_top_deep,$(BUILD)/fxdm_top_deep/synth.v))
+
 # CI: the release levels and the deep derivative side by side, each with
 # the bench and design checks, its partitions through placement with their
 # equivalence and floorplan checks, and the early sign-off of its levels.
@@ -156,11 +160,11 @@ ci-release:
 
 ci-deep:
 	$(MAKE) deep-rtl
-	$(SIGNOFF) run signoff/fxdm_member_deep.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_ci_deep
+	$(SIGNOFF) run signoff/fxdm_top_deep.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_ci_deep
 	$(MAKE) place-fxdm_member_deep synth-fxdm_top_deep
 	$(MAKE) equiv-fxdm_member_deep
 	$(MAKE) check-floorplan-fxdm_member_deep check-floorplan-fault-fxdm_member_deep
-	$(MAKE) early-fxdm_member_deep
+	$(MAKE) early-fxdm_member_deep early-fxdm_top_deep
 
 .PHONY: ci-release ci-deep
 
