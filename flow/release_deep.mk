@@ -58,13 +58,14 @@ check-handoff-deep-fault:
 
 # The deep hand-off in a mirror of the built levels without the deep
 # member's spare table must stop at the table, as the release's does; the
-# mirror is made as for the release's case.
+# mirror is made as for the release's case. The deep RTL tree is mirrored
+# too, because the deep levels' synthesis stamps name it.
 HANDOFF_DEEP_SPARES_CASE = $(CHECKS_DIR)/handoff_deep_spares_fault
 DEEP_MISSING_TABLE := fxdm_member_deep/views/fxdm_member_deep_spares.txt
 deep_handoff_built = $(patsubst $(BUILD)/%,build/%,$(filter-out %_spares.txt,\
   $(foreach pair,$(deep_handoff_files),$(firstword $(subst :, ,$(pair))))))
 deep_handoff_mirror = $(MAKE) --no-print-directory -C $(1) BUILD=build $(addprefix -o ,$(deep_handoff_built)) handoff-deep
-deep_mirror_case = $(PYTHON) tests/cases/handoff_spares_fault/make_case.py $(addprefix --level ,$(DEEP_HANDOFF_LEVELS)) \
+deep_mirror_case = $(PYTHON) tests/cases/handoff_spares_fault/make_case.py $(addprefix --level ,deep $(DEEP_HANDOFF_LEVELS)) \
   --missing $(DEEP_MISSING_TABLE)
 check-handoff-deep-spares-fault:
 	@mkdir -p $(HANDOFF_DEEP_SPARES_CASE)
