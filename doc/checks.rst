@@ -31,6 +31,11 @@ Hand-off stands alone           a revision's hand-off folder and the kit's Liber
 Metal revision, all five        the metal revision's netlist, RTL tree and DEF       ``checks-metal``
 Release 1.1 unchanged           netlists and routed DEFs of every level and          ``check-release-hashes``
                                 revision, ``views/release_1_1_hashes.txt``
+Scan flush, deep levels         latest netlists of the deep member and deep top      ``check-scan-deep``
+Reset of the deep derivative    the derivative's RTL tree under ``FXDM_DEEP``        ``check-reset-deep``
+Layout targets, deep levels     the deep member's floorplan and latest DEF, the      ``check-targets-deep``
+                                deep top's latest DEF, their sign-off reports
+Hand-off of the derivative      ``build/handoff/deep`` and the kit's Liberty         ``check-handoff-deep``
 ==============================  ===================================================  ==========================
 
 ``make -k checks`` runs the first four and ``make check-faults`` the fault
@@ -238,6 +243,62 @@ the same ten checksums. A file that differs or is missing fails, and so does
 a table that is missing, has a line that is not an entry, or does not list
 exactly the ten files.
 
+Deep derivative
+~~~~~~~~~~~~~~~
+
+The deep derivative's levels take the same scripts with their own files.
+``make checks-deep`` runs the scan flush of both deep levels, the reset
+check, the deep top's flat timing (``check-flat-timing-deep``, written with
+the deep top's layout) and the layout targets, and ``make check-faults-deep``
+their fault cases with those of the deep hand-off. Like the release's
+checks, they read what the flow has built and fail where it is missing.
+
+``check-scan-fxdm_member_deep`` flushes the four chains of the deep member's
+latest netlist. ``check-scan-fxdm_top_deep`` flattens the deep member and the
+demux into the deep top and flushes its eight chains. The script is the
+release's, so its fault case (``check-scan-fault``) stands for both.
+
+``check-reset-deep`` runs ``checks/reset_tb.sv`` on the derivative's RTL, the
+files that ``designs/fxdm_top_deep.json`` lists from ``rtl/`` and from the
+deep RTL tree that ``make deep-rtl`` writes. The bench is compiled with
+``FXDM_DEEP``, which instantiates ``fxdm_top_deep`` and expects its own
+``ID`` ("FXD1"). The run and what it checks are the release's. The writers
+fill both banks while the members lock, but the enable stays 0, so the
+readers never start and no read takes a bank's slot or steers the bank mux.
+Those, and the 10-bit fills and high-water marks, are left to the bench.
+
+``check-targets-deep`` runs ``checks/targets.py`` on both deep levels. The
+deep member is held to these targets:
+
+* start utilization within half a point of 54% with its spare cells, from
+  the floorplan DEF, and the outline and core printed beside it,
+* eight SRAMs in two rows, the south row holding both banks of slices 0 and
+  1 and the north row both banks of slices 2 and 3, each row west to east as
+  bank 0 mirrored, bank 1, bank 0 mirrored, bank 1,
+* signal wires, supply wires and pins on M5 or below,
+* the SLVT share and its IR drop share (1%) from its sign-off report.
+
+The deep top is held to the release top's targets (2.4:1 outline within 1%,
+channels of at most 12 um between the members and up to the demux, the pin
+edges and orders, pins straight over their partition pins, ``core_clk``
+between members 1 and 2, SLVT share, its IR share of 2% from sign-off), and
+in addition to these:
+
+* the four ``fxdm_member_deep`` instances in one row, no farther than a
+  channel (12 um) from the south edge, with the margins west and east of
+  the row printed,
+* signal wires, supply wires and pins on M7 or below.
+
+The layers are read from the routing statements of the DEF, so a placed DEF,
+which has none, fails that item. Vias are judged only by the wires they
+join. The check does not judge where the member row stands along the edge,
+nor the demux's place beyond the channel under it, nor the IR drop before a
+whole sign-off has written its report.
+
+``check-handoff-deep`` is the hand-off check above on
+``build/handoff/deep``, which holds the deep top at its root and the deep
+member and the demux in folders of their own.
+
 Fault cases
 ~~~~~~~~~~~
 
@@ -283,6 +344,27 @@ Fault cases
      - The release files of a build folder with one digit of the member's
        routed DEF changed (``tests/cases/release_hashes_fault``)
      - ``FAIL fxdm_member/final.def: sha256 ...``, 9 of 10 files equal
+   * - ``check-reset-deep-fault``
+     - The derivative's calendar controller, from the deep RTL tree, without
+       the reset of ``ca_sent``, written by the reset case's
+       ``make_case.py``
+     - ``FAIL mux_ca unknown at core cycle 61``
+   * - ``check-targets-deep-fault``
+     - A routed floorplan of the deep top with one signal wire on M8
+       (``tests/cases/targets_deep_fault``)
+     - ``FAIL signal wires on M2 to M8, supply wires on M1 to M7, pins on M3
+       to M5 (at most M7)``
+   * - ``check-handoff-deep-fault``
+     - The deep hand-off folder with ``source /opt/signoff/sdc.tcl`` added
+       to ``fxdm_top_deep_func_SS.sdc`` (the hand-off case's
+       ``make_case.py``)
+     - ``FAIL fxdm_top_deep_func_SS.sdc line 2 names a file outside the
+       folder``
+   * - ``check-handoff-deep-spares-fault``
+     - ``make handoff-deep`` in a mirror of the deep levels without the deep
+       member's spare table (the spare table case's ``make_case.py``)
+     - ``no spare table build/fxdm_member_deep/views/fxdm_member_deep_spares.txt``,
+       and no folder made
 
 The scan, targets, grid and hand-off cases are written by the ``make_case.py`` beside
 them, which also writes a good twin that the fault target checks first and

@@ -244,7 +244,12 @@ clean clone of 2743c34 with an empty HOME, run `ci-2`), is
 It runs the sign-off command's lock, design, bench, coverage and mutants checks
 on the top, the flow through placement of both partitions, the equivalence check of the placed
 member and demux against the RTL, the early sign-off checks of every level,
-and the floorplan check with its planted fault. Other targets:
+and the floorplan check with its planted fault. Beside these, as a second
+stream of `make -j 2`, it builds the deep derivative's RTL, runs the same
+sign-off checks on the deep top, places the deep member and proves it equal
+to its RTL, holds it to its floorplan with its planted fault, synthesizes the
+deep top, and runs the early sign-off of the placed deep member and of the
+deep top's netlist. Other targets:
 
 | Target | What it builds |
 |---|---|
@@ -259,6 +264,9 @@ and the floorplan check with its planted fault. Other targets:
 | `make release` | `make signoff` twice: first recording the figures, then at the release bars, which compare with them |
 | `make check-release-hashes` | the synthesized netlists and routed DEFs of every level and revision against release 1.1's table, `views/release_1_1_hashes.txt` (`check-release-hashes-fault` for its fault case, `RELEASE_HASH_BUILD` for another build folder) |
 | `make checks`, `make checks-eco`, `make checks-metal` | the project's own checks of each revision (`check-faults`, `check-eco-fault` and `check-metal-fault` for their fault cases) |
+| `make checks-deep` | the own checks of the deep derivative: scan flush of the deep member and deep top, four-state reset of its RTL, flat timing of the deep top and layout targets of both deep levels (`check-faults-deep` for their fault cases and the deep hand-off's) |
+| `make views-deep` | the deep member's and deep top's LEF and Liberty |
+| `make handoff-deep`, `make check-handoff-deep` | the deep derivative's hand-off folder in `build/handoff/deep`, made and checked as the revisions' are; a missing spare table stops it (`check-handoff-deep-spares-fault`) |
 | `make eco-fxdm_top`, `make gds-eco` | the two ECO steps on the base's routed database, and the `eco` revision's GDS |
 | `make metal-fxdm_top`, `make gds-metal`, `make equiv-metal` | the metal step on the `eco` revision's routed database, its GDS and its equivalence proof |
 
