@@ -129,3 +129,7 @@ member-deep-16,fxdm_member_deep,final,29.1,0.0,14.4,251,0,14393,,as member-deep-
 member-deep-17,fxdm_member_deep,final,29.3,0.0,14.3,309,0,14426,,12 spare groups (168 cells); die 95.04 x 203.58 um; start utilization 54.34% with spares and 53.89% without; 512 clock buffers and 352 ps insertion at SS; hold is FF
 signoff-timing-deep-1,fxdm_member_deep,signoff,36.4,0.0,11.3,,,,,signoff run --only timing on member-deep-17: 8 of 8 checks PASS (slack; clocks with 8.5 ps port skew; electrical; sdc; constrained; exceptions; corners; parasitics); partial runs on the same layout: equiv; placement; grid; macros; routing; lvs; rebuilt and drc (42 of 210 windows) PASS
 spares-deep-1,fxdm_member_deep,3_place,-131.3,-283.3,,,,,,spare groups alone on one global placement and legalized before repair: none -283.3 ps TNS; at the mean point -283.0; moved to the emptiest stretch -284.2; 237 to 239 cells moved over 1 um; release member +40.5 / +40.6 / +40.5 ps WNS; WNS is the scan enable's before the tree
+ci-3,ci,ci,,,,,,,ddcb5c1,.ci/run on a clean clone with an empty HOME; the release levels and then the deep derivative (on the deep member's configuration) in one stream beside other builds: PASS in 1653 s
+ci-4,ci,ci,,,,,,,5a1e42a,.ci/run on a clean clone with an empty HOME on 8 cores; release and deep streams side by side (make -j 2) with the deep stream on the deep member's configuration: PASS in 1194 s
+ci-5,ci,ci,,,,,,,acbbf93,as ci-4 with the deep top's configuration and its early run on the synthesized netlist; load average 17 to 27 from other builds: PASS in 1549 s (mutants 1028 s and 1163 s of it)
+checks-deep-1,fxdm_top_deep,checks,,,,,,,2bb58d6,own checks of the derivative on a build of the deep member (168 spares; 54.34% start utilization) and of the deep top at 4298f1b: scan flush PASS (4 chains of 873 to 874 flops; 8 chains over 20861 flops); reset PASS; targets PASS but the IR drop (no sign-off report yet; member placement estimate 3.88%); hand-off of 62 files checked PASS with 48 figures equal; every fault case rejected

@@ -236,8 +236,9 @@ and 03 the `metal` revision. The outlines, now locked as goals on `die_area_um2`
 
 ## Building
 
-The test command, which CI runs through `.ci/run` (it passed in 564 s on a
-clean clone of 2743c34 with an empty HOME, run `ci-2`), is
+The test command, which CI runs through `.ci/run` (it passed in 1,549 s on a
+clean clone of acbbf93 with an empty HOME, on 8 cores of a machine that
+other builds kept busy, run `ci-5`), is
 
     make ci
 
