@@ -348,7 +348,7 @@ Fault cases
      - The derivative's calendar controller, from the deep RTL tree, without
        the reset of ``ca_sent``, written by the reset case's
        ``make_case.py``
-     - ``FAIL mux_ca unknown at core cycle 61``
+     - ``FAIL mux_ca unknown at core cycle 52``
    * - ``check-targets-deep-fault``
      - A routed floorplan of the deep top with one signal wire on M8
        (``tests/cases/targets_deep_fault``)
