@@ -2,8 +2,8 @@
 
 # The derivative's levels take the release's check scripts with their own
 # files, and like those checks they start no flow stage. The flat timing of
-# the deep top is defined with its layout.
-DEEP_TOP_LEFS = $(BUILD)/fxdm_member_deep/views/fxdm_member_deep.lef $(fxdm_demux_VIEWS)/fxdm_demux.lef
+# the deep top is defined with its layout, and the deep top's variables are
+# read in recipes only, since its include comes after this one.
 
 .PHONY: checks-deep check-faults-deep check-scan-deep check-scan-fxdm_member_deep check-scan-fxdm_top_deep \
   check-reset-deep check-reset-deep-fault check-targets-deep check-targets-deep-fault
@@ -54,7 +54,7 @@ check-reset-deep-fault: deep-rtl
 
 # Layout targets
 
-target_top_deep = $(TARGETS) $(addprefix --lef ,$(DEEP_TOP_LEFS)) --macro fxdm_member_deep --macro fxdm_demux \
+target_top_deep = $(TARGETS) $(addprefix --lef ,$(fxdm_top_deep_LEFS)) --macro fxdm_member_deep --macro fxdm_demux \
   --level fxdm_top_deep --def $(call latest_def,fxdm_top_deep) --signoff-report $(BUILD)/signoff/fxdm_top_deep/report.json
 
 # Both levels are printed before the verdict.
