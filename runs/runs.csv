@@ -133,3 +133,7 @@ signoff-45,fxdm_member_deep,signoff,36.4,0.0,11.3,,0,3105,f40dcb5,whole sign-off
 signoff-46,fxdm_member_deep,signoff,,,,,,,f40dcb5,the same with --record; lost unfinished with its machine; no figure kept
 hashes-2,release,synth,,,,,,,20a1d47,build10 from an empty build folder on a new machine: check-release-hashes 10 of 10 files equal to release 1.1's table (the metal netlist built by synth-metal after a first run failed on its absence)
 bench-load-1,bench,bench,,,,,,,20a1d47,signoff --only bench beside three partition builds and two other bench runs: rtl_simulation_s 42.5 (metal); 50.5 (eco); 41.9 (base); 52.6 (deep) against 18.5 s for deep in signoff-45; the figure follows the machine's load
+ci-3,ci,ci,,,,,,,ddcb5c1,.ci/run on a clean clone with an empty HOME; the release levels and then the deep derivative (on the deep member's configuration) in one stream beside other builds: PASS in 1653 s
+ci-4,ci,ci,,,,,,,5a1e42a,.ci/run on a clean clone with an empty HOME on 8 cores; release and deep streams side by side (make -j 2) with the deep stream on the deep member's configuration: PASS in 1194 s
+ci-5,ci,ci,,,,,,,acbbf93,as ci-4 with the deep top's configuration and its early run on the synthesized netlist; load average 17 to 27 from other builds: PASS in 1549 s (mutants 1028 s and 1163 s of it)
+checks-deep-1,fxdm_top_deep,checks,,,,,,,2bb58d6,own checks of the derivative on a build of the deep member (168 spares; 54.34% start utilization) and of the deep top at 4298f1b: scan flush PASS (4 chains of 873 to 874 flops; 8 chains over 20861 flops); reset PASS; targets PASS but the IR drop (no sign-off report yet; member placement estimate 3.88%); hand-off of 62 files checked PASS with 48 figures equal; every fault case rejected
