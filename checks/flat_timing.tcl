@@ -13,7 +13,9 @@ foreach lib $::env(LIBS) {
 foreach netlist $::env(NETLISTS) {
   read_verilog $netlist
 }
-link_design fxdm_top
+# The deep derivative's top stands in for the release's where TOP names it.
+set top [expr {[info exists ::env(TOP)] && $::env(TOP) ne "" ? $::env(TOP) : "fxdm_top"}]
+link_design $top
 
 read_spef $::env(TOP_SPEF)
 foreach {instance spef} $::env(PARTITION_SPEFS) {
@@ -212,6 +214,43 @@ if {$mode eq "func"} {
     }
   } else {
     puts "clock arrival: not measured, the clocks are ideal until every level has its tree"
+  }
+}
+
+# Each member's clock lead where it is asked for (design review R23): the
+# pin arrives ahead of the top's mean by the member's insertion delay, so
+# that the member's registers switch with the top's.
+if {[info exists ::env(MEMBER_LEADS)] && $::env(MEMBER_LEADS) ne ""} {
+  if {$routed} {
+    foreach index {0 1 2 3} {
+      set member u_member$index
+      # The pin is a hierarchy pin without an arrival of its own, so the
+      # member's clock root input inside it stands for it.
+      set pin_arrival ""
+      foreach leaf [get_pins -quiet -of_objects [get_nets $member/core_clk] -filter "direction == input"] {
+        set pin_arrival [clock_arrival $leaf]
+      }
+      set registers {}
+      foreach pin [all_registers -clock_pins -clock [get_clocks core_clk]] {
+        if {[string match $member/* [get_full_name $pin]]} {
+          set arrival [clock_arrival $pin]
+          if {$arrival ne ""} {
+            lappend registers $arrival
+          }
+        }
+      }
+      if {$pin_arrival eq "" || ![llength $registers]} {
+        puts "FAIL clock lead of $member: no clock arrival at its pin or registers"
+        incr failures
+        continue
+      }
+      set member_mean [expr {[tcl::mathop::+ {*}$registers] / [llength $registers]}]
+      puts [format "clock lead: %s pin at %.1f ps leads the top's mean by %.1f ps, its %d registers %.1f ps on\
+average, so %+.1f ps from the top's mean" $member $pin_arrival [expr {$top_mean - $pin_arrival}] \
+        [llength $registers] $member_mean [expr {$member_mean - $top_mean}]]
+    }
+  } else {
+    puts "clock lead: not measured, the clocks are ideal until every level has its tree"
   }
 }
 

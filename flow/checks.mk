@@ -116,7 +116,13 @@ check-reset-fault:
 
 # Flat timing
 
-FLAT_LEVELS := fxdm_top fxdm_member fxdm_demux
+# The deep derivative's top and member stand in for the release's with
+# FLAT_TOP and FLAT_MEMBER, and FLAT_MEMBER_LEADS reports each member's clock
+# lead.
+FLAT_TOP ?= fxdm_top
+FLAT_MEMBER ?= fxdm_member
+FLAT_MEMBER_LEADS ?=
+FLAT_LEVELS = $(FLAT_TOP) $(FLAT_MEMBER) fxdm_demux
 FLAT_DIR ?= $(CHECKS_DIR)/flat
 
 # The ECO revision's top stands in for the base's with FLAT_TOP_DIR.
@@ -149,10 +155,10 @@ define flat_run
 	  test -f $$file || { echo "flat timing cannot run: no $$file"; exit 1; }; done
 	@CORNER=$(1) MODE=$(2) LIBS="$(LIBS_$(1))" ROUTED=$(if $(FLAT_PLACED),some,all) STAGES="$(FLAT_STAGES)" \
 	  NETLISTS="$(foreach level,$(FLAT_LEVELS),$(call flat_netlist,$(level)))" \
-	  TOP_SPEF=$(call flat_spef,fxdm_top,$(1)) \
-	  PARTITION_SPEFS="$(foreach index,0 1 2 3,u_member$(index) $(call flat_spef,fxdm_member,$(1))) \
+	  TOP=$(FLAT_TOP) TOP_SPEF=$(call flat_spef,$(FLAT_TOP),$(1)) MEMBER_LEADS=$(FLAT_MEMBER_LEADS) \
+	  PARTITION_SPEFS="$(foreach index,0 1 2 3,u_member$(index) $(call flat_spef,$(FLAT_MEMBER),$(1))) \
 	    u_demux $(call flat_spef,fxdm_demux,$(1))" \
-	  SDC_FILE=constraints/fxdm_top_$(2).sdc EXTRA_SDC=$(4) REPORT_FILE=$(FLAT_DIR)/$(3).rpt \
+	  SDC_FILE=constraints/$(FLAT_TOP)_$(2).sdc EXTRA_SDC=$(4) REPORT_FILE=$(FLAT_DIR)/$(3).rpt \
 	  $(STA) -no_init -no_splash -threads 1 -exit checks/flat_timing.tcl > $(FLAT_DIR)/$(3).log 2>&1; \
 	  echo $$? > $(FLAT_DIR)/$(3).status
 	@grep -v "^Warning\|^$$" $(FLAT_DIR)/$(3).log || true
@@ -176,6 +182,27 @@ check-flat-timing-eco:
 	@test -f $(eco_top_DIR)/final.v || { echo "flat timing cannot run: no routed ECO revision"; exit 1; }
 	@$(MAKE) --no-print-directory check-flat-timing FLAT_TOP_DIR=$(eco_top_DIR) FLAT_DIR=$(CHECKS_DIR)/flat_eco
 .PHONY: check-flat-timing-eco
+
+# The deep derivative's routed top over its deep members, in a folder of its
+# own
+FLAT_DEEP = FLAT_TOP=fxdm_top_deep FLAT_MEMBER=fxdm_member_deep FLAT_MEMBER_LEADS=1 FLAT_DIR=$(CHECKS_DIR)/flat_deep
+
+check-flat-timing-deep:
+	@test -f $(BUILD)/fxdm_top_deep/final.v || { echo "flat timing cannot run: no routed deep top"; exit 1; }
+	@$(MAKE) --no-print-directory check-flat-timing $(FLAT_DEEP)
+
+# A deep member clocked late must fail the hold of its rx inputs.
+check-flat-timing-deep-fault:
+	@test -f $(BUILD)/fxdm_top_deep/final.v || { echo "flat timing cannot run: no routed deep top"; exit 1; }
+	@$(MAKE) --no-print-directory flat-timing-late-member $(FLAT_DEEP)
+
+flat-timing-late-member: $(foreach level,$(FLAT_PLACED),$(FLAT_DIR)/$(level)_placed.spef)
+	$(call flat_run,SS,func,late_member,tests/cases/flat_timing_fault/late_member_clock.sdc)
+	@if [ "$$(cat $(FLAT_DIR)/late_member.status)" = 0 ]; then \
+	  echo "flat timing accepted a member clocked 400 ps late"; exit 1; fi
+	@grep -q "^FAIL rx pins to member input registers" $(FLAT_DIR)/late_member.log
+	@echo "fault case rejected as it should be"
+.PHONY: check-flat-timing-deep check-flat-timing-deep-fault flat-timing-late-member
 
 # The demux clocked late must fail its client outputs.
 check-flat-timing-fault: $(foreach level,$(FLAT_PLACED),$(FLAT_DIR)/$(level)_placed.spef)
