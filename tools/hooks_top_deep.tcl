@@ -1,6 +1,6 @@
 # Options of the place-and-route tool's own for the deep derivative's top:
-# the shared hooks, and at the clock tree stage wire estimates from the
-# extraction rules
+# the shared hooks, and wire estimates from the extraction rules at the clock
+# tree and routing stages
 
 source tools/hooks.tcl
 
@@ -14,5 +14,12 @@ if {![llength [info procs shared_hook_cts]]} {
 }
 proc hook_cts {} {
   shared_hook_cts
+  set_extraction_rules_file $::platform_dir/rcx_patterns.rules
+}
+
+# After the global route the repairs judged a 560 um scan enable wire to a
+# spare group in the east end strip by the tool's estimate, which gave it a
+# slew under the 320 ps limit. Extracted, it had 452 ps.
+proc hook_route {} {
   set_extraction_rules_file $::platform_dir/rcx_patterns.rules
 }
