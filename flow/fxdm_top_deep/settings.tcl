@@ -69,8 +69,9 @@ set clock_pin_layer M5
 # The deep member draws about 59 mW, 84 mA at 0.7 V, through 17 VDD and 18
 # VSS pins of 201 um on M5, about 5 mA a pin against 3 mA in the release.
 # With the release's band of three pairs the drop would rise in proportion,
-# to about 1.4% of the top's 2% share at 263 mW of partitions. A fourth pair
-# in the band brings it back to about 1%.
+# from the release's 0.85% to about 1.4% of the top's 2% share at 263 mW of
+# partitions. A fourth pair shares each pin's current among four vias, about
+# 1% by the same count.
 set rail_width 0.018
 set strap_pitch 10.8
 set strap_pair_spacing 0.072
@@ -192,9 +193,9 @@ set unconstrained_allowed {scan_out* u_reset.*stage1*/D ahb_hburst* ahb_hprot* a
 # of 0 counts from the top's mean arrival and which reach the member with no
 # cell of the top between (about -270 ps at SS in the first trial). Where a
 # pin cannot lead by enough, the top's tree gets delay stages at its root.
-# The deep member's insertion is 352 ps at SS against about 125 ps of the
-# top's own tree, so the tree takes four root stages and its registers
-# arrive at about 420 ps (design review R23).
+# The deep member's insertion is 352 ps at SS, and the tree builder's tree
+# puts the top's registers at about 255 ps, so the tree takes seven root
+# stages and its registers arrive at about 420 ps (design review R23).
 set cts_clock core_clk
 set cts_leads {demux insertion member insertion}
 set cts_buffer_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
