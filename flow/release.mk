@@ -286,20 +286,32 @@ define signoff_level
 	  tail -5 $(BUILD)/signoff/$(3).log; exit 1; }
 endef
 
-# From a clean checkout: every level and revision to GDS and through its
-# whole sign-off, partitions first, then the own checks and the hand-off,
-# stopping at the first failure. SIGNOFF_ARGS goes to every run (--release or --record).
+# From a clean checkout: the three partitions side by side, then the tops
+# side by side, every level and revision through its whole sign-off, one at a
+# time with the partitions first, then the own checks, the release hashes and
+# the four hand-off folders with their checks, stopping at the first failure.
+# The derivative's fault cases come last, since two of them copy its folder.
+# SIGNOFF_ARGS goes to every run (--release or --record).
 ECO_CHECKS ?= checks-eco check-eco-fault
 METAL_CHECKS ?= checks-metal check-metal-fault
+DEEP_CHECKS ?= checks-deep
+DEEP_FAULTS ?= check-faults-deep
 signoff:
+	@$(MAKE) --no-print-directory -j 3 handoff-fxdm_member handoff-fxdm_demux handoff-fxdm_member_deep
+	@$(MAKE) --no-print-directory -j 2 gds-fxdm_top gds-fxdm_top_deep
+	@$(MAKE) --no-print-directory gds-eco
+	@$(MAKE) --no-print-directory gds-metal synth-metal
 	$(call signoff_level,handoff-fxdm_member,fxdm_member,fxdm_member)
 	$(call signoff_level,handoff-fxdm_demux,fxdm_demux,fxdm_demux)
+	$(call signoff_level,handoff-fxdm_member_deep,fxdm_member_deep,fxdm_member_deep)
 	$(call signoff_level,gds-fxdm_top,fxdm_top,fxdm_top)
 	$(call signoff_level,gds-eco,eco,fxdm_top_eco)
 	$(call signoff_level,gds-metal,metal,fxdm_top_metal)
-	@$(MAKE) --no-print-directory checks $(ECO_CHECKS) $(METAL_CHECKS)
-	@$(MAKE) --no-print-directory handoff
-	@$(MAKE) --no-print-directory check-handoff
+	$(call signoff_level,gds-fxdm_top_deep,fxdm_top_deep,fxdm_top_deep)
+	@$(MAKE) --no-print-directory checks $(ECO_CHECKS) $(METAL_CHECKS) $(DEEP_CHECKS)
+	@$(MAKE) --no-print-directory check-release-hashes
+	@$(MAKE) --no-print-directory handoff handoff-deep
+	@$(MAKE) --no-print-directory check-handoff check-handoff-deep $(DEEP_FAULTS)
 	@echo "every level signed off, checks passed, hand-off in $(HANDOFF_DIR)"
 .PHONY: signoff
 
