@@ -129,3 +129,11 @@ member-deep-16,fxdm_member_deep,final,29.1,0.0,14.4,251,0,14393,,as member-deep-
 member-deep-17,fxdm_member_deep,final,29.3,0.0,14.3,309,0,14426,,12 spare groups (168 cells); die 95.04 x 203.58 um; start utilization 54.34% with spares and 53.89% without; 512 clock buffers and 352 ps insertion at SS; hold is FF
 signoff-timing-deep-1,fxdm_member_deep,signoff,36.4,0.0,11.3,,,,,signoff run --only timing on member-deep-17: 8 of 8 checks PASS (slack; clocks with 8.5 ps port skew; electrical; sdc; constrained; exceptions; corners; parasitics); partial runs on the same layout: equiv; placement; grid; macros; routing; lvs; rebuilt and drc (42 of 210 windows) PASS
 spares-deep-1,fxdm_member_deep,3_place,-131.3,-283.3,,,,,,spare groups alone on one global placement and legalized before repair: none -283.3 ps TNS; at the mean point -283.0; moved to the emptiest stretch -284.2; 237 to 239 cells moved over 1 um; release member +40.5 / +40.6 / +40.5 ps WNS; WNS is the scan enable's before the tree
+deep-top-1,fxdm_top_deep,final,-20.8,-256.2,12.0,95,0,90620,,first layout of the deep top on the member-deep-17 and release demux views with the release top's clock branches; once extracted the member pins were 32 to 38 ps and the demux pin 18.6 ps behind their targets (the tree stage's estimate put the top's mean 45 ps late); client outputs short; hold is FF
+deep-top-2,fxdm_top_deep,final,-1.5,-1.7,13.5,188,0,90623,,clock tree stage estimates wires from the extraction rules: every partition pin within 2 ps of its target at SS and FF; client_data[396] short through three delay cells of hold repair (157 ps at SS); flat check -28.1 ps on client outputs; partial sign-off stopped after func FF hold +13.1 ps
+deep-top-3,fxdm_top_deep,final,9.8,0.0,13.3,155,0,90635,,trial: hold repair after the global route keeps 40 ps of setup; delay cells still on client outputs
+deep-top-4,fxdm_top_deep,final,-14.1,-113.7,12.7,188,0,90588,,trial: nets from the demux pins to the client port buffers held; the repair buffered at the demux pin instead
+deep-top-5,fxdm_top_deep,final,37.6,0.0,13.2,182,0,90529,4298f1b,hold repair leaves the client outputs alone: client +60.7 ps setup at SS and +39.4 ps hold at FF; 20 spare groups (280 cells); IR estimate 0.93%; flat check passes at SS and FF in func and shift
+signoff-slack-deep-top-1,fxdm_top_deep,signoff,23.3,0.0,13.1,,,,4298f1b,signoff run --only slack and electrical on deep-top-5: slack 36 of 36 PASS; electrical FAIL on the scan enable slew of spare_11_flop_0 and _1 (452 ps against 320) in every mode and corner
+deep-top-6,fxdm_top_deep,final,35.7,0.0,14.9,231,0,90488,b0a0d37,routing stage estimates wires from the extraction rules: no slew violation; global-route WNS -7.0 ps; 440 hold buffers after the global route; flat check passes (rx hold FF +54.4 ps; client +42.4 ps setup SS and +20.0 ps hold FF; member leads 352.1 to 355.0 ps at SS)
+signoff-slack-deep-top-2,fxdm_top_deep,signoff,19.4,0.0,13.7,,,,b0a0d37,signoff run --only slack and electrical on deep-top-6: slack 36 of 36 and electrical 13 of 13 PASS; worst setup scan_in[3] to member 3 (+35.7 ps in the flow); worst client output +75.9 ps at SS
