@@ -12,8 +12,8 @@ checks-deep: check-scan-deep check-reset-deep check-flat-timing-deep check-targe
 
 # The release's scan fault case stands for the derivative's levels, whose
 # flush is the same script with other netlists.
-check-faults-deep: check-scan-fault check-reset-deep-fault check-targets-deep-fault check-handoff-deep-fault \
-  check-handoff-deep-spares-fault
+check-faults-deep: check-scan-fault check-reset-deep-fault check-flat-timing-deep-fault check-targets-deep-fault \
+  check-handoff-deep-fault check-handoff-deep-spares-fault
 
 # Scan flush
 
