@@ -874,6 +874,56 @@ the derivative's own revisions from 0, driven from tie cells as in release
 1.1, and ``CONFIG.DESKEW_DEPTH`` reads 1,016. The register map is given in
 :doc:`interface`.
 
+Layout of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The derivative's outlines follow from its synthesis as release 1.1's do. The
+demux is release 1.1's layout, unchanged.
+
+================  ==========================  ==================  ============
+Level             Die (um)                    Start util.         Layers
+================  ==========================  ==================  ============
+fxdm_member_deep  95.04 x 203.58              53.89% (54%)        M1 to M5
+fxdm_top_deep     703.728 x 293.22 (2.400:1)                      M1 to M7
+================  ==========================  ==================  ============
+
+**Deep member.** The eight SRAMs stand in two rows that divide the word by
+bit slice. The south row holds both banks of slices 0 and 1 and the north
+row both banks of slices 2 and 3, each row in release 1.1's order (SRAM
+mirrored, column, two SRAMs back to back, column, SRAM), so every logic
+column faces both banks of one slice with its bank mux. The input register
+stays in the south strip under the ``rx_data`` pins and the output registers
+in the north strip under the ``rd_*`` pins, both in bit-major order. A middle
+strip between the rows carries the wires between the west and east halves,
+and the repack queue's control is fenced into it. The columns are 7 um wide,
+with halos of 3 um beside the SRAMs and 2.16 um above and below. The planned
+core of 89 x 194 um came out at 92.88 x 201.42 um, 8% more, because the
+halos hold no cells. The start utilization is 54.34% with its 168 spare
+cells (12 groups). The trial of the planned rows, with its congestion map,
+is in the run record "Deep member floorplan and global-route trial".
+
+**Deep top.** The stack of port strips, member row, 10.26 um gap and demux
+is 293.22 um tall, and the die is 2.4 times as wide. The four members stand
+2.43 um above the south edge with channels of 10.368 um, and the demux is
+centred 10.26 um above the member row. The pin edges are those of
+``fxdm_top``. The register core and the AHB side stand in regions that the
+floorplan finds from the placed demux and the die, and the spare keep-outs
+follow the port buffers' rows and columns. The top carries 280 spare cells
+(20 groups), each group in the emptiest rows within 15 um of its point. Its
+clock tree reaches each partition pin early by that partition's insertion,
+with root stages for the deep member's 352 ps at SS.
+
+**Power.** Sign-off's power analysis of the deep member's workload (run
+signoff-49) gives 70.6 mW, 63.6 mW of it in the eight SRAMs (about 7.95 mW each from their
+Liberty at this activity, above the 5 mW that each counts at least) and
+7.0 mW of logic. Release 1.1's member gives 38.1 mW on the same basis (run signoff-47), 31.8
+mW in its SRAMs, so the plan's 59 mW, which took 18 mW of it for logic,
+was low. The partitions then draw about 4 x 70.6 + 27.1 = 310 mW, and each
+deep member supply pin of the top carries about 5.6 mA. The top's band of M6
+pairs across the middle of the member supply pins has four pairs instead of
+release 1.1's three. The IR drop shares are release 1.1's, 1% in each
+partition and 2% in the top.
+
 Verification
 ------------
 
