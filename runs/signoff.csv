@@ -27,6 +27,21 @@ fxdm_member,setup_slack_ns,0.028772
 fxdm_member,synth_cells,14228
 fxdm_member,timed_endpoints,15298
 fxdm_member,wire_length_um,183781
+fxdm_member_deep,bench_client_gblocks_per_s,12.4994
+fxdm_member_deep,bench_deskew_cycles,1016
+fxdm_member_deep,bench_latency_cycles,17
+fxdm_member_deep,cell_area_um2,3104.58
+fxdm_member_deep,core_area_um2,18707.9
+fxdm_member_deep,die_area_um2,19348.2
+fxdm_member_deep,excepted_endpoints,0
+fxdm_member_deep,exceptions,2
+fxdm_member_deep,hold_slack_ns,0.011304
+fxdm_member_deep,period_ns,0.96
+fxdm_member_deep,power_mw,70.6385
+fxdm_member_deep,setup_slack_ns,0.036393
+fxdm_member_deep,synth_cells,14165
+fxdm_member_deep,timed_endpoints,16364
+fxdm_member_deep,wire_length_um,274515
 fxdm_top-base,bench_client_gblocks_per_s,12.4994
 fxdm_top-base,bench_latency_cycles,17
 fxdm_top-base,cell_area_um2,1339.86
@@ -53,7 +68,7 @@ fxdm_top-eco,exceptions,14
 fxdm_top-eco,hold_slack_ns,0.011944
 fxdm_top-eco,max_delays_ns,0.96
 fxdm_top-eco,period_ns,0.96
-fxdm_top-eco,power_mw,182.921
+fxdm_top-eco,power_mw,182.627
 fxdm_top-eco,setup_slack_ns,0.071234
 fxdm_top-eco,synth_cells,2826
 fxdm_top-eco,timed_endpoints,8558
