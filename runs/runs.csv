@@ -145,3 +145,8 @@ deep-top-5,fxdm_top_deep,final,37.6,0.0,13.2,182,0,90529,4298f1b,hold repair lea
 signoff-slack-deep-top-1,fxdm_top_deep,signoff,23.3,0.0,13.1,,,,4298f1b,signoff run --only slack and electrical on deep-top-5: slack 36 of 36 PASS; electrical FAIL on the scan enable slew of spare_11_flop_0 and _1 (452 ps against 320) in every mode and corner
 deep-top-6,fxdm_top_deep,final,35.7,0.0,14.9,231,0,90488,b0a0d37,routing stage estimates wires from the extraction rules: no slew violation; global-route WNS -7.0 ps; 440 hold buffers after the global route; flat check passes (rx hold FF +54.4 ps; client +42.4 ps setup SS and +20.0 ps hold FF; member leads 352.1 to 355.0 ps at SS)
 signoff-slack-deep-top-2,fxdm_top_deep,signoff,19.4,0.0,13.7,,,,b0a0d37,signoff run --only slack and electrical on deep-top-6: slack 36 of 36 and electrical 13 of 13 PASS; worst setup scan_in[3] to member 3 (+35.7 ps in the flow); worst client output +75.9 ps at SS
+signoff-47,fxdm_member,signoff,28.8,0.0,12.5,,0,2911,20a1d47,whole sign-off with --record on build10 (built at 20a1d47) beside other builds: SIGNOFF PASS; figures equal to record-4's; bench 43.7 s under load
+signoff-48,fxdm_demux,signoff,10.1,0.0,12.2,,0,4025,20a1d47,whole sign-off with --record on build10: SIGNOFF PASS; figures equal to record-4's; bench 33.8 s
+signoff-49,fxdm_member_deep,signoff,36.4,0.0,11.3,,0,3105,20a1d47,whole sign-off of member-deep-17 with --record on build10: SIGNOFF PASS; 70.64 mW; IR 0.51%; deskew 1016 cycles; latency 17; 12.4994 G blocks/s; bench 40.4 s beside other builds; its 15 rows are in signoff.csv
+signoff-50,fxdm_top,signoff,67.1,0.0,12.0,,0,1340,20a1d47,whole sign-off of the base top with --record on build10: SIGNOFF PASS; 183.1 mW; figures equal to record-4's
+signoff-51,fxdm_top-eco,signoff,,,,,,,20a1d47,whole sign-off of the eco revision with --record on build10: its verdict was lost with its machine; the power row that it wrote to signoff.csv (182.6 mW against 182.9 mW) is kept and committed
