@@ -180,3 +180,14 @@ readme-picture:
 	  test -n "$$picture" || { echo "no layout picture of fxdm_top"; exit 1; }; \
 	  convert "$$picture" -resize 900x doc/images/fxdm_top.png && echo "doc/images/fxdm_top.png from $$picture"
 .PHONY: readme-picture
+
+# The derivative's pictures for the README, from the routed deep top and deep
+# member
+readme-picture-deep:
+	@for level in fxdm_top_deep fxdm_member_deep; do \
+	  picture=$(BUILD)/$$level/reports/6_final.png; \
+	  test -f "$$picture" || { echo "no routed layout picture of $$level"; exit 1; }; \
+	  case $$level in fxdm_top_deep) size=1200x;; *) size=x900;; esac; \
+	  convert "$$picture" -resize $$size doc/images/$$level.png && echo "doc/images/$$level.png from $$picture"; \
+	done
+.PHONY: readme-picture-deep
