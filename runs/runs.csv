@@ -150,3 +150,5 @@ signoff-48,fxdm_demux,signoff,10.1,0.0,12.2,,0,4025,20a1d47,whole sign-off with 
 signoff-49,fxdm_member_deep,signoff,36.4,0.0,11.3,,0,3105,20a1d47,whole sign-off of member-deep-17 with --record on build10: SIGNOFF PASS; 70.64 mW; IR 0.51%; deskew 1016 cycles; latency 17; 12.4994 G blocks/s; bench 40.4 s beside other builds; its 15 rows are in signoff.csv
 signoff-50,fxdm_top,signoff,67.1,0.0,12.0,,0,1340,20a1d47,whole sign-off of the base top with --record on build10: SIGNOFF PASS; 183.1 mW; figures equal to record-4's
 signoff-51,fxdm_top-eco,signoff,,,,,,,20a1d47,whole sign-off of the eco revision with --record on build10: its verdict was lost with its machine; the power row that it wrote to signoff.csv (182.6 mW against 182.9 mW) is kept and committed
+ci-6,ci,ci,,,,,,,a694288,.ci/run on a clean clone with an empty HOME: FAIL after 4 min 42 s in bench; coverage and mutants of both streams (invalid precompiled header; compiler bus error); a first CI run in the same folder had been stopped by its command line only and its sign-off runs went on building the same benches beside it; not a fault of the project
+ci-7,ci,ci,,,,,,,4b0900a,.ci/run on a fresh clone in a new folder with an empty HOME; beside record-5's member sign-off (load average 23 to 32 on 15 cores): PASS in 2015 s (mutants 1494 s and 1565 s of it)
