@@ -152,3 +152,14 @@ signoff-50,fxdm_top,signoff,67.1,0.0,12.0,,0,1340,20a1d47,whole sign-off of the 
 signoff-51,fxdm_top-eco,signoff,,,,,,,20a1d47,whole sign-off of the eco revision with --record on build10: its verdict was lost with its machine; the power row that it wrote to signoff.csv (182.6 mW against 182.9 mW) is kept and committed
 ci-6,ci,ci,,,,,,,a694288,.ci/run on a clean clone with an empty HOME: FAIL after 4 min 42 s in bench; coverage and mutants of both streams (invalid precompiled header; compiler bus error); a first CI run in the same folder had been stopped by its command line only and its sign-off runs went on building the same benches beside it; not a fault of the project
 ci-7,ci,ci,,,,,,,4b0900a,.ci/run on a fresh clone in a new folder with an empty HOME; beside record-5's member sign-off (load average 23 to 32 on 15 cores): PASS in 2015 s (mutants 1494 s and 1565 s of it)
+signoff-52,fxdm_member,signoff,28.8,0.0,12.5,,0,2911,a694288,record-5 from an empty build folder on a new machine: SIGNOFF PASS with --record; figures equal to record-4's; bench 49.6 s with CI beside
+signoff-53,fxdm_demux,signoff,10.1,0.0,12.2,,0,4025,a694288,record-5: SIGNOFF PASS with --record; figures equal to record-4's; bench 46.2 s
+signoff-54,fxdm_member_deep,signoff,36.4,0.0,11.3,,0,3105,a694288,record-5: SIGNOFF PASS with --record; figures equal to signoff-49's (70.6 mW; IR 0.51%; deskew 1016 cycles; latency 17; mutants 27 of 30 and 19 of 20); bench 48.5 s
+signoff-55,fxdm_top,signoff,67.1,0.0,12.0,,0,1340,a694288,record-5: SIGNOFF PASS with --record; figures equal to record-4's; bench 44.9 s
+signoff-56,fxdm_top-eco,signoff,71.2,0.0,11.9,,0,1358,a694288,record-5: SIGNOFF PASS with --record; power 182.6 mW as in signoff-51; bench 42.1 s
+signoff-57,fxdm_top-metal,signoff,72.0,0.0,11.9,,0,1358,a694288,record-5: SIGNOFF PASS with --record; power 182.6 mW against 182.9 in record-4 (the bench's workload changed); bench 43.5 s
+signoff-58,fxdm_top_deep,signoff,,,,,,,a694288,record-5: first whole sign-off of the deep top; 23 checks passed with no failure (slack; electrical; drc; lvs; grid; power; ir 1.58%; macros; bench 47 s; mutants 28 of 30 and 18 of 20) when the pass was stopped at the end of the work period; routing; constraint checks and record not reported
+record-5,release,signoff,,,,,,,a694288,make signoff --record from an empty build folder: six levels SIGNOFF PASS (signoff-52 to -57); stopped in signoff-58 after 5 h 43 min; did not run through
+record-5-hashes,release,synth,,,,,,,a694288,check-release-hashes on record-5's build: 10 of 10 files equal to release 1.1's table
+record-5-checks,checks,checks,,,,,,,a694288,own checks on record-5's build beside signoff-58 in work folders of their own: base scan; reset; flat timing and targets pass; deep scan; reset; flat timing (rx hold +54.4 ps FF) and targets pass but the deep top's IR item (no sign-off figure); eco and metal checks unfinished at the stop
+handoff-5,handoff,handoff,,,,,,,a694288,handoff-deep and check-handoff-deep on record-5's build in a folder of their own: 62 files; 48 figures equal to the folder's reports

@@ -83,7 +83,7 @@ fxdm_top-metal,exceptions,14
 fxdm_top-metal,hold_slack_ns,0.011944
 fxdm_top-metal,max_delays_ns,0.96
 fxdm_top-metal,period_ns,0.96
-fxdm_top-metal,power_mw,182.922
+fxdm_top-metal,power_mw,182.627
 fxdm_top-metal,setup_slack_ns,0.072041
 fxdm_top-metal,synth_cells,2856
 fxdm_top-metal,timed_endpoints,8566
