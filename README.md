@@ -12,6 +12,8 @@ a calendar switch agreement check and deskew headroom flags as two ECOs on the
 base's routed database, and the `metal` revision adds a CRC seen flag per
 member to `eco` in metal alone, on the spare cells that every level carries
 (ECO and metal revisions, in doc/). `CONFIG.REVISION` reads 0, 1 and 2 in the three.
+Release 2.0 adds a deep derivative, `fxdm_top_deep`, whose members hold
+twice the skew (section "Release 2.0: the deep derivative" below).
 
 ![Top level after routing](doc/images/fxdm_top.png)
 
@@ -132,6 +134,161 @@ Open:
   recorded traces of `mux_alarm` and the sign-off inputs, and so needs new
   recording and release passes, which did not fit beside this release's two.
 
+## Release 2.0: the deep derivative
+
+Release 2.0 adds a derivative for groups whose member skew reaches about
+960 ns, twice what release 1.1 tolerates. Its top, `fxdm_top_deep`, places
+four copies of its own member partition, `fxdm_member_deep`, whose deskew
+buffer holds 512 words in eight `fakeram_256x128` (two banks of four, chosen
+by the address's top bit, with the bank mux in the existing landing stage),
+and release 1.1's `fxdm_demux`, reused from its one layout. The derivative's
+RTL is `rtl/` with the ECO patches 01 to 03 and its own patches 04 and 05
+(deep/), applied by make, so it carries the `metal` revision's function.
+`ID` reads "FXD1", `REVISION` 0 and `CONFIG.DESKEW_DEPTH` 1,016
+(CATTAIL-FXDM specification, section "The deep derivative", and design
+review R22 to R26). Release 1.1's three revisions are built from the same
+files as before.
+
+![Deep top after routing](doc/images/fxdm_top_deep.png)
+
+The picture is the routed deep top of run `record-5` (`make
+readme-picture-deep`, which also reduces the deep member's picture to
+doc/images/fxdm_member_deep.png): the four deep members along the south
+edge with channels of 10.368 um, the demux centred above them, the register
+core west of the demux and the AHB side in the north-west corner beside its
+pins.
+
+The figures of release 2.0 come from run `record-5` (its record, "Run
+record-5", is in runs/, with excerpts of every sign-off report in
+runs/excerpts/, `*_record5.txt`): `make signoff SIGNOFF_ARGS=--record` of
+commit a694288, started on an empty build folder at the pinned 4 threads.
+It gave SIGNOFF PASS with recorded figures at the member (`signoff-52`),
+the demux (`signoff-53`), the deep member (`signoff-54`), the base top
+(`signoff-55`), the `eco` revision (`signoff-56`) and the `metal` revision
+(`signoff-57`). Every figure of release 1.1's levels equals record-4's, but
+the bench times and the ECO revisions' power. The deep top's first whole
+sign-off (`signoff-58`) had passed 23 checks, among them slack, electrical,
+DRC, LVS, grid, power and IR drop, with no failure, when the pass was stopped at the
+end of the time that this work had, 5 h 43 min after its start; routing,
+the constraint checks, the record and the checks after it had not reported. The
+project's own checks, the release hash check and the derivative's hand-off
+were run on the same build beside the deep top's sign-off, by make with work
+folders of their own (runs `record-5-checks` and `handoff-5`). So the pass
+did not run through, and release 2.0 is not signed off.
+
+Synthesis gives 14,165 cells for the deep member and 2,887 of the deep top's
+own, and the routed levels hold 21,271 (deep member), 25,572 (demux) and
+12,900 (the deep top's own) placed cells, fill, taps and decaps aside. That
+is 59,743 unique and 123,556 placed cells in the derivative, against the
+plan's 20,000 for the deep member and 12,500 of the deep top's own, so the
+planned sizes are corrected to about 21,300 and 12,900.
+
+### Targets and results of the derivative
+
+Timing is taken as for release 1.1. The demux is release 1.1's partition,
+whose figures in record-5 equal those in the table above.
+
+| Target | Specification | fxdm_member_deep | fxdm_top_deep | Runs | Status |
+|---|---|---|---|---|---|
+| Core clock | 960 ps | setup +36.4 ps, hold +11.3 ps | slack check passes in signoff-58 (36 of 36 items); setup +19.4 ps, hold +13.7 ps in sign-off's slack check of the same layout (signoff-slack-deep-top-2) | signoff-54, -58 | met |
+| Cross-level paths, flat | no negative slack | | none at SS and FF, func and shift; `rx` hold +54.4 ps at FF; each member's registers within 7.2 ps of the top's mean arrival | own checks in record-5 | met |
+| Deskew depth | at least 1,000 cycles | 1,016 cycles (975.4 ns) | 1,016 cycles | bench errors run | met |
+| Client throughput | >= 12.499 G blocks/s | 12.49939 | 12.49939 | bench workload | met |
+| Latency, latest member to client bus | <= 18 cycles | 17 | 17 | bench | met |
+| Static IR drop | 1% in the member, 2% in the top | 0.51% | 1.58% (VDD), 1.51% (VSS) in signoff-58's drop analysis | signoff-54, -58 | met |
+| Power at the workload (TT) | plan: 59 mW a deep member | 70.6 mW, 63.6 mW of it in the eight SRAMs | not reported (signoff-58 did not finish) | signoff-54, -58 | over the plan |
+| Routing layers | M1 to M5, M1 to M7 | M1 to M5 | M1 to M7 | signoff-54, -58; own checks | met |
+| Start utilization with spares | 54%, spares within half a point | 54.34% (53.89% without spares) | | own checks in record-5 | met |
+| Top outline, channels | 2.4:1, <= 12 um | | 703.728 x 293.22 um (2.400:1), 10.368 um | own checks in record-5 | met |
+| Spare cells | as release 1.1 plans them | 168 (12 groups) | 280 (20 groups) | spare tables under views/ | met |
+| SLVT share | <= 35% | 10.3% | 5.4% | own checks in record-5 | met |
+| Mutants | 85% of 30, 70% of 20 | 27/30, 19/20 | 28/30, 18/20 | signoff-54, -58 | met |
+| Coverage | 90% lines and branches | 100% and 100% | passes the bars, 3 points uncovered | signoff-54, -58 | met |
+| Bench, all runs of a level in a whole sign-off run | 32 s (release 2.0), under 40 s | 48.5 s | 47 s | signoff-54, -58 | missed |
+| Release 1.1 unchanged | netlists and routed DEFs hash equal | base, `eco` and `metal`, 10 of 10 files | | check-release-hashes in record-5 | met |
+| Hand-off | SDC that stands alone, timed from the folder | the deep folder | | check-handoff-deep in record-5 | met |
+| Sign-off | SIGNOFF PASS at every level | PASS | no verdict: 23 checks passed (timing, electrical, DRC, LVS, grid, power, IR drop, bench, mutants among them) before the run was stopped | signoff-54, -58 | member met, top open |
+| Release bars | `signoff run --release` at every level | not run | not run | | open |
+
+### Findings from reading release 1.1
+
+1. Spare groups and setup slack. Run `spare-timing` (runs/, "Run
+   spare-timing") compared each level's worst paths in release 1.0's and
+   release 1.1's layouts. None of the twelve worst paths of any level passes
+   through a spare cell, and the cells that kept their names moved 0.05 to
+   0.18 um on average. The slack moved with cell delays and clock arrivals
+   after the tree was built anew, within the spread that a change of the
+   placement density by 0.001 gives with or without spares. The cause is no
+   fault, so the released base was not laid out again. The derivative's
+   groups stand in the emptiest stretch of rows within 15 um of their points
+   (run `spares-deep-1` and runs/, "Deep member floorplan and global-route
+   trial").
+2. A missing spare table stops the hand-off with an error, which
+   `check-handoff-spares-fault` and `check-handoff-deep-spares-fault` show.
+3. The bench at 32 s per level in a whole sign-off run is not reached (open
+   items below).
+4. The deep top finds its register regions and spare keep-outs from its
+   placed partitions and the die, in settings of its own
+   (flow/fxdm_top_deep/, and runs/, "Deep top layout"). The release's top
+   scripts are unchanged, and its netlists and DEFs hash equal to release 1.1.
+
+### What is closed and what is open in release 2.0
+
+Closed: the derivative's specification, register map and rate model
+(doc/, model/), its RTL as patches on release 1.1's, the testbench's deep
+runs with the `FIGURE deskew_cycles` measurement, the deep member's
+floorplan by bit slice with its global-route trial, the deep top's
+floorplan, clock branches, grid and spare groups, both levels laid out to
+GDS, the own checks of the derivative (`make checks-deep`), its hand-off
+folder and check, CI with the derivative, the release hash check, and
+design review rows R22 to R26 with their tests (doc/, design review).
+In record-5 the own checks of the derivative passed on its build, but the
+IR drop item of the deep top's targets, which waits for its sign-off, and
+the release 1.1 hashes were equal, 10 of 10 files.
+
+Open:
+
+- The deep top has no whole sign-off verdict yet. In record-5 its sign-off
+  passed every check that reported (23, with no failure, the drop at 1.58%
+  against 2% among them), but routing, the constraint checks and the record
+  had not reported when the pass was stopped, and the project's targets
+  check, which reads the drop from the finished report, waits for it. The recording pass
+  therefore did not run through, and its run of the own checks and the
+  hand-offs was made beside it instead (record-5-checks, handoff-5).
+- The release pass of release 2.0 (`make signoff SIGNOFF_ARGS=--release`
+  from a second empty build folder) was not run. One pass takes about five
+  hours on this machine, and only the recording pass fitted in the time
+  there was. The release's bars are therefore shown for release 1.1 only
+  (release-2).
+- The bench is over every time asked of it. Each level's bench took 42 to
+  50 s of simulation in record-5's whole sign-off runs, against the 32 s
+  asked for release 2.0 and the 40 s that sign-off advises; the same bench
+  took 17.9 to 38.7 s on the previous machine (release-2). Three attempts
+  (run `bench-time`) found no cycle of the errors run that can go without a
+  case, so the target is listed in signoff/pending with these figures.
+- The outline goals of the derivative are not in its locked limits yet;
+  the freeze and outlines are declared under "RTL freeze" below.
+- The deep member draws 70.6 mW against the plan's 59 mW, since each SRAM
+  draws about 7.95 mW at the workload's activity (CATTAIL-FXDM specification,
+  section "Layout of the derivative"). The drops stay under their shares.
+- The deep member's core came out 8% over the planned 89 x 194 um, because
+  the SRAMs' halos hold no cells.
+- The deep member's control mutant 99 (a lost reset term of the packer's
+  half flag) survives, while the release member's errors run catches it. It
+  was not analysed, and no better test was written yet.
+- The release's flat timing fault case (`check-flat-timing-fault`, a demux
+  clocked 400 ps late) fails to fail as written on a routed build: the check
+  rejects the input (hold misses on the demux's registers), but the line
+  that the case expects, a setup miss from the demux's client registers to
+  the `client_*` pins, does not appear, because the port budgets count from
+  the mean arrival, which moves with the 6,000 late registers. The case
+  stays in as a listed miss and is not part of `make signoff`.
+- Eight of the deep top's ten grid spare groups stand in the end strips
+  beside the member row, far from most of the top's own logic.
+- The flow's drop estimate for the placed deep member reads 3.88% against
+  sign-off's 0.51% on the routed layout, so it does not judge the member's
+  grid before routing.
+
 ## Known weaknesses
 
 - The top-level calendar switch sweep from -8 to +8
@@ -246,11 +403,22 @@ and 03 the `metal` revision. The outlines, now locked as goals on `die_area_um2`
 | fxdm_demux | 152.172 x 73.980 | 11,258 | 46.5% with spares, 46.2% without |
 | fxdm_top | 478.224 x 199.260 (2.40:1) | 95,291 | |
 
+The derivative's RTL, `rtl/` with patches 01 to 05 applied by make, is
+frozen at commit 96fa189, which added patches 04 and 05 (deep/). Its
+outlines, for the derivative's limits, are:
+
+| Level | Die (um) | die_area_um2 | Start utilization |
+|---|---|---|---|
+| fxdm_member_deep | 95.040 x 203.580 | 19,348 | 54.34% with spares, 53.89% without |
+| fxdm_top_deep | 703.728 x 293.220 (2.40:1) | 206,347 | |
+
+The demux is release 1.1's, with its outline above.
+
 ## Building
 
-The test command, which CI runs through `.ci/run` (it passed in 1,549 s on a
-clean clone of acbbf93 with an empty HOME, on 8 cores of a machine that
-other builds kept busy, run `ci-5`), is
+The test command, which CI runs through `.ci/run` (it passed in 2,015 s on a
+clean clone of 4b0900a with an empty HOME, on a machine of 15 cores that a
+whole sign-off kept busy, run `ci-7`), is
 
     make ci
 
@@ -268,12 +436,12 @@ deep top's netlist. Other targets:
 |---|---|
 | `make place-<level>` | synthesis, floorplan, scan, placement of one level |
 | `make views-<level>` | a level's LEF and Liberty for the level above (`views-fxdm_top` and `views-eco` for the chip) |
-| `make picture-<level>` | a layout picture |
+| `make picture-<level>` | a layout picture (`readme-picture` and `readme-picture-deep` reduce the routed tops' and deep member's for this page) |
 | `make equiv-<level>` | equivalence of the placed netlist with the RTL |
 | `make pins-<level>` | a level's pin order table (`pins-eco`, `pins-metal` for the ECO revisions) |
 | `make handoff` | the hand-off folder of every revision in `build/handoff/`, from the built layouts, with constraints that stand alone; a missing spare table stops it (`check-handoff-spares-fault`) |
 | `make check-handoff` | each hand-off folder timed from its own files, which must give the figures of its timing reports (`check-handoff-<revision>` for one) |
-| `make signoff` | every level and the three revisions of the top from a clean checkout to GDS and through its whole sign-off, then the own checks, the hand-off and its check (`SIGNOFF_ARGS=--record` or `--release`) |
+| `make signoff` | every level, the three revisions of the top and the deep derivative from a clean checkout to GDS and through its whole sign-off, then the own checks of every revision and of the derivative, the release hash check, the four hand-off folders with their checks and the derivative's fault cases (`SIGNOFF_ARGS=--record` or `--release`) |
 | `make release` | `make signoff` twice: first recording the figures, then at the release bars, which compare with them |
 | `make check-release-hashes` | the synthesized netlists and routed DEFs of every level and revision against release 1.1's table, `views/release_1_1_hashes.txt` (`check-release-hashes-fault` for its fault case, `RELEASE_HASH_BUILD` for another build folder) |
 | `make checks`, `make checks-eco`, `make checks-metal` | the project's own checks of each revision (`check-faults`, `check-eco-fault` and `check-metal-fault` for their fault cases) |
