@@ -80,21 +80,23 @@ diff -ruN a/rtl/fxdm_top_alarm_counters.sv b/rtl/fxdm_top_alarm_counters.sv
 diff -ruN a/rtl/fxdm_top_calendar.sv b/rtl/fxdm_top_calendar.sv
 --- a/rtl/fxdm_top_calendar.sv
 +++ b/rtl/fxdm_top_calendar.sv
-@@ -1,8 +1,9 @@
+@@ -1,9 +1,10 @@
  // Calendar switch controller. It follows the lowest instance in Lock (the
 -// reference), raises the acknowledge toward the far end once an armed
 -// switch is requested, and moves cal_next when the reference's C then
--// changes to the target. Any other change of the reference's C pulses the
--// unexpected calendar alarm and leaves cal_next alone.
+-// changes to the target. An alignment start that loads the target from the
+-// reference also ends the switch. Any other change of the reference's C
+-// pulses the unexpected calendar alarm and leaves cal_next alone.
 +// reference) and raises the acknowledge toward the far end once an armed
 +// switch is requested. The switch moves cal_next only when a change of C
-+// leaves all eight instances on the target, and the first group of every
++// leaves all eight instances on the target, and an alignment start that
++// loads the target from the reference also ends it. The first group of every
 +// OH frame pulses the agreement alarm if the eight C differ. A change of the
 +// reference's C that no switch expects pulses the unexpected calendar alarm.
  module fxdm_top_calendar (
    input  logic       clk,
    input  logic       rst_n,
-@@ -13,6 +14,8 @@
+@@ -14,6 +15,8 @@
    input  logic       start_pulse,
    input  logic       arm_write,
    input  logic       arm_value,
@@ -103,7 +105,7 @@ diff -ruN a/rtl/fxdm_top_calendar.sv b/rtl/fxdm_top_calendar.sv
    output logic       cal_next,
    output logic       armed,
    output logic       target,
-@@ -20,7 +23,8 @@
+@@ -21,7 +24,8 @@
    output logic       reference_c,
    output logic       reference_cr,
    output logic       mux_ca,
@@ -113,7 +115,7 @@ diff -ruN a/rtl/fxdm_top_calendar.sv b/rtl/fxdm_top_calendar.sv
  );
  
    logic [7:0] reference;
-@@ -30,6 +34,10 @@
+@@ -31,6 +35,10 @@
    logic [7:0] settled;
    logic       c_change;
    logic       expected_change;
@@ -121,23 +123,25 @@ diff -ruN a/rtl/fxdm_top_calendar.sv b/rtl/fxdm_top_calendar.sv
 +  logic       all_set;
 +  logic       all_clear;
 +  logic       agreed;
+   logic       switch_end;
  
    // reference instance, one-hot
-   always_ff @(posedge clk) begin
-@@ -63,6 +71,12 @@
+@@ -64,7 +72,13 @@
+   assign reference_cr = |(reference & oh_cr);
    assign c_change = |(reference & settled & (oh_c ^ previous_c));
    assign expected_change = armed && (ca_sent == target) && (reference_c == target);
- 
+-  assign switch_end = (c_change && expected_change) || (start_pulse && (reference_c == target));
++
 +  // agreement of all eight instances
 +  assign any_change = |(oh_c ^ previous_c);
 +  assign all_set = &oh_c;
 +  assign all_clear = ~|oh_c;
 +  assign agreed = armed && (ca_sent == target) && (&settled) && any_change && (target ? all_set : all_clear);
-+
++  assign switch_end = agreed || (start_pulse && (reference_c == target));
+ 
    // switch state; an ARM write takes effect after the change it meets
    always_ff @(posedge clk) begin
-     if (!rst_n) begin
-@@ -71,11 +85,13 @@
+@@ -74,11 +88,13 @@
        target <= 1'b0;
        ca_sent <= 1'b0;
        unexpected_pulse <= 1'b0;
@@ -152,15 +156,6 @@ diff -ruN a/rtl/fxdm_top_calendar.sv b/rtl/fxdm_top_calendar.sv
          cal_next <= target;
        if (armed && (reference_cr == target))
          ca_sent <= target;
-@@ -83,7 +99,7 @@
-         armed <= arm_value;
-         if (arm_value)
-           target <= !cal_active;
--      end else if (c_change && expected_change) begin
-+      end else if (agreed) begin
-         armed <= 1'b0;
-       end
-     end
 diff -ruN a/rtl/fxdm_top_register_file.sv b/rtl/fxdm_top_register_file.sv
 --- a/rtl/fxdm_top_register_file.sv
 +++ b/rtl/fxdm_top_register_file.sv
@@ -192,7 +187,7 @@ diff -ruN a/rtl/fxdm_top_register_file.sv b/rtl/fxdm_top_register_file.sv
  
    fxdm_sync u_request_sync (
      .clk(clk),
-@@ -258,6 +265,12 @@
+@@ -259,6 +266,12 @@
        counter_clear[i] = commit && write && select[COUNTERS + i];
    end
  
@@ -205,7 +200,7 @@ diff -ruN a/rtl/fxdm_top_register_file.sv b/rtl/fxdm_top_register_file.sv
    // datapath enable
    always_ff @(posedge clk) begin
      if (!rst_n)
-@@ -284,6 +297,16 @@
+@@ -285,6 +298,16 @@
      end
    end
  
@@ -222,7 +217,7 @@ diff -ruN a/rtl/fxdm_top_register_file.sv b/rtl/fxdm_top_register_file.sv
    // Revision number, from tie cells beside the read mux (design review R21)
    fxdm_top_revision u_revision (
      .revision(revision)
-@@ -306,11 +329,14 @@
+@@ -307,11 +330,14 @@
        value[COUNTERS + i] = {16'd0, count[i]};
    end
  

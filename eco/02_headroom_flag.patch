@@ -19,7 +19,7 @@ diff -ruN a/rtl/fxdm_top_register_file.sv b/rtl/fxdm_top_register_file.sv
  
    fxdm_sync u_request_sync (
      .clk(clk),
-@@ -270,6 +274,7 @@
+@@ -271,6 +275,7 @@
    assign held_address = {sched_table, sched_entry, sched_word};
    assign eco_alarm_select = (held_address == ECO_ALARM_ADDRESS);
    assign eco_alarm_write = commit && write && eco_alarm_select;
@@ -27,7 +27,7 @@ diff -ruN a/rtl/fxdm_top_register_file.sv b/rtl/fxdm_top_register_file.sv
  
    // datapath enable
    always_ff @(posedge clk) begin
-@@ -307,6 +312,27 @@
+@@ -308,6 +313,27 @@
        agreement_alarm <= 1'b0;
    end
  
@@ -55,7 +55,7 @@ diff -ruN a/rtl/fxdm_top_register_file.sv b/rtl/fxdm_top_register_file.sv
    // Revision number, from tie cells beside the read mux (design review R21)
    fxdm_top_revision u_revision (
      .revision(revision)
-@@ -329,7 +355,7 @@
+@@ -330,7 +356,7 @@
        value[COUNTERS + i] = {16'd0, count[i]};
    end
  
@@ -64,7 +64,7 @@ diff -ruN a/rtl/fxdm_top_register_file.sv b/rtl/fxdm_top_register_file.sv
  
    // read mux
    always_comb begin
-@@ -337,6 +363,7 @@
+@@ -338,6 +364,7 @@
      for (int i = 0; i < SELECTS; i++)
        read_data = read_data | (value[i] & {32{select[i]}});
      read_data = read_data | (eco_alarm_value & {32{eco_alarm_select}});

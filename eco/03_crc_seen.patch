@@ -28,7 +28,7 @@ diff -ruN a/rtl/fxdm_top_register_file.sv b/rtl/fxdm_top_register_file.sv
  
    fxdm_sync u_request_sync (
      .clk(clk),
-@@ -338,6 +340,19 @@
+@@ -339,6 +341,19 @@
      .revision(revision)
    );
  
@@ -48,7 +48,7 @@ diff -ruN a/rtl/fxdm_top_register_file.sv b/rtl/fxdm_top_register_file.sv
    // read values
    always_comb begin
      value = '0;
-@@ -355,7 +370,7 @@
+@@ -356,7 +371,7 @@
        value[COUNTERS + i] = {16'd0, count[i]};
    end
  

@@ -2,7 +2,9 @@
 // payload registers and handed to the core domain by a four-phase request and
 // acknowledge, with wait states until the acknowledge returns. Unsupported
 // sizes, unaligned addresses and every transfer while the core is in reset end
-// with a two-cycle ERROR without crossing.
+// with a two-cycle ERROR without crossing. The request goes up only once the
+// synchronized port reset has caught up with the edge that took the write
+// data, so data that a master drives in reset never reaches the core.
 module fxdm_top_ahb_slave (
   input  logic        clk,
   input  logic        rst_n,
@@ -33,12 +35,16 @@ module fxdm_top_ahb_slave (
   typedef enum logic [2:0] {
     IDLE,
     DATA,
+    HOLD,
+    CONFIRM,
     WAIT,
     ERROR_FIRST,
     ERROR_LAST
   } state_t;
 
   state_t     state;
+  logic       ready_reg;
+  logic       reset_seen;
   logic       acknowledge_sync;
   logic       ready_sync;
   logic [2:0] settle_count;
@@ -85,6 +91,16 @@ module fxdm_top_ahb_slave (
     taken <= transfer;
   end
 
+  // The reset synchronizer delays a falling port reset by two edges. At
+  // the first edge with the synchronized reset low the state below has not
+  // yet seen it, so HREADYOUT is forced high there, but not in the reset's
+  // tail after the port has left reset, where a new transfer may wait.
+  always_ff @(posedge clk) begin
+    reset_seen <= !rst_n;
+  end
+
+  assign hreadyout = ready_reg || (!rst_n && !reset_seen);
+
   // Transfer state. The synchronized reset ends two cycles after the port's
   // reset, so a transfer in those cycles is taken, and held, here already.
   // During the port's own reset the master drives IDLE and nothing is taken.
@@ -93,19 +109,19 @@ module fxdm_top_ahb_slave (
       request <= 1'b0;
       if (transfer) begin
         state <= unsupported ? ERROR_FIRST : DATA;
-        hreadyout <= 1'b0;
+        ready_reg <= 1'b0;
         hresp <= unsupported;
       end else if (taken && (state == ERROR_FIRST)) begin
         state <= ERROR_LAST;
-        hreadyout <= 1'b1;
+        ready_reg <= 1'b1;
         hresp <= 1'b1;
       end else if (taken) begin
         state <= DATA;
-        hreadyout <= 1'b0;
+        ready_reg <= 1'b0;
         hresp <= 1'b0;
       end else begin
         state <= IDLE;
-        hreadyout <= 1'b1;
+        ready_reg <= 1'b1;
         hresp <= 1'b0;
       end
     end else begin
@@ -113,19 +129,38 @@ module fxdm_top_ahb_slave (
         IDLE, ERROR_LAST: begin
           if (accept && (unsupported || !ready_sync)) begin
             state <= ERROR_FIRST;
-            hreadyout <= 1'b0;
+            ready_reg <= 1'b0;
             hresp <= 1'b1;
           end else if (accept) begin
             state <= DATA;
-            hreadyout <= 1'b0;
+            ready_reg <= 1'b0;
             hresp <= 1'b0;
           end else begin
             state <= IDLE;
-            hreadyout <= 1'b1;
+            ready_reg <= 1'b1;
             hresp <= 1'b0;
           end
         end
+
+        // Write data is taken on leaving DATA. The synchronized reset shows
+        // the port's reset at that edge only two edges later, in CONFIRM.
         DATA: begin
+          if (!ready_sync) begin
+            state <= ERROR_FIRST;
+            hresp <= 1'b1;
+          end else begin
+            state <= HOLD;
+          end
+        end
+        HOLD: begin
+          if (!ready_sync) begin
+            state <= ERROR_FIRST;
+            hresp <= 1'b1;
+          end else begin
+            state <= CONFIRM;
+          end
+        end
+        CONFIRM: begin
           if (!ready_sync) begin
             state <= ERROR_FIRST;
             hresp <= 1'b1;
@@ -145,17 +180,17 @@ module fxdm_top_ahb_slave (
             request <= 1'b0;
           end else if (acknowledge_sync) begin
             state <= IDLE;
-            hreadyout <= 1'b1;
+            ready_reg <= 1'b1;
             request <= 1'b0;
           end
         end
         ERROR_FIRST: begin
           state <= ERROR_LAST;
-          hreadyout <= 1'b1;
+          ready_reg <= 1'b1;
         end
         default: begin
           state <= IDLE;
-          hreadyout <= 1'b1;
+          ready_reg <= 1'b1;
           hresp <= 1'b0;
           request <= 1'b0;
         end
@@ -171,7 +206,7 @@ module fxdm_top_ahb_slave (
     end
   end
 
-  // write data, held while the request is up
+  // write data, taken once per transfer and held while the request is up
   assign wdata_enable = (state == DATA) && request_write;
 
   fxdm_clock_gate u_wdata_gate (

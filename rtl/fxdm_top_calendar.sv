@@ -1,8 +1,9 @@
 // Calendar switch controller. It follows the lowest instance in Lock (the
 // reference), raises the acknowledge toward the far end once an armed
 // switch is requested, and moves cal_next when the reference's C then
-// changes to the target. Any other change of the reference's C pulses the
-// unexpected calendar alarm and leaves cal_next alone.
+// changes to the target. An alignment start that loads the target from the
+// reference also ends the switch. Any other change of the reference's C
+// pulses the unexpected calendar alarm and leaves cal_next alone.
 module fxdm_top_calendar (
   input  logic       clk,
   input  logic       rst_n,
@@ -30,6 +31,7 @@ module fxdm_top_calendar (
   logic [7:0] settled;
   logic       c_change;
   logic       expected_change;
+  logic       switch_end;
 
   // reference instance, one-hot
   always_ff @(posedge clk) begin
@@ -62,6 +64,7 @@ module fxdm_top_calendar (
   assign reference_cr = |(reference & oh_cr);
   assign c_change = |(reference & settled & (oh_c ^ previous_c));
   assign expected_change = armed && (ca_sent == target) && (reference_c == target);
+  assign switch_end = (c_change && expected_change) || (start_pulse && (reference_c == target));
 
   // switch state; an ARM write takes effect after the change it meets
   always_ff @(posedge clk) begin
@@ -83,7 +86,7 @@ module fxdm_top_calendar (
         armed <= arm_value;
         if (arm_value)
           target <= !cal_active;
-      end else if (c_change && expected_change) begin
+      end else if (switch_end) begin
         armed <= 1'b0;
       end
     end

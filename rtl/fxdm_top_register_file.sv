@@ -175,11 +175,12 @@ module fxdm_top_register_file
 
   // Access sequence. After a core reset a request from before it may still be
   // up, so SETTLE waits for the request to fall and never serves a stale one.
+  // The response error has no reset, because the AHB side may still decode it
+  // behind a synchronized acknowledge that the reset has already cleared.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       state <= SETTLE;
       acknowledge <= 1'b0;
-      response_error <= 1'b0;
       sched_req <= 1'b0;
       aborted <= 1'b0;
     end else begin
