@@ -41,9 +41,11 @@ to be one OH frame of the group, and judge it at two points:
 
 A switch that meets disagreement is not dropped. It stays armed, the calendar
 holds, and the switch completes in the first later frame in which a change of C
-leaves all eight on the target. Software abandons it by writing
-``CAL_CTRL.ARM`` = 0, after which agreement on the other calendar no longer
-moves ``cal_next``. While armed, both tables refuse accesses as in the base
+leaves all eight on the target, or an alignment start loads the target into
+``cal_next``. Software abandons it by writing ``CAL_CTRL.ARM`` = 0, after
+which agreement on the other calendar no longer moves ``cal_next``. Writing
+ARM = 0 leaves ``mux_ca`` as it is, so software disarms only while CA_SENT
+differs from TARGET. While armed, both tables refuse accesses as in the base
 revision.
 
 For example, take instance 5 one frame late on a switch to calendar B. In frame

@@ -82,10 +82,12 @@ either can be pulsed alone. Its synchronizer samples it like any input,
 because the scan flops have no asynchronous reset, which is why a reset must
 span three edges of its clock. The path from each reset pin to its
 synchronizer is bounded to 960 ps and has no hold check. The core stays in
-reset for at least 8 core cycles after ``core_rst_n`` rises. The PHY
-adaptation must be reset with the core and must restart each member stream on
-an instance A block, because the block takes the first block after a core
-reset as instance A. While ``ahb_resetn`` is low the AHB-Lite master drives
+reset for at least 8 core cycles after ``core_rst_n`` rises. The block ignores
+the blocks sampled before the 12th rising edge of ``core_clk`` after
+``core_rst_n`` rises (the 13th if the rise meets an edge) and takes the first
+valid block from that edge on as instance A. The PHY adaptation must be reset
+with the core and must restart each member stream on an instance A block at
+the 13th edge or later. While ``ahb_resetn`` is low the AHB-Lite master drives
 IDLE, and the first cycle after the reset can carry a transfer.
 
 Port budgets
@@ -193,10 +195,11 @@ Bring-up:
 For a calendar switch, software writes the new calendar into the table that
 is not ``CAL_CTRL.ACTIVE`` and then writes ``CAL_CTRL.ARM`` = 1. The block
 acknowledges the far end's request on ``mux_ca`` and switches at the OH frame
-in which the far end's C bit changes. Both tables refuse accesses (ERROR)
-from the arming until ``CAL_CTRL.ACTIVE`` shows the new calendar. An access
-that is pending when the core is reset ends with ERROR, and a write may or
-may not have taken effect, so software reads such a register back.
+in which the far end's C bit changes. While ``CTRL.ENABLE`` is 1, both
+tables refuse accesses (ERROR) from the arming until ``CAL_CTRL.ACTIVE`` shows
+the new calendar. An access that is pending when the core is reset can end
+OKAY or ERROR, and the reset may undo a write that ended OKAY, so software
+reads back whatever it wrote around a core reset.
 
 Hand-off
 --------

@@ -178,7 +178,11 @@ only a later revision has. The revisions' behaviour is specified in
 Instance *k* is instance A (k = 2m) or B (k = 2m + 1) of member *m*; the lowest
 instance in Lock is the reference for CR_RX and C_RX. Alarm counters count
 events of the matching ``mux_alarm`` bit (CRC errors per instance), stop at
-0xFFFF, and are cleared by any write. A write to a read-only register is
+0xFFFF, and are cleared by any write. ``LOCK_LOSS_COUNT``, ``MF_LOSS_COUNT``,
+``CAL_COUNT`` and ``CRC_COUNT`` count, and ``mux_alarm`` bits 2 and 6 pulse,
+whatever ``CTRL.ENABLE`` is. The skew alarm (bit 3 and ``SKEW_COUNT``) is
+judged only while alignment is allowed (``ENABLE`` 1 and all eight instances
+in Lock). A write to a read-only register is
 accepted (OKAY) and changes nothing. Any other address in 0x000 to 0xFFF gets
 an ERROR response.
 
@@ -190,7 +194,10 @@ positions on ascending lanes of an entry keeps its blocks in calendar order.
 
 ``CAL_CTRL.ARM`` written 1 arms a switch to the calendar that is not
 ``cal_active`` (TARGET); written 0 it disarms. It reads 1 until the switch has
-set ``cal_next`` or is disarmed.
+set ``cal_next``, by a change of C or by an alignment start that loads the
+target, or is disarmed. TARGET keeps the last armed target while nothing is
+armed. Writing ARM = 0 leaves ``mux_ca`` as it is, so software disarms only
+while CA_SENT differs from TARGET.
 
 Where requests meet
 -------------------
@@ -202,16 +209,16 @@ Where requests meet
    * - Case
      - Outcome
    * - Table access, ENABLE = 0
-     - both tables accept reads and writes
+     - both tables accept reads and writes, whatever ARM and ``cal_next`` show
    * - Table access to ``cal_active``'s table, ENABLE = 1
      - ERROR, the table is unchanged
-   * - Table access while ARM reads 1, or while ``cal_next`` differs from ``cal_active``
+   * - Table access, ENABLE = 1, while ARM reads 1 or ``cal_next`` differs from ``cal_active``
      - ERROR for both tables
    * - Table access meets a schedule read of the same SRAM in a cycle of the access
      - the demux refuses it (ERROR), the schedule read goes on
    * - Access pending when ``core_rst_n`` falls
-     - OKAY if the core answered it before its synchronized reset took effect, up to
-       three core cycles after the fall, otherwise a two-cycle ERROR. The request is
+     - the core's answer if the core answered it before its synchronized reset took
+       effect, up to three core cycles after the fall, otherwise a two-cycle ERROR. The request is
        never served after the reset, so every register is at its reset value; a table
        write may or may not have taken effect and is read back by software (design
        review R12)
@@ -220,9 +227,10 @@ Where requests meet
    * - First access after a core reset ends
      - served normally once the core-ready level is seen
    * - Access pending when ``ahb_resetn`` falls
-     - dropped; the core side discards a request it has not answered, and the
-       port sends no new request until the core's acknowledge of the dropped one
-       has fallen (design review R12)
+     - dropped, and write data driven after the fall never reaches the core; the
+       core side discards a request it has not answered, and the port sends no
+       new request until the core's acknowledge of the dropped one has fallen
+       (design review R12)
    * - ARM write and a change of C in the same cycle
      - the change of C is judged against the state before the write (unexpected if nothing was armed)
    * - Lock loss of any instance while aligned

@@ -116,7 +116,8 @@ Lock, clear ``mf_lock``.
 C is taken from every good OH block 1 seen in Verify or Lock, unchecked,
 because its CRC arrives two OH periods later. CR and CA are taken at OH block 3
 and only when the CRC of that frame passes. A failed CRC in Lock pulses
-``crc_error`` for one cycle and leaves CR and CA unchanged.
+``crc_error`` for one cycle and leaves CR and CA unchanged. The CRC is checked
+at OH block 3 even when that block ends Lock.
 
 Member partition
 ----------------
@@ -311,7 +312,9 @@ controller raises ``rd_start`` to all four readers in the next cycle, and loads
 ``cal_next`` with the C of the lowest-numbered instance. When a ``frame_start``
 arrives, all four ages are below half an OH frame (54,562 cycles) and some age
 is above ``DESKEW_DEPTH``, the skew alarm pulses and the controller waits for
-the next OH frame. The group is then aligned (``STATUS.ALIGNED``).
+the next OH frame. The group is then aligned (``STATUS.ALIGNED``). The first
+alignment after lock comes at the OH frame whose OH block 1 brings the last
+instance into Lock, or at the next one.
 
 The top registers ``grp_advance`` as the AND of the four ``rd_ready`` flags and
 ``grp_frame`` beside it from member 0: in a cycle in which ``grp_advance`` is 1
@@ -380,9 +383,10 @@ Bits                  Field
 21l + 20              valid
 ====================  ===================================================
 
-Bits 255:252 are unused. Within one output the rate adapter takes lane 0
-first, so a table that keeps each client's positions on ascending lanes
-delivers every client's blocks in calendar order, whatever its slots.
+Bits 255:252 are stored and read back, with no effect. Within one output the
+rate adapter takes lane 0 first, so a table that keeps each client's
+positions on ascending lanes delivers every client's blocks in calendar order,
+whatever its slots.
 
 The demux counts advances in pairs: an advance with ``frame`` = 1 starts a
 pair, and every other advance alternates between the even and the odd group.
@@ -453,6 +457,8 @@ then arms a switch (``CAL_CTRL.ARM``), whose target is the calendar that is not
 the reference instance's CR (from a frame whose CRC passed) equals the target.
 Once ``mux_ca`` equals the target, a change of the reference instance's C to
 the target sets ``cal_next`` for the coming OH frame and ends the armed state.
+An alignment start that loads ``cal_next`` with the target ends it too. A
+change of the reference instance is not a change of C.
 A change of C in any other case (nothing armed, a different target, or before
 the acknowledge) leaves ``cal_next`` unchanged and pulses the unexpected
 calendar alarm (design review R7). The controller keeps the C of all eight
@@ -494,13 +500,17 @@ across at least three rising edges of its own clock.
   contents (SRAMs have no reset). The core-ready level, which the AHB side
   synchronizes, is 0. A request that the core answers before its synchronized
   reset takes effect, up to three core cycles after ``core_rst_n`` falls, ends
-  OKAY, and the reset then returns the register to its reset value. After the
+  with the core's answer (OKAY for a mapped register), and the reset then
+  returns the register to its reset value. After the
   reset the core side takes no request until its synchronizer, which has no
   reset, shows the request low, so a request from before the reset is never
   served (design review R12).
 * **AHB reset.** Only ``ahb_resetn`` resets the AHB side. While it is low the
   master drives IDLE, as AHB-Lite requires, no transfer is accepted and, from
-  the second ``ahb_clk`` edge after ``ahb_resetn`` falls, ``ahb_hreadyout`` is 1. The port's synchronized reset ends two ``ahb_clk``
+  the second ``ahb_clk`` edge after ``ahb_resetn`` falls, ``ahb_hreadyout`` is 1.
+  Write data driven after the fall never reaches the core, so a write whose
+  data phase the reset cuts is dropped or done with its own data. The port's
+  synchronized reset ends two ``ahb_clk``
   cycles after ``ahb_resetn`` rises; a transfer whose address phase falls in
   those two cycles is held with ``ahb_hreadyout`` low and served once the reset
   has ended, so the first cycle after the reset can carry a transfer. Traffic
@@ -550,9 +560,12 @@ keeps 4 cycles in hand.
 
 ``DESKEW_DEPTH`` is therefore 504 cycles (483.8 ns at 0.96 ns a cycle), inside
 the accepted range of 384 to 1,024 cycles. The planned 512 cycles (491 ns) would
-overflow on every start (design review R6). A skew of 505 cycles or more raises
-the skew alarm at each OH frame and never starts the readers, so there is no
-overflow loop.
+overflow on every start (design review R6). The alignment measures ages in
+whole cycles and an OH frame is 109,125 1/3 cycles, so a skew between 504 and
+505 cycles (1,514 blocks, say) can start the group in some OH frames and stop
+it with the skew alarm in others. A skew of 1,515 blocks (505 cycles) or more
+raises the skew alarm at each OH frame and never starts the readers, so there
+is no overflow loop.
 
 The depth rests on the same circular-buffer scheme as the pipeline memory of
 the DTMROC-S readout chip ("DTMROC-S: Deep submicron version of the readout
@@ -845,8 +858,10 @@ skew *s*, the read lag, up to one word of phase and one word being read:
 
 ``DESKEW_DEPTH`` of the derivative is therefore 1,016 cycles (975.4 ns at
 0.96 ns a cycle), inside the accepted range of 384 to 1,024 cycles. The
-alignment compares the members' ages with 1,016, so a skew of 1,017 cycles or
-more raises the skew alarm and never starts the readers.
+alignment compares the members' ages with 1,016, so a skew between 1,016 and
+1,017 cycles can start the group in some OH frames and stop it with the skew
+alarm in others, and a skew of 3,051 blocks (1,017 cycles) or more raises the
+skew alarm and never starts the readers.
 
 The rate model's sweep of the derivative (``model/rates.py --deep
 --repack-sweep``, 18,306 cases over every skew from 0 to 1,016, and 648 with
