@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Checksums of release 1.1's synthesized netlists and routed DEFs: writes the table from a build folder, or checks a build folder against it."""
+"""Checksums of a release's synthesized netlists and routed DEFs: writes the table from a build folder, or checks a build folder against it."""
 
 import argparse
 import hashlib
@@ -28,8 +28,8 @@ def write(args):
     missing = [name for name in FILES if not os.path.isfile(os.path.join(args.build, name))]
     if missing:
         sys.exit(f"cannot write the table: {args.build} has no {', '.join(missing)}")
-    print("# sha256 of release 1.1's synthesized netlists and routed DEFs, by path under the build folder")
-    print(f"# Written by make release-hashes RELEASE_RUN={args.run} RELEASE_COMMIT={args.commit} "
+    print(f"# sha256 of release {args.release}'s synthesized netlists and routed DEFs, by path under the build folder")
+    print(f"# Written by make release-hashes RELEASE={args.release} RELEASE_RUN={args.run} RELEASE_COMMIT={args.commit} "
           f"(checks/release_hashes.py) from the build folder of run {args.run}, commit {args.commit}")
     for name in FILES:
         print(f"{digest(os.path.join(args.build, name))}  {name}")
@@ -70,7 +70,7 @@ def check(args):
             failures += 1
         else:
             print(f"PASS {name}")
-    print(f"release 1.1 hashes of {args.build}: {len(FILES) - failures} of {len(FILES)} files equal to {args.table}")
+    print(f"release hashes of {args.build}: {len(FILES) - failures} of {len(FILES)} files equal to {args.table}")
     return 1 if failures else 0
 
 
@@ -78,6 +78,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     commands = parser.add_subparsers(dest="command", required=True)
     writer = commands.add_parser("write", help="print the table of a build folder")
+    writer.add_argument("--release", required=True, help="the release that the table records")
     writer.add_argument("--run", required=True, help="the run that built the folder")
     writer.add_argument("--commit", required=True, help="the commit that the run built")
     writer.add_argument("build")

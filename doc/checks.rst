@@ -29,8 +29,8 @@ Layout targets of the ECO       the ECO revision's DEF and sign-off report      
 Supply grid of the ECO          final DEF of the base and of the ECO revision        ``check-grid-eco``
 Hand-off stands alone           a revision's hand-off folder and the kit's Liberty   ``check-handoff-<revision>``
 Metal revision, all five        the metal revision's netlist, RTL tree and DEF       ``checks-metal``
-Release 1.1 unchanged           netlists and routed DEFs of every level and          ``check-release-hashes``
-                                revision, ``views/release_1_1_hashes.txt``
+Release unchanged               netlists and routed DEFs of every level and          ``check-release-hashes``
+                                revision, ``views/release_2_1_hashes.txt``
 Scan flush, deep levels         latest netlists of the deep member and deep top      ``check-scan-deep``
 Reset of the deep derivative    the derivative's RTL tree under ``FXDM_DEEP``        ``check-reset-deep``
 Layout targets, deep levels     the deep member's floorplan and latest DEF, the      ``check-targets-deep``
@@ -229,19 +229,21 @@ make target checks every file against ``manifest.sha256``, fails on a file
 that the manifest does not list, and checks the kit libraries against the
 hashes in ``kit_libraries.txt``.
 
-Release 1.1 unchanged
-~~~~~~~~~~~~~~~~~~~~~
+Release unchanged
+~~~~~~~~~~~~~~~~~
 
-Work after release 1.1 must leave its layouts as they are, so the synthesized
+Work after a release must leave its layouts as they are, so the synthesized
 netlist (``synth.v``) and routed DEF (``final.def``) of the member, the demux
 and the base, ``eco`` and ``metal`` tops must rebuild byte for byte.
 ``checks/release_hashes.py`` compares the sha256 of those ten files under a
-build folder with ``views/release_1_1_hashes.txt``. The table was written by
-the same script (``make release-hashes``) from the build folder of run
-``record-4`` of commit 37de8f1, and the build folder of ``release-2`` gives
-the same ten checksums. A file that differs or is missing fails, and so does
-a table that is missing, has a line that is not an entry, or does not list
-exactly the ten files.
+build folder with the latest release's table, ``views/release_2_1_hashes.txt``.
+The same script (``make release-hashes``) wrote it from the build folder of
+run ``record-6`` of commit a0e1c06. Release 2.1 mends the top's own logic, so
+its three tops differ from release 1.1's, whose table
+(``views/release_1_1_hashes.txt``, from run ``record-4`` of commit 37de8f1)
+stays as its record. The partitions' four rows are equal in both. A file
+that differs or is missing fails, and so does a table that is missing, has a
+line that is not an entry, or does not list exactly the ten files.
 
 Deep derivative
 ~~~~~~~~~~~~~~~

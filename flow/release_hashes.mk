@@ -1,7 +1,8 @@
-# Release 1.1's synthesized netlists and routed DEFs, which later work must
-# rebuild byte for byte
+# The latest release's synthesized netlists and routed DEFs, which later work
+# must rebuild byte for byte. Release 1.1's table stays beside it as its record.
 
-RELEASE_HASHES := views/release_1_1_hashes.txt
+RELEASE := 2.1
+RELEASE_HASHES := views/release_$(subst .,_,$(RELEASE))_hashes.txt
 RELEASE_HASH_BUILD ?= $(BUILD)
 RELEASE_HASH_CHECK = $(PYTHON) checks/release_hashes.py
 
@@ -13,7 +14,7 @@ check-release-hashes:
 release-hashes:
 	@test -n "$(RELEASE_RUN)" -a -n "$(RELEASE_COMMIT)" \
 	  || { echo "RELEASE_RUN and RELEASE_COMMIT must name the run and commit that built $(RELEASE_HASH_BUILD)"; exit 1; }
-	@$(RELEASE_HASH_CHECK) write --run $(RELEASE_RUN) --commit $(RELEASE_COMMIT) $(RELEASE_HASH_BUILD) > $(RELEASE_HASHES).partial \
+	@$(RELEASE_HASH_CHECK) write --release $(RELEASE) --run $(RELEASE_RUN) --commit $(RELEASE_COMMIT) $(RELEASE_HASH_BUILD) > $(RELEASE_HASHES).partial \
 	  || { rm -f $(RELEASE_HASHES).partial; exit 1; }
 	@mv $(RELEASE_HASHES).partial $(RELEASE_HASHES)
 	@echo "$(RELEASE_HASHES) from $(RELEASE_HASH_BUILD)"
