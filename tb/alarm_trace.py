@@ -6,6 +6,13 @@ usage: tb/alarm_trace.py RUN_LOG TRACE_HEX
 The testbench prints 'cycle N: mux_alarm BBBBBBBB' in every cycle in which
 bits 6:2 are not all 0 or bits 1:0 or 7 change. Bit 7 differs by revision
 and is left out, so the trace holds every revision to the same pins.
+
+A run made to record a trace takes +record_trace, under which the testbench
+skips the check against the trace it would load. The base revision records
+the plain traces, the ECO revision the _eco ones, and the deep derivative
+alarm_trace_errors_deep.hex. For example, after a sign-off run of the bench,
+add +record_trace to the command in bench/run.test=regs.log.cmd of its
+folder, and give the log that it prints here.
 """
 import re
 import sys

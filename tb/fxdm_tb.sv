@@ -363,7 +363,8 @@ module fxdm_tb;
       @(posedge ahb_clk);
       target_time = core_edge_time + (target_cycle - cycle) * period_ns + edge_offset;
       lead_time = target_time - $realtime;
-      if (lead_time < 2.5)
+      // A lead of exactly two periods can come out a rounding error short.
+      if (lead_time < 2.499)
         fail($sformatf("cycle %0d: too late to place an access in cycle %0d", cycle, target_cycle));
       if (lead_time < 5.0)
         break;
@@ -1360,6 +1361,47 @@ module fxdm_tb;
              aligning);
   endtask
 
+  // A switch to calendar B armed after a core reset, while no instance is
+  // in Lock. The streams' calendar model is not told, because no change of
+  // C will complete the switch, so mux_ca goes unchecked until it ends.
+  task automatic arm_before_lock(int lock_frame);
+    if (streams.frame[0] >= lock_frame || mux_ca != 1'b0)
+      fail($sformatf("bench: the switch before the Lock at frame %0d was armed too late", lock_frame));
+    mux_ca_checked = 1'b0;
+    reg_write(ADDR_CAL_CTRL, 32'h1);
+    reg_expect(ADDR_CAL_CTRL, 32'h3);
+  endtask
+
+  // The alignment start has loaded the armed target, so ARM reads 0, and
+  // table A, the one not in use, takes a read and a write with ENABLE = 1.
+  task automatic switch_ended_by_alignment(bit ca_at_alignment);
+    logic [31:0] data;
+    logic [31:0] word;
+    bit error;
+    if (mux_ca != 1'b1)
+      fail("bench: mux_ca did not follow the request of calendar B");
+    reg_read(ADDR_CAL_CTRL, data);
+    if (data[0])
+      fail($sformatf("the alignment start loaded the armed target B into cal_next, yet ARM still reads 1 (CAL_CTRL %08h)",
+                     data));
+    expect_cal_ctrl(1'b0, 1'b1, 1'b1, 1'b1, 1'b1, 1'b1, 1'b1);
+    word = scoreboard.tables[scoreboard.content[0] * CAL_ENTRIES + 7][32 * 3 +: 32];
+    access(1'b0, table_address(0, 7, 3)[11:0], 32'h0, data, error);
+    if (error || data != word)
+      fail($sformatf("table A after the switch ended: read answered %s with %08h, expected OKAY with %08h",
+                     answer_name(error), data, word));
+    access(1'b1, table_address(0, 7, 3)[11:0], word, data, error);
+    if (error)
+      fail("table A after the switch ended: write answered ERROR");
+    expect_table_word(0, 7, 3, scoreboard.content[0]);
+    streams.mux_ca_expected = 1'b1;
+    streams.mux_ca_due = cycle;
+    last_mux_ca = mux_ca;
+    mux_ca_checked = 1'b1;
+    $display("frame %0d: the alignment start ended the switch to calendar B armed before Lock, mux_ca %0b at the alignment",
+             scoreboard.start_frame, ca_at_alignment);
+  endtask
+
   // Words written in a window, counted from the streams, two valid cycles
   // to a word from the start that followed a core reset. In the deep
   // derivative each member's write address must cross from bank 0 to bank 1
@@ -1443,6 +1485,7 @@ module fxdm_tb;
   task automatic test_errors();
     int aligning;
     int first;
+    bit ca_at_alignment;
     int crc [8];
     int marks [4];
     int skew_frames;
@@ -1670,16 +1713,24 @@ module fxdm_tb;
       streams.delay[0] = 1;
       streams.start(first + 4);
     end
+
+    // 0A requests B from the restart on, and software arms a switch to B
+    // before any instance is in Lock. C is B already, so no change of C is
+    // seen and only the alignment start loads B, which must end the switch.
+    for (int f = first + 4; f < first + 8; f++)
+      streams.plan_cr[f % 64][0] = 1'b1;
     reg_write(ADDR_CTRL, 32'h1);
+    arm_before_lock(first + 5);
     scoreboard.expect_run();
     wait_aligned(FRAME_CYCLES_MIN + 2000, "after a core reset in traffic");
+    ca_at_alignment = mux_ca;
     if (scoreboard.start_frame != first + 5 || scoreboard.cal_now != 1'b1)
       fail($sformatf("after a core reset: aligned at frame %0d on calendar %0b, expected frame %0d on calendar 1",
                      scoreboard.start_frame, scoreboard.cal_now, first + 5));
     if (skew_of_frame(first + 5) != DESKEW_DEPTH)
       fail($sformatf("bench: aligned after a core reset with a skew of %0d", skew_of_frame(first + 5)));
     wait_half(first + 5, 3 * CAL_ENTRIES);
-    reg_expect(ADDR_CAL_CTRL, 32'h0000_0430, 32'hFFFF_FFFD);
+    switch_ended_by_alignment(ca_at_alignment);
     expect_status(1'b1, 8'hFF, 8'h00, 8'hFF);
     expect_counters(crc, 0, 0, 0, 0, 0, 0);
     if (scoreboard.alarm_count[ALARM_CAL] != 0)
@@ -1815,7 +1866,9 @@ module fxdm_tb;
   // A write of CTRL.ENABLE = 1 cut by the shortest core reset allowed,
   // core_rst_n low across three core_clk edges. The fall moves from before
   // the request reaches the core to after the core has answered, in steps
-  // of a core cycle and at two phases of ahb_clk. The core answers no later
+  // of a core cycle and at two phases of ahb_clk. The port raises the
+  // request at the third ahb_clk edge after the address phase, which the
+  // first fall follows by about 7 ns. The core answers no later
   // than three core cycles after the fall, and its acknowledge then takes
   // two ahb_clk edges through the synchronizer and a third to reach
   // hreadyout, so an OKAY that ends later was served after the reset.
@@ -1843,7 +1896,7 @@ module fxdm_tb;
       edge_offset = k % 2 == 0 ? 0.31 : 0.79;
       reg_write(ADDR_HEADROOM, 32'(k + 1));
       target = cycle + 60;
-      reset_cycle = target - 3 + int'($ceil((edge_offset + 2.2) / period_ns)) + k / 2;
+      reset_cycle = target - 3 + int'($ceil((edge_offset + 7.2) / period_ns)) + k / 2;
       fall_time = 0.0;
       bound_time = 0.0;
       ahb_phase = 0.0;
@@ -2153,15 +2206,119 @@ module fxdm_tb;
       end
   endtask
 
-  // Reset values, the ECO registers and the core reset sweeps. The
-  // register map, the AHB reset sweeps and the table accesses run in the
-  // errors run, while its streams lock.
+  // A word write cut by ahb_resetn between its address phase and the next
+  // ahb_clk edge, at four phases of the fall, to a table B word and in the
+  // ECO revisions also to HEADROOM_THRESHOLD. The master drives IDLE and
+  // HWDATA = 5A5A5A5A from the fall on, which must never reach the core: the
+  // word must read back its old value or the one written. The monitor holds
+  // ahb_hreadyout high from the second edge after each fall.
+  task automatic ahb_reset_write_data();
+    real phases [4];
+    phases = '{0.3, 0.9, 1.6, 2.2};
+    for (int k = 0; k < 8; k++) begin
+      logic [11:0] address;
+      logic [31:0] mask;
+      logic [31:0] previous;
+      logic [31:0] value;
+      logic [31:0] now;
+      logic [31:0] rdata;
+      bit error;
+      bit dropped;
+      bit threshold;
+      threshold = eco && k % 2 == 1;
+      address = threshold ? ADDR_HEADROOM : table_address(1, 8 + k, k)[11:0];
+      mask = threshold ? THRESHOLD_MASK : 32'hFFFF_FFFF;
+      previous = {8'(k), 24'h1E_2D4B} & mask;
+      value = {24'hC3_0F96, 8'(k + 1)} & mask;
+      reg_write(address, previous);
+
+      @(posedge ahb_clk);
+      fork
+        ahb.transfer(1'b1, address, 3'b010, value, rdata, error, dropped, 1'b1);
+        begin
+          @(posedge ahb_clk);
+          #(phases[k % 4]);
+          ahb_resetn = 1'b0;
+          #0.01;
+          ahb.hwdata = 32'h5A5A_5A5A;
+          repeat (3) @(posedge ahb_clk);
+          #0.2;
+          ahb_resetn = 1'b1;
+        end
+      join
+      if (!dropped)
+        fail($sformatf("bench: the write to %03h was not cut by the AHB reset", address));
+
+      reg_read(address, now);
+      if (now == (32'h5A5A_5A5A & mask))
+        fail($sformatf("write to %03h cut by an AHB reset %0.1f ns after its address phase took the HWDATA driven in reset: reads %08h",
+                       address, phases[k % 4], now));
+      if (now != previous && now != value)
+        fail($sformatf("write to %03h cut by an AHB reset %0.1f ns after its address phase left %08h, expected %08h or %08h",
+                       address, phases[k % 4], now, previous, value));
+    end
+    $display("AHB reset across 8 writes in their first data cycle: none took the data driven in reset");
+  endtask
+
+  // A read of an unmapped address cut by the shortest core reset, the fall
+  // moved by a core cycle at a time from before the address phase to the
+  // end of the access, at two phases of ahb_clk. The core either answers
+  // ERROR before its reset takes effect or not at all, and then the port
+  // answers ERROR for a core in reset, so every read must end in ERROR.
+  task automatic unmapped_reset_sweep();
+    logic [31:0] rdata;
+    bit error;
+    bit dropped;
+    int duration;
+    int reads;
+    expect_error(1'b0, ADDR_UNMAPPED);
+    duration = access_cycles();
+    reads = 0;
+    for (int k = 0; k <= duration; k++) begin
+      int target;
+      int reset_cycle;
+      real edge_offset;
+      real ahb_phase;
+      edge_offset = k % 2 == 0 ? 0.31 : 0.79;
+      target = cycle + 12;
+      reset_cycle = target - 2 + k;
+      ahb_phase = 0.0;
+      fork
+        begin
+          align_address_phase(target, edge_offset);
+          ahb.transfer(1'b0, ADDR_UNMAPPED, 3'b010, 32'h0, rdata, error, dropped, 1'b1);
+        end
+        begin
+          while (cycle < reset_cycle)
+            @(posedge core_clk);
+          #0.3;
+          core_rst_n = 1'b0;
+          ahb_phase = $realtime - ahb_edge_time;
+          repeat (3) @(posedge core_clk);
+          #0.3;
+          core_rst_n = 1'b1;
+        end
+      join
+      if (dropped || !error)
+        fail($sformatf("read of %03h cut by a core reset %0d cycles after its address phase, %0.2f ns after an ahb_clk edge, answered %s with %08h",
+                       ADDR_UNMAPPED, reset_cycle - target, ahb_phase, dropped ? string'("nothing") : string'("OKAY"), rdata));
+      reads++;
+      wait_core_ready();
+    end
+    $display("core reset across %0d reads of %03h: all answered ERROR", reads, ADDR_UNMAPPED);
+  endtask
+
+  // Reset values, the ECO registers, the core reset sweeps and writes cut
+  // by an AHB reset. The register map, the other AHB reset sweeps and the
+  // table accesses run in the errors run, while its streams lock.
   task automatic test_regs();
     run_limit = 100000;
     expect_reset_values();
     eco_registers();
     reset_sweep();
     short_reset_sweep();
+    unmapped_reset_sweep();
+    ahb_reset_write_data();
   endtask
 
   initial begin
@@ -2190,7 +2347,9 @@ module fxdm_tb;
 
     // The deep derivative shares the ECO revisions' traces where its
     // depth does not move an alarm, and has its own for the errors run.
-    if ($test$plusargs("switches=") || $test$plusargs("skew_frames="))
+    if ($test$plusargs("record_trace"))
+      $display("mux_alarm[6:0] not held to a recorded trace: +record_trace, the run records a new one");
+    else if ($test$plusargs("switches=") || $test$plusargs("skew_frames="))
       $display("mux_alarm[6:0] not held to a recorded trace: the run differs from the recorded one");
     else if (deep && test == "errors")
       scoreboard.load_alarm_trace("errors_deep");

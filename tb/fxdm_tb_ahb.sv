@@ -151,12 +151,14 @@ module fxdm_tb_ahb
   // first data cycle has hreadyout low, also right after ahb_resetn rises.
   always @(posedge clk) begin
     if (!resetn) begin
-      // the port's reset goes through a two-flop synchronizer
+      // The answer that the second edge after the fall drives is sampled at
+      // the third edge, and from there on the port must be free and OKAY.
       reset_edges++;
       if (monitor_on && (hsel || htrans != IDLE))
         stop_run($sformatf("AHB reset: master drives hsel %0b htrans %02b", hsel, htrans));
-      if (monitor_on && reset_edges > 3 && (!hreadyout || hresp))
-        stop_run($sformatf("AHB reset: hreadyout %0b hresp %0b", hreadyout, hresp));
+      if (monitor_on && reset_edges >= 3 && (!hreadyout || hresp))
+        stop_run($sformatf("AHB reset: hreadyout %0b hresp %0b from the second ahb_clk edge after the fall",
+                           hreadyout, hresp));
       data_phase = 1'b0;
       first_data_cycle = 1'b0;
     end else begin

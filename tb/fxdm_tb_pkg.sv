@@ -56,6 +56,7 @@ package fxdm_tb_pkg;
   localparam logic [11:0] ADDR_MF_LOSS_COUNT = 12'hF74;
   localparam logic [11:0] ADDR_HEADROOM = 12'hF80;
   localparam logic [11:0] ADDR_ECO_ALARM = 12'hF84;
+  localparam logic [11:0] ADDR_UNMAPPED = 12'hE00;
   // identification; the deep derivative has an ID of its own
 `ifdef FXDM_DEEP
   localparam logic [31:0] ID_VALUE = 32'h4658_4431;
@@ -65,7 +66,7 @@ package fxdm_tb_pkg;
   localparam logic [31:0] CONFIG_VALUE = {8'h00, 8'h04, 16'(DESKEW_DEPTH)};
   // A register write whose address phase align_address_phase places in a
   // core cycle commits in the core this many cycles later.
-  localparam int COMMIT_LAG = 5;
+  localparam int COMMIT_LAG = 11;
 
   // mux_alarm bits
   localparam int ALARM_LOCK = 0;
