@@ -141,20 +141,20 @@ except = [
   "u_alarm_counters.mux_alarm[7]*",
   # removed base cells, written by flow/eco/frozen_except.py
   # 10 from build/eco/step1/fxdm_top/reports/eco_step.txt
-  "_03832_", "_03833_", "_03838_", "_03845_", "_03846_", "_04008_",
-  "_04009_", "_05548_", "_05549_", "remap2548",
-  # 63 from build/eco/fxdm_top/reports/eco_step.txt
-  "_03829_", "_03830_", "_03831_", "_03834_", "_03835_", "_03836_",
-  "_03837_", "_03847_", "_03849_", "_03851_", "_03854_", "_03855_",
-  "_03856_", "_03857_", "_03858_", "_03860_", "_03861_", "_03864_",
-  "_03865_", "_03866_", "_03867_", "_03868_", "_03870_", "_03871_",
-  "_03876_", "_03877_", "_03880_", "_03882_", "_03883_", "_03886_",
-  "_03887_", "_03888_", "_03891_", "_03892_", "_03893_", "_03896_",
-  "_03897_", "_03905_", "_03908_", "_03909_", "_03910_", "_03912_",
-  "_03914_", "_03920_", "_03921_", "_03924_", "_03925_", "_03926_",
-  "_03928_", "_03930_", "_03931_", "_03932_", "load_slew5263", "load_slew5274",
-  "load_slew5284", "load_slew5320", "load_slew5333", "load_slew5334", "load_slew5337", "load_slew5511",
-  "load_slew5512", "load_slew5513", "load_slew5618",
+  "_03838_", "_03839_", "_03844_", "_03845_", "_03846_", "_05542_",
+  "_05543_", "_05544_", "_05546_", "_05553_",
+  # 65 from build/eco/fxdm_top/reports/eco_step.txt
+  "_03835_", "_03836_", "_03837_", "_03840_", "_03841_", "_03842_",
+  "_03843_", "_03852_", "_03854_", "_03856_", "_03859_", "_03860_",
+  "_03861_", "_03862_", "_03863_", "_03864_", "_03866_", "_03867_",
+  "_03879_", "_03880_", "_03881_", "_03883_", "_03884_", "_03885_",
+  "_03890_", "_03891_", "_03894_", "_03896_", "_03899_", "_03900_",
+  "_03901_", "_03902_", "_03905_", "_03906_", "_03909_", "_03910_",
+  "_03911_", "_03912_", "_03915_", "_03916_", "_03917_", "_03919_",
+  "_03921_", "_03922_", "_03923_", "_03926_", "_03927_", "_03928_",
+  "_03930_", "_03932_", "_03933_", "load_slew5243", "load_slew5261", "load_slew5269",
+  "load_slew5270", "load_slew5271", "load_slew5276", "load_slew5283", "load_slew5290", "load_slew5325",
+  "load_slew5385", "load_slew5640", "load_slew5641", "load_slew5661", "load_slew5662",
   # end of removed base cells
 ]
 reason = "the fifteen registers that the two changes add join existing leaves of the clock tree, and mux_alarm[7] replaces a tie cell of the base revision. The cells removed are gates, tie cells and buffers of the replaced cones, which drive nothing in the ECO revision."
