@@ -163,3 +163,16 @@ record-5,release,signoff,,,,,,,a694288,make signoff --record from an empty build
 record-5-hashes,release,synth,,,,,,,a694288,check-release-hashes on record-5's build: 10 of 10 files equal to release 1.1's table
 record-5-checks,checks,checks,,,,,,,a694288,own checks on record-5's build beside signoff-58 in work folders of their own: base scan; reset; flat timing and targets pass; deep scan; reset; flat timing (rx hold +54.4 ps FF) and targets pass but the deep top's IR item (no sign-off figure); eco and metal checks unfinished at the stop
 handoff-5,handoff,handoff,,,,,,,a694288,handoff-deep and check-handoff-deep on record-5's build in a folder of their own: 62 files; 48 figures equal to the folder's reports
+build-6,release,gds,,,,,0,,a0e1c06,record-6 layouts from an empty build folder on a new machine: make -j2 gds-fxdm_top gds-fxdm_top_deep; gds-eco; gds-metal synth-metal at 4 threads in 8 min; partitions byte for byte record-5's; base top SS +70.0 ps FF hold +12.8 ps; eco +72.8/+13.4; metal +57.8/+13.4; deep top +41.7/+15.7; no router violation
+slack-6-top,fxdm_top,signoff,72.7,0.0,13.2,,,,a0e1c06,signoff --only slack;electrical on build-6's base top: both pass
+slack-6-deep,fxdm_top_deep,signoff,26.3,0.0,15.4,,,,a0e1c06,signoff --only slack;electrical on build-6's deep top: both pass
+ci-8,ci,ci,,,,,,,ee442e4,.ci/run on a fresh clone with an empty HOME beside signoff-59: PASS in 530 s
+signoff-59,fxdm_top,signoff,72.7,0.0,13.2,,0,1313,ee442e4,record-6: SIGNOFF FAIL on levels alone (no passing partition run on this machine yet); 28 checks passed; bench 15.1 s with CI beside
+signoff-60,fxdm_member,signoff,28.8,0.0,12.5,,0,2911,ee442e4,record-6: SIGNOFF PASS with --record; layout as record-5; power 38.4 mW and latency 18 from the new workload; bench 14.8 s
+signoff-61,fxdm_demux,signoff,10.1,0.0,12.2,,0,4025,ee442e4,record-6: SIGNOFF PASS with --record; layout as record-5; power 27.1 mW; latency 18; bench 30.1 s
+signoff-62,fxdm_member_deep,signoff,36.4,0.0,11.3,,0,3105,ee442e4,record-6: SIGNOFF PASS with --record; layout as record-5; power 71.0 mW; latency 18; mutants 27 of 30 and 20 of 20; bench 30.5 s
+signoff-63,fxdm_top,signoff,72.7,0.0,13.2,,0,1313,ee442e4,record-6: SIGNOFF PASS with --record; new layout; IR 0.86%; power 184.4 mW; mutants 29 of 30 and 19 of 20; bench 30.9 s
+signoff-64,fxdm_top-eco,signoff,75.1,0.0,13.2,,0,1331,ee442e4,record-6: SIGNOFF FAIL on frozen alone (the table's removed base cells named release 1.1's base); 29 checks passed
+signoff-65,fxdm_top-metal,signoff,66.6,0.0,13.2,,0,1331,ee442e4,record-6: SIGNOFF PASS with --record; frozen against eco: nothing added; removed; resized or moved; 53 nets rerouted; power 183.9 mW; bench 33.9 s
+signoff-66,fxdm_top-eco,signoff,75.1,0.0,13.2,,0,1331,b44b3d8,record-6: SIGNOFF PASS with --record after the frozen list was written again; 213 cells added; 76 removed; none moved or resized; 1063 nets rerouted; power 183.9 mW; bench 23.7 s
+equiv-eco-6,fxdm_top-eco,equiv,,,,,,,a0e1c06,make equiv-eco equiv-metal on build-6: step 1; step 2 and the metal step EQUIVALENT
