@@ -176,3 +176,12 @@ signoff-64,fxdm_top-eco,signoff,75.1,0.0,13.2,,0,1331,ee442e4,record-6: SIGNOFF 
 signoff-65,fxdm_top-metal,signoff,66.6,0.0,13.2,,0,1331,ee442e4,record-6: SIGNOFF PASS with --record; frozen against eco: nothing added; removed; resized or moved; 53 nets rerouted; power 183.9 mW; bench 33.9 s
 signoff-66,fxdm_top-eco,signoff,75.1,0.0,13.2,,0,1331,b44b3d8,record-6: SIGNOFF PASS with --record after the frozen list was written again; 213 cells added; 76 removed; none moved or resized; 1063 nets rerouted; power 183.9 mW; bench 23.7 s
 equiv-eco-6,fxdm_top-eco,equiv,,,,,,,a0e1c06,make equiv-eco equiv-metal on build-6: step 1; step 2 and the metal step EQUIVALENT
+record-6-checks,checks,checks,,,,,,,ee442e4,make -k checks checks-eco check-eco-fault checks-metal check-metal-fault on record-6's build beside signoff-67: scan flush; reset; flat timing (no negative slack at SS and FF in both modes) and targets pass for base; eco and metal; grid of eco and metal equal to the base; fault cases rejected
+record-6-hashes,release,synth,,,,,,,ee442e4,check-release-hashes on record-6's build: 10 of 10 files equal to release 2.1's table (written from the same build); fault case rejected
+handoff-6,handoff,handoff,,,,,,,ee442e4,make handoff check-handoff on record-6's build beside signoff-67: three folders of 62 files; 144 figures equal to the folders' reports
+ci-9,ci,ci,,,,,,,05d7a6a,.ci/run on a fresh clone with an empty HOME beside signoff-67: PASS in 815 s
+rebuild-6,release,gds,,,,,,,05d7a6a,every level rebuilt to GDS from a second empty build folder at 4 threads in 9 min beside signoff-67: check-release-hashes 10 of 10 files equal to release 2.1's table; the deep top's netlist and DEF and the deep member's DEF equal record-6's byte for byte
+signoff-67,fxdm_top_deep,signoff,26.3,0.0,15.4,,0,1339,ee442e4,record-6: first whole SIGNOFF PASS of the deep top with --record in 85 min; IR 1.59%; power 314.5 mW; mutants 28 of 30 and 18 of 20; bench 35.9 s; routing 83 min (two tile-edge markers at 17 um; none at 21.3 um)
+record-6-checks-deep,checks,checks,,,,,,,ee442e4,make -k checks-deep on record-6's build after signoff-67: scan flush; reset; flat timing (members within 1.9 to 7.2 ps of the top's mean) and targets (IR 1.59%) pass
+handoff-7,handoff,handoff,,,,,,,ee442e4,make handoff-deep check-handoff-deep check-faults-deep on record-6's build: 62 files; 96 figures equal to the folder's reports; six fault cases rejected
+record-6,release,signoff,,,,,,,ee442e4,release 2.1 recorded in steps on an empty build folder: seven levels SIGNOFF PASS with --record (signoff-60 to -63; -65 to -67); own checks; release hashes and four hand-off folders pass

@@ -88,3 +88,19 @@ fxdm_top-metal,setup_slack_ns,0.066585
 fxdm_top-metal,synth_cells,2885
 fxdm_top-metal,timed_endpoints,8570
 fxdm_top-metal,wire_length_um,188710
+fxdm_top_deep,bench_client_gblocks_per_s,12.4994
+fxdm_top_deep,bench_deskew_cycles,1016
+fxdm_top_deep,bench_latency_cycles,18
+fxdm_top_deep,cell_area_um2,1338.76
+fxdm_top_deep,core_area_um2,205809
+fxdm_top_deep,die_area_um2,206347
+fxdm_top_deep,excepted_endpoints,440
+fxdm_top_deep,exceptions,14
+fxdm_top_deep,hold_slack_ns,0.015361
+fxdm_top_deep,max_delays_ns,0.96
+fxdm_top_deep,period_ns,0.96
+fxdm_top_deep,power_mw,314.518
+fxdm_top_deep,setup_slack_ns,0.026339
+fxdm_top_deep,synth_cells,2915
+fxdm_top_deep,timed_endpoints,8622
+fxdm_top_deep,wire_length_um,195823

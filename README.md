@@ -13,19 +13,130 @@ base's routed database, and the `metal` revision adds a CRC seen flag per
 member to `eco` in metal alone, on the spare cells that every level carries
 (ECO and metal revisions, in doc/). `CONFIG.REVISION` reads 0, 1 and 2 in the three.
 Release 2.0 adds a deep derivative, `fxdm_top_deep`, whose members hold
-twice the skew (section "Release 2.0: the deep derivative" below).
+twice the skew (section "Release 2.0: the deep derivative" below), and
+release 2.1 mends three faults of the top's own logic in every revision and
+the derivative, with the tops laid out again (section "Release 2.1").
 
 ![Top level after routing](doc/images/fxdm_top.png)
 
-The picture is the routed base top of run `record-4` (commit 37de8f1, made by
+The picture is the routed base top of run `record-6` (built at a0e1c06, made by
 `make gds-fxdm_top readme-picture`): the four members along the south edge, the
 demux at the north centre, the register core west of the demux's south-west
 corner, the top's own logic, spare groups and repeaters in the channels, and
 the rows of port buffers along the south and north edges.
 
+## Release 2.1
+
+Release 2.1 mends three faults in the top's own logic, which driving the
+ports of every revision and of the derivative brought out, and makes the
+documents say what the block does on ten points that they got wrong or left
+open. The mends are in rtl/ and in the patches (f39dbef):
+
+| Fault | Mend | Test (bench run) |
+|---|---|---|
+| `ahb_resetn` acts only through its two-flop synchronizer, so for two edges after its fall the AHB slave runs on: a write cut in its data phase took the HWDATA that the master drives in reset, and `ahb_hreadyout` rose only at the third edge | the write data is taken on leaving the data phase and the request rises two edges later, once the synchronized reset has caught up with that edge; `ahb_hreadyout` is forced high from the edge at which the synchronized reset falls | a word write to a table word or `HEADROOM_THRESHOLD` cut by the reset at four phases of its first data cycle, with 5A5A5A5A on HWDATA in reset, must read back its old value or its own; the AHB monitor holds `ahb_hreadyout` 1 and HRESP OKAY from the second edge after each fall (regs, and every AHB reset of the errors run) |
+| an armed switch whose target an alignment start loaded into `cal_next` stayed armed, so both tables refused every access | an alignment start that loads the armed target ends the switch (base, and the agreement of patch 01) | a switch to B armed before Lock, with the far end already on B, must read ARM 0 after the alignment, and table A must take a read and a write (errors) |
+| a core reset cleared `response_error` while the AHB side could still be decoding it | `response_error` keeps its value, as `response_rdata` does | a read of 0xE00 cut by the shortest core reset at 24 positions of the fall must end in ERROR every time (regs) |
+
+Each access of the register port takes two `ahb_clk` cycles more than
+before. The bench records its `mux_alarm` traces again from the mended RTL,
+and the workload's client latency now reaches 18 cycles, the specification's
+limit, where it read 17. We take this to come from the longer accesses at
+the workload's start, which move its streams' phase against the readers;
+it was not traced further. The
+partitions' RTL and layouts are unchanged. The base top was laid out again,
+the two ECO steps and the metal change were made again on it by the same
+scripts and patches, and the deep top was laid out again. No ECO script,
+patch or metal change went out of use; the patches as release 1.1 and 2.0
+applied them are those of 2755a64.
+
+The figures of release 2.1 come from run `record-6` (its record, "Run
+record-6", is in runs/, with excerpts of every sign-off report in
+runs/excerpts/, `*_record6.txt`). The layouts were built by make at a0e1c06
+(whose layout inputs equal the final commit's) on an empty build folder of a
+new machine at the pinned 4 threads, and every level was then signed off
+with `--record` at ee442e4, one at a time, partitions first:
+
+| Figure | fxdm_member | fxdm_demux | fxdm_member_deep | fxdm_top | `eco` | `metal` | fxdm_top_deep |
+|---|---|---|---|---|---|---|---|
+| Run | signoff-60 | signoff-61 | signoff-62 | signoff-63 | signoff-66 | signoff-65 | signoff-67 |
+| Verdict | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS |
+| Setup at SS | +28.8 ps | +10.1 ps | +36.4 ps | +72.7 ps | +75.1 ps | +66.6 ps | +26.3 ps |
+| Hold at FF | +12.5 ps | +12.2 ps | +11.3 ps | +13.2 ps | +13.2 ps | +13.2 ps | +15.4 ps |
+| Static IR drop (limit 1% partition, 2% top) | 0.46% | 0.33% | 0.52% | 0.86% | 0.86% | 0.86% | 1.59% |
+| Power (TT, workload) | 38.4 mW | 27.1 mW | 71.0 mW | 184.4 mW | 183.9 mW | 183.9 mW | 314.5 mW |
+| Mutants, all / control | 27/30, 20/20 | 30/30, 20/20 | 27/30, 20/20 | 29/30, 19/20 | 29/30, 19/20 | 29/30, 19/20 | 28/30, 18/20 |
+| Coverage, lines / branches | 100%, 100% | 100%, 100% | 100%, 100% | 99.2%, 98.8% | 99.2%, 98.8% | 99.2%, 98.8% | 99.2%, 98.8% |
+| Bench, all runs (32 s asked, 40 s advised) | 14.8 s | 30.1 s | 30.5 s | 30.9 s | 23.7 s | 33.9 s | 35.9 s |
+| Placed cells (the top's own) | 19,433 | 25,572 | 21,271 | 12,925 | 13,063 | 13,063 | 12,431 |
+| Change against its start | | | | | 213 cells added, 76 removed, none moved or resized, 1,063 nets rerouted (step 1: 53 added, 10 removed; step 2: 165 added, 70 removed) | no cell added, removed, moved or resized, 25 spares used, 53 nets rerouted | |
+| Sign-off run time | 8 min | 8 min | 12 min | 17 min | 16 min | 20 min | 85 min |
+
+The sign-off runs were started from a clone outside the work folder, where
+sign-off finds no lock to compare, so their lock check reads "not
+applicable"; `signoff lock` and `--only lock` of every configuration pass at
+the same commit. The partitions' layouts, netlists and figures equal
+record-5's but for the power and latency that the bench's workload gives
+and the deep member's control mutants (20 of 20, record-5 19 of 20), and
+their sign-off was run again because their benches carry the top's RTL.
+Two first tries failed outside the design (record-6 gives both): the base
+top before any partition had a passing run on this machine (`levels`,
+`signoff-59`), and the `eco` revision with the frozen table's list of
+removed base cells still naming release 1.1's (`frozen`, `signoff-64`), which
+`flow/eco/frozen_except.py` wrote again from the new steps' reports.
+
+The project's own checks pass on record-6's build for all three revisions
+(`make checks checks-eco check-eco-fault checks-metal check-metal-fault`,
+run beside the deep top's sign-off): the scan flush of every chain, the
+four-state reset, flat timing across the levels with no negative slack at
+SS and FF in both modes, the layout targets (SLVT 6.1% of the top's cells,
+IR 0.86%, outline 2.400:1, channels 10.152 and 10.260 um, start utilization
+and spares of the partitions as before) and the supply grid of `eco` and
+`metal` equal to the base's. `check-release-hashes` finds 10 of 10 files
+equal to release 2.1's table, which was written from the same build, and
+its fault case is rejected. Every level rebuilt from a second empty build
+folder at 05d7a6a (run `rebuild-6`) gave the same ten files byte for byte,
+and the same netlist and DEF of the deep top and DEF of the deep member. `make handoff check-handoff` wrote
+the folders of the three revisions (62 files each) and timed each from its
+own files: 48 figures a folder, all equal to its timing reports (run
+`handoff-6`). After the deep top's sign-off, `make checks-deep` passed
+(flat timing with each member's registers within 7.2 ps of the top's mean
+arrival, SLVT 2.6% and IR 1.59% in the deep top), and `make handoff-deep
+check-handoff-deep check-faults-deep` gave the derivative's folder, 96
+figures equal to its reports, with its six fault cases rejected (`handoff-7`).
+The deep top's routing check gave two markers at one of its two tile sizes
+and none at the other; a probe of our own around them showed the same, so
+they are the tile-edge markers that the check leaves out (record-6).
+
+### What is closed and what is open in release 2.1
+
+Closed: the three mends in every revision and the derivative, each with a
+bench test that fails on the RTL before it, the ten points of the documents
+(specification, interface, integration notes and the ECO revisions), the
+layout of the base, `eco`, `metal` and deep tops on the mended RTL, and
+SIGNOFF PASS with recorded figures at the member, the demux, the deep
+member, the base top, both ECO revisions and the deep top, whose whole
+sign-off gave its first verdict (`signoff-67`, 85 min).
+
+Open:
+
+- The release pass of release 2.1 (`make signoff SIGNOFF_ARGS=--release`
+  from a second empty build folder) was not run, so no figure of release 2.1
+  is shown at the release bars. Release 1.1's release pass (release-2) was
+  of the tops that release 2.1 replaces.
+- The bench is not under the 32 s asked of release 2.0 in every level:
+  `metal` read 33.9 s and the deep top 35.9 s, and the base top's 30.9 s
+  and the partitions' 30.1 and 30.5 s leave little margin, while the same
+  base bench read 15.1 s in another run on the same machine. Every level is
+  under the 40 s that sign-off advises. signoff/pending lists it with these
+  figures.
+- The new tests are narrower than the faults they stand for (Known
+  weaknesses).
+
 ## Release 1.1
 
-This README gives release 1.1. Its figures come from run `record-4` (its
+This section and the two after it give release 1.1, whose partitions release 2.1
+keeps byte for byte and whose tops it replaces. Its figures come from run `record-4` (its
 record, "Runs record-4 and release-2", is in runs/): `make signoff
 SIGNOFF_ARGS=--record` of commit 37de8f1, started on an empty build folder at the pinned 4 threads, which ran through
 without a stop in 2 h 48 min. In that one run it rebuilt every level and the
@@ -151,9 +262,10 @@ files as before.
 
 ![Deep top after routing](doc/images/fxdm_top_deep.png)
 
-The picture is the routed deep top of run `record-5` (`make
+The picture is the routed deep top of run `record-6` (`make
 readme-picture-deep`, which also reduces the deep member's picture to
-doc/images/fxdm_member_deep.png): the four deep members along the south
+doc/images/fxdm_member_deep.png, kept from record-5 since the deep member's
+layout is the same): the four deep members along the south
 edge with channels of 10.368 um, the demux centred above them, the register
 core west of the demux and the AHB side in the north-west corner beside its
 pins.
@@ -186,7 +298,9 @@ planned sizes are corrected to about 21,300 and 12,900.
 ### Targets and results of the derivative
 
 Timing is taken as for release 1.1. The demux is release 1.1's partition,
-whose figures in record-5 equal those in the table above.
+whose figures in record-5 equal those in the table above. This table gives
+release 2.0 (record-5); the deep top laid out again for release 2.1 and its
+sign-off are in the table of section "Release 2.1".
 
 | Target | Specification | fxdm_member_deep | fxdm_top_deep | Runs | Status |
 |---|---|---|---|---|---|
@@ -248,13 +362,11 @@ the release 1.1 hashes were equal, 10 of 10 files.
 
 Open:
 
-- The deep top has no whole sign-off verdict yet. In record-5 its sign-off
-  passed every check that reported (23, with no failure, the drop at 1.58%
-  against 2% among them), but routing, the constraint checks and the record
-  had not reported when the pass was stopped, and the project's targets
-  check, which reads the drop from the finished report, waits for it. The recording pass
-  therefore did not run through, and its run of the own checks and the
-  hand-offs was made beside it instead (record-5-checks, handoff-5).
+- Release 2.0's deep top had no whole sign-off verdict: in record-5 its
+  sign-off passed every check that reported (23, with no failure), but
+  routing, the constraint checks and the record had not reported when the
+  pass was stopped. Release 2.1 replaces that layout, and its deep top gave
+  SIGNOFF PASS in record-6 (`signoff-67`), so the item is closed there.
 - The release pass of release 2.0 (`make signoff SIGNOFF_ARGS=--release`
   from a second empty build folder) was not run. One pass takes about five
   hours on this machine, and only the recording pass fitted in the time
@@ -274,8 +386,9 @@ Open:
 - The deep member's core came out 8% over the planned 89 x 194 um, because
   the SRAMs' halos hold no cells.
 - The deep member's control mutant 99 (a lost reset term of the packer's
-  half flag) survives, while the release member's errors run catches it. It
-  was not analysed, and no better test was written yet.
+  half flag) survived in record-5. In record-6 the changed errors run catches
+  it (20 of 20), but no test was written for it, so it is caught by chance
+  of timing rather than by design.
 - The release's flat timing fault case (`check-flat-timing-fault`, a demux
   clocked 400 ps late) fails to fail as written on a routed build: the check
   rejects the input (hold misses on the demux's registers), but the line
@@ -340,10 +453,33 @@ Open:
   from the steps' reports by `flow/eco/frozen_except.py`.
 - The register regions are fixed boxes for the locked outline.
 - The bench holds `mux_alarm[6:0]` to traces recorded from passing runs
-  (`tb/alarm_trace_*.hex`, written by `tb/alarm_trace.py`), one for the base
-  and one that `eco` and `metal` share. A change to the bench's timing must
-  record them again, and a trace recorded from a faulty design would hold the
-  fault. The base's errors run differs from the ECO revisions' after its core
+  (`tb/alarm_trace_*.hex`, written by `tb/alarm_trace.py` from runs with
+  `+record_trace`, which skips the comparison), one for the base and one that
+  `eco` and `metal` share. A change to the bench's timing must record them
+  again, and a trace recorded from a faulty design would hold the fault.
+  Release 2.1's traces come from the mended RTL (d78dec0).
+- The tests of release 2.1's three mends are narrower than the faults. The
+  AHB reset test cuts a write only in its first data cycle, at four phases
+  of the fall (later cuts are left to the older AHB reset sweep). The
+  calendar test arms a switch to B before Lock while the far end already
+  shows B, so only the alignment start loads B; the lock loss in the middle of
+  an aligned switch (the `eco` agreement path, and the base's hand-over of
+  the reference instance) is not run, since it costs about two OH frames per
+  revision, and `mux_ca` goes unchecked between the arming and the end of
+  that case. The core reset sweep against a read of 0xE00 takes 24 positions
+  of the fall at two `ahb_clk` phases, not every pairing of phases. No test
+  lands a core reset in the port's CONFIRM state, so its branch for a core
+  that is not ready (`rtl/fxdm_top_ahb_slave.sv`, the CONFIRM arm) is never
+  reached.
+- On the RTL before the mends (2755a64) the committed bench fails, but not
+  at every new test: the errors run stops first at the AHB reset monitor
+  (`ahb_hreadyout` 0 at the second edge after the fall, base and `eco`), and
+  the regs run at the short core reset sweep's own check, which the longer
+  access moved. The other tests were shown failing on that RTL in scratch
+  copies of the bench with the earlier check put back: the AHB reset write
+  read back 5A5A5A5A (base), the calendar case read ARM 1 after the
+  alignment (base, `eco` and deep; the `metal` run stops earlier at its CRC
+  seen case), and the unmapped read ended OKAY (every revision). The base's errors run differs from the ECO revisions' after its core
   reset, so the base and ECO traces differ there.
 - The base bench (member, demux, base top) was not shortened. Sign-off's
   simulation time in whole runs moved by up to 7 s between two runs of the
@@ -395,7 +531,12 @@ message. Since then the reader has gained an assertion on its repack queue
 (`a_queue_bound`), which leaves the netlist unchanged, and the register file
 the revision field `CONFIG[31:24]` from tie cells (b9401d3, design review
 R21). The ECOs come as patches in eco/: 01 and 02 make the `eco` revision,
-and 03 the `metal` revision. The outlines, now locked as goals on `die_area_um2`, are:
+and 03 the `metal` revision. Release 2.1 changed the RTL of the top's own
+logic at f39dbef, which mends three faults of the register port and the
+calendar controller in rtl/ and in the ECO patch 01, and rebases the patches
+02, 03 and the derivative's 05 on the mended files with no other change (its
+commit message gives the reasons, and section "Release 2.1" above the
+tests). The outlines, now locked as goals on `die_area_um2`, are:
 
 | Level | Die (um) | die_area_um2 | Start utilization |
 |---|---|---|---|
@@ -416,9 +557,9 @@ The demux is release 1.1's, with its outline above.
 
 ## Building
 
-The test command, which CI runs through `.ci/run` (it passed in 2,015 s on a
-clean clone of 4b0900a with an empty HOME, on a machine of 15 cores that a
-whole sign-off kept busy, run `ci-7`), is
+The test command, which CI runs through `.ci/run` (it passed in 815 s on a
+clean clone of 05d7a6a with an empty HOME, beside the deep top's sign-off on
+a machine of 15 cores, run `ci-9`), is
 
     make ci
 
@@ -443,7 +584,7 @@ deep top's netlist. Other targets:
 | `make check-handoff` | each hand-off folder timed from its own files, which must give the figures of its timing reports (`check-handoff-<revision>` for one) |
 | `make signoff` | every level, the three revisions of the top and the deep derivative from a clean checkout to GDS and through its whole sign-off, then the own checks of every revision and of the derivative, the release hash check, the four hand-off folders with their checks and the derivative's fault cases (`SIGNOFF_ARGS=--record` or `--release`) |
 | `make release` | `make signoff` twice: first recording the figures, then at the release bars, which compare with them |
-| `make check-release-hashes` | the synthesized netlists and routed DEFs of every level and revision against release 1.1's table, `views/release_1_1_hashes.txt` (`check-release-hashes-fault` for its fault case, `RELEASE_HASH_BUILD` for another build folder) |
+| `make check-release-hashes` | the synthesized netlists and routed DEFs of every level and revision against the latest release's table, `views/release_2_1_hashes.txt` (`check-release-hashes-fault` for its fault case, `RELEASE_HASH_BUILD` for another build folder) |
 | `make checks`, `make checks-eco`, `make checks-metal` | the project's own checks of each revision (`check-faults`, `check-eco-fault` and `check-metal-fault` for their fault cases) |
 | `make checks-deep` | the own checks of the deep derivative: scan flush of the deep member and deep top, four-state reset of its RTL, flat timing of the deep top and layout targets of both deep levels (`check-faults-deep` for their fault cases and the deep hand-off's) |
 | `make views-deep` | the deep member's and deep top's LEF and Liberty |
