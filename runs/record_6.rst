@@ -145,6 +145,29 @@ What failed or went unchecked
 - ``signoff-59`` and ``signoff-64`` failed as told above, and neither was
   repeated at that commit: the base top passed at the same commit once the
   partitions had, and ``eco`` at b44b3d8.
-- The release pass (``--release`` from a second empty build folder) was not
-  run; ``rebuild-6`` rebuilt the layouts only.
+- The release pass ran in part (below): the deep top was not run at the
+  release bars.
 - The lock check was not applicable in the sign-off runs (see above).
+
+Release bars
+------------
+
+Run ``release-3`` then signed off six levels with ``--release`` on the
+second build folder of ``rebuild-6``, one at a time, partitions first, from
+the work folder at 1ba0188, so that the lock check ran too:
+
+================  ==========  ============================================
+Level             Run         Verdict and bench
+================  ==========  ============================================
+fxdm_member       signoff-68  SIGNOFF PASS, record equal, bench 20.3 s
+fxdm_demux        signoff-69  SIGNOFF PASS, record equal, bench 15.2 s
+fxdm_member_deep  signoff-70  SIGNOFF PASS, record equal, bench 29.0 s
+fxdm_top          signoff-71  SIGNOFF PASS, record equal, bench 33.4 s
+``eco``           signoff-72  SIGNOFF PASS, record equal, bench 28.0 s
+``metal``         signoff-73  SIGNOFF PASS, record equal, bench 24.6 s
+================  ==========  ============================================
+
+The deep top was not signed off at the release bars, and the own checks and
+hand-offs were not run on the second folder, since the 85 minutes of the
+deep top's sign-off did not fit in the time there was. CI passed beside the
+member's run on a fresh clone of 1ba0188 in 634 s (``ci-10``).

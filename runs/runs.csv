@@ -185,3 +185,11 @@ signoff-67,fxdm_top_deep,signoff,26.3,0.0,15.4,,0,1339,ee442e4,record-6: first w
 record-6-checks-deep,checks,checks,,,,,,,ee442e4,make -k checks-deep on record-6's build after signoff-67: scan flush; reset; flat timing (members within 1.9 to 7.2 ps of the top's mean) and targets (IR 1.59%) pass
 handoff-7,handoff,handoff,,,,,,,ee442e4,make handoff-deep check-handoff-deep check-faults-deep on record-6's build: 62 files; 96 figures equal to the folder's reports; six fault cases rejected
 record-6,release,signoff,,,,,,,ee442e4,release 2.1 recorded in steps on an empty build folder: seven levels SIGNOFF PASS with --record (signoff-60 to -63; -65 to -67); own checks; release hashes and four hand-off folders pass
+ci-10,ci,ci,,,,,,,1ba0188,.ci/run on a fresh clone with an empty HOME beside release-3's member sign-off: PASS in 634 s
+signoff-68,fxdm_member,signoff,28.8,0.0,12.5,,0,2911,1ba0188,release-3 on rebuild-6's build from the work folder: SIGNOFF PASS with --release; lock passes; every recorded figure equal; bench 20.3 s
+signoff-69,fxdm_demux,signoff,10.1,0.0,12.2,,0,4025,1ba0188,release-3: SIGNOFF PASS with --release; record equal; bench 15.2 s
+signoff-70,fxdm_member_deep,signoff,36.4,0.0,11.3,,0,3105,1ba0188,release-3: SIGNOFF PASS with --release; record equal; bench 29.0 s
+signoff-71,fxdm_top,signoff,72.7,0.0,13.2,,0,1313,1ba0188,release-3: SIGNOFF PASS with --release; record equal; bench 33.4 s
+signoff-72,fxdm_top-eco,signoff,75.1,0.0,13.2,,0,1331,1ba0188,release-3: SIGNOFF PASS with --release; frozen passes; record equal; bench 28.0 s
+signoff-73,fxdm_top-metal,signoff,66.6,0.0,13.2,,0,1331,1ba0188,release-3: SIGNOFF PASS with --release; frozen passes; record equal; bench 24.6 s
+release-3,release,signoff,,,,,,,1ba0188,--release of six levels on rebuild-6's build from the work folder: SIGNOFF PASS at member; demux; deep member; base top; eco and metal (signoff-68 to -73); deep top; own checks and hand-offs not run

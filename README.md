@@ -71,6 +71,7 @@ with `--record` at ee442e4, one at a time, partitions first:
 | Placed cells (the top's own) | 19,433 | 25,572 | 21,271 | 12,925 | 13,063 | 13,063 | 12,431 |
 | Change against its start | | | | | 213 cells added, 76 removed, none moved or resized, 1,063 nets rerouted (step 1: 53 added, 10 removed; step 2: 165 added, 70 removed) | no cell added, removed, moved or resized, 25 spares used, 53 nets rerouted | |
 | Sign-off run time | 8 min | 8 min | 12 min | 17 min | 16 min | 20 min | 85 min |
+| Release bars (`--release`, release-3) | PASS, record equal (signoff-68) | PASS, record equal (signoff-69) | PASS, record equal (signoff-70) | PASS, record equal (signoff-71) | PASS, record equal (signoff-72) | PASS, record equal (signoff-73) | not run |
 
 The sign-off runs were started from a clone outside the work folder, where
 sign-off finds no lock to compare, so their lock check reads "not
@@ -116,19 +117,24 @@ bench test that fails on the RTL before it, the ten points of the documents
 layout of the base, `eco`, `metal` and deep tops on the mended RTL, and
 SIGNOFF PASS with recorded figures at the member, the demux, the deep
 member, the base top, both ECO revisions and the deep top, whose whole
-sign-off gave its first verdict (`signoff-67`, 85 min).
+sign-off gave its first verdict (`signoff-67`, 85 min), and the release bars
+of every level but the deep top.
 
 Open:
 
-- The release pass of release 2.1 (`make signoff SIGNOFF_ARGS=--release`
-  from a second empty build folder) was not run, so no figure of release 2.1
-  is shown at the release bars. Release 1.1's release pass (release-2) was
-  of the tops that release 2.1 replaces.
+- The release pass of release 2.1 ran in part. Run `release-3` signed off
+  the member, the demux, the deep member, the base top, `eco` and `metal`
+  with `--release` on the second build folder of `rebuild-6`, from the work
+  folder (so with the lock check), each giving SIGNOFF PASS with every
+  recorded figure equal (signoff-68 to -73). The deep top was not run at the
+  release bars (its sign-off takes 85 minutes), and neither were the own
+  checks and hand-offs of `make signoff SIGNOFF_ARGS=--release` on that
+  folder, which did not fit in the time there was.
 - The bench is not under the 32 s asked of release 2.0 in every level:
   `metal` read 33.9 s and the deep top 35.9 s, and the base top's 30.9 s
   and the partitions' 30.1 and 30.5 s leave little margin, while the same
-  base bench read 15.1 s in another run on the same machine. Every level is
-  under the 40 s that sign-off advises. signoff/pending lists it with these
+  base bench read 15.1 s in another run on the same machine and 33.4 s in
+  release-3. Every level is under the 40 s that sign-off advises. signoff/pending lists it with these
   figures.
 - The new tests are narrower than the faults they stand for (Known
   weaknesses).
@@ -557,9 +563,9 @@ The demux is release 1.1's, with its outline above.
 
 ## Building
 
-The test command, which CI runs through `.ci/run` (it passed in 815 s on a
-clean clone of 05d7a6a with an empty HOME, beside the deep top's sign-off on
-a machine of 15 cores, run `ci-9`), is
+The test command, which CI runs through `.ci/run` (it passed in 634 s on a
+clean clone of 1ba0188 with an empty HOME, beside a sign-off on a machine of
+15 cores, run `ci-10`), is
 
     make ci
 
